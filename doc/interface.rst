@@ -1,0 +1,245 @@
+=====================
+d2dcap: interface
+=====================
+
+This document gives what is seen at the ports and registers of ``d2dcap``,
+enough to verify the block from. Formats of flits, tags and metadata are in
+``plan.rst``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.35 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, also resets both word domains
+   * - ``trc_a_valid``, ``trc_b_valid``
+     - out
+     - ``clk``
+     - trace beat valid
+   * - ``trc_a_ready``, ``trc_b_ready``
+     - in
+     - ``clk``
+     - trace writer ready
+   * - ``trc_a_data[255:0]``, ``trc_b_data[255:0]``
+     - out
+     - ``clk``
+     - trace beat
+   * - ``trc_a_tag[15:0]``, ``trc_b_tag[15:0]``
+     - out
+     - ``clk``
+     - trace tag
+   * - ``xtrig_in[3:0]``
+     - in
+     - ``clk``
+     - cross-trigger from the other capture block
+   * - ``xtrig_out[3:0]``
+     - out
+     - ``clk``
+     - cross-trigger to the other capture block
+   * - ``hclk``, ``hresetn``
+     - in
+     -
+     - fabric clock and reset
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - in
+     - shift
+     - scan controls and chain inputs (0 in functional use)
+   * - ``scan_out[15:0]``
+     - out
+     - shift
+     - chain outputs
+
+Trace ports
+-----------
+
+A beat is transferred in each cycle in which ``trc_x_valid`` and
+``trc_x_ready`` are both high. ``trc_x_valid`` stays high and data and tag
+stay unchanged until the beat is taken. A kept flit appears as its 8 data
+beats (tag bit 11 clear, beat index 0 to 7) followed by its metadata beat
+(tag bit 11 set). Flits appear in the order they arrived. While the core is in
+reset ``trc_x_valid`` is low and ``trc_x_ready`` is ignored.
+
+Cross-trigger
+-------------
+
+``xtrig_in`` is sampled on ``clk``; a rising edge of a bit is one trigger event
+for the stages whose input mask has that bit. ``xtrig_out`` is driven with the
+output mask for 8 cycles when the sequencer fires, and is low otherwise.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit transfers (``ahb_hsize`` = 2) to word-aligned
+addresses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. Each access crosses
+to the core by a four-phase request and acknowledge handshake and is answered
+after wait states (typically 4 to 6 ``hclk`` cycles). An ERROR response takes
+the two cycles that AHB-Lite requires, with ``ahb_hreadyout`` low in the first.
+
+An access gets ERROR, and has no effect, when:
+
+- ``ahb_hsize`` is not 2 or the address is not word-aligned;
+- the address is not in the register map;
+- it is a pattern or mask write to a matcher that is enabled or still active;
+- the core domain is in reset, or was reset while the access was in flight.
+
+Reads of write-only bits return 0. Writes to read-only registers are ignored
+with an OKAY response.
+
+Registers
+=========
+
+Addresses are byte offsets. All registers are 32 bits and reset to 0 unless
+stated. They live in the core domain and are reset by the core reset only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``32'hD2DC_0001``
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - bit 0 trigger enable (cleared when the sequencer fires without rearm), bit 1 rearm, bit 2 clear all counters (write 1, reads 0)
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - bit 0 A synchronized, bit 1 B synchronized, bit 2 trigger fired since the last enable, bits 4:3 sequencer stage, bit 5 word A in reset, bit 6 word B in reset, bit 7 A override in effect, bit 8 B override in effect
+   * - ``0x00C``
+     - ``TRIG_OUT``
+     - RW
+     - bits 3:0 ``xtrig_out`` mask, bits 5:4 last stage in use
+   * - ``0x010 + 4t``
+     - ``TRIG_STAGE[t]``
+     - RW
+     - bits 15:0 matcher mask, bits 19:16 ``xtrig_in`` mask
+   * - ``0x020 + 4t``
+     - ``TRIG_COUNT[t]``
+     - RW
+     - bits 15:0 event count (0 reads as 1)
+   * - ``0x030``
+     - ``N_MATCH``
+     - RO
+     - number of matchers
+   * - ``0x100``, ``0x180``
+     - ``FILTER_A``, ``FILTER_B``
+     - RW
+     - bit 0 keep all, bits 31:16 keep mask
+   * - ``0x104``, ``0x184``
+     - ``DESKEW_CTRL_A``, ``_B``
+     - RW
+     - bit 0 override enable, bit 1 commit (write 1, reads 0)
+   * - ``0x108 + 4w``, ``0x188 + 4w``
+     - ``DESKEW_OVR_A[w]``, ``_B[w]``
+     - RW
+     - ``w`` = 0 to 5: override selects, lane ``l`` at bits ``5l+4:5l`` of the 180-bit value, word ``w`` holding bits ``32w+31:32w``
+   * - ``0x120 + 4c``, ``0x1A0 + 4c``
+     - counters of A and B
+     - RO
+     - ``c`` = 0 to 11, in the order below
+   * - ``0x150``, ``0x1D0``
+     - ``MAP_A``, ``MAP_B``
+     - RO
+     - bits 11:0 active repair, bits 13:12 active width
+   * - ``0x200 + 4k``
+     - ``MATCH_CTRL[k]``
+     - RW
+     - bit 0 enable, bit 1 direction A, bit 2 direction B, bits 15:8 beat select
+   * - ``0x400 + 64k + 4w``
+     - ``MATCH_PATTERN[k][w]``
+     - RW
+     - ``w`` = 0 to 7, pattern bits ``32w+31:32w``
+   * - ``0x420 + 64k + 4w``
+     - ``MATCH_MASK[k][w]``
+     - RW
+     - ``w`` = 0 to 7, mask bits ``32w+31:32w`` (1 = compare)
+
+Addresses of matchers at or above ``N_MATCH`` are not in the map.
+
+The counters are 32 bits and saturate. The counter number ``c`` gives:
+0 flits assembled, 1 CRC errors, 2 flits kept, 3 flits dropped for lack of
+space, 4 words or flits lost to a reset, 5 replay matches, 6 replay mismatches,
+7 originals not seen, 8 NAKs seen in this direction, 9 framing errors,
+10 sideband messages decoded, 11 unknown sideband messages.
+
+When a counter clear and an event of that counter fall in one cycle, the
+counter reads 1 afterwards: the clear applies first and the event is counted.
+
+Deskew override
+---------------
+
+The override selects may be written at any time. A write of ``DESKEW_CTRL``
+with bit 1 set commits: the override enable (bit 0 of the same write) and the
+selects then take effect together at the next first word of a flit at the
+deskew stage (or the next word if no flit arrives within 16 words), framing
+restarts there, and the direction's synchronized state is cleared until the
+next retrain exit. Flits after it carry metadata bit 76 while the override is
+in effect.
+
+Matcher writes against live traffic
+-----------------------------------
+
+A ``MATCH_CTRL`` enable change takes effect in each direction at that
+direction's next flit start. A pattern or mask write while the matcher's
+enable bit is set, or while it is still active in either direction, gets
+ERROR and changes nothing, so no flit is ever compared against a partly
+written pattern.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what the domain's ports do
+     - what other domains see
+   * - ``rst_n`` low
+     - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low, trace banks empty
+     - the AHB slave answers every access with ERROR until the core is ready again; an access in flight completes with ERROR
+   * - ``hresetn`` low
+     - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
+     - the core keeps running; a request in flight is withdrawn and the core completes or drops it without a response
+   * - ``lock_a`` low
+     - word domain A reset; the FIFO write pointer clears; the PHY may stop ``wclk_a``
+     - the core holds the A FIFO empty, drops the A flit in progress and counts it, clears A's synchronized state and history valid bits, and reloads A's lane map from the PHY
+   * - ``lock_b`` low
+     - the same for B
+     -
+
+The core side of a lane FIFO sees the word-domain reset through its own
+synchronizer, holds the FIFO empty, and ignores the synchronized write pointer
+until the word reset has been released and the pointer reads 0. Words read
+in the cycles before it saw the reset belong to a flit that is dropped and
+counted.
+
+An AHB access in the first cycle after ``hresetn`` rises is accepted
+normally. An access in the first cycle after the core leaves reset gets ERROR
+until the core has signalled ready through the handshake (at most 6 ``hclk``
+cycles after the core reset is released); after that, accesses complete
+normally.

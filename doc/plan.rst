@@ -1,0 +1,580 @@
+=====================================
+d2dcap: block specification and plan
+=====================================
+
+The block ``d2dcap`` is the passive capture front end of a UCIe link
+analyzer. It watches both directions of one tapped die-to-die link through
+the receive PHY tap macro ``d2d_rxphy``, aligns and repairs the lanes,
+descrambles them, assembles 256-byte flits, checks their CRCs, matches
+replays against NAKs seen in the other direction, filters flits through
+programmable matchers, runs a trigger sequencer, and writes the kept flits
+with one metadata beat each into trace banks that drain to the trace writer
+on the north edge. The analyzer carries two copies of the block, one per
+tapped module.
+
+The block is flat in ASAP7 and runs its core at 1.35 GHz. Everything in
+this document holds at the sizing parameter ``N_MATCH`` = 12 unless stated.
+The ports and registers as seen from outside are in ``interface.rst``, and
+the PHY tap macro is described in ``phy.rst``.
+
+Background on clock-forwarded die-to-die capture and on redundant-lane
+repair is in the article "Optimizing Chiplet-to-Chiplet Communications"
+(sections "TSMC's LIPINCON interface definition" and "TSV repair
+architectures"). The bump pitch discussion in "Bump Pitch Effects on
+Chiplet and Interposer Design" (section 4.3) informed the bump grid used for
+the IR analysis.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``clk``
+     - port ``clk``
+     - 740.7 ps (1.35 GHz)
+     - 22.2 ps / 8 ps
+   * - ``wclk_a``, ``wclk_b``
+     - PHY pins ``u_phy/wclk_a``, ``u_phy/wclk_b``
+     - 1000 ps
+     - 30 ps / 8 ps
+   * - ``hclk``
+     - port ``hclk``
+     - 2500 ps (400 MHz)
+     - 75 ps / 8 ps
+   * - ``clk``, ``hclk`` in shift mode
+     - same ports
+     - 10000 ps (100 MHz)
+     - 300 ps / 8 ps
+
+All functional clocks are mutually asynchronous. Every crossing goes through
+the synchronizer wrapper ``d2d_sync`` (two flops) or is qualified by one.
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold`` in the SDC, never with clock groups.
+
+There are three modes. In ``func`` the test inputs are 0. In ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1) and ``capture`` (``test_mode`` = 1,
+``scan_en`` = 0, both clocks at 100 MHz) the clock multiplexers
+``d2d_clkmux`` on the two word clocks select ``clk``, so every flop is
+clocked from a port. The capture mode is timed by the flow and by our own
+timing script, because in capture the Gray pointer flops of the word domains
+and the core synchronizers behind them share one clock through two trees.
+
+Resets are active low. Each domain has a two-flop reset synchronizer
+``d2d_rst_sync`` that asserts asynchronously and releases on the second
+rising edge. Every other flop resets synchronously from the synchronized
+reset, since the ASAP7 scan flops have no reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset source
+     - synchronized reset
+   * - core (``clk``)
+     - ``rst_n``
+     - ``core_rst_n``
+   * - word A (``wclk_a``)
+     - ``rst_n`` and ``lock_a``
+     - ``word_rst_n`` in ``u_rx_a.u_fifo``
+   * - word B (``wclk_b``)
+     - ``rst_n`` and ``lock_b``
+     - ``word_rst_n`` in ``u_rx_b.u_fifo``
+   * - fabric (``hclk``)
+     - ``hresetn``
+     - ``fabric_rst_n``
+
+In ``test_mode`` the reset synchronizers pass their reset input straight
+through (the scan flops then see ``rst_n`` and ``hresetn`` directly) and
+``lock_a`` and ``lock_b`` are ignored.
+
+Data formats
+============
+
+Lane words
+----------
+
+Each direction delivers one lane word of 288 bits per word clock cycle. Bit
+``8*l + k`` of ``lane_x`` is unit interval ``k`` (``k`` = 0 first in time) of
+physical lane ``l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - use
+   * - 0 to 31
+     - data
+   * - 32
+     - spare for lanes 0 to 15
+   * - 33
+     - spare for lanes 16 to 31
+   * - 34
+     - valid lane
+   * - 35
+     - track lane (not used by the block, stored and deskewed only)
+
+The valid lane frames the flits. After deskew, its 8 bits in a word are read
+as follows: ``8'h0F`` marks the first word of a flit, ``8'hFF`` every other
+word of a flit, ``8'h00`` an idle word. Any other value is a framing error:
+the word is treated as idle and counted. A first-word code in the middle of a
+flit ends that flit as a framing error (it is dropped and counted) and starts
+a new one. A flit is 8 words at full width and 16 words in half-width
+degrade. A flit that ends early (idle word before its last word) is dropped
+and counted as a framing error.
+
+Deskew
+------
+
+Per lane, the deskew stage keeps the current word and the two before it as a
+24-bit window ``W``, with ``W[j]`` = bit ``j`` of the stream starting at the
+oldest word (``W[7:0]`` the oldest word, ``W[23:16]`` the newest). With the
+lane's select ``s`` (0 to 16, values above 16 read as 16), the output word is
+``out[k] = W[k + s]``. A larger select means less delay, so ``s`` is the
+lane's lateness in UI against the earliest lane: a lane with ``s`` = 16 passes
+the newest word unchanged, and one with ``s`` = 0 is delayed by 16 UI. The
+window advances only on FIFO words.
+
+The selects come from the PHY's static configuration ``cfg_x_skew`` (5 bits
+per lane, lane ``l`` at bits ``5l+4:5l``), registered beside the PHY pins,
+unless the AHB override is in effect (``interface.rst``).
+
+Lane map
+--------
+
+The lane map turns the 34 deskewed data and spare lanes into 32 logical
+lanes. It has a width code and one repair per half, in the same encoding as
+the PHY's ``cfg_x_width`` and ``cfg_x_repair``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - width ``2'b00`` (or ``2'b11``)
+     - full width, 32 lanes
+   * - width ``2'b01``
+     - half-width degrade on lanes 0 to 15
+   * - width ``2'b10``
+     - half-width degrade on lanes 16 to 31
+   * - repair ``[5:0]``
+     - lower half: bit 5 = repair in use, bits 3:0 = failed lane (0 to 15)
+   * - repair ``[11:6]``
+     - upper half: bit 11 = repair in use, bits 9:6 = failed lane within the half
+
+With a repair of failed lane ``f`` in a half, logical lane ``i`` of that half
+(numbered 0 to 15 within it) is taken from physical position ``i`` when
+``i < f`` and from ``i + 1`` when ``i >= f``. Position 16 of the lower half is
+spare lane 32, and of the upper half spare lane 33. Without a repair, logical
+lane ``i`` is physical lane ``i``.
+
+At full width, logical lane ``i`` carries byte ``i`` of each 32-byte beat
+(beat bits ``8i+7:8i``). In half-width degrade, the 16 logical lanes of the
+used half carry a beat in two words: the first word gives beat lanes 0 to 15,
+the second beat lanes 16 to 31 (logical lane ``i`` of the used half goes to
+beat lane ``i`` and then ``16 + i``).
+
+Sideband messages and the switch boundary
+-----------------------------------------
+
+The PHY delivers 64-bit sideband words on ``clk`` with ``sb_x_valid``. Bits
+63:56 hold the message code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - message
+     - fields
+   * - ``8'hA1``
+     - lane map update
+     - bits 13:12 width, bits 11:0 repair
+   * - ``8'hA3``
+     - retrain exit
+     - none
+   * - other
+     - ignored, counted as an unknown message
+     -
+
+Sideband words bypass the lane FIFO, so counting flit boundaries from the
+message's arrival in the core would depend on the FIFO's latency. Instead,
+each decoded message (map update or retrain exit) is carried into the word
+domain as a toggle through ``d2d_sync`` and marks the next word written into
+the lane FIFO (spare column bit 288). The marker therefore travels with the
+lane data, and the new map and the descrambler reset take effect at the
+first flit whose first word comes after the marked word.
+
+The marked word lies between 4 and 6 word clock cycles after the sideband word
+at the PHY pins, depending on the phase of the two clocks (one core register at
+the PHY pins, one decode register, the toggle register, two synchronizer flops
+and the write register). ``phy.rst`` therefore requires the PHY to present a
+message at least 7 word cycles before the first word of the flit it applies to,
+and at least 1 word cycle after the first word of the flit before. With
+that, the switch flit does not depend on the clock phase. At most one
+message per direction may be in flight at once (one per 16 word cycles).
+
+Scrambling
+----------
+
+Each of the 32 beat lane positions has its own 23-bit LFSR with the
+polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. For each UI, the output
+bit is ``s[22]``, the feedback bit is ``s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^
+s[1]``, and the next state is ``{s[21:0], feedback}``. The data bit of beat
+lane ``i`` at UI ``k`` (bit ``8i+k`` of the beat) is XORed with the output
+bit of the ``k``-th step, so each beat advances every LFSR by 8 steps. The
+seed of beat lane ``i`` is ``23'h1DBFBC ^ (i << 18)``. The LFSRs advance on
+flit beats only, are at their seeds after a reset, and return to their seeds
+for the first beat of the first flit after a retrain exit. All 256 bytes of
+a flit are scrambled.
+
+Flits
+-----
+
+A flit is 256 bytes in 8 beats; beat ``j`` holds bytes ``32j`` to ``32j+31``,
+byte ``32j+m`` in beat bits ``8m+7:8m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - sequence number
+   * - 1
+     - ack/nak sequence number
+   * - 2
+     - bit 0 ack/nak valid, bit 1 NAK (1) or ack (0), bit 2 replay, bits 7:3 reserved
+   * - 3 to 125
+     - payload, first half
+   * - 126, 127
+     - CRC0 over bytes 0 to 125, high byte first
+   * - 128 to 253
+     - payload, second half
+   * - 254, 255
+     - CRC1 over bytes 128 to 253, high byte first
+
+Both CRCs use x^16 + x^12 + x^5 + 1 (``16'h1021``), start at ``16'hFFFF``,
+take each byte most significant bit first, and have no reflection and no
+final XOR.
+
+A flit counts as good when both CRCs match. A good, synchronized flit whose
+NAK bit and valid bit are set is a NAK event for the other direction, with
+the NAK sequence number from byte 1.
+
+Replay matching
+---------------
+
+Each direction stores a 32-bit signature of every good original flit in its
+256x32 history RAM at the flit's sequence number. The signature is CRC-32
+(``32'h04C11DB7``, start ``32'hFFFFFFFF``, most significant bit first, no
+reflection, no final XOR) over all 256 bytes with bytes 1, 2, 126, 127, 254
+and 255 replaced by zero. Both CRC fields are zeroed as well as the ack/nak
+and replay fields, because a replay carries newer ack/nak fields and so
+different CRC bytes.
+
+Each entry has a valid bit in flops. All valid bits are cleared by a reset of
+either side of the direction (core reset or word-domain reset).
+
+A NAK event from the other direction with sequence number ``N`` arms the
+replay window of this direction with ``lo = N + 1``. While armed, a good flit
+whose sequence number ``s`` satisfies ``(s - lo) mod 256 <= (newest - lo) mod
+256``, where ``newest`` is the newest original recorded since the last
+reset, is a replay. Its entry is read and compared: replay-match when valid
+and equal, replay-mismatch when valid and different, original-not-seen when
+not valid. The first good flit outside the window disarms it and is handled
+as an original. With no original recorded since the last reset the window is
+empty.
+
+An original good flit writes its signature, sets its valid bit and sets
+``newest = s`` and ``expected = s + 1``. An original flit that fails a CRC
+while the window is not armed clears the valid bit of entry ``expected``,
+not of its own header's sequence number, since that may be corrupt; before
+the first good original after a reset nothing is cleared. Replays never
+write the history. Flits that fail a CRC and unsynchronized flits are never
+classified (replay status 0).
+
+Synchronized state
+------------------
+
+Each direction has a synchronized state. A core reset, a word-domain reset of
+that direction and a deskew override taking effect clear it. The retrain
+exit sets it at its switch flit, together with the LFSR reset. While it is
+clear, flits are marked unsynchronized in their metadata and tag, are not
+counted as CRC errors, and give no matcher hits, no NAK events and no
+trigger events. After any reset the active lane map is loaded from the PHY's
+``cfg_x_width`` and ``cfg_x_repair``.
+
+Matchers, filter and trigger
+----------------------------
+
+Each matcher ``k`` holds a 256-bit pattern, a 256-bit mask, an 8-bit beat
+select and two direction enables. For each beat of a synchronized flit, a
+beat hits when ``((beat ^ pattern) & mask) == 0`` and the beat select bit of
+the beat's index is set. A flit hits matcher ``k`` when any of its beats hits
+and the direction is enabled. A matcher's enable takes effect in each
+direction at that direction's next flit start, so no flit sees a partly
+enabled matcher. Pattern and mask writes to a matcher are refused with an
+AHB ERROR while the matcher is enabled, or still active in either direction.
+
+A flit is kept when the direction's ``keep_all`` bit is set, or when it hits
+any matcher in the direction's keep mask.
+
+The trigger sequencer has four stages. Stage ``t`` counts events: a cycle in
+which a flit of either direction hits a matcher in the stage's matcher mask,
+or a rising edge of ``xtrig_in`` in the stage's input mask, is one event
+(several in one cycle count once). When the count reaches the stage's count
+(0 reads as 1), the sequencer moves to the next stage and clears the count.
+When the last stage in use completes, the sequencer fires: ``xtrig_out`` is
+driven with the output mask for 8 cycles, the flit whose event completed the
+stage is marked as the trigger point (the A flit when both directions give
+the event in the same cycle), and the sequencer returns to stage 0 if
+``rearm`` is set or stops (``enable`` cleared) if not.
+
+The trigger latency, from the cycle in which the last beat of the matching
+flit leaves the descrambler (its metadata timestamp) to the cycle in which
+``xtrig_out`` changes at the pin, is 5 cycles, and at most 6.
+
+Trace buffer
+------------
+
+Each direction has six banks of two ``fakeram_256x128`` macros side by side,
+256 bits by 256 words a bank, 1536 beat addresses in all. Beat address ``a``
+lies in bank ``a mod 6`` at row ``a / 6``. The write pointer, commit pointer
+and drain pointer run modulo 1536.
+
+The beat stream into the banks is delayed by the registers that carry it
+across the block, 8 cycles from the descrambler output, which is more than the
+keep decision's latency of 5 cycles. When a flit's first beat reaches the
+banks, the verdict of the flit before it is therefore known. The flit's beats
+are written speculatively from the write pointer. A rejected flit's space is
+reused by rolling the write pointer back to its start. A kept flit reserves
+the address after its 8 data beats for its metadata beat, so the next flit
+starts 9 addresses after it. The metadata beat is written once all its fields
+are ready, and the commit pointer moves past a flit only when its metadata is
+written; the drain reads only up to the commit pointer.
+
+A flit is accepted at its first beat only if 9 free addresses remain (the
+drain pointer counts as the end of free space). Otherwise the whole flit is
+dropped and counted, and it adds to the loss count in the next kept flit's
+metadata.
+
+In one cycle the data write, a metadata write and the drain read can meet.
+Because consecutive addresses lie in different banks, at most two of them
+can fall into one bank. The data write always wins. A metadata write that
+meets the data write waits one cycle in its holding register. The drain read
+gives way to both writes and tries again in the next cycle.
+
+The drain sends committed beats in address order, one per cycle while
+``trc_x_ready`` is high, through a four-entry output queue and the output
+registers of ``d2d_trace_out``.
+
+Trace tag and metadata beat
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag bits
+     - field
+   * - 7:0
+     - flit sequence number
+   * - 10:8
+     - beat index (0 for the metadata beat)
+   * - 11
+     - metadata beat
+   * - 12
+     - CRC error (either CRC)
+   * - 13
+     - replay (replay status not 0)
+   * - 14
+     - trigger point
+   * - 15
+     - unsynchronized
+
+Bits 15:12 are set on the metadata beat only and are 0 on data beats, because
+a flit's checks finish after its data beats are written. The drain forms the
+tag from the stream itself: the sequence number from byte 0 of beat 0, the
+flags from the metadata beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - metadata bits
+     - field
+   * - 47:0
+     - timestamp
+   * - 55:48
+     - sequence number
+   * - 57:56
+     - active width
+   * - 69:58
+     - active repair
+   * - 70, 71
+     - CRC0 error, CRC1 error
+   * - 73:72
+     - replay status (0 original or not classified, 1 match, 2 mismatch, 3 original not seen)
+   * - 74
+     - synchronized
+   * - 75
+     - trigger point
+   * - 76
+     - deskew override in effect
+   * - 95:80
+     - matcher hits (bit ``k`` for matcher ``k``)
+   * - 111:96
+     - flits dropped for lack of space since the previous kept flit of the direction, saturating
+   * - 255:112
+     - zero
+
+The timestamp counter is 0 while the core is in reset. In the cycle that
+starts at the ``n``-th rising edge of ``clk`` after ``rst_n`` rises, it holds
+``n - 2`` (for ``n >= 2``). A flit's timestamp is the counter's value in the
+cycle in which its last beat is in the descrambler's output register.
+
+Units and pipeline
+==================
+
+The RTL is one module per file under ``rtl/``. Shared types are in
+``d2d_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_phy``
+     - ``d2d_rxphy``
+     - own
+     - PHY tap macro (black box)
+   * - ``u_phy_regs``
+     - ``d2d_phy_regs``
+     - ``clk``
+     - registers sideband and static configuration outputs beside the pins
+   * - ``u_rx_a``, ``u_rx_b``
+     - ``d2d_rx``
+     - word, ``clk``
+     - one direction: FIFO to replay matching
+   * - ``u_rx_x.u_fifo``
+     - ``d2d_lane_fifo``
+     - word, ``clk``
+     - five ``fakeregfile_64x64`` behind ``d2d_fifo_ram``, Gray pointers, reset handshake, marker
+   * - ``u_rx_x.u_deskew``
+     - ``d2d_deskew``
+     - ``clk``
+     - 36 lanes, 0 to 16 UI, override commit at a flit start
+   * - ``u_rx_x.u_sb``
+     - ``d2d_sb_decode``
+     - ``clk``
+     - decodes sideband words into a pending map and a retrain exit
+   * - ``u_rx_x.u_map``
+     - ``d2d_lane_map``
+     - ``clk``
+     - framing, map switch, half-width assembly, synchronized state
+   * - ``u_rx_x.u_descr``
+     - ``d2d_descramble``
+     - ``clk``
+     - 32 LFSRs
+   * - ``u_rx_x.u_flit``
+     - ``d2d_flit_asm``
+     - ``clk``
+     - beat count, header fields, two ``d2d_crc16``
+   * - ``u_rx_x.u_replay``
+     - ``d2d_replay_match``
+     - ``clk``
+     - signature (``d2d_crc32``), ``fakeram7_256x32`` behind ``d2d_hist_ram``
+   * - ``u_match``
+     - ``d2d_match_bank``
+     - ``clk``
+     - ``N_MATCH`` x ``d2d_matcher``
+   * - ``u_trig``
+     - ``d2d_trig_seq``
+     - ``clk``
+     - four-stage trigger sequencer
+   * - ``u_trace_a``, ``u_trace_b``
+     - ``d2d_trace_buf``
+     - ``clk``
+     - delay line, keep decision, six banks of ``d2d_trace_ram``, drain
+   * - ``u_trace_out``
+     - ``d2d_trace_out``
+     - ``clk``
+     - north-edge output and ``ready`` registers
+   * - ``u_ahb``
+     - ``d2d_ahb_slave``
+     - ``hclk``
+     - AHB-Lite slave, handshake to the core
+   * - ``u_csr``
+     - ``d2d_csr``
+     - ``clk``
+     - registers, counters
+   * - several
+     - ``d2d_sync``, ``d2d_rst_sync``, ``d2d_clkgate``, ``d2d_clkmux``
+     -
+     - wrappers
+
+Beat stream
+-----------
+
+Inside the core domain the units pass a beat record (``d2d_pkg::beat_t``)
+with a valid bit. Words arrive at 1 per 1.35 cycles on average at line rate
+and at 1 per cycle at peak, so every stage takes a word or beat in any cycle
+and never stalls.
+
+.. code-block:: systemverilog
+
+   typedef struct packed {
+     logic         valid;
+     logic         first;   // beat 0 of a flit
+     logic         last;    // beat 7 of a flit
+     logic [2:0]   index;
+     logic         sync;    // direction synchronized at the flit start
+     logic         ovr;     // deskew override in effect
+     logic         abort;   // the flit in progress is dropped (framing, reset)
+     logic [255:0] data;
+   } beat_t;
+
+``abort`` is a valid-less pulse (``valid`` = 0) that tells every later unit to
+forget a flit in progress.
+
+Register stages, in core cycles from the FIFO read (cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - FIFO read address registered, macros read
+   * - 1
+     - FIFO read data registered (``u_fifo``)
+   * - 2
+     - deskew window and select registered
+   * - 3
+     - deskewed word registered
+   * - 4
+     - lane map output (beat) registered
+   * - 5
+     - descrambler output registered: the beat "leaves the descrambler"
+   * - 6, 7
+     - CRC and signature partial sums; matcher input and compare registers
+   * - 8
+     - matcher flit hit; CRC result
+   * - 9
+     - trigger sequencer stage update, keep decision
+   * - 10
+     - ``xtrig_out`` register at the pin
+   * - 13
+     - first beat of the delayed stream at the bank write port
+
+Sizing
+======
+
+``N_MATCH`` is a parameter of ``d2dcap`` (legal 3 to 14, planned 12). It moves
+the cell count most, since each matcher holds 512 pattern and mask flops
+and two 256-bit compare trees. The first synthesis count and the chosen value
+are recorded here at RTL freeze.
