@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan, working concrete cases through them and recomputing the budgets. A
+second review added cases R1 to R5. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Tests named
+``+test=...`` are runs of the top-level bench (``tb/d2dcap_tb.sv``); the
+others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Lane and sideband words come only from the PHY inside the block, so a bench that may not reach inside the design could drive no traffic.
+     - high
+     - The PHY's behavioural model is the traffic source. It reads lane words, sideband words, lock and static configuration from a bench package and makes the word clocks at a period the package sets.
+     - every bench run drives traffic through ``tb/d2d_rxphy.sv`` only
+   * - D2
+     - At line rate a rejected flit's rollback strands the next flit's first beats, and a kept flit's metadata beat collides with the next flit's first beat.
+     - high
+     - The bank write stream is delayed 8 cycles, more than the 5-cycle keep decision; the metadata address is reserved and written when ready; the drain reads committed flits only.
+     - ``+test=peak`` (every second flit kept, beat by beat); trace unit test of alternating verdicts
+   * - D3
+     - Data write, metadata write and drain read can meet in one single-port bank.
+     - high
+     - Banks interleaved by beat address (bank = address mod 6); data write wins, metadata waits one cycle, the drain retries.
+     - ``+test=peak`` (``peak_cycles_per_flit`` = 8.0, no loss)
+   * - D4
+     - A replay carries newer ack/nak fields, so its CRCs differ from the original's and ordinary replays read as mismatches.
+     - high
+     - The history stores a block-computed CRC-32 signature with the ack/nak and replay fields zeroed.
+     - ``+test=replay``; replay unit test
+   * - D5
+     - The kit's model of ``fakeregfile_64x64`` has one clock and other pin names than its LEF and Liberty.
+     - medium
+     - The project's own two-clock, overwrite-on-write model (``tb/models/fakeregfile_64x64.v``) is named as the macro's model.
+     - ``+test=wrap`` on RTL and netlists; FIFO unit test
+   * - D6
+     - After a reset in mid-traffic the LFSRs fall behind and the lane map returns to default, so every flit fails CRC and matchers fire on noise.
+     - high
+     - A synchronized state per direction, cleared by any reset of either side and set by retrain exit; unsynchronized flits are marked and kept out of CRC counts, matchers and the trigger.
+     - ``+test=reset_core``, ``+test=reset_lock``
+   * - D7
+     - A word-domain reset at write pointer 45 makes the core synchronizer capture a multi-bit Gray jump and read stale words; a stopped word clock never resets the write side.
+     - high
+     - Reset handshake: the core side holds the FIFO empty until the word reset is released and the synchronized pointer reads 0; the write pointer clears on every word clock edge while the reset is asserted.
+     - ``+test=reset_lock`` (clock running and stopped); FIFO unit test at several fill levels
+   * - D8
+     - Multi-word AHB writes change live matchers and deskew selects in mid-flit.
+     - high
+     - Matcher enables change at a flit boundary, pattern writes are refused with ERROR while a matcher is enabled or active, and deskew overrides commit by one write at a flit boundary.
+     - ``+test=ahbcsr``, ``+test=deskew``
+   * - D9
+     - A corrupted original overwrites a good history entry, and after a reset the history RAM holds random contents.
+     - high
+     - Only good flits are stored, valid bits in flops are cleared by every reset of either side, and original-not-seen is its own status.
+     - ``+test=replay``; replay unit test
+   * - D10
+     - With ``lock`` low in test mode the word domains are held in reset and scan capture fails.
+     - medium
+     - In ``test_mode`` the reset synchronizers are bypassed and ``lock`` is ignored.
+     - ``+test=scanlock``; scan flush test on the stitched netlist
+   * - D11
+     - The deskew select taken straight from the PHY pins misses the core clock by about 75 ps.
+     - high
+     - Sideband and static configuration outputs are registered beside the PHY pins before any logic.
+     - placed timing at SS (``runs/``)
+   * - D12
+     - IR drop at the PHY supply pins, fed only from the north, is estimated at 1.6 to 3.5%.
+     - high
+     - The bump grid's phase puts a full VDD/VSS row just north of the PHY keep-out, and M8/M9 are denser over the south band.
+     - static IR on the first placed floorplan (``runs/``)
+   * - D13
+     - Two rows of side bank blocks need a 236 um core, which 62% utilization may not give.
+     - medium
+     - The height is checked at the first synthesis, with a one-row arrangement along the north edge if short.
+     - first floorplan (``runs/``)
+   * - D14
+     - The peak throughput limit allowed 8.05 cycles per flit against the required 8.
+     - low
+     - The goal is 8.0, with the peak run's word clock at exactly the core period.
+     - ``+test=peak``
+   * - D15
+     - The cell ceiling of 176,000 admits 264,000 synthesized cells.
+     - low
+     - Kept as a ceiling; the planned size is met by ``N_MATCH`` and reported against 88,000.
+     - first synthesis (``runs/``)
+   * - R1
+     - Sideband messages bypass the lane FIFO, so the flit at which a map switch or LFSR reset applies moves with the FIFO's latency and the clock phase.
+     - high
+     - Each decoded message is carried into the word domain and marks the next FIFO word; the switch applies at the first flit after the marked word, and the PHY presents a message in a stated window before its flit.
+     - FIFO unit test of the marker window at several clock phases; ``+test=repair``
+   * - R2
+     - The replay signature includes the CRC bytes, which differ in a replay with newer ack/nak fields.
+     - high
+     - Both CRC fields are zeroed in the signature as well.
+     - ``+test=replay``; replay unit test
+   * - R3
+     - After the sequence number wraps, a replay of a flit whose new original failed its CRC is compared with the previous lap's flit.
+     - high
+     - An original that fails a CRC clears the valid bit of the expected sequence number.
+     - ``+test=replay``; replay unit test
+   * - R4
+     - In scan capture the word and core domains share ``clk`` through two trees, and neither the functional nor the shift mode checks hold on the crossings.
+     - medium
+     - A capture mode (``constraints/capture.sdc``) is timed by the flow and by the project's own timing script at both corners.
+     - capture-mode timing in ``runs/``
+   * - R5
+     - A deskew override shifts the data against the descrambler but leaves the direction marked synchronized.
+     - high
+     - An override taking effect clears the synchronized state until the next retrain exit.
+     - ``+test=deskew``
