@@ -1,0 +1,193 @@
+// AHB-Lite slave on hclk in front of the core register file. An accepted transfer is held in
+// wait states while it crosses to d2d_csr by a four-phase request and acknowledge handshake,
+// and is answered with the core's read data and response. Size and alignment errors, and
+// transfers while the core is not ready, get an ERROR response without a request.
+module d2d_ahb_slave (
+  input  logic        hclk,
+  input  logic        rst_n,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]  ahb_htrans,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [2:0]  ahb_hburst,
+  input  logic [3:0]  ahb_hprot,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  output logic        req,
+  output logic [11:0] req_addr,
+  output logic        req_write,
+  output logic [31:0] req_wdata,
+  input  logic        ack,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_err,
+  input  logic        core_ready
+);
+
+  // Core-domain levels
+  logic ack_sync;
+  logic core_ready_sync;
+
+  d2d_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  d2d_sync #(
+    .WIDTH (1)
+  ) u_ready_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (core_ready_sync)
+  );
+
+  // Reset guard
+  // A request withdrawn by a fabric reset can still be acknowledged by the core, up to 6 core
+  // cycles after req falls. No request is raised until 16 cycles after the reset ends, so that such an
+  // acknowledge has left the synchronizer first; this holds for core clock periods up to twice
+  // the hclk period.
+  logic [3:0] guard_count;
+  logic       guard_done;
+
+  assign guard_done = &guard_count;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      guard_count <= '0;
+    end else if (!guard_done) begin
+      guard_count <= guard_count + 4'd1;
+    end
+  end
+
+  // Address phase
+  logic transfer;
+  logic legal;
+
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign legal = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
+
+  // Transfer state
+  typedef enum logic [1:0] {
+    IDLE,
+    START,
+    REQUEST,
+    ERROR
+  } state_t;
+
+  state_t state;
+  logic   accept;
+  logic   raise;
+  logic   take;
+
+  assign accept = ((state == IDLE) | ~rst_n) & transfer;
+  assign raise = rst_n & (state == START) & guard_done & core_ready_sync & ~ack_sync;
+  assign take = (state == REQUEST) & core_ready_sync & ack_sync;
+
+  // A master reset by hresetn itself can present its first transfer one cycle before the reset
+  // synchronizer releases this slave. Masters drive IDLE while in reset, so a transfer seen in
+  // reset is that first one, and it is taken as in IDLE rather than lost.
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+      ahb_hresp <= 1'b0;
+      if (transfer && !legal) begin
+        state <= ERROR;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+      end else if (transfer) begin
+        state <= START;
+        ahb_hreadyout <= 1'b0;
+      end else begin
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+      end
+    end else begin
+      case (state)
+        IDLE: begin
+          ahb_hresp <= 1'b0;
+          if (transfer) begin
+            ahb_hreadyout <= 1'b0;
+            if (!legal || (guard_done && !core_ready_sync)) begin
+              state <= ERROR;
+              ahb_hresp <= 1'b1;
+            end else begin
+              state <= START;
+            end
+          end
+        end
+        START: begin
+          if (guard_done && !core_ready_sync) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (raise) begin
+            state <= REQUEST;
+            req <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (!core_ready_sync) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+            req <= 1'b0;
+          end else if (ack_sync) begin
+            req <= 1'b0;
+            if (ack_err) begin
+              state <= ERROR;
+              ahb_hresp <= 1'b1;
+            end else begin
+              state <= IDLE;
+              ahb_hreadyout <= 1'b1;
+            end
+          end
+        end
+        ERROR: begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Request fields
+  // Address and data are not reset. They change only when a request is raised, so a request
+  // withdrawn by a fabric reset keeps stable fields while the core may still be taking it.
+  logic [11:0] pending_addr;
+  logic        pending_write;
+
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      pending_addr <= ahb_haddr;
+      pending_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (raise) begin
+      req_addr <= pending_addr;
+      req_write <= pending_write;
+      req_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Read data
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      ahb_hrdata <= '0;
+    end else if (take && !ack_err && !req_write) begin
+      ahb_hrdata <= ack_rdata;
+    end
+  end
+
+endmodule
