@@ -1,0 +1,205 @@
+// Lane FIFO of one direction: carries PHY lane words from the word clock into the core clock.
+// The word side writes every word into five two-clock register files and passes a Gray write
+// pointer to the core, which reads one word per cycle while the FIFO is not empty. A decoded
+// sideband message arrives as a toggle and marks the word captured when the toggle is seen.
+// A word-domain reset is handed to the core, which holds the FIFO empty until it has seen the
+// reset released and the write pointer cleared.
+module d2d_lane_fifo (
+  input  logic         wclk,
+  input  logic         lock,
+  input  logic         rst_in_n,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic [287:0] lane_word,
+  input  logic         marker_toggle,
+  output logic         word_valid,
+  output logic [287:0] word,
+  output logic         word_marker,
+  output logic         word_restart,
+  output logic         word_in_reset
+);
+
+  // Word-domain reset
+  logic word_reset_source_n;
+  logic word_rst_n;
+
+  assign word_reset_source_n = rst_in_n & (lock | test_mode);
+
+  d2d_rst_sync u_word_rst_sync (
+    .clk      (wclk),
+    .rst_in_n (word_reset_source_n),
+    .test_mode(test_mode),
+    .rst_out_n(word_rst_n)
+  );
+
+  // Pin register
+  logic [287:0] lane_q;
+
+  always_ff @(posedge wclk) begin
+    lane_q <= lane_word;
+  end
+
+  // Marker toggle into the word domain
+  // The synchronizer is not reset: a word reset must not make the toggle look changed after release.
+  logic toggle_sync;
+  logic toggle_seen;
+  logic marker;
+
+  d2d_sync #(.WIDTH(1)) u_marker_sync (
+    .clk  (wclk),
+    .rst_n(1'b1),
+    .d    (marker_toggle),
+    .q    (toggle_sync)
+  );
+
+  always_ff @(posedge wclk) begin
+    toggle_seen <= toggle_sync;
+  end
+
+  assign marker = toggle_sync ^ toggle_seen;
+
+  // Write pointer, cleared on every word-clock edge in reset
+  logic [6:0] write_count;
+  logic [6:0] write_count_next;
+  logic [6:0] write_gray;
+
+  assign write_count_next = write_count + 7'd1;
+
+  always_ff @(posedge wclk) begin
+    if (!word_rst_n) begin
+      write_count <= '0;
+      write_gray <= '0;
+    end else begin
+      write_count <= write_count_next;
+      write_gray <= write_count_next ^ (write_count_next >> 1);
+    end
+  end
+
+  // Storage
+  logic [319:0] write_data;
+  logic         read_enable;
+  logic [6:0]   read_count;
+  // Columns 319:289 are written with zeros and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [319:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_data = {31'd0, marker, lane_q};
+
+  d2d_fifo_ram u_ram (
+    .wclk (wclk),
+    .wen  (word_rst_n),
+    .waddr(write_count[5:0]),
+    .wdata(write_data),
+    .rclk (clk),
+    .ren  (read_enable),
+    .raddr(read_count[5:0]),
+    .rdata(read_data)
+  );
+
+  // Crossings into the core
+  logic [6:0] write_gray_sync;
+  logic       word_running;
+
+  d2d_sync #(.WIDTH(7)) u_pointer_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (write_gray),
+    .q    (write_gray_sync)
+  );
+
+  d2d_sync #(.WIDTH(1)) u_reset_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (word_rst_n),
+    .q    (word_running)
+  );
+
+  // Reset handshake
+  // While the word domain reads as in reset, pointer_zero_seen follows the last pointer sample,
+  // so a stale pointer of a stopped word clock, or the synchronizer's own reset value, is
+  // replaced by the cleared pointer before the hold ends.
+  logic hold;
+  logic pointer_zero;
+  logic pointer_zero_seen;
+  logic restart_request;
+
+  assign pointer_zero = (write_gray_sync == 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b1;
+      pointer_zero_seen <= 1'b0;
+      restart_request <= 1'b0;
+    end else begin
+      restart_request <= !word_running && !hold;
+      if (!word_running) begin
+        hold <= 1'b1;
+        pointer_zero_seen <= pointer_zero;
+      end else if (hold && (pointer_zero_seen || pointer_zero)) begin
+        hold <= 1'b0;
+      end
+    end
+  end
+
+  // Read pointer
+  logic [6:0] read_gray;
+  logic [6:0] read_count_next;
+  logic       empty;
+
+  assign empty = (read_gray == write_gray_sync);
+  assign read_enable = word_running && !hold && !empty;
+  assign read_count_next = read_count + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold) begin
+      read_count <= '0;
+      read_gray <= '0;
+    end else if (read_enable) begin
+      read_count <= read_count_next;
+      read_gray <= read_count_next ^ (read_count_next >> 1);
+    end
+  end
+
+  // Read data register
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      word_valid <= 1'b0;
+      word_marker <= 1'b0;
+      word_restart <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+      word_valid <= read_pending;
+      word_marker <= read_pending && read_data[288];
+      word_restart <= restart_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= read_data[287:0];
+  end
+
+  assign word_in_reset = hold;
+
+  // Overflow check
+  // The core reads a word in every cycle in which the FIFO is not empty, and the word clock is
+  // never faster than the core clock (1000 ps against 740.7 ps, equal at the peak run), so the
+  // fill stays at the crossing latency of a few words and never reaches the 64 entries.
+  logic [6:0] write_count_sync;
+  logic [6:0] fill;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      write_count_sync[i] = ^(write_gray_sync >> i);
+    end
+  end
+
+  assign fill = write_count_sync - read_count;
+
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) (word_running && !hold) |-> (fill <= 7'd64));
+
+endmodule

@@ -1,0 +1,43 @@
+// Project model of the kit macro fakeregfile_64x64 (two clocks, overwrite on write)
+module fakeregfile_64x64 (
+  rclk,
+  wclk,
+  wen_in,
+  ren_in,
+  raddr_in,
+  waddr_in,
+  wdata_in,
+  wmask_in,
+  rdata_out
+);
+
+  input         rclk;
+  input         wclk;
+  input         wen_in;
+  input         ren_in;
+  input  [5:0]  raddr_in;
+  input  [5:0]  waddr_in;
+  input  [63:0] wdata_in;
+  input  [63:0] wmask_in;
+  output [63:0] rdata_out;
+
+  reg [63:0] mem [0:63];
+  reg [63:0] rdata_q;
+
+  // Write port
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port, data held between reads
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_q <= mem[raddr_in];
+    end
+  end
+
+  assign rdata_out = rdata_q;
+
+endmodule

@@ -1,0 +1,59 @@
+#!/bin/sh
+# Unit tests of the lane path under the simulator; exits non-zero on any failure
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${LANE_TEST_DIR:-$root/build/rtl_lane/unit}
+cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mkdir -p "$out"
+failures=0
+
+rtl=$root/rtl
+fifo="$rtl/d2d_sync.sv $rtl/d2d_rst_sync.sv $rtl/d2d_fifo_ram.sv $root/tb/models/fakeregfile_64x64.v $rtl/d2d_lane_fifo.sv"
+
+# run NAME EXPECT FILES..: EXPECT is pass, or the text a failing run must report
+run() {
+  name=$1
+  expect=$2
+  shift 2
+  log=$out/$name.log
+  poppy sim "$@" --top "$name" --seed 1 > "$log" 2>&1
+  status=$?
+  if [ "$expect" = pass ]; then
+    if [ $status -eq 0 ] && grep -q "^$name: PASS" "$log"; then
+      echo "PASS $name: $(grep "^$name: PASS" "$log" | head -1)"
+    else
+      echo "FAIL $name (exit $status, log $log)"
+      failures=$((failures + 1))
+    fi
+  else
+    if [ $status -ne 0 ] && grep -q "$expect" "$log"; then
+      echo "PASS $name: failed as it must ($expect)"
+    else
+      echo "FAIL $name: the run did not fail with $expect (exit $status, log $log)"
+      failures=$((failures + 1))
+    fi
+  fi
+}
+
+if [ ! -f "$cell_models" ]; then
+  echo "FAIL wrappers_tb: kit cell models not found at $cell_models"
+  failures=$((failures + 1))
+else
+  run wrappers_tb pass "$rtl/d2d_clkgate.sv" "$rtl/d2d_clkmux.sv" "$rtl/d2d_rst_sync.sv" "$rtl/d2d_sync.sv" "$cell_models" \
+    "$root/tests/unit/lane/wrappers_tb.sv"
+fi
+run fifo_ram_tb pass "$rtl/d2d_fifo_ram.sv" "$root/tb/models/fakeregfile_64x64.v" "$root/tests/unit/lane/fifo_ram_tb.sv"
+run lane_fifo_tb pass $fifo "$root/tests/unit/lane/lane_fifo_tb.sv"
+run lane_fifo_overflow_tb overflow_check $fifo "$root/tests/unit/lane/lane_fifo_overflow_tb.sv"
+run deskew_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_deskew.sv" "$root/tests/unit/lane/deskew_tb.sv"
+run lane_map_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_tb.sv"
+run descramble_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_descramble.sv" "$root/tests/unit/lane/descramble_tb.sv"
+run marker_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
+  "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/marker_tb.sv"
+
+if [ $failures -ne 0 ]; then
+  echo "lane unit tests: $failures failed"
+  exit 1
+fi
+echo "lane unit tests: all passed"
