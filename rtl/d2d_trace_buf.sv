@@ -155,7 +155,7 @@ module d2d_trace_buf (
   logic [11:0]      beat_address;
   logic             commit_flit;
   logic             drop_flit;
-  logic             read_grant;
+  logic             read_valid_q;
 
   assign p_valid = line_valid_q[DELAY-1];
   assign p_first = line_first_q[DELAY-1];
@@ -202,10 +202,12 @@ module d2d_trace_buf (
       if (commit_flit) begin
         base_q <= advance(base_q, 3'd3, 2'd1);
       end
+      // A drained address is counted free one cycle after its read, from read_valid_q, which keeps
+      // the grant logic out of this adder; the late count only delays an accept.
       if (commit_flit) begin
-        free_q <= free_q + {10'd0, read_grant} - FLIT_SPACE;
+        free_q <= free_q + {10'd0, read_valid_q} - FLIT_SPACE;
       end else begin
-        free_q <= free_q + {10'd0, read_grant};
+        free_q <= free_q + {10'd0, read_valid_q};
       end
       if (commit_flit) begin
         loss_q <= '0;
@@ -237,7 +239,7 @@ module d2d_trace_buf (
     end
   end
 
-  // Metadata holding register
+  // Metadata register
   logic             meta_valid_q;
   logic [7:0]       meta_row_q;
   logic [BANKS-1:0] meta_bank_q;
@@ -263,8 +265,11 @@ module d2d_trace_buf (
     meta_data[111:96] = loss_q;
   end
 
+  // The metadata beat is written in the cycle after its flit's last beat leaves the write stage.
+  // The data write of that cycle is beat 7 of the same flit, one address below and so in another
+  // bank: the metadata write never meets the data write and never has to wait.
   assign meta_address = advance(base_q, 3'd2, 2'd1);
-  assign meta_write = meta_valid_q & ~|(meta_bank_q & w_bank_q & {BANKS{w_valid_q}});
+  assign meta_write = meta_valid_q;
 
   always_ff @(posedge clk) begin
     if (commit_flit) begin
@@ -278,10 +283,8 @@ module d2d_trace_buf (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_valid_q <= 1'b0;
-    end else if (commit_flit) begin
-      meta_valid_q <= 1'b1;
-    end else if (meta_write) begin
-      meta_valid_q <= 1'b0;
+    end else begin
+      meta_valid_q <= commit_flit;
     end
   end
 
@@ -289,8 +292,8 @@ module d2d_trace_buf (
   logic [11:0]      drain_q;
   logic [11:0]      commit_q;
   logic [2:0]       queue_count_q;
-  logic             read_valid_q;
   logic [BANKS-1:0] read_bank_q;
+  logic             read_grant;
   logic [BANKS-1:0] drain_bank;
   logic             read_want;
   logic             read_blocked;
@@ -446,6 +449,6 @@ module d2d_trace_buf (
   a_hit_not_early: assert property (@(posedge clk) disable iff (!rst_n) hit_valid |-> ~res_hit_known_q | flit_end);
   a_status_not_early: assert property (@(posedge clk) disable iff (!rst_n) status.valid |-> ~res_status_known_q | flit_end);
   a_replay_not_early: assert property (@(posedge clk) disable iff (!rst_n) replay.valid |-> ~res_replay_known_q | flit_end);
-  a_meta_free: assert property (@(posedge clk) disable iff (!rst_n) commit_flit |-> ~meta_valid_q | meta_write);
+  a_meta_bank_free: assert property (@(posedge clk) disable iff (!rst_n) meta_valid_q |-> ~|(meta_bank_q & w_bank_q & {BANKS{w_valid_q}}));
 
 endmodule

@@ -182,7 +182,9 @@ module tb_match_bank;
     end
   endtask
 
-  task automatic add_flit(input int dir, input logic sync, input int gap, input int stop_at, input logic abort_pulse);
+  // A truncated flit ends at beat stop_at with an abort pulse, or directly before the next first
+  // beat; with orphan set, the beats after the abort still arrive and must be ignored
+  task automatic add_flit(input int dir, input logic sync, input int gap, input int stop_at, input logic abort_pulse, input logic orphan = 1'b0);
     for (int j = 0; j < 8; j++) begin
       beat_t b;
       if (j == stop_at) begin
@@ -191,7 +193,9 @@ module tb_match_bank;
           b.abort = 1'b1;
           stream[dir].push_back(b);
         end
-        return;
+        if (!orphan) begin
+          return;
+        end
       end
       b = '0;
       b.valid = 1'b1;
@@ -199,6 +203,9 @@ module tb_match_bank;
       b.last = (j == 7);
       b.index = 3'(j);
       b.sync = sync;
+      if (orphan && j > stop_at) begin
+        b.first = 1'b0;
+      end
       b.data = pool[$urandom_range(3)];
       if ($urandom_range(3) == 0) begin
         b.data[$urandom_range(255)] ^= 1'b1;
@@ -300,6 +307,43 @@ module tb_match_bank;
     end
   endtask
 
+  // Directed check: a matcher enabled for B only is active, and an aborted flit leaves the
+  // direction idle, so a cleared enable is no longer active without a new flit
+  task automatic check_active_after_abort();
+    beat_t b;
+    cfg <= '0;
+    @(posedge clk);
+    cfg[1].dir_enable <= 2'b10;
+    cfg[1].enable <= 1'b1;
+    cfg[1].beat_select <= 8'hFF;
+    repeat (4) @(posedge clk);
+    if (active[1] !== 1'b1) begin
+      $display("ERROR: matcher 1 enabled for B only is not active");
+      errors++;
+    end
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int j = 0; j < 3; j++) begin
+        b = '0;
+        b.valid = 1'b1;
+        b.first = (j == 0);
+        b.index = 3'(j);
+        b.sync = 1'b1;
+        b.data = pool[1];
+        stream[dir].push_back(b);
+      end
+      b = '0;
+      b.abort = 1'b1;
+      stream[dir].push_back(b);
+    end
+    repeat (12) @(posedge clk);
+    cfg[1].enable <= 1'b0;
+    repeat (4) @(posedge clk);
+    if (active[1] !== 1'b0) begin
+      $display("ERROR: matcher 1 still active after an aborted flit and a cleared enable");
+      errors++;
+    end
+  endtask
+
   initial begin
     for (int i = 0; i < 4; i++) begin
       pool[i] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -314,6 +358,7 @@ module tb_match_bank;
     repeat (2) @(posedge clk);
 
     check_enable_at_flit_start();
+    check_active_after_abort();
 
     // Random traffic with live configuration changes
     for (int k = 0; k < N; k++) begin
@@ -324,7 +369,7 @@ module tb_match_bank;
         int kind;
         kind = $urandom_range(9);
         if (kind == 0) begin
-          add_flit(dir, 1'b1, $urandom_range(1), $urandom_range(1, 7), 1'b1);
+          add_flit(dir, 1'b1, $urandom_range(1), $urandom_range(1, 7), 1'b1, $urandom_range(1));
         end else if (kind == 1) begin
           add_flit(dir, 1'b1, 0, $urandom_range(1, 7), 1'b0);
         end else if (kind == 2) begin

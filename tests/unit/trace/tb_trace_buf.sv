@@ -283,7 +283,7 @@ module tb_trace_buf;
 
   // A flit of 8 beats with gap idle cycles after each beat but the last; a truncated flit ends at
   // beat stop_at, with an abort pulse or followed directly by the next first beat
-  task automatic add_flit(input logic keep, input int gap_max, input int stop_at, input logic abort_pulse);
+  task automatic add_flit(input logic keep, input int gap_max, input int stop_at, input logic abort_pulse, input logic orphan = 1'b0);
     flit_t f;
     f = make_flit(keep);
     for (int j = 0; j < 8; j++) begin
@@ -294,11 +294,13 @@ module tb_trace_buf;
           b.abort = 1'b1;
           stream.push_back(b);
         end
-        return;
+        if (!orphan) begin
+          return;
+        end
       end
       b = '0;
       b.valid = 1'b1;
-      b.first = (j == 0);
+      b.first = (j == 0) && !(orphan && j > stop_at);
       b.last = (j == 7);
       b.index = 3'(j);
       b.sync = f.status.sync;
@@ -310,6 +312,9 @@ module tb_trace_buf;
           stream.push_back('0);
         end
       end
+    end
+    if (stop_at < 8) begin
+      return;
     end
     planned.push_back(f);
   endtask
@@ -452,7 +457,7 @@ module tb_trace_buf;
       end
       kind = $urandom_range(19);
       if (kind == 0) begin
-        add_flit(1'b1, 1, $urandom_range(1, 7), 1'b1);
+        add_flit(1'b1, 1, $urandom_range(1, 7), 1'b1, $urandom_range(1));
       end else if (kind == 1) begin
         add_flit(1'b1, 0, $urandom_range(1, 7), 1'b0);
       end else begin
