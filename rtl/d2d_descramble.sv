@@ -1,5 +1,6 @@
 // Descrambler of one direction: one 23-bit LFSR per beat lane, advanced 8 steps per valid beat.
 // A beat that comes with lfsr_reset is descrambled with the seeds, and the LFSRs continue from there.
+// The data of beats without valid is passed through a keystream as well and means nothing.
 module d2d_descramble (
   input  logic           clk,
   input  logic           rst_n,
@@ -28,19 +29,22 @@ module d2d_descramble (
   endfunction
 
   logic [LANES-1:0][22:0] state;
-  logic [LANES-1:0][22:0] current;
   logic [255:0]           keystream;
 
   // Within 8 steps the output bit s[22] walks down s[22:15], so UI k uses bit 22 - k
+  logic [22:0] seed;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      current[i] = lfsr_reset ? lane_seed(5'(i)) : state[i];
+      seed = lane_seed(5'(i));
       for (int k = 0; k < 8; k++) begin
-        keystream[8*i + k] = current[i][22 - k];
+        keystream[8*i + k] = lfsr_reset ? seed[22 - k] : state[i][22 - k];
       end
     end
   end
 
+  // The state after a reseeding beat is a constant, chosen last so that lfsr_reset drives only
+  // the final multiplexer of each state bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < LANES; i++) begin
@@ -48,7 +52,7 @@ module d2d_descramble (
       end
     end else if (beat_in.valid) begin
       for (int i = 0; i < LANES; i++) begin
-        state[i] <= advance8(current[i]);
+        state[i] <= lfsr_reset ? advance8(lane_seed(5'(i))) : advance8(state[i]);
       end
     end
   end
@@ -74,7 +78,7 @@ module d2d_descramble (
   end
 
   always_ff @(posedge clk) begin
-    beat_out.data <= beat_in.data ^ (beat_in.valid ? keystream : 256'd0);
+    beat_out.data <= beat_in.data ^ keystream;
   end
 
 endmodule

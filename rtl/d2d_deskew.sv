@@ -24,16 +24,13 @@ module d2d_deskew (
   localparam int LANES = 36;
   localparam int VALID_LANE = 34;
 
-  // Select clamp: values above 16 read as 16
-  function automatic logic [4:0] clamp_select(input logic [4:0] value);
-    clamp_select = (value[4] && (value[3:0] != 4'd0)) ? 5'd16 : value;
-  endfunction
-
-  // One bit of a lane's window, counted from the oldest word
-  function automatic logic lane_window(input logic [7:0] newest, input logic [7:0] middle, input logic [7:0] oldest, input logic [4:0] position);
-    logic [23:0] window;
-    window = {newest, middle, oldest};
-    lane_window = window[position];
+  // Bit k of a deskewed lane: W[k + s], where any select of 16 and above reads as 16
+  function automatic logic lane_bit(input logic [23:0] window, input int k, input logic [4:0] select);
+    if (select[4]) begin
+      lane_bit = window[k + 16];
+    end else begin
+      lane_bit = window[5'(k) + {1'b0, select[3:0]}];
+    end
   endfunction
 
   // Override commit
@@ -41,7 +38,6 @@ module d2d_deskew (
   logic         pending_enable;
   logic [179:0] pending_skew;
   logic [4:0]   pending_words;
-  logic [179:0] override_skew;
   logic         override_active;
   logic         apply;
 
@@ -67,9 +63,6 @@ module d2d_deskew (
     if (ovr_commit) begin
       pending_skew <= ovr_skew;
     end
-    if (apply) begin
-      override_skew <= pending_skew;
-    end
   end
 
   // Window
@@ -87,16 +80,26 @@ module d2d_deskew (
 
   // First-word check on the incoming word with the selects in use
   // The valid lane is deskewed once more here from the window as it will be after this word,
-  // so that the word found is the first one to use the committed selects.
-  (* keep *) logic [4:0] valid_select_q;
+  // so that the word found is the first one to use the committed selects. Its select is kept
+  // one-hot, and the code is compared at every offset beforehand, to keep this path short.
+  (* keep *) logic [16:0] valid_onehot_q;
   logic [23:0] valid_window_next;
-  logic [7:0]  valid_code_next;
+  logic [16:0] code_match;
+
+  function automatic logic [16:0] select_onehot(input logic [4:0] select);
+    select_onehot = '0;
+    if (select[4]) begin
+      select_onehot[16] = 1'b1;
+    end else begin
+      select_onehot[{1'b0, select[3:0]}] = 1'b1;
+    end
+  endfunction
 
   assign valid_window_next = {in_word[8*VALID_LANE +: 8], newest_q[8*VALID_LANE +: 8], middle_q[8*VALID_LANE +: 8]};
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      valid_code_next[k] = valid_window_next[5'(k) + valid_select_q];
+    for (int offset = 0; offset < 17; offset++) begin
+      code_match[offset] = (valid_window_next[offset +: 8] == d2d_pkg::VALID_FIRST);
     end
   end
 
@@ -113,29 +116,25 @@ module d2d_deskew (
     end
   end
 
-  assign first_code_next = (window_fill == 2'd2) && (valid_code_next == d2d_pkg::VALID_FIRST);
+  assign first_code_next = (window_fill == 2'd2) && ((code_match & valid_onehot_q) != 17'd0);
   assign apply = pending && !ovr_commit && in_valid && (first_code_next || (pending_words == 5'd16));
 
-  // Selects, one register per lane, loaded with the window
-  (* keep *) logic [LANES-1:0][4:0] select_q;
-  logic [LANES-1:0][4:0] select_next;
+  // Selects, two copies per lane (one for each half of its bits), loaded with the window
+  // They follow the PHY's selects, take the committed ones when a commit applies, and hold
+  // while the override is in effect.
+  (* keep *) logic [LANES-1:0][4:0] select_low_q;
+  (* keep *) logic [LANES-1:0][4:0] select_high_q;
+  logic [179:0] select_next;
+  logic         select_load;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      if (apply && pending_enable) begin
-        select_next[l] = clamp_select(pending_skew[5*l +: 5]);
-      end else if (apply || !override_active) begin
-        select_next[l] = clamp_select(cfg_skew[5*l +: 5]);
-      end else begin
-        select_next[l] = clamp_select(override_skew[5*l +: 5]);
-      end
-    end
-  end
+  assign select_next = (apply && pending_enable) ? pending_skew : cfg_skew;
+  assign select_load = in_valid && (apply || !override_active);
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      select_q <= select_next;
-      valid_select_q <= select_next[VALID_LANE];
+    if (select_load) begin
+      select_low_q <= select_next;
+      select_high_q <= select_next;
+      valid_onehot_q <= select_onehot(select_next[5*VALID_LANE +: 5]);
     end
   end
 
@@ -166,11 +165,16 @@ module d2d_deskew (
 
   // Deskew multiplexers
   logic [287:0] deskewed;
+  logic [23:0]  lane_window;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < 8; k++) begin
-        deskewed[8*l + k] = lane_window(newest_q[8*l +: 8], middle_q[8*l +: 8], oldest_q[8*l +: 8], 5'(k) + select_q[l]);
+      lane_window = {newest_q[8*l +: 8], middle_q[8*l +: 8], oldest_q[8*l +: 8]};
+      for (int k = 0; k < 4; k++) begin
+        deskewed[8*l + k] = lane_bit(lane_window, k, select_low_q[l]);
+      end
+      for (int k = 4; k < 8; k++) begin
+        deskewed[8*l + k] = lane_bit(lane_window, k, select_high_q[l]);
       end
     end
   end

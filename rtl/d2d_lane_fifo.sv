@@ -78,6 +78,7 @@ module d2d_lane_fifo (
 
   // Storage
   logic [319:0] write_data;
+  logic         read_on;
   logic         read_enable;
   logic [6:0]   read_count;
   // Columns 319:289 are written with zeros and never read
@@ -93,7 +94,7 @@ module d2d_lane_fifo (
     .waddr(write_count[5:0]),
     .wdata(write_data),
     .rclk (clk),
-    .ren  (read_enable),
+    .ren  (read_on),
     .raddr(read_count[5:0]),
     .rdata(read_data)
   );
@@ -148,8 +149,11 @@ module d2d_lane_fifo (
   logic [6:0] read_count_next;
   logic       empty;
 
+  // The macros read in every cycle out of hold, so that the empty compare drives only the
+  // pointer. A read of an empty FIFO may meet a write to the same entry and is discarded.
   assign empty = (read_gray == write_gray_sync);
-  assign read_enable = word_running && !hold && !empty;
+  assign read_on = word_running && !hold;
+  assign read_enable = read_on && !empty;
   assign read_count_next = read_count + 7'd1;
 
   always_ff @(posedge clk) begin

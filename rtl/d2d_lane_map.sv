@@ -243,9 +243,21 @@ module d2d_lane_map (
     end
   end
 
+  // Map reload, one cycle after a reset or restart
+  // The reload is registered to keep the restart's fan-out off the switch path. No word can come
+  // in the cycle after a restart, because the FIFO holds for several cycles after it; the
+  // assertion below checks that.
+  logic reload;
+
+  always_ff @(posedge clk) begin
+    reload <= !rst_n || in_restart;
+  end
+
+  restart_gap : assert property (@(posedge clk) disable iff (!rst_n) in_restart |=> !in_valid);
+
   // Map registers
   always_ff @(posedge clk) begin
-    if (!rst_n || in_restart) begin
+    if (reload) begin
       active_map <= cfg_map;
       for (int i = 0; i < LOGICAL_LANES; i++) begin
         shift_active[i] <= lane_shift(cfg_map.repair, i);
@@ -264,7 +276,7 @@ module d2d_lane_map (
 
   // Armed message, copied from the sideband decoder when its marked word passes
   always_ff @(posedge clk) begin
-    if (!rst_n || in_restart) begin
+    if (reload) begin
       armed <= 1'b0;
       armed_retrain <= 1'b0;
       map_armed <= '0;

@@ -77,7 +77,7 @@ module descramble_tb;
     @(posedge clk);
     #1;
     checked++;
-    if (beat_out.valid !== valid || beat_out.data !== want) begin
+    if (beat_out.valid !== valid || (valid && beat_out.data !== want)) begin
       errors++;
       if (errors < 5) begin
         $error("beat %0d: valid %b data %h, expected valid %b data %h", checked, beat_out.valid, beat_out.data, valid, want);

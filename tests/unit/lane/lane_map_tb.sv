@@ -354,6 +354,7 @@ module lane_map_tb;
     e.lost = 1'b1;
     cfg_map = map_of(2'b00, 12, 4);
     cycle(1'b0, '0, 1'b0, 1'b1, 1'b0, e, "restart");
+    cycle(1'b0, '0, 1'b0, 1'b0, 1'b0, nothing(), "after restart");
     if (active_map !== cfg_map || sync !== 1'b0) begin
       errors++;
       $error("after restart: map %h sync %b", active_map, sync);
@@ -365,6 +366,7 @@ module lane_map_tb;
     // Restart between flits: no loss counted
     e = nothing();
     cycle(1'b0, '0, 1'b0, 1'b1, 1'b0, e, "restart between flits");
+    cycle(1'b0, '0, 1'b0, 1'b0, 1'b0, nothing(), "after restart");
     arm('0, 1'b1);
     send_flit(current, 1'b1, 1'b1, -1, "second retrain exit");
 
@@ -441,6 +443,7 @@ module lane_map_tb;
     e.abort = 1'b1;
     e.lost = 1'b1;
     cycle(1'b0, '0, 1'b0, 1'b1, 1'b0, e, "restart in degrade flit");
+    cycle(1'b0, '0, 1'b0, 1'b0, 1'b0, nothing(), "after restart");
     current = cfg_map;
     send_flit(current, 1'b0, 1'b0, -1, "cfg map again");
 
@@ -457,6 +460,7 @@ module lane_map_tb;
     @(posedge clk);
     #1;
     rst_n = 1'b1;
+    cycle(1'b0, '0, 1'b0, 1'b0, 1'b0, nothing(), "after core reset");
     if (active_map !== cfg_map || sync !== 1'b0 || beat.valid !== 1'b0) begin
       errors++;
       $error("after core reset: map %h sync %b", active_map, sync);
