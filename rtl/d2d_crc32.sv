@@ -1,0 +1,122 @@
+// CRC-32 (32'h04C11DB7, start 32'hFFFFFFFF, most significant bit first, no
+// reflection, no final XOR) over one 256-bit beat per cycle, bytes taken in order
+// 0 to 31, with each byte whose enable is low taken as zero. Stage one registers
+// the beat's own contribution, stage two folds it into the running value shifted
+// by 256 bit times, so `crc` covers every beat taken up to two cycles before.
+module d2d_crc32 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         beat_valid,
+  input  logic         beat_first,
+  input  logic [255:0] beat_data,
+  input  logic [31:0]  byte_enable,
+  output logic [31:0]  crc
+);
+
+  localparam logic [31:0] POLY = 32'h04C11DB7;
+  localparam logic [31:0] START = 32'hFFFFFFFF;
+
+  // Bit j of DATA_MATRIX[i] set when data bit j feeds crc bit i, from a zero start
+  function automatic logic [31:0][255:0] data_matrix();
+    logic [31:0][255:0] state;
+    logic [255:0] feedback;
+    state = '0;
+    for (int m = 0; m < 32; m++) begin
+      for (int k = 7; k >= 0; k--) begin
+        feedback = state[31];
+        feedback[8 * m + k] = ~feedback[8 * m + k];
+        for (int i = 31; i > 0; i--) begin
+          state[i] = POLY[i] ? (state[i - 1] ^ feedback) : state[i - 1];
+        end
+        state[0] = feedback;
+      end
+    end
+    return state;
+  endfunction
+
+  // Bit j of STATE_MATRIX[i] set when crc bit j feeds crc bit i after 256 bit times
+  function automatic logic [31:0][31:0] state_matrix();
+    logic [31:0][31:0] state;
+    logic [31:0] feedback;
+    for (int i = 0; i < 32; i++) begin
+      state[i] = 32'(1) << i;
+    end
+    for (int n = 0; n < 256; n++) begin
+      feedback = state[31];
+      for (int i = 31; i > 0; i--) begin
+        state[i] = POLY[i] ? (state[i - 1] ^ feedback) : state[i - 1];
+      end
+      state[0] = feedback;
+    end
+    return state;
+  endfunction
+
+  localparam logic [31:0][255:0] DATA_MATRIX = data_matrix();
+  localparam logic [31:0][31:0] STATE_MATRIX = state_matrix();
+
+  // Start value carried through 256 bit times
+  function automatic logic [31:0] start_shifted();
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++) begin
+      value[i] = ^(START & STATE_MATRIX[i]);
+    end
+    return value;
+  endfunction
+
+  localparam logic [31:0] START_SHIFTED = start_shifted();
+
+  // Stage one: contribution of the beat
+  logic [255:0] data_masked;
+  logic [31:0]  contribution;
+  logic [31:0]  contribution_q;
+  logic         valid_q;
+  logic         first_q;
+
+  always_comb begin
+    for (int m = 0; m < 32; m++) begin
+      data_masked[8 * m +: 8] = beat_data[8 * m +: 8] & {8{byte_enable[m]}};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      contribution[i] = ^(data_masked & DATA_MATRIX[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+    end else begin
+      valid_q <= beat_valid;
+      first_q <= beat_valid & beat_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      contribution_q <= contribution;
+    end
+  end
+
+  // Stage two: fold into the running value
+  logic [31:0] shifted;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      shifted[i] = ^(crc & STATE_MATRIX[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc <= START;
+    end else if (first_q) begin
+      crc <= START_SHIFTED ^ contribution_q;
+    end else if (valid_q) begin
+      crc <= shifted ^ contribution_q;
+    end
+  end
+
+endmodule
