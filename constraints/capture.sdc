@@ -1,0 +1,129 @@
+# d2dcap, scan capture mode (times in ps, capacitances in fF)
+
+# Core clock, from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Word clocks
+# The PHY keeps running its word clocks in test mode. Each clock starts at the macro's pin and
+# reaches only the lane outputs, since the clock multiplexers select clk for the word registers.
+create_clock -name wclk_a -period 1000 [get_pins u_phy/wclk_a]
+# Same for direction B
+create_clock -name wclk_b -period 1000 [get_pins u_phy/wclk_b]
+set_clock_uncertainty -setup 30 [get_clocks {wclk_a wclk_b}]
+set_clock_uncertainty -hold 8 [get_clocks {wclk_a wclk_b}]
+
+# Fabric clock, from the tester
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 300 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Mode
+# Test mode selects clk for both word domains and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# Capture: every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeram7_256x32}]
+# Same reason, late side
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeram7_256x32}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Trace ports
+set trace_inputs [get_ports {trc_a_ready trc_b_ready}]
+set trace_outputs [get_ports {trc_a_valid trc_a_data[*] trc_a_tag[*] trc_b_valid trc_b_data[*] trc_b_tag[*]}]
+set_input_delay {*}$core -max 260 $trace_inputs
+set_input_delay {*}$core -min 0 $trace_inputs
+set_output_delay {*}$core -max 260 $trace_outputs
+set_output_delay {*}$core -min 0 $trace_outputs
+
+# Cross-trigger
+set_input_delay {*}$core -max 370 [get_ports {xtrig_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {xtrig_in[*]}]
+set_output_delay {*}$core -max 370 [get_ports {xtrig_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {xtrig_out[*]}]
+
+# AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$fabric -max 1100 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1100 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+
+# Tester ports at 30% of the shift period
+# Chains 0 to 14 hold the core and both word domains, which clk clocks in test mode, and chain 15
+# holds the fabric domain, so each port counts from the clock of its chain. The resets go straight
+# to the registers in test mode and are driven like scan inputs.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] rst_n}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set fabric_scan_inputs [get_ports {scan_in[15] hresetn}]
+set fabric_scan_outputs [get_ports {scan_out[15]}]
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 3000 $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric -max 3000 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
+
+# Crossings
+# The word synchronizers need no exception here: both of their sides take clk, through two trees,
+# and are timed for setup and hold like any other path. The crossings below are bounded from the
+# launching register's clock pin, one destination period, with hold cut.
+proc sync_inputs {args} {
+  set pins {}
+  foreach instance $args {
+    set found [get_pins "$instance.stage1_q*/D"]
+    if {![llength $found]} {
+      error "sync_inputs: no first-stage flop in $instance"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+
+# PHY lane outputs still change on the word clocks, while their registers take clk. Test patterns
+# treat them as unknown, so they are only bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks wclk_a] -through [get_pins {u_phy/lane_a[*]}]
+set_false_path -hold -from [get_clocks wclk_a] -through [get_pins {u_phy/lane_a[*]}]
+
+# Lane outputs of direction B, as for A
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks wclk_b] -through [get_pins {u_phy/lane_b[*]}]
+set_false_path -hold -from [get_clocks wclk_b] -through [get_pins {u_phy/lane_b[*]}]
+
+# Fabric into the core: clk and hclk come from separate tester channels and are not pulsed in the
+# same capture cycle, so the handshake stays a crossing. The request level:
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [sync_inputs u_csr.u_req_sync]
+set_false_path -hold -from [get_clocks hclk] -to [sync_inputs u_csr.u_req_sync]
+
+# Request fields, bounded like the request
+set request_fields [get_cells {u_ahb.req_addr* u_ahb.req_write* u_ahb.req_wdata*}]
+set_max_delay 10000 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
+set_false_path -hold -from $request_fields -to [get_clocks clk]
+
+# Core into the fabric: acknowledge and core-ready levels
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [sync_inputs u_ahb.u_ack_sync u_ahb.u_ready_sync]
+set_false_path -hold -from [get_clocks clk] -to [sync_inputs u_ahb.u_ack_sync u_ahb.u_ready_sync]
+
+# Read data and error flag, bounded like the acknowledge
+set answer_fields [get_cells {u_csr.ack_rdata* u_csr.ack_err*}]
+set_max_delay 10000 -ignore_clock_latency -from $answer_fields -to [get_clocks hclk]
+set_false_path -hold -from $answer_fields -to [get_clocks hclk]
