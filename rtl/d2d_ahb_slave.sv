@@ -93,25 +93,38 @@ module d2d_ahb_slave (
 
   assign accept = ((state == IDLE) | ~rst_n) & transfer;
   assign raise = rst_n & (state == START) & guard_done & core_ready_sync & ~ack_sync;
-  assign take = (state == REQUEST) & core_ready_sync & ack_sync;
+  assign take = (state == REQUEST) & ack_sync;
 
-  // A master reset by hresetn itself can present its first transfer one cycle before the reset
-  // synchronizer releases this slave. Masters drive IDLE while in reset, so a transfer seen in
-  // reset is that first one, and it is taken as in IDLE rather than lost.
+  // Transfers seen in reset
+  // The reset synchronizer releases this slave up to two cycles after hresetn rises, while a
+  // master can present its first transfer in the first cycle. Masters drive IDLE while in reset,
+  // so a transfer seen in reset is such a first transfer: it is taken as in IDLE, and the reset
+  // leaves the state alone in the next cycle so that the transfer is not lost.
+  logic taken_q;
+
+  always_ff @(posedge hclk) begin
+    taken_q <= ~rst_n & transfer;
+  end
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       req <= 1'b0;
-      ahb_hresp <= 1'b0;
-      if (transfer && !legal) begin
-        state <= ERROR;
+      if (transfer) begin
         ahb_hreadyout <= 1'b0;
-        ahb_hresp <= 1'b1;
-      end else if (transfer) begin
-        state <= START;
-        ahb_hreadyout <= 1'b0;
-      end else begin
+        if (!legal) begin
+          state <= ERROR;
+          ahb_hresp <= 1'b1;
+        end else begin
+          state <= START;
+          ahb_hresp <= 1'b0;
+        end
+      end else if (taken_q && state == ERROR) begin
         state <= IDLE;
         ahb_hreadyout <= 1'b1;
+      end else if (!taken_q) begin
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
       end
     end else begin
       case (state)
@@ -137,11 +150,7 @@ module d2d_ahb_slave (
           end
         end
         REQUEST: begin
-          if (!core_ready_sync) begin
-            state <= ERROR;
-            ahb_hresp <= 1'b1;
-            req <= 1'b0;
-          end else if (ack_sync) begin
+          if (ack_sync) begin
             req <= 1'b0;
             if (ack_err) begin
               state <= ERROR;

@@ -50,8 +50,7 @@ module d2d_csr #(
   localparam int WORD_MAP = 20;
 
   // Request synchronizer
-  // Not reset, so that a request still raised across a core reset is seen in the first cycle
-  // after it and answered with ERROR instead of being performed.
+  // Not reset, so that the handshake is answered while the core is in reset.
   logic req_sync;
 
   d2d_sync #(
@@ -75,14 +74,19 @@ module d2d_csr #(
   assign busy = capture_q | decode_q | execute_q;
   assign start = started & req_sync & ~ack & ~busy;
 
+  // While the core is in reset, and in the first cycle after it, ack follows the synchronized
+  // request with ack_err set: a request raised then is answered with ERROR and never performed,
+  // and a response that was already acknowledged stays as it was until req falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
       capture_q <= 1'b0;
       decode_q <= 1'b0;
       execute_q <= 1'b0;
-      ack <= 1'b0;
-      ack_err <= 1'b1;
+      ack <= req_sync;
+      if (!ack) begin
+        ack_err <= 1'b1;
+      end
       core_ready <= 1'b0;
     end else begin
       started <= 1'b1;
@@ -91,6 +95,9 @@ module d2d_csr #(
       execute_q <= decode_q;
       if (!started) begin
         ack <= req_sync;
+        if (!ack) begin
+          ack_err <= 1'b1;
+        end
       end else if (execute_q) begin
         ack <= 1'b1;
         ack_err <= decode_err;
@@ -449,10 +456,15 @@ module d2d_csr #(
     assign match_words[k] = {mask_q, pattern_q};
   end
 
-  // Event counters, 32-bit saturating
-  // A clear and an event in the same cycle leave the counter at 1.
+  // Event counters, 32-bit saturating, in two 16-bit halves
+  // The all-ones flag of each half is kept in a flop, set with the increment that makes the half
+  // all ones, so that neither the carry into the high half nor the saturation test waits for a
+  // compare. A clear and an event in the same cycle leave the counter at 1.
   logic [1:0][11:0]       events;
-  logic [1:0][11:0][31:0] count_q;
+  logic [1:0][11:0][15:0] count_low_q;
+  logic [1:0][11:0][15:0] count_high_q;
+  logic [1:0][11:0]       low_ones_q;
+  logic [1:0][11:0]       high_ones_q;
 
   assign events[0] = {
     events_a_q.sb_unknown,
@@ -487,24 +499,49 @@ module d2d_csr #(
     for (int d = 0; d < 2; d++) begin
       for (int c = 0; c < 12; c++) begin
         if (!rst_n) begin
-          count_q[d][c] <= '0;
+          count_low_q[d][c] <= '0;
+          count_high_q[d][c] <= '0;
+          low_ones_q[d][c] <= 1'b0;
+          high_ones_q[d][c] <= 1'b0;
         end else if (clear_q) begin
-          count_q[d][c] <= {31'd0, events[d][c]};
-        end else if (events[d][c] && !(&count_q[d][c])) begin
-          count_q[d][c] <= count_q[d][c] + 32'd1;
+          count_low_q[d][c] <= {15'd0, events[d][c]};
+          count_high_q[d][c] <= '0;
+          low_ones_q[d][c] <= 1'b0;
+          high_ones_q[d][c] <= 1'b0;
+        end else if (events[d][c] && !(low_ones_q[d][c] && high_ones_q[d][c])) begin
+          count_low_q[d][c] <= count_low_q[d][c] + 16'd1;
+          low_ones_q[d][c] <= (count_low_q[d][c] == 16'hFFFE);
+          if (low_ones_q[d][c]) begin
+            count_high_q[d][c] <= count_high_q[d][c] + 16'd1;
+            high_ones_q[d][c] <= (count_high_q[d][c] == 16'hFFFE);
+          end
         end
       end
     end
   end
 
   // Timestamp
+  // Two 24-bit halves, so that no carry runs through all 48 bits in one cycle. The carry flag is
+  // set one cycle ahead, in the cycle before the low half reads all ones.
+  logic [23:0] time_low_q;
+  logic [23:0] time_high_q;
+  logic        time_carry_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      timestamp <= '0;
+      time_low_q <= '0;
+      time_high_q <= '0;
+      time_carry_q <= 1'b0;
     end else begin
-      timestamp <= timestamp + 48'd1;
+      time_low_q <= time_low_q + 24'd1;
+      time_carry_q <= (time_low_q == 24'hFF_FFFE);
+      if (time_carry_q) begin
+        time_high_q <= time_high_q + 24'd1;
+      end
     end
   end
+
+  assign timestamp = {time_high_q, time_low_q};
 
   // Configuration outputs
   always_comb begin
@@ -584,7 +621,7 @@ module d2d_csr #(
       end
       dir_words[d][WORD_DESKEW_OVR + 5][19:0] = ovr_skew[d][179:160];
       for (int c = 0; c < 12; c++) begin
-        dir_words[d][WORD_COUNTER + c] = count_q[d][c];
+        dir_words[d][WORD_COUNTER + c] = {count_high_q[d][c], count_low_q[d][c]};
       end
     end
     dir_words[0][WORD_MAP][13:0] = {status_a_q.map.width, status_a_q.map.repair};
