@@ -86,10 +86,9 @@ module d2d_crc16 (
     end
   end
 
+  // Loaded in every cycle, so the valid bit stays off the long path
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      contribution_q <= contribution;
-    end
+    contribution_q <= contribution;
   end
 
   // Stage two: fold into the running value

@@ -1,15 +1,17 @@
 // CRC-32 (32'h04C11DB7, start 32'hFFFFFFFF, most significant bit first, no
 // reflection, no final XOR) over one 256-bit beat per cycle, bytes taken in order
-// 0 to 31, with each byte whose enable is low taken as zero. Stage one registers
-// the beat's own contribution, stage two folds it into the running value shifted
-// by 256 bit times, so `crc` covers every beat taken up to two cycles before.
+// 0 to 31, with bytes 1 and 2 (zero_header) or bytes 30 and 31 (zero_crc) taken
+// as zero. Stage one registers the beat's own contribution, stage two folds it
+// into the running value shifted by 256 bit times, so `crc` covers every beat
+// taken up to two cycles before. A first beat restarts from the start value.
 module d2d_crc32 (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         beat_valid,
   input  logic         beat_first,
   input  logic [255:0] beat_data,
-  input  logic [31:0]  byte_enable,
+  input  logic         zero_header,
+  input  logic         zero_crc,
   output logic [31:0]  crc
 );
 
@@ -66,21 +68,24 @@ module d2d_crc32 (
   localparam logic [31:0] START_SHIFTED = start_shifted();
 
   // Stage one: contribution of the beat
-  logic [255:0] data_masked;
-  logic [31:0]  contribution;
-  logic [31:0]  contribution_q;
-  logic         valid_q;
-  logic         first_q;
+  // The contribution is linear, so zeroed bytes are removed by adding their own
+  // contribution back. The select then acts after the XOR trees instead of ahead
+  // of them, which keeps it off the long path from the beat register.
+  localparam logic [255:0] HEADER_BYTES = 256'hFFFF << 8;
+  localparam logic [255:0] CRC_BYTES = 256'hFFFF << 240;
 
-  always_comb begin
-    for (int m = 0; m < 32; m++) begin
-      data_masked[8 * m +: 8] = beat_data[8 * m +: 8] & {8{byte_enable[m]}};
-    end
-  end
+  logic [31:0] contribution_full;
+  logic [31:0] contribution_header;
+  logic [31:0] contribution_crc;
+  logic [31:0] contribution_q;
+  logic        valid_q;
+  logic        first_q;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      contribution[i] = ^(data_masked & DATA_MATRIX[i]);
+      contribution_full[i] = ^(beat_data & DATA_MATRIX[i]);
+      contribution_header[i] = ^(beat_data & HEADER_BYTES & DATA_MATRIX[i]);
+      contribution_crc[i] = ^(beat_data & CRC_BYTES & DATA_MATRIX[i]);
     end
   end
 
@@ -95,9 +100,7 @@ module d2d_crc32 (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      contribution_q <= contribution;
-    end
+    contribution_q <= contribution_full ^ (contribution_header & {32{zero_header}}) ^ (contribution_crc & {32{zero_crc}});
   end
 
   // Stage two: fold into the running value

@@ -22,19 +22,7 @@ module d2d_replay_match (
 
   import d2d_pkg::*;
 
-  // Signature bytes taken as zero: ack/nak fields and both CRC fields
-  logic [31:0] byte_enable;
-
-  always_comb begin
-    byte_enable = '1;
-    if (beat_in.index == 3'd0) begin
-      byte_enable[2:1] = 2'b00;
-    end
-    if (beat_in.index[1:0] == 2'd3) begin
-      byte_enable[31:30] = 2'b00;
-    end
-  end
-
+  // Signature, with the ack/nak fields and both CRC fields taken as zero
   logic [31:0] signature_running;
 
   d2d_crc32 u_signature (
@@ -43,7 +31,8 @@ module d2d_replay_match (
     .beat_valid  (beat_in.valid),
     .beat_first  (beat_in.first),
     .beat_data   (beat_in.data),
-    .byte_enable (byte_enable),
+    .zero_header (beat_in.index == 3'd0),
+    .zero_crc    (beat_in.index[1:0] == 2'd3),
     .crc         (signature_running)
   );
 

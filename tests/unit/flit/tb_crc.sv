@@ -8,7 +8,8 @@ module tb_crc;
   logic         beat_valid;
   logic         beat_first;
   logic [255:0] beat_data;
-  logic [31:0]  byte_enable;
+  logic         zero_header;
+  logic         zero_crc;
   logic [15:0]  crc16;
   logic [31:0]  crc32;
 
@@ -27,7 +28,8 @@ module tb_crc;
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_data   (beat_data),
-    .byte_enable (byte_enable),
+    .zero_header (zero_header),
+    .zero_crc    (zero_crc),
     .crc         (crc32)
   );
 
@@ -83,7 +85,10 @@ module tb_crc;
         for (int m = 0; m < 32; m++) begin
           value = beat_data[8 * m +: 8];
           next16 = crc16_byte(next16, value);
-          next32 = crc32_byte(next32, byte_enable[m] ? value : 8'h00);
+          if ((zero_header && (m == 1 || m == 2)) || (zero_crc && m >= 30)) begin
+            value = 8'h00;
+          end
+          next32 = crc32_byte(next32, value);
         end
       end
       ref16[1] = ref16[0];
@@ -116,7 +121,7 @@ module tb_crc;
     end
   endtask
 
-  // Stimulus: messages of 1 to 9 beats with gaps, restarts and random byte enables
+  // Stimulus: messages of 1 to 9 beats with gaps, restarts and random zeroed bytes
   initial begin
     int seed;
     int length;
@@ -130,7 +135,8 @@ module tb_crc;
     beat_valid = 1'b0;
     beat_first = 1'b0;
     beat_data = '0;
-    byte_enable = '1;
+    zero_header = 1'b0;
+    zero_crc = 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
 
@@ -150,7 +156,8 @@ module tb_crc;
         beat_valid <= 1'b1;
         beat_first <= index == 0;
         beat_data <= {8{$urandom}};
-        byte_enable <= (message % 2 == 0) ? '1 : $urandom;
+        zero_header <= (message % 2 == 0) ? 1'b0 : 1'($urandom);
+        zero_crc <= (message % 2 == 0) ? 1'b0 : 1'($urandom);
       end
     end
     @(posedge clk);

@@ -181,6 +181,12 @@ module tb_replay;
           $error("cycle %0d: flit status missing or wrong", cycle);
           errors++;
         end
+
+        // The signature itself reaches no port, so it is compared inside
+        if (u_replay.signature !== flit.signature) begin
+          $error("cycle %0d: signature %h, expected %h", cycle, u_replay.signature, flit.signature);
+          errors++;
+        end
         outcome.due = cycle + 1;
         outcome.status = REPLAY_NONE;
         outcome.nak = flit.good && flit.flags[0] && flit.flags[1];
