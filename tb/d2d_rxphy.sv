@@ -1,0 +1,186 @@
+// Behavioural model of the PHY tap macro, driven from d2d_bench_pkg
+module d2d_rxphy (
+  output logic [287:0] lane_a,
+  output logic [287:0] lane_b,
+  output logic wclk_a,
+  output logic wclk_b,
+  output logic lock_a,
+  output logic lock_b,
+  output logic sb_a_valid,
+  output logic [63:0] sb_a_data,
+  output logic sb_b_valid,
+  output logic [63:0] sb_b_data,
+  output logic [179:0] cfg_a_skew,
+  output logic [1:0] cfg_a_width,
+  output logic [11:0] cfg_a_repair,
+  output logic [179:0] cfg_b_skew,
+  output logic [1:0] cfg_b_width,
+  output logic [11:0] cfg_b_repair,
+  input logic clk
+);
+
+  timeunit 1ps;
+  timeprecision 100fs;
+
+  import d2d_bench_pkg::*;
+
+  // Output delays of the macro's pins
+  localparam realtime LANE_DELAY = 400.0;
+  localparam realtime CLK_DELAY = 50.0;
+
+  logic [287:0] next_a;
+  logic [287:0] next_b;
+  int due_a = 0;
+  int due_b = 0;
+  int edge_due_a = 0;
+  int edge_due_b = 0;
+  int sent_a = 0;
+  int sent_b = 0;
+  int unsigned noise_state = 0;
+
+  function automatic logic [287:0] noise_word();
+    logic [287:0] word;
+    for (int i = 0; i < 9; i++) begin
+      noise_state = noise_state * 32'd1664525 + 32'd1013904223 + noise_seed;
+      word[32*i +: 32] = noise_state;
+    end
+    return word;
+  endfunction
+
+  // Outputs before any clock
+  initial begin
+    lane_a = '0;
+    lane_b = '0;
+    lock_a = 1'b0;
+    lock_b = 1'b0;
+    sb_a_valid = 1'b0;
+    sb_a_data = '0;
+    sb_b_valid = 1'b0;
+    sb_b_data = '0;
+    cfg_a_skew = '0;
+    cfg_a_width = '0;
+    cfg_a_repair = '0;
+    cfg_b_skew = '0;
+    cfg_b_width = '0;
+    cfg_b_repair = '0;
+  end
+
+  // Word clock A; it stays low while stopped
+  initial begin
+    wclk_a = 1'b0;
+    #(wclk_a_phase);
+    forever begin
+      while (wclk_a_stop) begin
+        #(wclk_a_period);
+      end
+      wclk_a = 1'b1;
+      #(wclk_a_period / 2.0);
+      wclk_a = 1'b0;
+      #(wclk_a_period / 2.0);
+    end
+  end
+
+  // Word clock B
+  initial begin
+    wclk_b = 1'b0;
+    #(wclk_b_phase);
+    forever begin
+      while (wclk_b_stop) begin
+        #(wclk_b_period);
+      end
+      wclk_b = 1'b1;
+      #(wclk_b_period / 2.0);
+      wclk_b = 1'b0;
+      #(wclk_b_period / 2.0);
+    end
+  end
+
+  // Word cycles count from the first edge after lock rises and keep counting while
+  // lock is low. Stream words and sideband indices count from the last restart.
+  always @(posedge wclk_a) begin
+    if (word_cycle_a >= 0 || lock_a) begin
+      word_cycle_a = word_cycle_a + 1;
+      if (restart_a) begin
+        restart_a = 1'b0;
+        stream_start_a = word_cycle_a;
+        restarts_a = restarts_a + 1;
+        due_a = 0;
+        edge_due_a = 0;
+        sent_a = 0;
+      end
+      while (due_a < sideband_count_a && sideband_a[due_a][95:64] <= word_cycle_a - stream_start_a) begin
+        due_a = due_a + 1;
+      end
+      if (!lock_a) begin
+        // An unlocked link sends no sideband messages of its stream
+        sent_a = due_a;
+        next_a = noise_word();
+      end else if (word_cycle_a - stream_start_a < words_a) begin
+        next_a = d2d_bench_pkg::lane_a[word_cycle_a - stream_start_a];
+      end else begin
+        next_a = '0;
+      end
+      #(LANE_DELAY);
+      lane_a = next_a;
+    end
+  end
+
+  always @(posedge wclk_b) begin
+    if (word_cycle_b >= 0 || lock_b) begin
+      word_cycle_b = word_cycle_b + 1;
+      if (restart_b) begin
+        restart_b = 1'b0;
+        stream_start_b = word_cycle_b;
+        restarts_b = restarts_b + 1;
+        due_b = 0;
+        edge_due_b = 0;
+        sent_b = 0;
+      end
+      while (due_b < sideband_count_b && sideband_b[due_b][95:64] <= word_cycle_b - stream_start_b) begin
+        due_b = due_b + 1;
+      end
+      if (!lock_b) begin
+        // An unlocked link sends no sideband messages of its stream
+        sent_b = due_b;
+        next_b = noise_word();
+      end else if (word_cycle_b - stream_start_b < words_b) begin
+        next_b = d2d_bench_pkg::lane_b[word_cycle_b - stream_start_b];
+      end else begin
+        next_b = '0;
+      end
+      #(LANE_DELAY);
+      lane_b = next_b;
+    end
+  end
+
+  // Sideband, lock and static configuration change shortly after the core clock edge.
+  // A sideband event goes out at the first clk edge after its word cycle started.
+  always @(posedge clk) begin
+    edge_due_a = due_a;
+    edge_due_b = due_b;
+    #(CLK_DELAY);
+    if (sent_a < edge_due_a) begin
+      sb_a_valid = 1'b1;
+      sb_a_data = sideband_a[sent_a][63:0];
+      sent_a = sent_a + 1;
+    end else begin
+      sb_a_valid = 1'b0;
+    end
+    if (sent_b < edge_due_b) begin
+      sb_b_valid = 1'b1;
+      sb_b_data = sideband_b[sent_b][63:0];
+      sent_b = sent_b + 1;
+    end else begin
+      sb_b_valid = 1'b0;
+    end
+    lock_a = lock_a_level;
+    lock_b = lock_b_level;
+    cfg_a_skew = d2d_bench_pkg::cfg_a_skew;
+    cfg_a_width = d2d_bench_pkg::cfg_a_width;
+    cfg_a_repair = d2d_bench_pkg::cfg_a_repair;
+    cfg_b_skew = d2d_bench_pkg::cfg_b_skew;
+    cfg_b_width = d2d_bench_pkg::cfg_b_width;
+    cfg_b_repair = d2d_bench_pkg::cfg_b_repair;
+  end
+
+endmodule
