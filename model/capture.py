@@ -140,8 +140,8 @@ class Direction:
         self.trace = []
         self.sync = False
         self.override = False
-        self.width = receiver.width
-        self.repair = receiver.repair
+        self.width = 0
+        self.repair = 0
 
     def count(self, number):
         self.counters[number] = min(self.counters[number] + 1, COUNTER_MAX)

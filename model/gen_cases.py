@@ -1,10 +1,4 @@
-"""Generates the bench's test cases in tests/cases/ from the reference model.
-
-Run from the repository root: python3 -m model.gen_cases [NAME ...]
-Every case is checked to give the same expected outputs under early and
-late register timing and with direction B shifted by -3, 0 and +3 word
-cycles against A, so no expected value depends on clock phase.
-"""
+"""Test cases of the bench, written by the reference model (python3 -m model.gen_cases)."""
 
 import os
 import random
@@ -17,7 +11,7 @@ from .run import expected
 from .transmit import Transmitter
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-LEAD = 24
+FIRST_FLIT = 24
 
 
 class Source:
@@ -165,12 +159,14 @@ MARK_B = (160 + 10, b"\x3C\xA5\x69\xF0")
 MARK_C = (96 + 20, b"\x81\x42\x24\x18\xE7")
 
 
-def line_rate_case(name, seed, peak):
+def line_rate_case(seed, peak):
     """workload and peak: both directions back to back, B four words behind A.
 
     A B flit ends four word cycles after the A flit of the same slot, so a
     NAK in B slot j arms A between A's slots j and j + 1 with four word
     cycles of margin each way, and A's slot j + 1 is the first replay.
+    The matcher markers that feed the trigger are at least 10 slots apart,
+    so the order of trigger events and the marked flit are fixed.
     """
     rng = random.Random(seed)
     cfg = {}
@@ -180,12 +176,10 @@ def line_rate_case(name, seed, peak):
     sources = make_sources(rng, cfg, {"a": 200, "b": 64})
     a, b = sources["a"], sources["b"]
     slots = 150
-    a.pad_to(LEAD - 7 - 1)
-    b.pad_to(LEAD - 7 + 4 - 1)
     a.tx.retrain_exit()
     b.tx.retrain_exit()
-    a.pad_to(LEAD)
-    b.pad_to(LEAD + 4)
+    a.pad_to(FIRST_FLIT)
+    b.pad_to(FIRST_FLIT + 4)
 
     # Replays in A after a NAK in B slot j: (slot, replays, changed replay)
     episodes = {30: (2, None), 60: (2, 1), 100: (3, None)}
@@ -202,7 +196,6 @@ def line_rate_case(name, seed, peak):
         b_marks = {20: MARK_B, 90: MARK_B, 140: MARK_B}
         map_slot = 70
     replay_queue = []
-    trigger_slots = []
     for slot in range(slots):
         if slot == map_slot:
             a.tx.map_update(0, 0x020 | 7)
@@ -277,9 +270,9 @@ def repair_case(seed):
     }
     for name, offset in (("a", 0), ("b", 5)):
         source = sources[name]
-        source.pad_to(LEAD + offset - 7 - 1)
+        source.pad_to(FIRST_FLIT + offset - 7 - 1)
         source.tx.retrain_exit()
-        source.pad_to(LEAD + offset)
+        source.pad_to(FIRST_FLIT + offset)
         for _ in range(10):
             source.original()
         for width, repair in plans[name]:
@@ -315,7 +308,7 @@ def replay_case(seed):
     b.original(nak=200)
     a.pad_to(17)
     a.tx.retrain_exit()
-    a.pad_to(LEAD)
+    a.pad_to(FIRST_FLIT)
 
     def filler(source, until):
         """Originals (each followed by 8 idle words) that end before `until`."""
@@ -388,7 +381,6 @@ def deskew_case(seed):
     """deskew: trained skews, then an override commit of A in an idle gap."""
     rng = random.Random(seed)
     cfg = {}
-    override = None
     for name in ("a", "b"):
         skew, _ = random_skew(rng, clamp_lanes=(3, 34) if name == "a" else (20,))
         cfg[name] = {"skew": skew, "width": 0, "repair": 0x020 | 4 if name == "b" else 0}
@@ -401,9 +393,9 @@ def deskew_case(seed):
     sources = make_sources(rng, cfg, {"a": 10, "b": 90})
     a, b = sources["a"], sources["b"]
     for source, offset in ((a, 0), (b, 3)):
-        source.pad_to(LEAD + offset - 8)
+        source.pad_to(FIRST_FLIT + offset - 8)
         source.tx.retrain_exit()
-        source.pad_to(LEAD + offset)
+        source.pad_to(FIRST_FLIT + offset)
     for _ in range(25):
         a.original()
         b.original()
@@ -432,12 +424,158 @@ def deskew_case(seed):
     return finish(cfg, sources, program, segments)
 
 
+
+MARK_D = (224 + 8, b"\x5E\x1D\xC0\xA7")
+
+
+def ahbcsr_case(seed):
+    """ahbcsr: register map, ERROR responses and matcher writes against traffic.
+
+    Matcher 4 is written while disabled and enabled at word cycle 950; its
+    marker only appears before 900 (no hit) and after 1060 (hit). Matcher 3
+    is disabled at 1200; its marker appears before 1150 and after 1290, and
+    its pattern is written again at 1300, after both directions have started
+    a flit with it inactive.
+    """
+    rng = random.Random(seed)
+    cfg = {"a": {"skew": random_skew(rng)[0], "width": 0, "repair": 0x020 | 11 << 0},
+           "b": {"skew": random_skew(rng)[0], "width": 2, "repair": (0x20 | 6) << 6}}
+    sources = make_sources(rng, cfg, {"a": 30, "b": 160})
+    a, b = sources["a"], sources["b"]
+    for source, offset in ((a, 0), (b, 6)):
+        source.pad_to(FIRST_FLIT + offset - 8)
+        source.tx.retrain_exit()
+        source.pad_to(FIRST_FLIT + offset)
+
+    def marks_for(index):
+        markers = []
+        if index < 1150 or index > 1290:
+            if (index // 8) % 9 == 4:
+                markers.append(MARK_C)
+        if index < 900 or index > 1060:
+            if (index // 8) % 7 == 2:
+                markers.append(MARK_D)
+        return markers
+
+    def send_until(source, until, spacing):
+        while source.index + 8 <= until:
+            source.original(markers=marks_for(source.index))
+            source.idle(spacing, fill=True)
+
+    send_until(a, 600, 3)
+    # A word with an illegal valid-lane code in an idle gap
+    a.tx.bad_valid_word(0x5A)
+    a.idle(4, fill=True)
+    send_until(a, 800, 3)
+    a.tx.sideband_word(0x55 << 56 | 0x1234)
+    send_until(a, 1600, 3)
+    send_until(b, 700, 1)
+    # A flit that ends early, then a retrain exit to restart the scramblers
+    b.original(stop_after=5)
+    b.idle(4, fill=True)
+    b.tx.retrain_exit()
+    send_until(b, 1600, 1)
+    end = max(a.index, b.index) + 100
+
+    program = [("read", 0x000), ("read", 0x030), ("read", 0x008), ("read", 0x150), ("read", 0x1D0),
+               ("read", 0x004)]
+    # Read-only registers ignore writes
+    program += [("write", 0x000, 0x12345678), ("read", 0x000), ("write", 0x008, 0xFFFF),
+                ("write", 0x120, 7), ("read", 0x120), ("write", 0x1D0, 0x3FFF), ("read", 0x1D0)]
+    # Addresses outside the map
+    for address in (0x034, 0x0FC, 0x154, 0x17C, 0x1D4, 0x1FC, 0x230, 0x23C, 0x3FC,
+                    0x700, 0x720, 0x7FC, 0x800, 0xFFC):
+        program += [("read", address), ("write", address, 0xA5A5A5A5)]
+    # Read and write back
+    program += [("write", 0x004, 6), ("read", 0x004), ("write", 0x004, 0), ("read", 0x004)]
+    program += [("write", 0x00C, 0x3A), ("read", 0x00C)]
+    for stage in range(4):
+        program += [("write", 0x010 + 4 * stage, (0x0FFF >> stage) | (1 << stage) << 16),
+                    ("write", 0x020 + 4 * stage, 0x100 * stage + 5)]
+    for stage in range(4):
+        program += [("read", 0x010 + 4 * stage), ("read", 0x020 + 4 * stage)]
+    program += [("write", 0x100, 1), ("write", 0x180, (1 << 3 | 1 << 4) << 16),
+                ("read", 0x100), ("read", 0x180)]
+    for word in range(6):
+        program.append(("write", 0x188 + 4 * word, (0x9E3779B9 * (word + 1)) & (0xFFFFFFFF if word < 5 else 0xFFFFF)))
+    for word in range(6):
+        program.append(("read", 0x188 + 4 * word))
+    program += [("read", 0x184), ("read", 0x104)]
+    # Matcher 3: programmed, enabled, then pattern and mask writes refused
+    writes, control3 = matcher_writes(3, 3, MARK_C[0] - 96, MARK_C[1], "ab")
+    program += writes + [("write", 0x20C, control3), ("read", 0x20C)]
+    program += [("write", 0x400 + 192 + 4 * 5, 0xFFFFFFFF), ("write", 0x420 + 192, 0),
+                ("read", 0x400 + 192 + 4 * 5), ("read", 0x420 + 192 + 4 * 5)]
+    program += [("read", 0x400 + 256), ("read", 0x210)]
+    # Matcher 4: written word by word while disabled, enabled later
+    writes, control4 = matcher_writes(4, 7, MARK_D[0] - 224, MARK_D[1], "ab")
+    program += [("wait", 400)] + writes
+    program += [("read", 0x400 + 256 + 4 * 2), ("read", 0x420 + 256 + 4 * 2)]
+    program += [("wait", 950), ("write", 0x210, control4)]
+    program += [("wait", 1200), ("write", 0x20C, 0), ("read", 0x20C)]
+    program += [("wait", 1300), ("write", 0x400 + 192, 0x0BADF00D), ("read", 0x400 + 192),
+                ("write", 0x400 + 256, 0x0BADF00D), ("read", 0x400 + 256)]
+    program += final_reads(end)
+    program += [("write", 0x004, 4)] + [("read", 0x120 + 4 * n) for n in range(12)]
+    program += [("read", 0x1A0 + 4 * n) for n in range(12)]
+    return finish(cfg, sources, program)
+
+
+def wrap_case(seed):
+    """wrap: both directions unfiltered at line rate until both trace buffers
+    have wrapped twice (342 kept flits of 9 beats > 2 x 1536 addresses).
+
+    B runs four word cycles behind A. A NAK in B slot j arms A between A's
+    slots j and j + 1; a NAK in A slot j arms B between B's slots j - 1
+    and j. The replays come after the sequence numbers wrapped, so they are
+    compared with the second writes of their history entries.
+    """
+    rng = random.Random(seed)
+    cfg = {name: {"skew": random_skew(rng)[0], "width": 0, "repair": 0} for name in ("a", "b")}
+    sources = make_sources(rng, cfg, {"a": 0, "b": 0})
+    a, b = sources["a"], sources["b"]
+    a.pad_to(FIRST_FLIT - 8)
+    b.pad_to(FIRST_FLIT - 4)
+    a.tx.retrain_exit()
+    b.tx.retrain_exit()
+    a.pad_to(FIRST_FLIT)
+    b.pad_to(FIRST_FLIT + 4)
+    slots = 342
+    a_queue = []
+    b_queue = []
+    for slot in range(slots):
+        nak_in_a = None
+        if slot == 320:
+            newest_b = (b.seq - 1) & 0xFF
+            nak_in_a = (newest_b - 2) & 0xFF
+            b_queue += [(nak_in_a + 1) & 0xFF, (nak_in_a + 2) & 0xFF]
+        if a_queue:
+            a.replay(a_queue.pop(0))
+        else:
+            a.original(nak=nak_in_a)
+        if b_queue:
+            b.replay(b_queue.pop(0))
+        elif slot == 300:
+            newest_a = (a.seq - 1) & 0xFF
+            nak = (newest_a - 2) & 0xFF
+            b.original(nak=nak)
+            a_queue += [(nak + 1) & 0xFF, (nak + 2) & 0xFF]
+        else:
+            b.original()
+    end = max(a.index, b.index) + 100
+    program = [("write", 0x100, 1), ("write", 0x180, 1)]
+    program += final_reads(end)
+    return finish(cfg, sources, program)
+
+
 CASES = {
-    "workload": lambda: line_rate_case("workload", 101, peak=False),
-    "peak": lambda: line_rate_case("peak", 202, peak=True),
+    "workload": lambda: line_rate_case(101, peak=False),
+    "peak": lambda: line_rate_case(202, peak=True),
     "repair": lambda: repair_case(303),
     "replay": lambda: replay_case(404),
     "deskew": lambda: deskew_case(505),
+    "ahbcsr": lambda: ahbcsr_case(606),
+    "wrap": lambda: wrap_case(707),
 }
 
 
@@ -454,6 +592,8 @@ def check_transport(stimulus, receivers):
 
 
 def generate(name, folder=CASES_DIR):
+    # expected() runs six timing assumptions and refuses a case whose
+    # outputs differ between them, so no expected value depends on phase.
     stimulus = CASES[name]()
     outcome, capture, receivers = expected(stimulus)
     check_transport(stimulus, receivers)

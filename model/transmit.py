@@ -7,7 +7,7 @@ from .scrambler import Scrambler
 
 SB_MAP_UPDATE = 0xA1
 SB_RETRAIN_EXIT = 0xA3
-MESSAGE_LEAD = 7
+MESSAGE_ADVANCE = 7
 MESSAGE_SPACING = 16
 
 
@@ -27,7 +27,7 @@ class Transmitter:
     """One direction of the link as seen at the PHY tap.
 
     Items are appended in time order. A map update or retrain exit is sent
-    `lead` word cycles before the first word of the next flit, which is the
+    `advance` word cycles before the first word of the next flit, which is the
     flit it applies to; it must also come at least one word cycle after the
     first word of the flit before.
     """
@@ -74,18 +74,18 @@ class Transmitter:
         self.sideband.append((index, word))
         self.sideband.sort()
 
-    def map_update(self, width, repair, lead=MESSAGE_LEAD):
-        self._message(map_update_word(width, repair), ("map", width, repair), lead)
+    def map_update(self, width, repair, advance=MESSAGE_ADVANCE):
+        self._message(map_update_word(width, repair), ("map", width, repair), advance)
 
-    def retrain_exit(self, lead=MESSAGE_LEAD):
-        self._message(retrain_exit_word(), ("retrain",), lead)
+    def retrain_exit(self, advance=MESSAGE_ADVANCE):
+        self._message(retrain_exit_word(), ("retrain",), advance)
 
-    def _message(self, word, action, lead):
+    def _message(self, word, action, advance):
         if self.pending is not None:
             raise StimulusError("one message in flight at a time")
-        if lead < MESSAGE_LEAD:
-            raise StimulusError("message lead below 7 word cycles")
-        self.pending = (word, action, lead)
+        if advance < MESSAGE_ADVANCE:
+            raise StimulusError("message advance below 7 word cycles")
+        self.pending = (word, action, advance)
 
     def flit(self, data, stop_after=None):
         """Send a flit (bytes as they reach the receiver, errors included).
@@ -95,8 +95,8 @@ class Transmitter:
         """
         start = self.index
         if self.pending is not None:
-            word, action, lead = self.pending
-            index = start - lead
+            word, action, advance = self.pending
+            index = start - advance
             if self.last_flit_start is not None and index < self.last_flit_start + 1:
                 raise StimulusError("message less than 1 word after the previous flit start")
             if self.last_message is not None and index < self.last_message + MESSAGE_SPACING:
