@@ -357,9 +357,9 @@ module tb_ahb;
     prev_fabric_rst_n = fabric_rst_n;
   end
 
-  // Acknowledge fields held, commit pulses, timestamp
+  // Acknowledge fields held, also across a core reset; commit pulses; timestamp
   always @(posedge clk) begin
-    if (prev_ack && ack && prev_core_rst_n && core_rst_n) begin
+    if (prev_ack && ack) begin
       check(ack_rdata === prev_ack_rdata && ack_err === prev_ack_err, "acknowledge fields stable while ack is high");
     end
     for (int d = 0; d < 2; d++) begin
@@ -908,6 +908,7 @@ module tb_ahb;
   // reset and answered OKAY read the old state, or wrote a value that the reset then cleared. One
   // started after the reset sees the reset state. One answered with ERROR has no effect.
   task automatic test_core_reset_mid_access();
+    int outcomes [3] = '{0, 0, 0};
     $display("tb_ahb: core reset in the middle of an access");
     for (int delay = 0; delay < 48; delay++) begin
       logic [31:0] rdata;
@@ -941,6 +942,7 @@ module tb_ahb;
         end
       join
       after = last_start > release_time;
+      outcomes[error ? 0 : (after ? 2 : 1)]++;
       check(!aborted, "access completes across a core reset");
       if (!write && !error) begin
         check(rdata === (after ? 32'h0 : 32'h0000_5A5A),
@@ -956,6 +958,8 @@ module tb_ahb;
       if (rdata !== 32'h0) model_write(12'h028, rdata);
       read_check(12'h00C);
     end
+    $display("tb_ahb: core reset outcomes: %0d ERROR, %0d OKAY started before the reset, %0d OKAY started after it",
+             outcomes[0], outcomes[1], outcomes[2]);
     read_all();
     check_config();
   endtask
@@ -1005,6 +1009,7 @@ module tb_ahb;
   // The fabric reset alone, with an access in flight. The core completes or drops the write; the
   // access presented in the first cycle after hresetn rises is answered normally.
   task automatic test_fabric_reset_mid_access();
+    int outcomes [3] = '{0, 0, 0};
     $display("tb_ahb: fabric reset in the middle of an access");
     write_reg(12'h010, 32'h000F_0001);
     for (int delay = 0; delay < 60; delay++) begin
@@ -1038,14 +1043,18 @@ module tb_ahb;
       read_check(12'h010);
       read_reg(12'h024, rdata);
       if (write && aborted) begin
+        outcomes[(rdata === value && value !== old_value) ? 1 : 0]++;
         check(rdata === old_value || rdata === value, "withdrawn write completed or dropped");
         model_write(12'h024, rdata);
       end else begin
+        if (!aborted) outcomes[2]++;
         check(rdata === model_word(12'h024), "register after the fabric reset");
       end
       write_reg(12'h024, 32'($urandom));
       read_check(12'h024);
     end
+    $display("tb_ahb: fabric reset outcomes: %0d withdrawn writes dropped, %0d withdrawn writes completed, %0d accesses answered before the reset",
+             outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // An access presented in the first cycle after hresetn rises, with no access before the reset
@@ -1059,6 +1068,131 @@ module tb_ahb;
       @(posedge hclk);
       if (i[0]) write_reg(12'h00C, 32'($urandom));
       else read_check(12'h00C);
+      read_check(12'h00C);
+    end
+  endtask
+
+  // Back-to-back transfers with the next address phase during the current data phase
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } transfer_t;
+
+  task automatic test_pipelined();
+    transfer_t list [$];
+    int next;
+    int current;
+    bit last_error_cycle;
+    $display("tb_ahb: pipelined transfers");
+    for (int i = 0; i < 400; i++) begin
+      transfer_t t;
+      t.write = 1'($urandom);
+      t.addr = all_addresses[$urandom_range(all_addresses.size() - 1)];
+      t.data = $urandom;
+      t.size = 3'd2;
+      if (t.addr == 12'h004) t.data[0] = 1'b0;
+      case ($urandom_range(19))
+        0: t.addr = 12'(12'h400 + 64 * N_MATCH + 4 * $urandom_range(15));
+        1: t.addr = 12'h034;
+        2: t.size = 3'($urandom_range(1));
+        3: t.addr[1:0] = 2'($urandom_range(1, 3));
+        default: ;
+      endcase
+      list.push_back(t);
+    end
+    @(posedge hclk);
+    next = 0;
+    current = -1;
+    last_error_cycle = 1'b0;
+    forever begin
+      if (next < list.size()) begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= list[next].addr;
+        ahb_hwrite <= list[next].write;
+        ahb_hsize <= list[next].size;
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      @(posedge hclk);
+      if (ahb_hready !== 1'b1) begin
+        last_error_cycle = (ahb_hresp === 1'b1);
+        continue;
+      end
+      if (current >= 0) begin
+        transfer_t t;
+        bit legal;
+        bit expect_error;
+        t = list[current];
+        legal = (t.size == 3'd2) && (t.addr[1:0] == 2'b00);
+        expect_error = !legal || !is_mapped(t.addr) || (t.write && is_refused(t.addr));
+        check(ahb_hresp === expect_error, $sformatf("pipelined response %0d to %03h", current, t.addr));
+        if (ahb_hresp === 1'b1) check(last_error_cycle, "pipelined ERROR has its first cycle");
+        if (!expect_error && t.write) model_write(t.addr, t.data);
+        if (!expect_error && !t.write) begin
+          check(ahb_hrdata === expected_read(t.addr), $sformatf("pipelined read %03h: %08h, expected %08h", t.addr, ahb_hrdata, expected_read(t.addr)));
+        end
+      end
+      last_error_cycle = 1'b0;
+      if (next >= list.size()) break;
+      current = next;
+      ahb_hwdata <= list[current].data;
+      next++;
+    end
+    ahb_hwdata <= $urandom;
+    read_all();
+    check_config();
+  endtask
+
+  // A long core reset: the access in flight completes with ERROR while the core is still in
+  // reset, later accesses get ERROR at once without a request, also right after a fabric reset
+  task automatic test_core_long_reset();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    int rises;
+    int errors_seen;
+    time released;
+    time answered;
+    $display("tb_ahb: accesses while the core is held in reset");
+    for (int i = 0; i < 4; i++) begin
+      write_reg(12'h00C, 32'h0000_0015);
+      released = 0;
+      fork
+        begin
+          ahb_transfer(i[0], 12'h00C, 32'h0000_002A, 3'd2, rdata, error, aborted, waits);
+          answered = $time;
+        end
+        begin
+          @(posedge hclk iff in_transfer);
+          #(i * hclk_period / 5 + 29);
+          rst_pin_n = 1'b0;
+        end
+      join
+      check(error && !aborted, "access in flight answered with ERROR in a core reset");
+      wait_fabric(8);
+      wait_core(8);
+      for (int j = 0; j < 4; j++) begin
+        rises = req_rises;
+        ahb_transfer(j[0], 12'h00C, 32'h0000_003F, 3'd2, rdata, error, aborted, waits);
+        check(error && waits == 1 && req_rises == rises, "ERROR at once while the core is in reset");
+      end
+      @(posedge hclk);
+      #(hclk_period / 3) hresetn = 1'b0;
+      wait_fabric(2);
+      #(hclk_period / 4) hresetn = 1'b1;
+      @(posedge hclk);
+      rises = req_rises;
+      ahb_transfer(1'b0, 12'h00C, 32'h0, 3'd2, rdata, error, aborted, waits);
+      check(error && !aborted && req_rises == rises, "ERROR after a fabric reset while the core is in reset");
+      check(rst_pin_n == 1'b0, "answers given while the core is in reset");
+      #(clk_period / 3) rst_pin_n = 1'b1;
+      model_reset();
+      wait_ready(errors_seen);
       read_check(12'h00C);
     end
   endtask
@@ -1077,6 +1211,7 @@ module tb_ahb;
     test_clear_timing();
     test_refusal();
     test_errors();
+    test_pipelined();
     test_fabric_reset_mid_access();
     test_fabric_reset_first_cycle();
     test_timestamp_carry();
@@ -1090,6 +1225,7 @@ module tb_ahb;
     read_all();
     test_core_reset_mid_access();
     test_core_reset_first_cycle();
+    test_core_long_reset();
     read_all();
     check_config();
     $display("tb_ahb: %0d checks, %0d failures", checks, failures);
