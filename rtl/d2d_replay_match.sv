@@ -3,7 +3,7 @@
 // entry's valid bit, so both are ready when the flit status arrives 3 cycles
 // after beat 7. The status then classifies the flit against the replay window
 // armed by the other direction's NAKs, and a good original writes its signature
-// and valid bit one cycle later.
+// and sets its valid bit in the cycles after.
 module d2d_replay_match (
   input  logic                        clk,
   input  logic                        rst_n,
