@@ -273,14 +273,14 @@ module d2d_csr #(
   end
 
   // Control, filter and deskew control
-  logic          trig_enable_q;
-  logic          trig_rearm_q;
-  logic          fired_q;
-  logic          clear_q;
-  logic [1:0]    keep_all_q;
-  logic [1:0][N_MATCH-1:0] keep_mask_q;
-  logic [1:0]    ovr_enable_q;
-  logic [1:0]    ovr_commit_q;
+  logic             trig_enable_q;
+  logic             trig_rearm_q;
+  logic             fired_q;
+  logic             clear_q;
+  logic [1:0]       keep_all_q;
+  logic [1:0][15:0] keep_mask_q;
+  logic [1:0]       ovr_enable_q;
+  logic [1:0]       ovr_commit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,7 +308,7 @@ module d2d_csr #(
       for (int d = 0; d < 2; d++) begin
         if (write_filter_q[d]) begin
           keep_all_q[d] <= capture_wdata[0];
-          keep_mask_q[d] <= capture_wdata[16 +: N_MATCH];
+          keep_mask_q[d] <= capture_wdata[31:16];
         end
         if (write_deskew_ctrl_q[d]) begin
           ovr_enable_q[d] <= capture_wdata[0];
@@ -329,7 +329,7 @@ module d2d_csr #(
   logic                    trig_clk;
   logic [3:0]              out_mask_q;
   logic [1:0]              last_stage_q;
-  logic [3:0][N_MATCH-1:0] stage_match_q;
+  logic [3:0][15:0]        stage_match_q;
   logic [3:0][3:0]         stage_xtrig_q;
   logic [3:0][15:0]        stage_count_q;
 
@@ -354,7 +354,7 @@ module d2d_csr #(
       end
       for (int t = 0; t < 4; t++) begin
         if (write_trig_stage_q[t]) begin
-          stage_match_q[t] <= capture_wdata[N_MATCH-1:0];
+          stage_match_q[t] <= capture_wdata[15:0];
           stage_xtrig_q[t] <= capture_wdata[19:16];
         end
         if (write_trig_count_q[t]) begin
@@ -547,13 +547,13 @@ module d2d_csr #(
   always_comb begin
     cfg_a = '0;
     cfg_a.keep_all = keep_all_q[0];
-    cfg_a.keep_mask[N_MATCH-1:0] = keep_mask_q[0];
+    cfg_a.keep_mask = keep_mask_q[0];
     cfg_a.ovr_enable = ovr_enable_q[0];
     cfg_a.ovr_commit = ovr_commit_q[0];
     cfg_a.ovr_skew = ovr_skew[0];
     cfg_b = '0;
     cfg_b.keep_all = keep_all_q[1];
-    cfg_b.keep_mask[N_MATCH-1:0] = keep_mask_q[1];
+    cfg_b.keep_mask = keep_mask_q[1];
     cfg_b.ovr_enable = ovr_enable_q[1];
     cfg_b.ovr_commit = ovr_commit_q[1];
     cfg_b.ovr_skew = ovr_skew[1];
@@ -576,7 +576,7 @@ module d2d_csr #(
     trig_cfg.last_stage = last_stage_q;
     trig_cfg.out_mask = out_mask_q;
     for (int t = 0; t < 4; t++) begin
-      trig_cfg.stage_match_mask[t][N_MATCH-1:0] = stage_match_q[t];
+      trig_cfg.stage_match_mask[t] = stage_match_q[t];
       trig_cfg.stage_xtrig_mask[t] = stage_xtrig_q[t];
       trig_cfg.stage_count[t] = stage_count_q[t];
     end
@@ -603,7 +603,7 @@ module d2d_csr #(
     };
     misc_words[WORD_TRIG_OUT][5:0] = {last_stage_q, out_mask_q};
     for (int t = 0; t < 4; t++) begin
-      misc_words[WORD_TRIG_STAGE + t][N_MATCH-1:0] = stage_match_q[t];
+      misc_words[WORD_TRIG_STAGE + t][15:0] = stage_match_q[t];
       misc_words[WORD_TRIG_STAGE + t][19:16] = stage_xtrig_q[t];
       misc_words[WORD_TRIG_COUNT + t][15:0] = stage_count_q[t];
     end
@@ -614,7 +614,7 @@ module d2d_csr #(
     dir_words = '0;
     for (int d = 0; d < 2; d++) begin
       dir_words[d][WORD_FILTER][0] = keep_all_q[d];
-      dir_words[d][WORD_FILTER][16 +: N_MATCH] = keep_mask_q[d];
+      dir_words[d][WORD_FILTER][31:16] = keep_mask_q[d];
       dir_words[d][WORD_DESKEW_CTRL][0] = ovr_enable_q[d];
       for (int w = 0; w < 5; w++) begin
         dir_words[d][WORD_DESKEW_OVR + w] = ovr_skew[d][32*w +: 32];

@@ -9,7 +9,6 @@ module tb_ahb;
   parameter int N_MATCH = 12;
 
   localparam logic [31:0] ID_VALUE = 32'hD2DC_0001;
-  localparam logic [31:0] MATCH_BITS = (32'd1 << N_MATCH) - 32'd1;
   localparam int TIMEOUT_CYCLES = 400;
 
   // Clocks
@@ -183,11 +182,11 @@ module tb_ahb;
     if (!is_mapped(addr)) return 32'h0;
     if (addr == 12'h004) return 32'h0000_0003;
     if (addr == 12'h00C) return 32'h0000_003F;
-    if (addr >= 12'h010 && addr <= 12'h01C) return 32'h000F_0000 | MATCH_BITS;
+    if (addr >= 12'h010 && addr <= 12'h01C) return 32'h000F_FFFF;
     if (addr >= 12'h020 && addr <= 12'h02C) return 32'h0000_FFFF;
     if (addr[11:8] == 4'h1) begin
       case (addr[6:2])
-        5'd0: return 32'h1 | (MATCH_BITS << 16);
+        5'd0: return 32'hFFFF_0001;
         5'd1: return 32'h1;
         5'd2, 5'd3, 5'd4, 5'd5, 5'd6: return 32'hFFFF_FFFF;
         5'd7: return 32'h000F_FFFF;
