@@ -129,7 +129,7 @@ stated. They live in the core domain and are reset by the core reset only.
    * - ``0x008``
      - ``STATUS``
      - RO
-     - bit 0 A synchronized, bit 1 B synchronized, bit 2 trigger fired since the last enable, bits 4:3 sequencer stage, bit 5 word A in reset, bit 6 word B in reset, bit 7 A override in effect, bit 8 B override in effect
+     - bit 0 A synchronized, bit 1 B synchronized, bit 2 sequencer fired and stopped (set when it fires without rearm, cleared when the enable is written to 1), bits 4:3 sequencer stage, bit 5 word A in reset, bit 6 word B in reset, bit 7 A override in effect, bit 8 B override in effect
    * - ``0x00C``
      - ``TRIG_OUT``
      - RW

@@ -283,7 +283,10 @@ A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit
 whose sequence number ``s`` satisfies ``(s - lo) mod 256 <= (newest - lo) mod
 256``, where ``newest`` is the newest original recorded since the last
-reset, is a replay. Its entry is read and compared: replay-match when valid
+reset, is a replay. When the NAK names the newest original (``lo = newest +
+1``, the usual case after a lost flit), that rule would take in all 256
+numbers, so the window then holds ``lo`` alone: the lost flit's replay is
+classified and the next new flit is an original. Its entry is read and compared: replay-match when valid
 and equal, replay-mismatch when valid and different, original-not-seen when
 not valid. The first good flit outside the window disarms it and is handled
 as an original. With no original recorded since the last reset the window is
@@ -359,14 +362,18 @@ written; the drain reads only up to the commit pointer.
 
 A flit is accepted at its first beat only if 9 free addresses remain (the
 drain pointer counts as the end of free space). Otherwise the whole flit is
-dropped and counted, and it adds to the loss count in the next kept flit's
-metadata.
+dropped. A dropped flit whose verdict is keep is counted, and adds to the
+loss count in the next kept flit's metadata; a dropped flit that the filter
+rejects is not a loss.
 
 In one cycle the data write, a metadata write and the drain read can meet.
-Because consecutive addresses lie in different banks, at most two of them
-can fall into one bank. The data write always wins. A metadata write that
-meets the data write waits one cycle in its holding register. The drain read
-gives way to both writes and tries again in the next cycle.
+The data write always wins, and the drain read gives way to both writes and
+tries again in the next cycle. The metadata beat is written in the cycle after
+the flit's last data beat reaches the banks. The data write in that cycle is
+the first beat of the next flit at the address after the reserved one, which
+lies in another bank, so the metadata write never meets the data write (an
+assertion in ``d2d_trace_buf`` checks it). Bits 255:112 of a metadata row
+are left as written and cleared by the drain.
 
 The drain sends committed beats in address order, one per cycle while
 ``trc_x_ready`` is high, through a four-entry output queue and the output
