@@ -276,7 +276,6 @@ module d2d_csr #(
   logic             trig_enable_q;
   logic             trig_rearm_q;
   logic             fired_q;
-  logic             clear_q;
   logic [1:0]       keep_all_q;
   logic [1:0][15:0] keep_mask_q;
   logic [1:0]       ovr_enable_q;
@@ -287,7 +286,6 @@ module d2d_csr #(
       trig_enable_q <= 1'b0;
       trig_rearm_q <= 1'b0;
       fired_q <= 1'b0;
-      clear_q <= 1'b0;
       keep_all_q <= '0;
       keep_mask_q <= '0;
       ovr_enable_q <= '0;
@@ -304,7 +302,6 @@ module d2d_csr #(
       end else if (fired_pulse_q) begin
         fired_q <= 1'b1;
       end
-      clear_q <= write_ctrl_q & capture_wdata[2];
       for (int d = 0; d < 2; d++) begin
         if (write_filter_q[d]) begin
           keep_all_q[d] <= capture_wdata[0];
@@ -465,6 +462,7 @@ module d2d_csr #(
   logic [1:0][11:0][15:0] count_high_q;
   logic [1:0][11:0]       low_ones_q;
   logic [1:0][11:0]       high_ones_q;
+  logic [1:0][11:0]       clear_q;
 
   assign events[0] = {
     events_a_q.sb_unknown,
@@ -495,6 +493,15 @@ module d2d_csr #(
     events_b_q.flit
   };
 
+  // One clear flop per counter, so that the clear reaches its 32 flops without a fanout tree
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= '0;
+    end else begin
+      clear_q <= {24{write_ctrl_q & capture_wdata[2]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
       for (int c = 0; c < 12; c++) begin
@@ -503,7 +510,7 @@ module d2d_csr #(
           count_high_q[d][c] <= '0;
           low_ones_q[d][c] <= 1'b0;
           high_ones_q[d][c] <= 1'b0;
-        end else if (clear_q) begin
+        end else if (clear_q[d][c]) begin
           count_low_q[d][c] <= {15'd0, events[d][c]};
           count_high_q[d][c] <= '0;
           low_ones_q[d][c] <= 1'b0;

@@ -966,6 +966,7 @@ module tb_ahb;
   // Accesses from the first cycle after the core reset ends: reads give ERROR until the core is
   // ready, then OKAY with the right data; a write answered with ERROR has no effect
   task automatic test_core_reset_first_cycle();
+    int longest = 0;
     $display("tb_ahb: accesses in the first cycles after a core reset");
     for (int i = 0; i < 8; i++) begin
       logic [31:0] rdata;
@@ -981,6 +982,18 @@ module tb_ahb;
       #(clk_period / 3) rst_pin_n = 1'b1;
       released = $time;
       model_reset();
+      fork
+        begin
+          int cycles;
+          cycles = 0;
+          while (u_ahb.core_ready_sync !== 1'b1) begin
+            @(posedge hclk);
+            cycles++;
+          end
+          if (cycles > longest) longest = cycles;
+          check(cycles * hclk_period <= 4 * clk_period + 4 * hclk_period, "ready seen by the slave within 3 core and 3 fabric cycles of the release");
+        end
+      join_none
       @(posedge hclk);
       if (i[0]) begin
         ahb_transfer(1'b1, 12'h02C, 32'h0000_0077, 3'd2, rdata, error, aborted, waits);
@@ -1003,6 +1016,7 @@ module tb_ahb;
         read_check(12'h02C);
       end
     end
+    $display("tb_ahb: core ready reached the slave at most %0d hclk cycles after the core reset was released", longest);
   endtask
 
   // The fabric reset alone, with an access in flight. The core completes or drops the write; the
