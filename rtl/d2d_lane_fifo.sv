@@ -118,26 +118,48 @@ module d2d_lane_fifo (
   );
 
   // Reset handshake
-  // While the word domain reads as in reset, pointer_zero_seen follows the last pointer sample,
-  // so a stale pointer of a stopped word clock, or the synchronizer's own reset value, is
-  // replaced by the cleared pointer before the hold ends.
-  logic hold;
-  logic pointer_zero;
-  logic pointer_zero_seen;
-  logic restart_request;
+  // The synchronizer outputs are their own reset values for one cycle after the core reset, so
+  // the first real sample decides: a word domain already out of reset was reset by the same port
+  // and has written from entry 0 since, so reading starts at once. Otherwise the core holds the
+  // FIFO until it has seen the write pointer at zero (cleared, or stale at zero, which is the same)
+  // and the word reset released. A stale non-zero pointer of a stopped word clock is never zero.
+  logic [1:0] sample_age;
+  logic       samples_real;
+  logic       after_core_reset;
+  logic       hold;
+  logic       pointer_zero;
+  logic       pointer_zero_seen;
+  logic       restart_request;
 
   assign pointer_zero = (write_gray_sync == 7'd0);
+  assign samples_real = (sample_age == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_age <= '0;
+    end else if (!samples_real) begin
+      sample_age <= sample_age + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b1;
+      after_core_reset <= 1'b1;
       pointer_zero_seen <= 1'b0;
+      restart_request <= 1'b0;
+    end else if (!samples_real) begin
+      restart_request <= 1'b0;
+    end else if (after_core_reset) begin
+      after_core_reset <= 1'b0;
+      hold <= !word_running;
+      pointer_zero_seen <= pointer_zero;
       restart_request <= 1'b0;
     end else begin
       restart_request <= !word_running && !hold;
       if (!word_running) begin
         hold <= 1'b1;
-        pointer_zero_seen <= pointer_zero;
+        pointer_zero_seen <= (hold && pointer_zero_seen) || pointer_zero;
       end else if (hold && (pointer_zero_seen || pointer_zero)) begin
         hold <= 1'b0;
       end
@@ -195,6 +217,7 @@ module d2d_lane_fifo (
   // fill stays at the crossing latency of a few words and never reaches the 64 entries.
   logic [6:0] write_count_sync;
   logic [6:0] fill;
+  logic       fill_excess;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -203,7 +226,10 @@ module d2d_lane_fifo (
   end
 
   assign fill = write_count_sync - read_count;
+  assign fill_excess = word_running && !hold && (fill > 7'd64);
 
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) (word_running && !hold) |-> (fill <= 7'd64));
+  // A pointer that jumps to zero at a word reset can be read as a mix of old and new bits for a
+  // cycle before the core sees the reset, so only an excess that lasts two cycles is flagged.
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) fill_excess |=> !fill_excess);
 
 endmodule

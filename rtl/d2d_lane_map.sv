@@ -244,16 +244,17 @@ module d2d_lane_map (
   end
 
   // Map reload, one cycle after a reset or restart
-  // The reload is registered to keep the restart's fan-out off the switch path. No word can come
-  // in the cycle after a restart, because the FIFO holds for several cycles after it; the
-  // assertion below checks that.
+  // The reload is registered to keep the restart's fan-out off the switch path. No word comes with
+  // a restart or in the cycle after it, because the FIFO holds for several cycles after it; the
+  // assertions below check that.
   logic reload;
 
   always_ff @(posedge clk) begin
     reload <= !rst_n || in_restart;
   end
 
-  restart_gap : assert property (@(posedge clk) disable iff (!rst_n) in_restart |=> !in_valid);
+  restart_gap_same : assert property (@(posedge clk) disable iff (!rst_n) in_restart |-> !in_valid);
+  restart_gap_next : assert property (@(posedge clk) disable iff (!rst_n) in_restart |=> !in_valid);
 
   // Map registers
   always_ff @(posedge clk) begin

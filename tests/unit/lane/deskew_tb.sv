@@ -99,9 +99,9 @@ module deskew_tb;
         $error("word %0d: marker %b expected %b", out_count, out_marker, used_marker[out_count]);
       end
       out_count++;
-    end else if (rst_n && ovr_applied) begin
+    end else if (rst_n && (ovr_applied || out_marker)) begin
       errors++;
-      $error("ovr_applied without a word");
+      $error("ovr_applied or marker without a word");
     end
   end
 
@@ -113,6 +113,7 @@ module deskew_tb;
   logic         model_pending_enable;
   logic [179:0] model_pending_skew;
   int           model_pending_words;
+  int           commits_applied = 0;
 
   function automatic logic [179:0] current_selects();
     return model_active ? model_override : cfg_skew;
@@ -128,6 +129,7 @@ module deskew_tb;
     if (model_pending) begin
       if ((sent.size() >= 3 && model_valid_lane(sent.size() - 1, current_selects()) == 8'h0F) || model_pending_words == 16) begin
         applied = 1'b1;
+        commits_applied++;
         model_pending = 1'b0;
         model_active = model_pending_enable;
         model_override = model_pending_skew;
@@ -146,6 +148,7 @@ module deskew_tb;
 
   task automatic idle_cycle();
     in_valid = 1'b0;
+    in_marker = $urandom % 2;
     in_word = {9{$urandom}};
     @(posedge clk);
     #1;
@@ -246,6 +249,32 @@ module deskew_tb;
       end
     end
 
+    // A commit right after reset: the window holds no two words yet, so the first words cannot
+    // apply it even when the newest word reads as a first word
+    for (int l = 0; l < 36; l++) begin
+      cfg_skew[5*l +: 5] = 5'd16;
+    end
+    rst_n = 1'b0;
+    sent.delete();
+    used_selects.delete();
+    used_applied.delete();
+    used_marker.delete();
+    out_count = 0;
+    model_active = 1'b0;
+    model_pending = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    commit(1'b1, {36{5'd9}});
+    for (int n = 0; n < 6; n++) begin
+      send_word(random_word(8'h0F), 1'b0);
+    end
+    repeat (4) idle_cycle();
+    if (!used_applied[2] || used_applied[0] || used_applied[1]) begin
+      errors++;
+      $error("commit after reset applied at the wrong word");
+    end
+
     // No first-word code after a commit: the 17th word applies it
     words_before = sent.size();
     commit(1'b1, {36{5'd3}});
@@ -281,14 +310,10 @@ module deskew_tb;
     end
     repeat (4) idle_cycle();
 
-    applied_seen = 0;
-    for (int n = 0; n < used_applied.size(); n++) begin
-      applied_seen += used_applied[n];
+    if (errors != 0 || checked < 850 || commits_applied < 10) begin
+      $fatal(1, "deskew_tb: %0d errors, %0d words checked, %0d commits applied", errors, checked, commits_applied);
     end
-    if (errors != 0 || checked < 850 || applied_seen < 8) begin
-      $fatal(1, "deskew_tb: %0d errors, %0d words checked, %0d commits applied", errors, checked, applied_seen);
-    end
-    $display("deskew_tb: PASS, %0d words checked, %0d commits applied", checked, applied_seen);
+    $display("deskew_tb: PASS, %0d words checked, %0d commits applied", checked, commits_applied);
     $finish;
   end
 

@@ -84,12 +84,26 @@ module lane_fifo_tb;
   int          restarts_seen = 0;
   int          errors = 0;
   logic        expect_gap = 1'b1;
+  logic        reset_window = 1'b0;
+  logic        random_sync = 1'b0;
+
+  // With the random-delay synchronizer model, a Gray pointer that jumps to zero at a word reset can
+  // be read as any mix of old and new bits before the core sees the reset. Words read then belong
+  // to the flit that is dropped, so only their contents are checked.
+  initial begin
+    random_sync = $test$plusargs("random_sync");
+  end
 
   always @(posedge clk) begin
     #1;
     if (rst_n && word_restart) begin
       restarts_seen++;
       expect_gap = 1'b1;
+      reset_window = 1'b0;
+    end
+    if (rst_n && !word_valid && word_marker) begin
+      errors++;
+      $error("marker without a word");
     end
     if (rst_n && word_valid) begin
       words_seen++;
@@ -102,7 +116,7 @@ module lane_fifo_tb;
           if (errors < 10) $error("stale word %0d after restart, floor %0d", word[31:0], floor_after_restart);
         end
         expect_gap = 1'b0;
-      end else if (word[31:0] != last_seen + 1) begin
+      end else if (word[31:0] != last_seen + 1 && !(random_sync && reset_window)) begin
         errors++;
         if (errors < 10) $error("word %0d after %0d", word[31:0], last_seen);
       end
@@ -135,9 +149,10 @@ module lane_fifo_tb;
     #(123.0);
     restarts = restarts_seen;
     floor_after_restart = presented;
+    reset_window = 1'b1;
     lock = 1'b0;
+    // A stopped clock stops with lock, so the write pointer stays as it was until the clock returns
     if (stop_clock) begin
-      #(wclk_half * 1.3);
       wclk_run = 1'b0;
     end
     #(5000.0 + $urandom % 7000);
@@ -153,6 +168,7 @@ module lane_fifo_tb;
   endtask
 
   int positions [$] = '{0, 1, 2, 5, 17, 31, 45, 62, 63, 64, 65, 100, 126, 127};
+  int restarts_before_core_resets;
 
   initial begin
     lock = 1'b1;
@@ -172,8 +188,9 @@ module lane_fifo_tb;
       lock_loss(positions[p] + 11, 1'b1, $sformatf("peak rate, clock stopped, %0d words", positions[p] + 11));
     end
 
-    // Core reset in mid-traffic, and the first access after it
-    for (int r = 0; r < 6; r++) begin
+    // Core reset in mid-traffic, and the first access after it; the core's own reset gives no restart
+    restarts_before_core_resets = restarts_seen;
+    for (int r = 0; r < 8; r++) begin
       wclk_half = (r % 2 == 0) ? 500.0 : 370.35;
       repeat (17 + 23 * r) @(posedge clk);
       #(37.0 * r);
@@ -186,8 +203,17 @@ module lane_fifo_tb;
       floor_after_restart = presented;
       expect_gap = 1'b1;
       rst_port_n = 1'b1;
+      // The word clock returns during the reset, or only after the core is out of it
+      if (r >= 5) begin
+        #(9000.0 + 1234.5 * (r - 5));
+      end
       wclk_run = 1'b1;
       expect_flow($sformatf("core reset %0d", r));
+    end
+
+    if (restarts_seen != restarts_before_core_resets) begin
+      errors++;
+      $error("%0d restarts after core resets", restarts_seen - restarts_before_core_resets);
     end
 
     // Test mode ignores lock

@@ -5,6 +5,7 @@ module marker_tb;
 
   logic clk = 1'b0;
   logic wclk = 1'b0;
+  logic lock = 1'b1;
   logic rst_port_n = 1'b0;
   logic rst_n;
 
@@ -89,7 +90,7 @@ module marker_tb;
 
   d2d_lane_fifo u_fifo (
     .wclk         (wclk),
-    .lock         (1'b1),
+    .lock         (lock),
     .rst_in_n     (rst_port_n),
     .clk          (clk),
     .rst_n        (rst_n),
@@ -196,9 +197,16 @@ module marker_tb;
   real     landing_min = 100.0;
   real     landing_max = -100.0;
 
+  int markers = 0;
+
   always @(posedge clk) begin
     #1;
+    if (rst_n && !word_valid && word_marker) begin
+      errors++;
+      $error("marker without a word");
+    end
     if (rst_n && word_valid && word_marker) begin
+      markers++;
       marked_word = word[31:0];
       landing = (launch[marked_word] - sideband_time) / wclk_period;
       if (landing < landing_min) landing_min = landing;
@@ -272,11 +280,27 @@ module marker_tb;
   endtask
 
   int messages = 0;
+  int lost = 0;
+  int beats = 0;
+  int beats_before;
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n && ev_lost) lost++;
+    if (rst_n && beat.valid) beats++;
+  end
 
   initial begin
     #3000;
     rst_port_n = 1'b1;
     repeat (40) @(posedge clk);
+    if ($isunknown({word_valid, word_marker, word_restart, word_in_reset, deskew_valid, deskew_marker, deskew_restart,
+                    ovr_applied, ovr_active, beat.valid, beat.first, beat.last, beat.index, beat.sync, beat.ovr,
+                    beat.abort, lfsr_reset, active_map, sync, ev_framing_error, ev_lost, marker_toggle, ev_message,
+                    ev_unknown, msg_map, msg_is_retrain})) begin
+      errors++;
+      $error("a control output is unknown after reset");
+    end
     for (int ratio = 0; ratio < 2; ratio++) begin
       wclk_period = (ratio == 0) ? 1000.0 : CLK_PERIOD;
       for (int gap = 0; gap < 2; gap++) begin
@@ -299,11 +323,42 @@ module marker_tb;
         end
       end
     end
-    if (errors != 0 || switches_checked != messages) begin
-      $fatal(1, "marker_tb: %0d errors, %0d of %0d switches checked", errors, switches_checked, messages);
+    // One more message leaves the toggle at 1, so that a word reset must not make it look changed
+    // (this update repeats the map in use, so no switch shows)
+    message(1'b0, 1'b0);
+    messages++;
+
+    // Lock loss of several lengths in mid-traffic: the flit in progress is lost, the map returns
+    // to the PHY's, and flits flow again; no word may follow a restart in the next cycle, and no
+    // marker may appear
+    for (int loss = 0; loss < 8; loss++) begin
+      repeat (5 + loss) @(posedge wclk);
+      #(97.0 * loss);
+      lock = 1'b0;
+      #(300.0 + 1100.0 * loss);
+      lock = 1'b1;
+      repeat (6) @(posedge wclk);
+      beats_before = beats;
+      repeat (40) @(posedge clk);
+      if (beats - beats_before < 16 || active_map !== cfg_map_q || sync !== 1'b0) begin
+        errors++;
+        $error("lock loss %0d: %0d beats after it, map %h, sync %b", loss, beats - beats_before, active_map, sync);
+      end
     end
-    $display("marker_tb: PASS, %0d messages, marker %.2f to %.2f word cycles after the sideband word",
-             messages, landing_min, landing_max);
+    if (lost < 1 || lost > 8) begin
+      errors++;
+      $error("%0d flits counted lost in 8 lock losses", lost);
+    end
+
+    if (markers != messages) begin
+      errors++;
+      $error("%0d marked words for %0d messages", markers, messages);
+    end
+    if (errors != 0 || switches_checked != messages - 1) begin
+      $fatal(1, "marker_tb: %0d errors, %0d of %0d switches checked", errors, switches_checked, messages - 1);
+    end
+    $display("marker_tb: PASS, %0d messages, marker %.2f to %.2f word cycles after the sideband word, %0d flits lost in 8 lock losses",
+             messages, landing_min, landing_max, lost);
     $finish;
   end
 

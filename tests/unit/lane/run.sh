@@ -45,9 +45,31 @@ else
 fi
 run fifo_ram_tb pass "$rtl/d2d_fifo_ram.sv" "$root/tb/models/fakeregfile_64x64.v" "$root/tests/unit/lane/fifo_ram_tb.sv"
 run lane_fifo_tb pass $fifo "$root/tests/unit/lane/lane_fifo_tb.sv"
+# run_random_sync LAG: the FIFO bench with the synchronizer model that takes a change near the
+# edge one cycle late at random, and delays the pointer crossing by LAG more cycles
+run_random_sync() {
+  name=lane_fifo_tb
+  log=$out/${name}_random_sync_lag$1.log
+  poppy sim "$root/tests/unit/lane/sync_model/d2d_sync.sv" $(echo $fifo | tr ' ' '\n' | grep -v '/d2d_sync.sv') \
+    "$root/tests/unit/lane/lane_fifo_tb.sv" --top $name --seed 7 +random_sync +sync_bus_lag=$1 > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -q "^$name: PASS" "$log"; then
+    echo "PASS ${name} with random synchronizer delay, pointer lag $1: $(grep "^$name: PASS" "$log" | head -1)"
+  else
+    echo "FAIL ${name} with random synchronizer delay, pointer lag $1 (exit $status, log $log)"
+    failures=$((failures + 1))
+  fi
+}
+run_random_sync 0
+run_random_sync 1
+run_random_sync 2
 run lane_fifo_overflow_tb overflow_check $fifo "$root/tests/unit/lane/lane_fifo_overflow_tb.sv"
 run deskew_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_deskew.sv" "$root/tests/unit/lane/deskew_tb.sv"
 run lane_map_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_tb.sv"
+run lane_map_restart_gap_tb restart_gap_same "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_restart_gap_tb.sv"
+run lane_map_restart_gap_tb restart_gap_next "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_restart_gap_tb.sv"
+run phy_regs_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_phy_regs.sv" "$root/tests/unit/lane/phy_regs_tb.sv"
+run sb_decode_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_sb_decode.sv" "$root/tests/unit/lane/sb_decode_tb.sv"
 run descramble_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_descramble.sv" "$root/tests/unit/lane/descramble_tb.sv"
 run marker_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
   "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/marker_tb.sv"
