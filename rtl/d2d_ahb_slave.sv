@@ -54,10 +54,10 @@ module d2d_ahb_slave (
   );
 
   // Reset guard
-  // A request withdrawn by a fabric reset can still be acknowledged by the core, up to 6 core
-  // cycles after req falls. No request is raised until 16 cycles after the reset ends, so that such an
-  // acknowledge has left the synchronizer first; this holds for core clock periods up to twice
-  // the hclk period.
+  // A request withdrawn by a fabric reset can still be acknowledged by the core, and that
+  // acknowledge ends at most 6 core cycles after req falls. No request is raised in the first 15
+  // cycles after the reset, so that the acknowledge has left the synchronizer before a new
+  // request can take it for its own. This holds for core clock periods up to twice hclk's.
   logic [3:0] guard_count;
   logic       guard_done;
 

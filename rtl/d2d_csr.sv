@@ -428,7 +428,7 @@ module d2d_csr #(
   assign data_load = {16{~rst_n}} | data_word_q;
 
   for (genvar k = 0; k < N_MATCH; k++) begin : g_match
-    logic            match_clk;
+    logic             match_clk;
     logic [7:0][31:0] pattern_q;
     logic [7:0][31:0] mask_q;
 
