@@ -53,7 +53,11 @@ class ReplayHistory:
     def in_window(self, seq):
         if self.newest is None:
             return False
-        return (seq - self.low) % 256 <= (self.newest - self.low) % 256
+        span = (self.newest - self.low) % 256
+        if span == 255:
+            # A NAK of the newest original: only the lost flit is a replay
+            return seq == self.low
+        return (seq - self.low) % 256 <= span
 
     def good_flit(self, seq, sig):
         if self.armed:
@@ -121,9 +125,9 @@ class Sequencer:
             self.stage += 1
             return False
         self.stage = 0
-        self.fired = True
         if not self.rearm:
             self.enable = False
+            self.fired = True
         return True
 
 
@@ -138,6 +142,7 @@ class Direction:
         self.deskew_enable = 0
         self.deskew_words = [0] * 6
         self.trace = []
+        self.kept_ends = []
         self.sync = False
         self.override = False
         self.width = 0
@@ -228,6 +233,7 @@ class Capture:
         if not keep:
             return
         state.count(KEPT)
+        state.kept_ends.append(flit["end"])
         data = flit["data"]
         seq = data[0]
         for index, beat in enumerate(beats(data)):

@@ -12,6 +12,8 @@ from .transmit import Transmitter
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 FIRST_FLIT = 24
+CORE_PERIOD_NS = 0.7407
+TRACE_ADDRESSES = 1536
 
 
 class Source:
@@ -243,6 +245,7 @@ def line_rate_case(seed, peak):
     program += [("read", 0x150), ("read", 0x1D0), ("read", 0x008)]
     program += final_reads(end)
     stimulus = finish(cfg, sources, program)
+    stimulus["word_ns"] = CORE_PERIOD_NS if peak else 1.0
     if peak:
         intended = [("a", 50), ("a", 95), ("b", 140)]
     else:
@@ -367,9 +370,11 @@ def replay_case(seed):
     a.original()
     a.original(corrupt=((70, 0x20),))
     filler(b, a.index)
+    # The NAK names the newest original, so the window holds 5 alone and
+    # the new flits after the replay are originals.
     episode(a, b, 1, nak=4)
-    # A's traffic ends here: with lo = newest + 1 the window formula takes
-    # in every sequence number, so later originals would read as replays.
+    for _ in range(3):
+        a.original()
     filler(b, a.index + 40)
     end = max(a.index, b.index) + 100
     program = [("write", 0x100, 1), ("write", 0x180, 1)]
@@ -591,12 +596,34 @@ def check_transport(stimulus, receivers):
                 raise AssertionError("%s: flit at %d differs after the receiver" % (name, item["start"]))
 
 
+def check_drain(stimulus, capture):
+    """The model has no drops for space, so every case must let the drain keep up.
+
+    The kept beats of a direction enter the banks when their flit ends and
+    leave at one per core cycle (trc_x_ready is held high by the bench); the
+    fill must stay below half the 1536 addresses.
+    """
+    word_ns = stimulus.get("word_ns", 1.0)
+    for name in ("a", "b"):
+        fill = 0
+        last = None
+        for end in capture.dirs[name].kept_ends:
+            cycle = end * word_ns / CORE_PERIOD_NS
+            if last is not None:
+                fill = max(0, fill - int(cycle - last))
+            fill += 9
+            last = cycle
+            if fill > TRACE_ADDRESSES // 2:
+                raise AssertionError("%s: trace fill %d, the drain would fall behind" % (name, fill))
+
+
 def generate(name, folder=CASES_DIR):
     # expected() runs six timing assumptions and refuses a case whose
     # outputs differ between them, so no expected value depends on phase.
     stimulus = CASES[name]()
     outcome, capture, receivers = expected(stimulus)
     check_transport(stimulus, receivers)
+    check_drain(stimulus, capture)
     intended = stimulus.get("intended_triggers")
     if intended is not None and outcome["triggers"] != intended:
         raise AssertionError("%s: triggers %s, intended %s" % (name, outcome["triggers"], intended))

@@ -49,3 +49,22 @@ def test_phase_dependent_stimulus_is_refused(monkeypatch):
     stimulus = gen_cases.line_rate_case(101, peak=False)
     with pytest.raises(CaseError):
         expected(stimulus)
+
+
+class _Kept:
+    def __init__(self, ends):
+        self.kept_ends = ends
+
+
+class _Capture:
+    def __init__(self, ends):
+        self.dirs = {"a": _Kept(ends), "b": _Kept([])}
+
+
+def test_drain_check_refuses_unfiltered_peak_traffic():
+    # Every flit kept at one word per core cycle: 9 beats in, 8 out per flit
+    stimulus = {"word_ns": gen_cases.CORE_PERIOD_NS}
+    gen_cases.check_drain(stimulus, _Capture([8 * flit for flit in range(500)]))
+    with pytest.raises(AssertionError):
+        gen_cases.check_drain(stimulus, _Capture([8 * flit for flit in range(1000)]))
+    gen_cases.check_drain({"word_ns": 1.0}, _Capture([8 * flit for flit in range(5000)]))

@@ -92,4 +92,8 @@ def test_flit_five_a_lap_later():
     history.bad_flit()
     assert not history.valid[5]
     history.arm(4)
+    assert not history.in_window(4) and not history.in_window(6)
     assert history.good_flit(5, _signature(5, payloads[5])) == REPLAY_NOT_SEEN
+    # The window held 5 alone: the next new flit is an original
+    assert history.good_flit(6, 77) == REPLAY_NONE
+    assert not history.armed and history.signatures[6] == 77

@@ -43,6 +43,20 @@ def test_rearm_keeps_running():
     results = [unit.event(1) for _ in range(9)]
     assert results == [False, False, True, False, False, True, False, False, True]
     assert unit.enable
+    # STATUS bit 2 tells that the sequencer fired and stopped
+    assert not unit.fired
+
+
+def test_fired_and_stopped_status():
+    capture = Capture(None, None, {"a": (0, 0), "b": (0, 0)})
+    capture.started = True
+    capture.access(True, 0x010, 1)
+    capture.access(True, 0x004, 1)
+    assert capture.sequencer.event(1)
+    assert capture.access(False, 0x008) == (True, 0x4)
+    assert capture.access(False, 0x004) == (True, 0)
+    capture.access(True, 0x004, 1)
+    assert capture.access(False, 0x008) == (True, 0)
 
 
 def test_disabled_sequencer_ignores_hits():
@@ -56,7 +70,7 @@ def _flit(seq, marker):
     data = bytearray(256)
     data[0] = seq
     data[40] = marker
-    return {"data": bytes(data), "sync": True, "override": False, "width": 0, "repair": 0,
+    return {"data": bytes(data), "end": 0, "sync": True, "override": False, "width": 0, "repair": 0,
             "crc0_bad": True, "crc1_bad": False}
 
 
