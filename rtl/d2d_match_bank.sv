@@ -145,17 +145,17 @@ module d2d_match_bank #(
       last_b_2q <= last_b_q;
       abort_a_2q <= abort_a_q;
       abort_b_2q <= abort_b_q;
-      if (abort_a_2q) begin
-        in_flit_a_q <= 1'b0;
-      end else if (valid_a_2q & first_a_2q) begin
+      if (valid_a_2q & first_a_2q) begin
         in_flit_a_q <= 1'b1;
+      end else if (abort_a_2q) begin
+        in_flit_a_q <= 1'b0;
       end else if (end_a) begin
         in_flit_a_q <= 1'b0;
       end
-      if (abort_b_2q) begin
-        in_flit_b_q <= 1'b0;
-      end else if (valid_b_2q & first_b_2q) begin
+      if (valid_b_2q & first_b_2q) begin
         in_flit_b_q <= 1'b1;
+      end else if (abort_b_2q) begin
+        in_flit_b_q <= 1'b0;
       end else if (end_b) begin
         in_flit_b_q <= 1'b0;
       end

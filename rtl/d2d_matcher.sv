@@ -121,10 +121,10 @@ module d2d_matcher (
       select_a_q <= '0;
       hit_a <= 1'b0;
     end else begin
-      if (abort_a_q) begin
-        in_flit_a_q <= 1'b0;
-      end else if (start_a) begin
+      if (start_a) begin
         in_flit_a_q <= 1'b1;
+      end else if (abort_a_q) begin
+        in_flit_a_q <= 1'b0;
       end else if (end_a) begin
         in_flit_a_q <= 1'b0;
       end
@@ -149,10 +149,10 @@ module d2d_matcher (
       select_b_q <= '0;
       hit_b <= 1'b0;
     end else begin
-      if (abort_b_q) begin
-        in_flit_b_q <= 1'b0;
-      end else if (start_b) begin
+      if (start_b) begin
         in_flit_b_q <= 1'b1;
+      end else if (abort_b_q) begin
+        in_flit_b_q <= 1'b0;
       end else if (end_b) begin
         in_flit_b_q <= 1'b0;
       end

@@ -175,10 +175,10 @@ module d2d_trace_buf (
       accept_q <= 1'b0;
       write_q <= '0;
     end else begin
-      if (p_abort) begin
-        in_flit_q <= 1'b0;
-      end else if (flit_start) begin
+      if (flit_start) begin
         in_flit_q <= 1'b1;
+      end else if (p_abort) begin
+        in_flit_q <= 1'b0;
       end else if (flit_end) begin
         in_flit_q <= 1'b0;
       end
