@@ -239,7 +239,17 @@ in the cycles before it saw the reset belong to a flit that is dropped and
 counted.
 
 An AHB access in the first cycle after ``hresetn`` rises is accepted
-normally. An access in the first cycle after the core leaves reset gets ERROR
+normally, with more wait states than usual (16 to 20): after a fabric reset
+the slave raises no request for 15 ``hclk`` cycles, so that an acknowledge
+for a request withdrawn by the reset cannot be taken as the answer to a new
+one. This holds for core clock periods up to twice the fabric period.
+
+An access in flight across a core reset ends in one of three ways. ERROR
+means that it was never performed, or was performed and then cleared by the
+reset. OKAY means that the core answered before the reset (a write is then
+cleared by the reset). A core reset too short for the fabric side to notice
+can let a request reach the core after the reset, and it is then performed
+on the reset state and answered OKAY. An access in the first cycle after the core leaves reset gets ERROR
 until the core has signalled ready through the handshake (at most 6 ``hclk``
 cycles after the core reset is released); after that, accesses complete
 normally.

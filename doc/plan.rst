@@ -208,10 +208,11 @@ the lane FIFO (spare column bit 288). The marker therefore travels with the
 lane data, and the new map and the descrambler reset take effect at the
 first flit whose first word comes after the marked word.
 
-The marked word lies between 4 and 6 word clock cycles after the sideband word
+The marked word lies between 1 and 6 word clock cycles after the sideband word
 at the PHY pins, depending on the phase of the two clocks (one core register at
-the PHY pins, one decode register, the toggle register, two synchronizer flops
-and the write register). ``phy.rst`` therefore requires the PHY to present a
+the PHY pins, the decode and toggle register, two synchronizer flops and the
+write register); the FIFO unit test measured 1.5 to 2.6 word cycles over 16
+phases and two clock ratios. ``phy.rst`` therefore requires the PHY to present a
 message at least 7 word cycles before the first word of the flit it applies to,
 and at least 1 word cycle after the first word of the flit before. With
 that, the switch flit does not depend on the clock phase. At most one
