@@ -3,7 +3,7 @@ trace beats, counters and the register map."""
 
 from .flit import FLAG_ACK_VALID, FLAG_NAK, beat_int, beats, signature
 
-N_MATCH = 12
+N_MATCH = 6
 ID_VALUE = 0xD2DC0001
 DIRECTIONS = ("a", "b")
 

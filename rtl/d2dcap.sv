@@ -2,7 +2,7 @@
 // sequencer, trace banks and the AHB-Lite register slave. The beat streams of both directions meet in
 // the matcher bank in the centre, and the trace banks drain to the interleaved north-edge ports.
 module d2dcap #(
-  parameter int N_MATCH = 12
+  parameter int N_MATCH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
