@@ -1,0 +1,177 @@
+# d2dcap: synthesis, layout, views and checks
+#
+# Each stage runs only when the contents of its inputs changed since its last run (tools/stamp.sh).
+# Results go to $(BUILD); logs to $(BUILD)/logs.
+
+include tools/tools.mk
+include flow/config.mk
+
+BUILD ?= build
+STAMP := tools/stamp.sh
+LOGS := $(BUILD)/logs
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+PHY_VIEWS := $(VIEWS_DIR)/d2d_rxphy.lef $(VIEWS_DIR)/d2d_rxphy_ss.lib $(VIEWS_DIR)/d2d_rxphy_tt.lib $(VIEWS_DIR)/d2d_rxphy_ff.lib
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config.mk tools/tools.mk tools/layout_hooks.tcl
+space := $(subst ,, )
+as_text = text:$(subst $(space),+,$(strip $(1)))
+
+export DESIGN_TOP TOP_PARAMETERS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
+export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
+export DONT_USE FUNC_SDC SIGNOFF_SDC_DIR THREADS SYNTH_EFFORT BUILD VIEWS_DIR
+export SDC_FILES := $(FUNC_SDC)
+export SYNTH_DIR := $(BUILD)/synth
+export RTL_LIST := $(SYNTH_DIR)/rtl.f
+
+.PHONY: all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
+.PHONY: check-placed check-clocks
+.PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
+.PHONY: stage-cts stage-route stage-eco stage-finish
+
+all: final
+
+# A layout stage: $(1) name, $(2) script, $(3) result, $(4) inputs
+define run_stage
+	@mkdir -p $(dir $(3)) $(LOGS)
+	@if [ -f $(3) ] && $(STAMP) check $(BUILD)/stamps/$(1) $(4); then \
+	  echo "$(1): inputs unchanged, $(3) stands"; \
+	else \
+	  echo "$(1): running $(2), log $(LOGS)/$(1).log"; \
+	  rm -f $(BUILD)/stamps/$(1); \
+	  hash=$$($(STAMP) hash $(4)) || exit 1; \
+	  $(LAYOUT_RUN) -log $(LOGS)/$(1).log $(2) > /dev/null && [ -f $(3) ] && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/$(1) || { echo "$(1): failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	fi
+endef
+
+# Views of the PHY tap macro
+views:
+	python3 views/gen_phy_views.py --out $(VIEWS_DIR)
+
+$(PHY_VIEWS): $(wildcard views/gen_phy_views.py)
+	python3 views/gen_phy_views.py --out $(VIEWS_DIR)
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(CONSTRAINTS) $(PHY_VIEWS) tools/synth.tcl tools/tools.mk flow/config.mk \
+  $(call as_text,$(TOP_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(VT_FLAVOURS)) $(call as_text,$(SYNTH_EFFORT))
+
+synth: $(PHY_VIEWS)
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@printf '%s\n' $(RTL_FILES) > $(RTL_LIST).new
+	@cmp -s $(RTL_LIST).new $(RTL_LIST) || mv $(RTL_LIST).new $(RTL_LIST)
+	@rm -f $(RTL_LIST).new
+	@if [ -f $(SYNTH_DIR)/$(DESIGN_TOP).v ] && $(STAMP) check $(BUILD)/stamps/synth $(SYNTH_INPUTS); then \
+	  echo "synth: inputs unchanged, $(SYNTH_DIR)/$(DESIGN_TOP).v stands"; \
+	else \
+	  echo "synth: running, log $(LOGS)/synth.log"; \
+	  rm -f $(BUILD)/stamps/synth; \
+	  hash=$$($(STAMP) hash $(SYNTH_INPUTS)) || exit 1; \
+	  $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/synth || { echo "synth: failed, see $(LOGS)/synth.log"; exit 1; }; \
+	fi
+
+# Floorplan: outline, macros, pins and blockages; scan flops; power grid
+stage-floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl,$(BUILD)/floorplan/1_floorplan.odb,\
+	  $(SYNTH_DIR)/$(DESIGN_TOP).v $(CONSTRAINTS) $(PHY_VIEWS) flow/floorplan.tcl $(FLOW_COMMON) views/north_pins.txt)
+
+stage-scan-swap: stage-floorplan
+	$(call run_stage,scan_swap,flow/scan_swap.tcl,$(BUILD)/floorplan/2_scan.odb,\
+	  $(BUILD)/floorplan/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+
+stage-pdn: stage-scan-swap
+	$(call run_stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan/3_pdn.odb,\
+	  $(BUILD)/floorplan/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) $(PHY_VIEWS))
+
+floorplan: stage-pdn
+	python3 flow/bumps.py --def $(BUILD)/floorplan/3_pdn.def --lef $(VIEWS_DIR)/d2d_rxphy.lef \
+	  --out $(BUILD)/floorplan/power.sources.toml --report $(BUILD)/floorplan/bumps.txt
+
+# Placement: global placement, scan stitching by location, then legal placement and repair
+stage-place-global: floorplan
+	$(call run_stage,place_global,flow/place_global.tcl,$(BUILD)/place/4_global.odb,\
+	  $(BUILD)/floorplan/3_pdn.odb $(CONSTRAINTS) flow/place_global.tcl $(FLOW_COMMON))
+
+stage-scan-stitch: stage-place-global
+	$(call run_stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/place/5_stitched.odb,\
+	  $(BUILD)/place/4_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+
+stage-place: stage-scan-stitch
+	$(call run_stage,place,flow/place.tcl,$(BUILD)/place/$(DESIGN_TOP)_placed.odb,\
+	  $(BUILD)/place/5_stitched.odb $(CONSTRAINTS) flow/place.tcl $(FLOW_COMMON))
+
+place: stage-place
+
+# Clock trees and repair behind them
+stage-cts: place
+	$(call run_stage,cts,flow/cts.tcl,$(BUILD)/cts/$(DESIGN_TOP)_cts.odb,\
+	  $(BUILD)/place/$(DESIGN_TOP)_placed.odb $(CONSTRAINTS) flow/cts.tcl $(FLOW_COMMON))
+
+cts: stage-cts
+
+# Global and detailed routing
+stage-route: cts
+	$(call run_stage,route,flow/route.tcl,$(BUILD)/route/$(DESIGN_TOP)_routed.odb,\
+	  $(BUILD)/cts/$(DESIGN_TOP)_cts.odb $(CONSTRAINTS) flow/route.tcl $(FLOW_COMMON))
+
+route: stage-route
+
+# ECO on the routed database, then fill and the final database, DEF and netlist
+stage-eco: route
+	$(call run_stage,eco,flow/eco.tcl,$(BUILD)/final/8_eco.odb,\
+	  $(BUILD)/route/$(DESIGN_TOP)_routed.odb $(CONSTRAINTS) flow/eco.tcl $(FLOW_COMMON))
+
+stage-finish: stage-eco
+	$(call run_stage,finish,flow/finish.tcl,$(BUILD)/final/$(DESIGN_TOP).odb,\
+	  $(BUILD)/final/8_eco.odb flow/finish.tcl $(FLOW_COMMON))
+
+final: stage-finish
+
+# GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances
+gds: final
+	$(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/final/$(DESIGN_TOP).def -rd out=$(BUILD)/final/$(DESIGN_TOP).gds \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(LOGS)/gds.log 2>&1 \
+	  || { echo "gds: failed, see $(LOGS)/gds.log"; exit 1; }
+
+# Pictures of the placed and the routed design
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+picture:
+	@mkdir -p $(BUILD)/pictures $(LOGS)
+	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/place/$(DESIGN_TOP)_placed.def \
+	  -rd picture=$(BUILD)/pictures/placed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/picture.log 2>&1
+	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
+	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" >> $(LOGS)/picture.log 2>&1
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+handoff: gds
+	@mkdir -p $(BUILD)/handoff $(LOGS)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { echo "views: failed at $$corner, see $(LOGS)/views_$$corner.log"; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/handoff/
+	cp $(CONSTRAINTS) views/north_pins.txt $(PHY_VIEWS) $(VIEWS_DIR)/d2d_rxphy_stub.v $(BUILD)/handoff/
+
+# The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees
+check-placed: place
+	$(LAYOUT_RUN) -log $(LOGS)/check_placed.log tests/flow/check_placed.tcl
+
+check-clocks: cts
+	$(LAYOUT_RUN) -log $(LOGS)/check_clocks.log tests/flow/check_clocks.tcl
+
+# Unit tests, model tests and the bench
+test:
+	@status=0; for script in tests/*/run.sh; do \
+	  [ -x "$$script" ] || continue; \
+	  echo "== $$script"; "$$script" $(BUILD) || status=1; \
+	done; exit $$status
+
+signoff: gds
+	signoff run signoff/$(DESIGN_TOP).toml
+
+early: place
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESIGN_TOP)_placed.def --out $(BUILD)/signoff-early
+
+clean-layout:
+	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps

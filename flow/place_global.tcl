@@ -1,0 +1,10 @@
+# Timing-driven global placement, before the scan chains are stitched
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/floorplan/3_pdn.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+save_stage $build/place/4_global.odb

@@ -1,0 +1,98 @@
+# Settings of the d2dcap layout flow, by stage
+
+# Floorplan: outline
+set start_utilization 0.62
+set aspect_width_over_height 2.0
+set core_margin 2.16
+set side_banks_min_height 236.0
+
+# Floorplan: macros. Origins lie on the site grid and on the M4 and M5 tracks, so that macro pins
+# stand on tracks; the core margin is a multiple of both grids and of the row height.
+set macro_grid_x 0.432
+set macro_grid_y 0.048
+set phy_keepout 8.0
+set phy_master d2d_rxphy
+set fifo_master fakeregfile_64x64
+set history_master fakeram7_256x32
+set trace_master fakeram_256x128
+set fifo_gap 4.32
+set history_gap 8.64
+set trace_channel 10.8
+set macro_halo 1.08
+set channel_mouth_depth 10.8
+set short_row_limit 14.0
+
+# Floorplan: pins
+set north_pin_layer M5
+set north_band_share 0.8
+set west_low_layer M4
+set west_high_layer M6
+set west_pin_pitch 0.384
+set clock_pin_gap 4.8
+
+# Floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid: cut pitches keep the via arrays to the spacing rules of V6 and V8
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m8_strap_width 1.6
+set m8_strap_pitch 20.0
+set m8_south_pitch 10.0
+set m9_strap_width 1.6
+set m9_strap_pitch 10.0
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Scan
+set scan_chains 16
+set scan_clock_order {wclk_a wclk_b hclk clk}
+set scan_master_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_band_height 10.8
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+set synchronizer_first_stages {*.stage1_q*}
+
+# Placement
+set place_density 0.62
+set placed_utilization_limit 0.72
+set slvt_share_limit 0.28
+set signal_layers M2-M7
+set clock_layers M4-M7
+set setup_margin 10
+set hold_margin 10
+
+# Clock trees
+set clock_buffer_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+set clock_max_skew 30
+set clock_wire_layer M5
+set clock_skew_limit 60
+set clock_latency_limit 350
+
+# Routing
+set global_route_adjustment 0.3
+set detailed_route_top M7
+set detailed_route_bottom M2
+
+# ECO
+set eco_rounds 3
+
+# Finish
+set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
