@@ -112,7 +112,6 @@ foreach direction {a b} {
     set x [expr {$x + $fifo_width + $fifo_gap}]
   }
 }
-set fifo_uy [expr {$fifo_y + $fifo_height}]
 
 # Replay history RAMs: beside the outer end of each FIFO row, pins towards the block's centre
 lassign [master_size $history_master] history_width history_height

@@ -1,0 +1,73 @@
+# Clock trees after they are built: insertion delay and skew of each clock at the slow and fast
+# corners, over the clock pins of registers and macros, against the flow's targets.
+# Every clock and corner prints one line; any failure ends the session with status 1.
+
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/cts/${design_top}_cts.odb"}]
+if {![file exists $database]} {
+  puts "FAIL database: $database is missing"
+  exit 1
+}
+load_stage $database
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Clock arrival at each register and macro clock pin of a clock, the clocks' source pins aside:
+# the late arrival is the slow corner's, the early one the fast corner's
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+set failures 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] in $sources} {
+      continue
+    }
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    if {$slow eq "" || $fast eq "" || [string is double -strict $slow] == 0 || [string is double -strict $fast] == 0} {
+      continue
+    }
+    lappend late $slow
+    lappend early $fast
+  }
+  if {[llength $late] == 0} {
+    puts "FAIL $name: no clock pin has an arrival"
+    incr failures
+    continue
+  }
+  foreach corner {slow fast} arrivals [list $late $early] {
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [expr {$latest - $earliest}]
+    set problems {}
+    if {$skew > $clock_skew_limit} {
+      lappend problems "skew over $clock_skew_limit"
+    }
+    if {$latest > $clock_latency_limit} {
+      lappend problems "insertion over $clock_latency_limit"
+    }
+    set figures [format "%d pins, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" [llength $arrivals] $earliest $latest $mean $skew]
+    if {[llength $problems]} {
+      puts "FAIL $name $corner: $figures ([join $problems {, }])"
+      incr failures
+    } else {
+      puts "PASS $name $corner: $figures"
+    }
+  }
+}
+
+if {$failures > 0} {
+  puts "check_clocks: $failures clock and corner pairs failed"
+  exit 1
+}
+puts "check_clocks: all clocks within the targets"
