@@ -239,7 +239,7 @@ in the cycles before it saw the reset belong to a flit that is dropped and
 counted.
 
 An AHB access in the first cycle after ``hresetn`` rises is accepted
-normally, with more wait states than usual (16 to 20): after a fabric reset
+normally, with more wait states than usual (16 to 24): after a fabric reset
 the slave raises no request for 15 ``hclk`` cycles, so that an acknowledge
 for a request withdrawn by the reset cannot be taken as the answer to a new
 one. This holds for core clock periods up to twice the fabric period.

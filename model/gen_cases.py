@@ -190,8 +190,12 @@ def line_rate_case(seed, peak):
     # A NAK flit in B with a CRC error arms nothing
     b_bad_nak = 110
     if peak:
-        a_marks = {20: MARK_A, 50: MARK_A, 95: MARK_A, 110: MARK_A}
-        b_marks = {35: MARK_B, 70: MARK_B, 85: MARK_B, 125: MARK_B, 140: MARK_B}
+        # Sequence numbers rise by one a slot, with no replays, and the trigger markers sit on
+        # even sequence numbers, so the kept flits are exactly every second one.
+        episodes = {}
+        b_bad_nak = None
+        a_marks = {20: MARK_A, 50: MARK_A, 96: MARK_A, 110: MARK_A}
+        b_marks = {36: MARK_B, 70: MARK_B, 86: MARK_B, 126: MARK_B, 140: MARK_B}
         map_slot = None
     else:
         a_marks = {40: MARK_A, 75: MARK_A, 130: MARK_A}
@@ -234,7 +238,7 @@ def line_rate_case(seed, peak):
         # Matcher 3 keeps flits with an even sequence number
         program += [("write", 0x400 + 192, 0), ("write", 0x420 + 192, 1),
                     ("write", 0x20C, matcher_control(0, "ab"))]
-        keep = (1 << 3 | 1 << 0 | 1 << 1) << 16
+        keep = (1 << 3) << 16
         program += [("write", 0x100, keep), ("write", 0x180, keep)]
         program += [("write", 0x010, 0x3), ("write", 0x020, 3), ("write", 0x00C, 0x9)]
         program += [("write", 0x004, 3), ("read", 0x004)]
@@ -247,7 +251,7 @@ def line_rate_case(seed, peak):
     stimulus = finish(cfg, sources, program)
     stimulus["word_ns"] = CORE_PERIOD_NS if peak else 1.0
     if peak:
-        intended = [("a", 50), ("a", 95), ("b", 140)]
+        intended = [("a", 50), ("a", 96), ("b", 140)]
     else:
         intended = [("b", 90)]
     stimulus["intended_triggers"] = [(direction, slot_seq(stimulus, direction, slot))
