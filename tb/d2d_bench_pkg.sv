@@ -48,6 +48,15 @@ package d2d_bench_pkg;
   logic restart_a = 1'b0;
   logic restart_b = 1'b0;
 
+  // While held, a direction sends idle words and no sideband; a restart requested
+  // during the hold takes effect when it ends
+  logic hold_a = 1'b0;
+  logic hold_b = 1'b0;
+
+  // Drops the stream's retrain-exit messages, so its flits stay unsynchronized
+  logic drop_retrain_a = 1'b0;
+  logic drop_retrain_b = 1'b0;
+
   // Published by the PHY model: index of the current word cycle (-1 before the first lock),
   // the word cycle at which the stream last started, and the number of restarts
   int word_cycle_a = -1;

@@ -96,29 +96,37 @@ module d2d_rxphy (
   end
 
   // Word cycles count from the first edge after lock rises and keep counting while
-  // lock is low. Stream words and sideband indices count from the last restart.
+  // lock is low. Stream words and sideband indices count from the last restart, which
+  // a hold delays until it ends.
   always @(posedge wclk_a) begin
     if (word_cycle_a >= 0 || lock_a) begin
       word_cycle_a = word_cycle_a + 1;
-      if (restart_a) begin
-        restart_a = 1'b0;
-        stream_start_a = word_cycle_a;
-        restarts_a = restarts_a + 1;
+      if (hold_a) begin
         due_a = 0;
         edge_due_a = 0;
         sent_a = 0;
-      end
-      while (due_a < sideband_count_a && sideband_a[due_a][95:64] <= word_cycle_a - stream_start_a) begin
-        due_a = due_a + 1;
-      end
-      if (!lock_a) begin
-        // An unlocked link sends no sideband messages of its stream
-        sent_a = due_a;
-        next_a = noise_word();
-      end else if (word_cycle_a - stream_start_a < words_a) begin
-        next_a = d2d_bench_pkg::lane_a[word_cycle_a - stream_start_a];
-      end else begin
         next_a = '0;
+      end else begin
+        if (restart_a) begin
+          restart_a = 1'b0;
+          stream_start_a = word_cycle_a;
+          restarts_a = restarts_a + 1;
+          due_a = 0;
+          edge_due_a = 0;
+          sent_a = 0;
+        end
+        while (due_a < sideband_count_a && sideband_a[due_a][95:64] <= word_cycle_a - stream_start_a) begin
+          due_a = due_a + 1;
+        end
+        if (!lock_a) begin
+          // An unlocked link sends no sideband messages of its stream
+          sent_a = due_a;
+          next_a = noise_word();
+        end else if (word_cycle_a - stream_start_a < words_a) begin
+          next_a = d2d_bench_pkg::lane_a[word_cycle_a - stream_start_a];
+        end else begin
+          next_a = '0;
+        end
       end
       #(LANE_DELAY);
       lane_a = next_a;
@@ -128,25 +136,32 @@ module d2d_rxphy (
   always @(posedge wclk_b) begin
     if (word_cycle_b >= 0 || lock_b) begin
       word_cycle_b = word_cycle_b + 1;
-      if (restart_b) begin
-        restart_b = 1'b0;
-        stream_start_b = word_cycle_b;
-        restarts_b = restarts_b + 1;
+      if (hold_b) begin
         due_b = 0;
         edge_due_b = 0;
         sent_b = 0;
-      end
-      while (due_b < sideband_count_b && sideband_b[due_b][95:64] <= word_cycle_b - stream_start_b) begin
-        due_b = due_b + 1;
-      end
-      if (!lock_b) begin
-        // An unlocked link sends no sideband messages of its stream
-        sent_b = due_b;
-        next_b = noise_word();
-      end else if (word_cycle_b - stream_start_b < words_b) begin
-        next_b = d2d_bench_pkg::lane_b[word_cycle_b - stream_start_b];
-      end else begin
         next_b = '0;
+      end else begin
+        if (restart_b) begin
+          restart_b = 1'b0;
+          stream_start_b = word_cycle_b;
+          restarts_b = restarts_b + 1;
+          due_b = 0;
+          edge_due_b = 0;
+          sent_b = 0;
+        end
+        while (due_b < sideband_count_b && sideband_b[due_b][95:64] <= word_cycle_b - stream_start_b) begin
+          due_b = due_b + 1;
+        end
+        if (!lock_b) begin
+          // An unlocked link sends no sideband messages of its stream
+          sent_b = due_b;
+          next_b = noise_word();
+        end else if (word_cycle_b - stream_start_b < words_b) begin
+          next_b = d2d_bench_pkg::lane_b[word_cycle_b - stream_start_b];
+        end else begin
+          next_b = '0;
+        end
       end
       #(LANE_DELAY);
       lane_b = next_b;
@@ -159,6 +174,12 @@ module d2d_rxphy (
     edge_due_a = due_a;
     edge_due_b = due_b;
     #(CLK_DELAY);
+    while (drop_retrain_a && sent_a < edge_due_a && sideband_a[sent_a][63:56] == 8'hA3) begin
+      sent_a = sent_a + 1;
+    end
+    while (drop_retrain_b && sent_b < edge_due_b && sideband_b[sent_b][63:56] == 8'hA3) begin
+      sent_b = sent_b + 1;
+    end
     if (sent_a < edge_due_a) begin
       sb_a_valid = 1'b1;
       sb_a_data = sideband_a[sent_a][63:0];

@@ -78,6 +78,8 @@ module d2dcap_tb;
   logic [1:0] ahb_htrans = 2'b00;
   logic ahb_hwrite = 1'b0;
   logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] transfer_size = 3'd2;
+  int last_waits = 0;
   logic [2:0] ahb_hburst = 3'd0;
   logic [3:0] ahb_hprot = 4'b0011;
   logic [31:0] ahb_hwdata = '0;
@@ -162,6 +164,8 @@ module d2dcap_tb;
   logic [271:0] stalled_beat [2];
   longint first_ts [2];
   longint last_ts [2];
+  int close_pairs [2];
+  int min_spacing [2];
   bit monitor_enable = 1'b0;
   int partial_flits_cut [2];
 
@@ -173,6 +177,7 @@ module d2dcap_tb;
   longint window_end [2];
   int window_retrain_index [2];
   int window_restart [2];
+  int unsync_in_window [2];
 
   // Timestamp mirror: in the cycle that starts at the n-th clk edge after rst_n rose, n - 2
   longint edges_since_reset = 0;
@@ -196,6 +201,9 @@ module d2dcap_tb;
   int xtrig_length = 0;
   longint xtrig_start = 0;
   logic [3:0] trig_out_mask = 4'h0;
+  bit input_trigger_phase = 1'b0;
+  int input_pulses = 0;
+  longint input_pulse_ts = 0;
   longint last_core_reset_ts = -1;
   int last_core_reset_epoch = -1;
 
@@ -220,7 +228,7 @@ module d2dcap_tb;
   int event_length_ns [MAX_EVENTS];
   int event_delay [MAX_EVENTS];
   int event_fill [MAX_EVENTS];
-  bit event_stop_clock [MAX_EVENTS];
+  int event_stop_clock [MAX_EVENTS];
   int event_state [MAX_EVENTS];
   int event_count = 0;
 
@@ -545,7 +553,7 @@ module d2dcap_tb;
     ahb_haddr = address;
     ahb_htrans = 2'b10;
     ahb_hwrite = write;
-    ahb_hsize = 3'd2;
+    ahb_hsize = transfer_size;
     if (release_fabric) begin
       hresetn = 1'b1;
     end
@@ -558,6 +566,7 @@ module d2dcap_tb;
     ahb_hwdata = wdata;
     waits = 0;
     forever begin
+      last_waits = waits;
       if (ahb_hreadyout) begin
         if (ahb_hresp) begin
           fail($sformatf("AHB: ERROR at %h without the first cycle with HREADYOUT low", address));
@@ -774,7 +783,16 @@ module d2dcap_tb;
                      direction_name(dir), traced_flits[dir], timestamp, cycle_ts));
     end
 
+    // Unsynchronized flits give no matcher hits, no replay status and no trigger
+    if (unsync && (meta[95:80] != 16'h0 || meta[73:72] != 2'd0 || meta[75])) begin
+      fail($sformatf("trace %s: unsynchronized flit %0d (seq %h) has matcher hits %h, replay status %0d, trigger point %b",
+                     direction_name(dir), traced_flits[dir], meta[55:48], meta[95:80], meta[73:72], meta[75]));
+    end
+
     // Unsynchronized window after a disruption
+    if (window_active[dir] && unsync) begin
+      unsync_in_window[dir] = unsync_in_window[dir] + 1;
+    end
     if (window_active[dir] && !unsync && epoch == window_epoch[dir] && timestamp > window_start[dir] &&
         (window_end[dir] < 0 || timestamp < window_end[dir])) begin
       fail($sformatf("trace %s: flit %0d (seq %h, timestamp %0d) is synchronized between the reset at %0d and the retrain exit at %0d",
@@ -791,9 +809,17 @@ module d2dcap_tb;
       point_count = point_count + 1;
     end
 
-    // Kept flit timestamps for the peak figure
+    // Kept flit timestamps for the peak figure; the figure assumes every second flit
+    // kept, so neighbours closer than 12 cycles are counted
     if (traced_flits[dir] == 0) begin
       first_ts[dir] = timestamp;
+    end else begin
+      if (timestamp - last_ts[dir] < 12) begin
+        close_pairs[dir] = close_pairs[dir] + 1;
+      end
+      if (min_spacing[dir] < 0 || timestamp - last_ts[dir] < min_spacing[dir]) begin
+        min_spacing[dir] = int'(timestamp - last_ts[dir]);
+      end
     end
     last_ts[dir] = timestamp;
 
@@ -1044,7 +1070,10 @@ module d2dcap_tb;
           fail($sformatf("xtrig_out pulse of %0d cycles from timestamp %0d", xtrig_length, xtrig_start));
         end
         for (int i = 0; i < (xtrig_length + 7) / 8; i++) begin
-          if (fire_count < MAX_FIRES) begin
+          if (input_trigger_phase) begin
+            input_pulses = input_pulses + 1;
+            input_pulse_ts = xtrig_start;
+          end else if (fire_count < MAX_FIRES) begin
             fire_ts[fire_count] = xtrig_start + 8 * i;
             fire_epoch[fire_count] = epoch;
             fire_paired[fire_count] = 1'b0;
@@ -1216,7 +1245,8 @@ module d2dcap_tb;
     disrupted = 1'b1;
     ready_random_in_reset = 1'b1;
 
-    // An access in flight when the core reset asserts completes with ERROR
+    // An access in flight when the core reset asserts ends with ERROR, or OKAY if the
+    // core answered before the reset
     ahb_transfer(1'b0, REG_ID, '0, HOOK_CORE_RESET, 1'b0, response, rdata);
     if (rst_n) begin
       fail("core reset: the access completed before the reset could be applied");
@@ -1225,8 +1255,10 @@ module d2dcap_tb;
       last_core_reset_ts = cycle_ts;
       last_core_reset_epoch = epoch;
     end
-    if (response != RESP_ERROR) begin
-      fail($sformatf("core reset: access in flight answered %s, expected ERROR", response_name(response)));
+    if (response == RESP_OKAY && rdata != ID_VALUE) begin
+      fail($sformatf("core reset: access in flight answered OKAY with %h", rdata));
+    end else if (response != RESP_OKAY && response != RESP_ERROR) begin
+      fail($sformatf("core reset: access in flight answered %s, expected ERROR or OKAY", response_name(response)));
     end
 
     // Accesses during the reset get ERROR
@@ -1241,13 +1273,16 @@ module d2dcap_tb;
     end
     repeat (10) @(negedge clk);
 
-    // Release, then an access in the first hclk cycle after it. The link retrains from
-    // here, so the map that the core reloads from the PHY stays the stream's map.
+    // Release, then an access in the first hclk cycle after it. The link idles until the
+    // configuration is written again and then retrains, so the map that the core reloads
+    // from the PHY stays the stream's map.
     reset_cycle[0] = word_cycle_a;
     reset_cycle[1] = word_cycle_b;
     release_core_reset();
     open_window(0, -1);
     open_window(1, -1);
+    hold_a = 1'b1;
+    hold_b = 1'b1;
     restart_stream(0);
     restart_stream(1);
     wait_core_ready("core reset");
@@ -1296,10 +1331,13 @@ module d2dcap_tb;
     // Configuration again; until their retrain exits both directions are unsynchronized
     ready_random_in_reset = 1'b0;
     replay_writes("core reset: configuration written again");
-    $display("NOTE core reset done at word cycles %0d/%0d", word_cycle_a, word_cycle_b);
+    hold_a = 1'b0;
+    hold_b = 1'b0;
+    $display("NOTE core reset done at word cycles %0d/%0d, streams restart", word_cycle_a, word_cycle_b);
   endtask
 
   task automatic fabric_reset_event(bit interrupt_write);
+    int first_waits;
     int response;
     logic [31:0] rdata;
     logic [11:0] address;
@@ -1318,6 +1356,7 @@ module d2dcap_tb;
     // Release together with an address phase, so the access is in the first cycle after it
     if (interrupt_write) begin
       ahb_transfer(1'b0, REG_FILTER_A, '0, HOOK_NONE, 1'b1, response, rdata);
+      first_waits = last_waits;
       if (response != RESP_OKAY || rdata != last_written(REG_FILTER_A)) begin
         fail($sformatf("fabric reset: first access after it answered %s with %h, expected OKAY with %h",
                        response_name(response), rdata, last_written(REG_FILTER_A)));
@@ -1325,31 +1364,57 @@ module d2dcap_tb;
       ahb_read_check(address, value, '1, "fabric reset: interrupted write of the same value");
     end else begin
       ahb_transfer(1'b0, REG_ID, '0, HOOK_NONE, 1'b1, response, rdata);
+      first_waits = last_waits;
       if (response != RESP_OKAY || rdata != ID_VALUE) begin
         fail($sformatf("fabric reset: first access after it answered %s with %h, expected OKAY with %h",
                        response_name(response), rdata, ID_VALUE));
       end
     end
+    $display("NOTE fabric reset: the first access after it took %0d wait states", first_waits);
+    if (first_waits < 16 || first_waits > 20) begin
+      fail($sformatf("fabric reset: the first access after it took %0d wait states, not 16 to 20", first_waits));
+    end
   endtask
 
-  task automatic lock_event(int dir, int length_ns, bit stop_clock);
+  localparam int CLOCK_RUNNING = 0;
+  localparam int CLOCK_BACK_BEFORE_LOCK = 1;
+  localparam int CLOCK_BACK_AFTER_LOCK = 2;
+
+  function automatic string clock_text(int stop_clock);
+    case (stop_clock)
+      CLOCK_RUNNING: return "running";
+      CLOCK_BACK_BEFORE_LOCK: return "stopped, back before lock";
+      default: return "stopped, back after lock";
+    endcase
+  endfunction
+
+  task automatic restart_word_clock(int dir);
+    if (dir == 0) begin
+      wclk_a_stop = 1'b0;
+    end else begin
+      wclk_b_stop = 1'b0;
+    end
+  endtask
+
+  task automatic lock_event(int dir, int length_ns, int stop_clock);
     int response;
     logic [31:0] rdata;
     logic [31:0] status;
     longint start_ts;
     realtime start_time;
+    int relock_cycle;
     $display("NOTE lock %s low for %0d ns at word cycle %0d, word clock %s", direction_name(dir), length_ns,
-             current_word_cycle(dir), stop_clock ? "stopped" : "running");
+             current_word_cycle(dir), clock_text(stop_clock));
     disrupted = 1'b1;
     @(negedge clk);
     start_ts = cycle_ts;
     start_time = $realtime;
     if (dir == 0) begin
       lock_a_level = 1'b0;
-      wclk_a_stop = stop_clock;
+      wclk_a_stop = stop_clock != CLOCK_RUNNING;
     end else begin
       lock_b_level = 1'b0;
-      wclk_b_stop = stop_clock;
+      wclk_b_stop = stop_clock != CLOCK_RUNNING;
     end
     open_window(dir, start_ts + 40);
 
@@ -1363,39 +1428,58 @@ module d2dcap_tb;
     if ($realtime < start_time + length_ns * 1000.0) begin
       #(start_time + length_ns * 1000.0 - $realtime);
     end
-    if (stop_clock) begin
-      if (dir == 0) begin
-        wclk_a_stop = 1'b0;
-      end else begin
-        wclk_b_stop = 1'b0;
-      end
+    if (stop_clock == CLOCK_BACK_BEFORE_LOCK) begin
+      restart_word_clock(dir);
       #(10000.0);
     end
 
-    // Lock rises and the link retrains; an access in the first hclk cycle after it
+    // Lock rises; an access in the first hclk cycle after it. The stream starts again
+    // without its retrain exit, so its flits must stay unsynchronized.
     @(negedge clk);
-    restart_stream(dir);
     if (dir == 0) begin
+      drop_retrain_a = 1'b1;
+      restart_a = 1'b1;
       lock_a_level = 1'b1;
     end else begin
+      drop_retrain_b = 1'b1;
+      restart_b = 1'b1;
       lock_b_level = 1'b1;
     end
+    relock_cycle = current_word_cycle(dir);
     @(posedge clk);
     #(100.0);
     ahb_transfer(1'b0, REG_STATUS, '0, HOOK_NONE, 1'b0, response, rdata);
     if (response != RESP_OKAY) begin
       fail($sformatf("lock %s: access just after lock rose answered %s", direction_name(dir), response_name(response)));
     end
+
+    // A word reset released with the clock stopped ends only when the clock is back
+    if (stop_clock == CLOCK_BACK_AFTER_LOCK) begin
+      #(50000.0);
+      restart_word_clock(dir);
+    end
     repeat (60) @(negedge clk);
     ahb_read_value(REG_STATUS, status, "lock high: STATUS");
-    if (status[5 + dir] != 1'b0) begin
-      fail($sformatf("lock %s high again: STATUS %h still shows the word domain in reset", direction_name(dir), status));
+    if (status[5 + dir] != 1'b0 || status[dir] != 1'b0) begin
+      fail($sformatf("lock %s high again: STATUS %h, expected word %s out of reset and not synchronized",
+                     direction_name(dir), status, direction_name(dir)));
     end
+
+    // Then the link retrains with its retrain exit
+    while (current_word_cycle(dir) < relock_cycle + 200) begin
+      @(negedge clk);
+    end
+    if (dir == 0) begin
+      drop_retrain_a = 1'b0;
+    end else begin
+      drop_retrain_b = 1'b0;
+    end
+    restart_stream(dir);
   endtask
 
   // An event with index -1 is due `delay` word cycles after the previous one ends, at the
   // first word cycle where the lane FIFO's write pointer is near `fill`
-  task automatic add_event(int kind, int dir, int index, int length_ns, bit stop_clock, int delay = 0, int fill = 0);
+  task automatic add_event(int kind, int dir, int index, int length_ns, int stop_clock, int delay = 0, int fill = 0);
     if (event_count >= MAX_EVENTS) begin
       abort_run("too many scheduled events");
     end
@@ -1456,22 +1540,27 @@ module d2dcap_tb;
   task automatic plan_events();
     case (test_name)
       "reset_core": begin
-        add_event(EVENT_CORE_RESET, 0, words_a * 4 / 10, 0, 1'b0);
+        add_event(EVENT_CORE_RESET, 0, words_a * 4 / 10, 0, CLOCK_RUNNING);
       end
       "reset_fabric": begin
-        add_event(EVENT_FABRIC_RESET_READ, 0, words_a * 3 / 10, 0, 1'b0);
-        add_event(EVENT_FABRIC_RESET_WRITE, 0, words_a * 6 / 10, 0, 1'b0);
+        add_event(EVENT_FABRIC_RESET_READ, 0, words_a * 3 / 10, 0, CLOCK_RUNNING);
+        add_event(EVENT_FABRIC_RESET_WRITE, 0, words_a * 6 / 10, 0, CLOCK_RUNNING);
       end
       "reset_lock": begin
-        // A: lock low for 1 us, then twice more at other FIFO fill levels; then B with its word clock stopped
-        add_event(EVENT_LOCK, 0, words_a * 4 / 10, 1000, 1'b0);
-        add_event(EVENT_LOCK, 0, -1, 150, 1'b0, 300, 17);
-        add_event(EVENT_LOCK, 0, -1, 150, 1'b0, 300, 62);
-        add_event(EVENT_LOCK, 1, -1, 600, 1'b1, 200, 30);
+        // A: lock low for 1 us, then twice more at other FIFO fill levels; then B with its
+        // word clock stopped, back before and after lock rises
+        add_event(EVENT_LOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 4 / 10, 45);
+        add_event(EVENT_LOCK, 0, -1, 150, CLOCK_RUNNING, 300, 17);
+        add_event(EVENT_LOCK, 0, -1, 150, CLOCK_RUNNING, 300, 62);
+        add_event(EVENT_LOCK, 1, -1, 600, CLOCK_BACK_BEFORE_LOCK, 200, 30);
+        add_event(EVENT_LOCK, 1, -1, 300, CLOCK_BACK_AFTER_LOCK, 300, 51);
       end
       default: begin
       end
     endcase
+    if (event_count > 0 && event_index[0] < 0) begin
+      event_index[0] = index_at_fill(event_dir[0], event_delay[0], event_fill[0]);
+    end
     for (int e = 0; e < event_count; e++) begin
       $display("NOTE event %0d: kind %0d, direction %s, word cycle %0d, %0d ns", e, event_kind[e],
                direction_name(event_dir[e]), event_index[e], event_length_ns[e]);
@@ -1591,6 +1680,143 @@ module d2dcap_tb;
     end
   endtask
 
+  // Cross-trigger inputs and AHB transfer rules, after the case's traffic
+
+  task automatic pulse_xtrig(logic [3:0] bits, int high_cycles);
+    @(negedge clk);
+    xtrig_in = xtrig_in | bits;
+    repeat (high_cycles) @(negedge clk);
+    xtrig_in = xtrig_in & ~bits;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic expect_input_pulses(int count, string context_text);
+    repeat (12) @(negedge clk);
+    if (input_pulses != count) begin
+      fail($sformatf("%s: %0d xtrig_out pulses, expected %0d", context_text, input_pulses, count));
+    end
+  endtask
+
+  task automatic check_stage(logic [1:0] stage, string context_text);
+    logic [31:0] status;
+    ahb_read_value(REG_STATUS, status, context_text);
+    if (status[4:3] != stage) begin
+      fail($sformatf("%s: STATUS %h shows stage %0d, expected %0d", context_text, status, status[4:3], stage));
+    end
+  endtask
+
+  task automatic cross_trigger_checks();
+    string context_text;
+    logic [31:0] status;
+    longint rise_ts;
+    context_text = "cross-trigger inputs";
+    input_trigger_phase = 1'b1;
+    ahb_write(REG_CTRL, 32'h0, RESP_OKAY, context_text);
+    for (int t = 0; t < 4; t++) begin
+      ahb_write(REG_TRIG_STAGE + 12'(4 * t), 32'h0, RESP_OKAY, context_text);
+      ahb_write(REG_TRIG_COUNT + 12'(4 * t), 32'h0, RESP_OKAY, context_text);
+    end
+
+    // Two events of xtrig_in[0], then one of xtrig_in[2] (count 0 reads as 1); no rearm
+    ahb_write(REG_TRIG_STAGE, 32'h1 << 16, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_COUNT, 32'd2, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_STAGE + 12'd4, 32'h4 << 16, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_OUT, 32'h16, RESP_OKAY, context_text);
+    ahb_write(REG_CTRL, 32'h1, RESP_OKAY, context_text);
+    ahb_read_value(REG_STATUS, status, context_text);
+    if (status[4:2] != 3'b000) begin
+      fail($sformatf("%s: STATUS %h after enable, expected stage 0 and no trigger", context_text, status));
+    end
+    pulse_xtrig(4'h4, 3);
+    check_stage(2'd0, "xtrig_in[2] in stage 0");
+    pulse_xtrig(4'h1, 6);
+    check_stage(2'd0, "one rising edge of xtrig_in[0] held for 6 cycles");
+    pulse_xtrig(4'h1, 1);
+    check_stage(2'd1, "second rising edge of xtrig_in[0]");
+    expect_input_pulses(0, "before the last stage");
+    @(negedge clk);
+    rise_ts = cycle_ts;
+    pulse_xtrig(4'h4, 1);
+    expect_input_pulses(1, "last stage completed");
+    $display("NOTE xtrig_in edge driven at %0d, xtrig_out pulse from %0d", rise_ts, input_pulse_ts);
+    ahb_read_check(REG_CTRL, 32'h0, 32'h7, "enable cleared by the trigger without rearm");
+    ahb_read_value(REG_STATUS, status, context_text);
+    if (status[4:2] != 3'b001) begin
+      fail($sformatf("%s: STATUS %h after the trigger, expected stage 0 and the fired bit", context_text, status));
+    end
+    pulse_xtrig(4'h1, 1);
+    pulse_xtrig(4'h1, 1);
+    pulse_xtrig(4'h4, 1);
+    expect_input_pulses(1, "trigger disabled");
+
+    // Rearm: xtrig_in[1] and [3] in one cycle are one event
+    ahb_write(REG_TRIG_STAGE, 32'hA << 16, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_COUNT, 32'd2, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_OUT, 32'h9, RESP_OKAY, context_text);
+    ahb_write(REG_CTRL, 32'h3, RESP_OKAY, context_text);
+    pulse_xtrig(4'hA, 1);
+    expect_input_pulses(1, "two inputs in one cycle");
+    pulse_xtrig(4'h2, 1);
+    expect_input_pulses(2, "second event with rearm");
+    ahb_read_check(REG_CTRL, 32'h3, 32'h7, "enable kept by rearm");
+    ahb_read_value(REG_STATUS, status, context_text);
+    if (status[2] != 1'b0) begin
+      fail($sformatf("%s: STATUS %h shows the sequencer stopped although it rearms", context_text, status));
+    end
+    pulse_xtrig(4'h8, 1);
+    pulse_xtrig(4'h8, 1);
+    expect_input_pulses(3, "rearmed trigger");
+
+    // Counter clear; the bit reads 0
+    ahb_write(REG_CTRL, 32'h4, RESP_OKAY, context_text);
+    ahb_read_check(REG_CTRL, 32'h0, '1, "counter clear bit");
+    for (int c = 0; c < 12; c++) begin
+      ahb_read_check(REG_COUNTERS_A + 12'(4 * c), 32'h0, '1, $sformatf("counter %0d of A after the clear", c));
+      ahb_read_check(REG_COUNTERS_B + 12'(4 * c), 32'h0, '1, $sformatf("counter %0d of B after the clear", c));
+    end
+    input_trigger_phase = 1'b0;
+  endtask
+
+  task automatic transfer_rule_checks();
+    int response;
+    logic [31:0] rdata;
+    logic [31:0] match_count;
+    transfer_size = 3'd1;
+    ahb_read(REG_ID, response, rdata);
+    transfer_size = 3'd2;
+    if (response != RESP_ERROR) begin
+      fail($sformatf("halfword read of ID answered %s, expected ERROR", response_name(response)));
+    end
+    transfer_size = 3'd0;
+    ahb_transfer(1'b1, REG_FILTER_A, 32'h1, HOOK_NONE, 1'b0, response, rdata);
+    transfer_size = 3'd2;
+    if (response != RESP_ERROR) begin
+      fail($sformatf("byte write answered %s, expected ERROR", response_name(response)));
+    end
+    ahb_read(REG_ID + 12'd2, response, rdata);
+    if (response != RESP_ERROR) begin
+      fail($sformatf("unaligned read answered %s, expected ERROR", response_name(response)));
+    end
+    ahb_transfer(1'b1, REG_FILTER_A + 12'd1, 32'h1, HOOK_NONE, 1'b0, response, rdata);
+    if (response != RESP_ERROR) begin
+      fail($sformatf("unaligned write answered %s, expected ERROR", response_name(response)));
+    end
+    ahb_read_check(REG_FILTER_A, last_written(REG_FILTER_A), '1, "FILTER_A after refused writes");
+    ahb_write(REG_ID, 32'h0, RESP_OKAY, "write of the read-only ID");
+    ahb_read_check(REG_ID, ID_VALUE, '1, "ID after a write");
+    ahb_read_value(REG_N_MATCH, match_count, "N_MATCH");
+    if (match_count < 16) begin
+      ahb_read(REG_MATCH_CTRL + 12'(4 * match_count), response, rdata);
+      if (response != RESP_ERROR) begin
+        fail($sformatf("MATCH_CTRL[%0d] at N_MATCH answered %s, expected ERROR", match_count, response_name(response)));
+      end
+      ahb_read(REG_MATCH_PATTERN + 12'(64 * match_count), response, rdata);
+      if (response != RESP_ERROR) begin
+        fail($sformatf("MATCH_PATTERN[%0d] at N_MATCH answered %s, expected ERROR", match_count, response_name(response)));
+      end
+    end
+  endtask
+
   // Test sequences
 
   task automatic reset_start();
@@ -1602,6 +1828,8 @@ module d2dcap_tb;
     release_core_reset();
     monitor_enable = 1'b1;
     wait_core_ready("start");
+    ahb_read_check(REG_ID, ID_VALUE, '1, "start");
+    $display("NOTE AHB: a read of ID took %0d wait states", last_waits);
   endtask
 
   task automatic wait_traffic_end();
@@ -1683,12 +1911,24 @@ module d2dcap_tb;
       check_drop_counters();
     end
     check_triggers(test_name != "backpressure" && !disrupted);
+    if (test_name == "ahbcsr") begin
+      transfer_rule_checks();
+      cross_trigger_checks();
+    end
     for (int dir = 0; dir < 2; dir++) begin
       if (partial_flits_cut[dir] != 0) begin
         note($sformatf("trace %s: %0d flits cut by the core reset", direction_name(dir), partial_flits_cut[dir]));
       end
       $display("NOTE trace %s: %0d flits traced, %0d expected, %0d sent", direction_name(dir), traced_flits[dir],
                expect_flits[dir], flits_sent[dir]);
+      if (window_active[dir]) begin
+        $display("NOTE trace %s: %0d unsynchronized flits traced after the disruptions", direction_name(dir),
+                 unsync_in_window[dir]);
+        if (test_name == "reset_lock" && unsync_in_window[dir] == 0) begin
+          fail($sformatf("reset_lock: no unsynchronized flit of %s was traced, so the marking went unchecked",
+                         direction_name(dir)));
+        end
+      end
     end
     $display("FIGURE cycles %0d", run_cycles);
     if (test_name == "workload") begin
@@ -1712,6 +1952,15 @@ module d2dcap_tb;
           per_flit = real'(last_ts[dir] - first_ts[dir]) / (2.0 * real'(traced_flits[dir] - 1));
           $display("NOTE peak %s: %0d kept flits, timestamps %0d to %0d, %.3f cycles per flit", direction_name(dir),
                    traced_flits[dir], first_ts[dir], last_ts[dir], per_flit);
+          $display("NOTE peak %s: closest kept flits %0d cycles apart", direction_name(dir), min_spacing[dir]);
+          if (close_pairs[dir] != 0) begin
+            note($sformatf("peak %s: %0d pairs of kept flits are neighbours, so the case does not keep exactly every second flit and the figure reads low",
+                           direction_name(dir), close_pairs[dir]));
+          end
+          if (min_spacing[dir] < 8) begin
+            fail($sformatf("peak %s: two flits of one direction left the descrambler %0d cycles apart, less than a flit's 8 beats",
+                           direction_name(dir), min_spacing[dir]));
+          end
           if (per_flit > worst) begin
             worst = per_flit;
           end
@@ -1764,9 +2013,13 @@ module d2dcap_tb;
     test_mode = 1'b0;
     note("scanlock: the scan chains are stitched only in the netlist; in RTL this run checks the word-domain reset release in test mode and the recovery after it, not a pattern at scan_out");
 
-    // Back to functional mode through a core reset
+    // Back to functional mode through both resets, since a netlist's chains have shifted
+    // every flop
     @(negedge clk);
     rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
     repeat (10) @(negedge clk);
     release_core_reset();
     monitor_enable = 1'b1;
@@ -1813,6 +2066,9 @@ module d2dcap_tb;
       window_active[dir] = 1'b0;
       window_end[dir] = -1;
       partial_flits_cut[dir] = 0;
+      close_pairs[dir] = 0;
+      unsync_in_window[dir] = 0;
+      min_spacing[dir] = -1;
       expect_flits[dir] = 0;
       flits_sent[dir] = 0;
       ready_segment[dir] = -1;

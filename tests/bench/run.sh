@@ -10,7 +10,15 @@ mkdir -p "$out/logs"
 
 # File list, runs and clock period from design.json; macros take the models that
 # signoff/d2dcap.toml names, in place of the RTL files that define them
-if ! python3 - "$out" <<'EOF'
+# Kit cells that the RTL instantiates (the clock gate) come from the kit's models
+cells=$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v 2>/dev/null)
+if [ -z "$cells" ]; then
+  echo "FAIL bench: the ASAP7 cell models were not found under ${FLOW_HOME:-/opt/orfs/flow}"
+  exit 2
+fi
+
+# shellcheck disable=SC2086
+if ! python3 - "$out" $cells <<'EOF'
 import json
 import re
 import sys
@@ -37,6 +45,8 @@ bench = design["bench"]
 with open(out + "/files.f", "w") as handle:
     for name in files + models + bench["files"]:
         handle.write(name + "\n")
+    for name in sys.argv[2:]:
+        handle.write("-v " + name + "\n")
 with open(out + "/runs.txt", "w") as handle:
     for entry in bench["plusargs"]:
         handle.write(entry + "\n")
