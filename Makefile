@@ -160,11 +160,13 @@ check-placed: place
 check-clocks: cts
 	$(LAYOUT_RUN) -log $(LOGS)/check_clocks.log tests/flow/check_clocks.tcl
 
-# Unit tests, model tests and the bench
+# Unit tests, model tests and the bench: every run.sh under tests/ but the flow's own checks, which
+# need a layout and run from check-placed and check-clocks
+TEST_SCRIPTS = $(sort $(filter-out tests/flow/%,$(wildcard tests/*/run.sh tests/*/*/run.sh)))
+
 test:
-	@status=0; for script in tests/*/run.sh; do \
-	  [ -x "$$script" ] || continue; \
-	  echo "== $$script"; "$$script" $(BUILD) || status=1; \
+	@status=0; for script in $(TEST_SCRIPTS); do \
+	  echo "== $$script"; sh $$script || status=1; \
 	done; exit $$status
 
 signoff: gds
