@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/d2dcap_model.py",
+  "model": "model/capture.py",
   "macros": ["d2d_rxphy", "fakeregfile_64x64", "fakeram7_256x32", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
