@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Word clocks
-# The PHY keeps running its word clocks in test mode. Each clock starts at the macro's pin and
-# reaches only the lane outputs, since the clock multiplexers select clk for the word registers.
+# The PHY keeps running its word clocks in test mode. Each starts at the macro's pin and reaches
+# only the lane outputs, since the clock multiplexers give every word register clk.
 create_clock -name wclk_a -period 1000 [get_pins u_phy/wclk_a]
 # Same for direction B
 create_clock -name wclk_b -period 1000 [get_pins u_phy/wclk_b]
@@ -39,7 +39,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets, counted from the mean clock arrival at the registers
+# Port budgets, counted from the mean clock arrival at the registers. The functional ports keep
+# their functional budgets in test mode.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
@@ -66,28 +67,56 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-
 # Tester ports at 30% of the shift period
-# Chains 0 to 14 hold the core and both word domains, which clk clocks in test mode, and chain 15
-# holds the fabric domain, so each port counts from the clock of its chain. The resets go straight
-# to the registers in test mode and are driven like scan inputs.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] rst_n}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set fabric_scan_inputs [get_ports {scan_in[15] hresetn}]
-set fabric_scan_outputs [get_ports {scan_out[15]}]
-set_input_delay {*}$core -max 3000 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 3000 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 3000 $fabric_scan_inputs
-set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-set_output_delay {*}$fabric -max 3000 $fabric_scan_outputs
-set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
+# The resets go straight to the registers in test mode and are driven like scan inputs.
+set_input_delay {*}$core -max 3000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# Each chain lies on one clock tree: chains of the fabric domain shift on hclk, all others on clk,
+# which the word domains take in test mode. A scan port counts from the clock of the register at
+# its end of the chain. Before the chains are stitched no register is there, and the port has no
+# path to time.
+proc chain_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+      if {[get_property $pin is_register_clock]} {
+        set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+        return [expr {"hclk" in $names ? "hclk" : "clk"}]
+      }
+    }
+  }
+  return ""
+}
+
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set clock [chain_clock $port]
+  if {$clock eq ""} {
+    continue
+  }
+  set outside [expr {$clock eq "hclk" ? $fabric : $core}]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max 3000 $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max 3000 $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}
 
 # Crossings
 # The word synchronizers need no exception here: both of their sides take clk, through two trees,
-# and are timed for setup and hold like any other path. The crossings below are bounded from the
-# launching register's clock pin, one destination period, with hold cut.
+# and are timed for setup and hold like any other path. The crossings below, between clk and hclk,
+# are bounded from the launching register's clock pin, one destination period, with hold cut.
 proc sync_inputs {args} {
   set pins {}
   foreach instance $args {
@@ -100,14 +129,11 @@ proc sync_inputs {args} {
   return $pins
 }
 
-# PHY lane outputs still change on the word clocks, while their registers take clk. Test patterns
-# treat them as unknown, so they are only bounded.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks wclk_a] -through [get_pins {u_phy/lane_a[*]}]
-set_false_path -hold -from [get_clocks wclk_a] -through [get_pins {u_phy/lane_a[*]}]
-
-# Lane outputs of direction B, as for A
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks wclk_b] -through [get_pins {u_phy/lane_b[*]}]
-set_false_path -hold -from [get_clocks wclk_b] -through [get_pins {u_phy/lane_b[*]}]
+# PHY lane outputs change on the word clocks, while their registers take clk. The test patterns
+# treat them as unknown, and the functional mode times these paths, so here they are only bounded,
+# from the word clock pins of the macro, where the lane paths start.
+set_max_delay 10000 -ignore_clock_latency -from [get_pins {u_phy/wclk_a u_phy/wclk_b}] -to [get_clocks clk]
+set_false_path -hold -from [get_pins {u_phy/wclk_a u_phy/wclk_b}] -to [get_clocks clk]
 
 # Fabric into the core: clk and hclk come from separate tester channels and are not pulsed in the
 # same capture cycle, so the handshake stays a crossing. The request level:

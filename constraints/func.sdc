@@ -70,8 +70,14 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan outputs
 # A chain output carries a functional register that nothing reads outside shift, and some chains
-# end on word-clock registers, so the ports are left untimed here and timed in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# end on word-clock registers, so the ports are left untimed here and timed in shift mode. Until
+# the chains are stitched the outputs are tied low, no register reaches them, and there is no path
+# to cut.
+set chain_ends [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -flat]
+if {1 in [lmap pin $chain_ends {get_property $pin is_register_clock}]} {
+  # Chain outputs untimed in functional use
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # Crossings
 # Each crossing is bounded from the launching register's clock pin to the first synchronizer
@@ -140,14 +146,15 @@ set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_a.u_fifo.u_word
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
 
-# PHY lock A, which has no timing arc in the PHY's Liberty
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/lock_a] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
-set_false_path -hold -from [get_pins u_phy/lock_a] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
+# PHY lock A, launched by the PHY on clk, whose pin on the macro starts the path, and taken
+# asynchronously by the word reset synchronizer
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/clk] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
+set_false_path -hold -from [get_pins u_phy/clk] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
 
 # PHY lock B, as for A
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/lock_b] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
-set_false_path -hold -from [get_pins u_phy/lock_b] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/clk] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
+set_false_path -hold -from [get_pins u_phy/clk] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
 
-# Fabric reset
+# Fabric reset into its synchronizer
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]
 set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]

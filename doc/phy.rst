@@ -33,8 +33,8 @@ Pins
      - forwarded word clocks, 1 GHz; may stop while ``lock_x`` is low
    * - ``lock_a``, ``lock_b``
      - out
-     - async
-     - link trained and locked; low holds the word domain in reset
+     - ``clk``
+     - link trained and locked; low holds the word domain in reset, asynchronously to the word clocks
    * - ``sb_a_valid``, ``sb_a_data[63:0]``, ``sb_b_valid``, ``sb_b_data[63:0]``
      - out
      - ``clk``
@@ -173,7 +173,7 @@ buffer: 0.51 fF at SS, 0.54 at TT and 0.58 at FF.
      - 65.0
      - 86.7
      - 124.6
-   * - ``cfg_x_skew``, ``cfg_x_width``, ``cfg_x_repair``
+   * - ``cfg_x_skew``, ``cfg_x_width``, ``cfg_x_repair``, ``lock_x``
      - ``clk``
      - 370
      - 92.5
@@ -194,10 +194,19 @@ registers, through the clock multiplexer, must stay below about 75 ps at FF and 
 (after 5% derate, 8 ps of hold uncertainty and the register's hold time), or the lane paths need
 hold delay. These two figures are estimates from the table, not from a run.
 
-``lock_a`` and ``lock_b`` are asynchronous and have no arc. The constraints bound them into the
-reset synchronizers of the word domains. ``wclk_a`` and ``wclk_b`` have no arc either: each clock
-is created on its pin (``constraints/func.sdc``), so it starts there with no latency, and the lane
-arcs count from the same point.
+In the test modes the word registers take ``clk``, so the lane paths are timed in the functional
+mode only and bounded as crossings in the others (``constraints/README.rst``).
+
+``lock_a`` and ``lock_b`` come from the PHY's training logic, which also drives the configuration
+outputs, and change on ``clk`` with the same timing. To the word domains they are asynchronous: each
+enters only the reset synchronizer of its word domain, and the constraints bound that path as a
+crossing from ``clk``. The arc is there so that the timer has an arrival at the pin. A pin without
+arcs is no start of a path (OpenSTA warns that it is no valid start point, STA-1554), so a bound
+from it would time nothing, and an input delay on the pin is barred by sign-off.
+
+``wclk_a`` and ``wclk_b`` have no arc. Each clock is created on its pin
+(``constraints/func.sdc``), so it starts there with no latency, and the lane arcs count from the
+same point.
 
 The timer (OpenSTA, seen in ``sta`` and ``openroad``) times data arcs whose related pin is an
 output of the macro: the arcs from ``wclk_a`` were seen to launch the lane paths at

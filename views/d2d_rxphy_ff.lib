@@ -187,12 +187,82 @@ library (d2d_rxphy_FF) {
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37273, 0.37546, 0.38000, 0.38809, 0.40364");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37261, 0.37522, 0.37950, 0.38691, 0.40069");
+        }
+        rise_transition (output_load) {
+          values ("0.00561, 0.00985, 0.01410, 0.02248, 0.03957, 0.07445");
+        }
+        fall_transition (output_load) {
+          values ("0.00579, 0.00937, 0.01295, 0.01990, 0.03381, 0.06214");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.09250, 0.09523, 0.09796, 0.10250, 0.11059, 0.12614");
+        }
+        cell_fall (output_load) {
+          values ("0.09250, 0.09511, 0.09772, 0.10200, 0.10941, 0.12319");
+        }
+        rise_transition (output_load) {
+          values ("0.00561, 0.00985, 0.01410, 0.02248, 0.03957, 0.07445");
+        }
+        fall_transition (output_load) {
+          values ("0.00579, 0.00937, 0.01295, 0.01990, 0.03381, 0.06214");
+        }
+      }
     }
     pin (lock_b) {
       direction : output;
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37273, 0.37546, 0.38000, 0.38809, 0.40364");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37261, 0.37522, 0.37950, 0.38691, 0.40069");
+        }
+        rise_transition (output_load) {
+          values ("0.00561, 0.00985, 0.01410, 0.02248, 0.03957, 0.07445");
+        }
+        fall_transition (output_load) {
+          values ("0.00579, 0.00937, 0.01295, 0.01990, 0.03381, 0.06214");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.09250, 0.09523, 0.09796, 0.10250, 0.11059, 0.12614");
+        }
+        cell_fall (output_load) {
+          values ("0.09250, 0.09511, 0.09772, 0.10200, 0.10941, 0.12319");
+        }
+        rise_transition (output_load) {
+          values ("0.00561, 0.00985, 0.01410, 0.02248, 0.03957, 0.07445");
+        }
+        fall_transition (output_load) {
+          values ("0.00579, 0.00937, 0.01295, 0.01990, 0.03381, 0.06214");
+        }
+      }
     }
     pin (sb_a_valid) {
       direction : output;

@@ -187,12 +187,82 @@ library (d2d_rxphy_SS) {
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37599, 0.38198, 0.39229, 0.41142, 0.44879");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37555, 0.38110, 0.39007, 0.40550, 0.43419");
+        }
+        rise_transition (output_load) {
+          values ("0.01147, 0.02117, 0.03087, 0.05047, 0.09062, 0.17228");
+        }
+        fall_transition (output_load) {
+          values ("0.01359, 0.02072, 0.02785, 0.04162, 0.06906, 0.12498");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.17736, 0.18335, 0.18934, 0.19965, 0.21878, 0.25615");
+        }
+        cell_fall (output_load) {
+          values ("0.17736, 0.18291, 0.18846, 0.19743, 0.21286, 0.24155");
+        }
+        rise_transition (output_load) {
+          values ("0.01147, 0.02117, 0.03087, 0.05047, 0.09062, 0.17228");
+        }
+        fall_transition (output_load) {
+          values ("0.01359, 0.02072, 0.02785, 0.04162, 0.06906, 0.12498");
+        }
+      }
     }
     pin (lock_b) {
       direction : output;
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37599, 0.38198, 0.39229, 0.41142, 0.44879");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37555, 0.38110, 0.39007, 0.40550, 0.43419");
+        }
+        rise_transition (output_load) {
+          values ("0.01147, 0.02117, 0.03087, 0.05047, 0.09062, 0.17228");
+        }
+        fall_transition (output_load) {
+          values ("0.01359, 0.02072, 0.02785, 0.04162, 0.06906, 0.12498");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.17736, 0.18335, 0.18934, 0.19965, 0.21878, 0.25615");
+        }
+        cell_fall (output_load) {
+          values ("0.17736, 0.18291, 0.18846, 0.19743, 0.21286, 0.24155");
+        }
+        rise_transition (output_load) {
+          values ("0.01147, 0.02117, 0.03087, 0.05047, 0.09062, 0.17228");
+        }
+        fall_transition (output_load) {
+          values ("0.01359, 0.02072, 0.02785, 0.04162, 0.06906, 0.12498");
+        }
+      }
     }
     pin (sb_a_valid) {
       direction : output;

@@ -187,12 +187,82 @@ library (d2d_rxphy_TT) {
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37399, 0.37799, 0.38442, 0.39638, 0.41959");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37363, 0.37725, 0.38319, 0.39347, 0.41269");
+        }
+        rise_transition (output_load) {
+          values ("0.00763, 0.01371, 0.01979, 0.03197, 0.05689, 0.10763");
+        }
+        fall_transition (output_load) {
+          values ("0.00830, 0.01315, 0.01799, 0.02734, 0.04608, 0.08428");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.12343, 0.12742, 0.13142, 0.13785, 0.14981, 0.17302");
+        }
+        cell_fall (output_load) {
+          values ("0.12343, 0.12706, 0.13068, 0.13662, 0.14690, 0.16612");
+        }
+        rise_transition (output_load) {
+          values ("0.00763, 0.01371, 0.01979, 0.03197, 0.05689, 0.10763");
+        }
+        fall_transition (output_load) {
+          values ("0.00830, 0.01315, 0.01799, 0.02734, 0.04608, 0.08428");
+        }
+      }
     }
     pin (lock_b) {
       direction : output;
       max_capacitance : 0.04608;
       related_power_pin : VDD;
       related_ground_pin : VSS;
+      /* latest change of the output */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (output_load) {
+          values ("0.37000, 0.37399, 0.37799, 0.38442, 0.39638, 0.41959");
+        }
+        cell_fall (output_load) {
+          values ("0.37000, 0.37363, 0.37725, 0.38319, 0.39347, 0.41269");
+        }
+        rise_transition (output_load) {
+          values ("0.00763, 0.01371, 0.01979, 0.03197, 0.05689, 0.10763");
+        }
+        fall_transition (output_load) {
+          values ("0.00830, 0.01315, 0.01799, 0.02734, 0.04608, 0.08428");
+        }
+      }
+      /* earliest change: a second arc, kept apart from the first by its sdf_cond */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "earliest";
+        cell_rise (output_load) {
+          values ("0.12343, 0.12742, 0.13142, 0.13785, 0.14981, 0.17302");
+        }
+        cell_fall (output_load) {
+          values ("0.12343, 0.12706, 0.13068, 0.13662, 0.14690, 0.16612");
+        }
+        rise_transition (output_load) {
+          values ("0.00763, 0.01371, 0.01979, 0.03197, 0.05689, 0.10763");
+        }
+        fall_transition (output_load) {
+          values ("0.00830, 0.01315, 0.01799, 0.02734, 0.04608, 0.08428");
+        }
+      }
     }
     pin (sb_a_valid) {
       direction : output;

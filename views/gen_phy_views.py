@@ -16,8 +16,8 @@ PINS = [
     ("lane_b", "output", 288, "lane_b"),
     ("wclk_a", "output", 1, "word_clock"),
     ("wclk_b", "output", 1, "word_clock"),
-    ("lock_a", "output", 1, "asynchronous"),
-    ("lock_b", "output", 1, "asynchronous"),
+    ("lock_a", "output", 1, "lock"),
+    ("lock_b", "output", 1, "lock"),
     ("sb_a_valid", "output", 1, "sideband"),
     ("sb_a_data", "output", 64, "sideband"),
     ("sb_b_valid", "output", 1, "sideband"),
@@ -37,6 +37,7 @@ TIMING = {
     "lane_b": ("wclk_b", 400.0),
     "sideband": ("clk", 260.0),
     "configuration": ("clk", 370.0),
+    "lock": ("clk", 370.0),
 }
 
 # The minimum delay is this share of the maximum at FF, and scales with the cells' speed at TT and SS

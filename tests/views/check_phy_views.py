@@ -13,7 +13,7 @@ MACRO = "d2d_rxphy"
 # Figures of the specification that the views must carry
 OUTLINE_UM = (360.0, 60.0)
 LATEST_PS = {"lane_a": ("wclk_a", 400.0), "lane_b": ("wclk_b", 400.0),
-             "sb_": ("clk", 260.0), "cfg_": ("clk", 370.0)}
+             "sb_": ("clk", 260.0), "cfg_": ("clk", 370.0), "lock_": ("clk", 370.0)}
 CORNERS = {"ss": ("SS", 0.63, 100.0), "tt": ("TT", 0.70, 25.0), "ff": ("FF", 0.77, 0.0)}
 
 # Kit rules for M4 pins reached from M5: M5 tracks at 0.012 + 0.048 k, M4 wires 0.024 wide,
