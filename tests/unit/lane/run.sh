@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${LANE_TEST_DIR:-$root/build/rtl_lane/unit}
-cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_models="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v $cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 mkdir -p "$out"
 failures=0
 
@@ -36,11 +37,15 @@ run() {
   fi
 }
 
-if [ ! -f "$cell_models" ]; then
-  echo "FAIL wrappers_tb: kit cell models not found at $cell_models"
+missing=""
+for model in $cell_models; do
+  [ -f "$model" ] || missing="$missing $model"
+done
+if [ -n "$missing" ]; then
+  echo "FAIL wrappers_tb: kit cell models not found:$missing"
   failures=$((failures + 1))
 else
-  run wrappers_tb pass "$rtl/d2d_clkgate.sv" "$rtl/d2d_clkmux.sv" "$rtl/d2d_rst_sync.sv" "$rtl/d2d_sync.sv" "$cell_models" \
+  run wrappers_tb pass "$rtl/d2d_clkgate.sv" "$rtl/d2d_clkmux.sv" "$rtl/d2d_rst_sync.sv" "$rtl/d2d_sync.sv" $cell_models \
     "$root/tests/unit/lane/wrappers_tb.sv"
 fi
 run fifo_ram_tb pass "$rtl/d2d_fifo_ram.sv" "$root/tb/models/fakeregfile_64x64.v" "$root/tests/unit/lane/fifo_ram_tb.sv"
