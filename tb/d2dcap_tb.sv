@@ -51,11 +51,13 @@ module d2dcap_tb;
   localparam int MODE_STRICT = 0;
   localparam int MODE_SKIP = 1;
   localparam int MODE_RECOVER = 2;
+  localparam int MODE_SWEEP = 3;
 
   // Scheduled events
   localparam int EVENT_CORE_RESET = 1;
   localparam int EVENT_FABRIC_RESET_READ = 2;
   localparam int EVENT_FABRIC_RESET_WRITE = 3;
+  localparam int EVENT_FABRIC_RESET_ILLEGAL = 5;
   localparam int EVENT_LOCK = 4;
 
   // Ports of the design
@@ -206,6 +208,15 @@ module d2dcap_tb;
   longint input_pulse_ts = 0;
   longint last_core_reset_ts = -1;
   int last_core_reset_epoch = -1;
+
+  // Matcher sweep: a full-beat pattern for each matcher, judged on the traced data
+  logic [255:0] sweep_pattern [16];
+  int sweep_beat [16];
+  int sweep_hits [16];
+  int sweep_matchers = 0;
+  longint sweep_from_ts = 0;
+  bit sweep_judge = 1'b0;
+  int sweep_checked = 0;
 
   // Reset checks
   int edges_in_core_reset = 0;
@@ -757,6 +768,25 @@ module d2dcap_tb;
     return -1;
   endfunction
 
+  task automatic sweep_flit(int dir, logic [271:0] meta, longint timestamp);
+    logic [15:0] expected_hits;
+    if (!sweep_judge || timestamp <= sweep_from_ts || meta[256 + 15]) begin
+      return;
+    end
+    expected_hits = '0;
+    for (int k = 0; k < sweep_matchers; k++) begin
+      if (flit_beats[dir][sweep_beat[k]][255:0] == sweep_pattern[k]) begin
+        expected_hits[k] = 1'b1;
+        sweep_hits[k] = sweep_hits[k] + 1;
+      end
+    end
+    if (meta[95:80] != expected_hits) begin
+      fail($sformatf("matcher sweep: flit %s seq %h has matcher hits %h, its beats give %h", direction_name(dir),
+                     meta[55:48], meta[95:80], expected_hits));
+    end
+    sweep_checked = sweep_checked + 1;
+  endtask
+
   task automatic flit_done(int dir);
     logic [271:0] meta;
     logic unsync;
@@ -825,6 +855,9 @@ module d2dcap_tb;
 
     // Compare against the expected stream
     case (mode[dir])
+      MODE_SWEEP: begin
+        sweep_flit(dir, meta, timestamp);
+      end
       MODE_STRICT: begin
         if (expect_pointer[dir] >= expect_flits[dir]) begin
           fail($sformatf("trace %s: flit %0d (seq %h) beyond the %0d expected flits",
@@ -1336,6 +1369,24 @@ module d2dcap_tb;
     $display("NOTE core reset done at word cycles %0d/%0d, streams restart", word_cycle_a, word_cycle_b);
   endtask
 
+  // A refused access in the first cycle after a fabric reset still gets both ERROR cycles
+  task automatic fabric_reset_illegal_event();
+    int response;
+    logic [31:0] rdata;
+    $display("NOTE fabric reset with a refused first access at word cycles %0d/%0d", word_cycle_a, word_cycle_b);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (12) @(negedge hclk);
+    transfer_size = 3'd1;
+    ahb_transfer(1'b0, REG_ID, '0, HOOK_NONE, 1'b1, response, rdata);
+    transfer_size = 3'd2;
+    if (response != RESP_ERROR) begin
+      fail($sformatf("fabric reset: halfword read in the first cycle after it answered %s, expected ERROR",
+                     response_name(response)));
+    end
+    ahb_read_check(REG_FILTER_A, last_written(REG_FILTER_A), '1, "fabric reset: read after a refused access");
+  endtask
+
   task automatic fabric_reset_event(bit interrupt_write);
     int first_waits;
     int response;
@@ -1503,6 +1554,7 @@ module d2dcap_tb;
           EVENT_CORE_RESET: core_reset_event();
           EVENT_FABRIC_RESET_READ: fabric_reset_event(1'b0);
           EVENT_FABRIC_RESET_WRITE: fabric_reset_event(1'b1);
+          EVENT_FABRIC_RESET_ILLEGAL: fabric_reset_illegal_event();
           default: lock_event(event_dir[e], event_length_ns[e], event_stop_clock[e]);
         endcase
         event_state[e] = 2;
@@ -1545,6 +1597,7 @@ module d2dcap_tb;
       "reset_fabric": begin
         add_event(EVENT_FABRIC_RESET_READ, 0, words_a * 3 / 10, 0, CLOCK_RUNNING);
         add_event(EVENT_FABRIC_RESET_WRITE, 0, words_a * 6 / 10, 0, CLOCK_RUNNING);
+        add_event(EVENT_FABRIC_RESET_ILLEGAL, 0, words_a * 8 / 10, 0, CLOCK_RUNNING);
       end
       "reset_lock": begin
         // A: lock low for 1 us, then twice more at other FIFO fill levels; then B with its
@@ -1817,6 +1870,88 @@ module d2dcap_tb;
     end
   endtask
 
+  // Every matcher with a full mask on one beat of a known flit of one direction, both
+  // direction enables set; the stream is played again for each direction
+  task automatic matcher_sweep();
+    logic [31:0] match_count;
+    logic [271:0] beat;
+    int start;
+    int flit;
+    string context_text;
+    context_text = "matcher sweep";
+    ahb_read_value(REG_N_MATCH, match_count, context_text);
+    if (match_count > 16) begin
+      fail($sformatf("%s: N_MATCH reads %0d", context_text, match_count));
+      return;
+    end
+    sweep_matchers = int'(match_count);
+    ahb_write(REG_CTRL, 32'h0, RESP_OKAY, context_text);
+    ahb_write(REG_FILTER_A, 32'h1, RESP_OKAY, context_text);
+    ahb_write(REG_FILTER_B, 32'h1, RESP_OKAY, context_text);
+    for (int dir = 0; dir < 2; dir++) begin
+      sweep_judge = 1'b0;
+      for (int k = 0; k < sweep_matchers; k++) begin
+        ahb_write(REG_MATCH_CTRL + 12'(4 * k), 32'h0, RESP_OKAY, context_text);
+      end
+
+      // Play the streams again; their first flits end every matcher's activity. Then
+      // idle while the matchers are written, and play them once more.
+      mode[0] = MODE_SWEEP;
+      mode[1] = MODE_SWEEP;
+      start = word_cycle_a;
+      restart_a = 1'b1;
+      restart_b = 1'b1;
+      while (word_cycle_a < start + 150 || word_cycle_b < start + 150) begin
+        @(negedge hclk);
+      end
+      hold_a = 1'b1;
+      hold_b = 1'b1;
+      restart_a = 1'b1;
+      restart_b = 1'b1;
+
+      // Patterns from synchronized flits spread over the stream
+      for (int k = 0; k < sweep_matchers; k++) begin
+        sweep_beat[k] = k % 8;
+        sweep_hits[k] = 0;
+        flit = (k + 1) * expect_flits[dir] / (sweep_matchers + 1);
+        beat = expected_beat(dir, 9 * flit + 8);
+        while (flit < expect_flits[dir] - 1 && !beat[74]) begin
+          flit = flit + 1;
+          beat = expected_beat(dir, 9 * flit + 8);
+        end
+        beat = expected_beat(dir, 9 * flit + sweep_beat[k]);
+        sweep_pattern[k] = beat[255:0];
+        for (int w = 0; w < 8; w++) begin
+          ahb_write(REG_MATCH_PATTERN + 12'(64 * k + 4 * w), sweep_pattern[k][32 * w +: 32], RESP_OKAY, context_text);
+          if (dir == 0) begin
+            ahb_write(REG_MATCH_MASK + 12'(64 * k + 4 * w), 32'hFFFF_FFFF, RESP_OKAY, context_text);
+          end
+        end
+      end
+      for (int k = 0; k < sweep_matchers; k++) begin
+        ahb_write(REG_MATCH_CTRL + 12'(4 * k), 32'h7 | (32'h1 << (8 + sweep_beat[k])), RESP_OKAY, context_text);
+      end
+      @(negedge clk);
+      sweep_from_ts = cycle_ts + 40;
+      sweep_judge = 1'b1;
+      repeat (60) @(negedge clk);
+      start = word_cycle_a;
+      hold_a = 1'b0;
+      hold_b = 1'b0;
+      while (word_cycle_a < start + words_a + 50 || word_cycle_b < start + words_b + 50) begin
+        @(negedge hclk);
+      end
+      repeat (2500) @(negedge clk);
+      sweep_judge = 1'b0;
+      for (int k = 0; k < sweep_matchers; k++) begin
+        if (sweep_hits[k] == 0) begin
+          fail($sformatf("%s: matcher %0d never hit its pattern from %s", context_text, k, direction_name(dir)));
+        end
+      end
+    end
+    $display("NOTE matcher sweep: %0d matchers, %0d flits judged", sweep_matchers, sweep_checked);
+  endtask
+
   // Test sequences
 
   task automatic reset_start();
@@ -1915,6 +2050,9 @@ module d2dcap_tb;
       transfer_rule_checks();
       cross_trigger_checks();
     end
+    if (test_name == "wrap") begin
+      matcher_sweep();
+    end
     for (int dir = 0; dir < 2; dir++) begin
       if (partial_flits_cut[dir] != 0) begin
         note($sformatf("trace %s: %0d flits cut by the core reset", direction_name(dir), partial_flits_cut[dir]));
@@ -1987,6 +2125,41 @@ module d2dcap_tb;
     ahb_read_value(REG_STATUS, status, "scanlock: STATUS in functional mode");
     if (status[6:5] != 2'b11) begin
       fail($sformatf("scanlock: STATUS %h with lock low in functional mode, expected both word domains in reset", status));
+    end
+
+    // The lane maps load from the PHY's static outputs after a core reset and after a
+    // word reset (a lock pulse); two sets of values give every field bit both levels
+    ahb_read_check(REG_MAP_A, {18'h0, d2d_bench_pkg::cfg_a_width, d2d_bench_pkg::cfg_a_repair}, 32'h3FFF,
+                   "scanlock: MAP_A from the PHY");
+    ahb_read_check(REG_MAP_B, {18'h0, d2d_bench_pkg::cfg_b_width, d2d_bench_pkg::cfg_b_repair}, 32'h3FFF,
+                   "scanlock: MAP_B from the PHY");
+    d2d_bench_pkg::cfg_a_width = 2'b01;
+    d2d_bench_pkg::cfg_a_repair = 12'hA66;
+    d2d_bench_pkg::cfg_b_width = 2'b10;
+    d2d_bench_pkg::cfg_b_repair = 12'h9A9;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    release_core_reset();
+    wait_core_ready("scanlock: static map after a core reset");
+    ahb_read_check(REG_MAP_A, 32'h1A66, 32'h3FFF, "scanlock: MAP_A after a core reset");
+    ahb_read_check(REG_MAP_B, 32'h29A9, 32'h3FFF, "scanlock: MAP_B after a core reset");
+    d2d_bench_pkg::cfg_a_width = 2'b10;
+    d2d_bench_pkg::cfg_a_repair = 12'h9A9;
+    d2d_bench_pkg::cfg_b_width = 2'b01;
+    d2d_bench_pkg::cfg_b_repair = 12'hA66;
+    @(negedge clk);
+    lock_a_level = 1'b1;
+    lock_b_level = 1'b1;
+    repeat (40) @(negedge clk);
+    lock_a_level = 1'b0;
+    lock_b_level = 1'b0;
+    repeat (40) @(negedge clk);
+    ahb_read_check(REG_MAP_A, 32'h29A9, 32'h3FFF, "scanlock: MAP_A after a lock pulse");
+    ahb_read_check(REG_MAP_B, 32'h1A66, 32'h3FFF, "scanlock: MAP_B after a lock pulse");
+    ahb_read_value(REG_STATUS, status, "scanlock: STATUS after the lock pulse");
+    if (status[6:5] != 2'b11) begin
+      fail($sformatf("scanlock: STATUS %h after the lock pulse, expected both word domains in reset", status));
     end
 
     // Test mode (capture) with lock low: lock is ignored, the word domains leave reset
