@@ -94,5 +94,11 @@ set detailed_route_bottom M2
 # ECO
 set eco_rounds 3
 
-# Finish
-set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Finish: fillers of every threshold flavour, since a row gap beside a cell takes a filler of its
+# flavour
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}

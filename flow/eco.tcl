@@ -1,0 +1,19 @@
+# Last fixes on the routed database: setup, hold and electrical repair on extracted parasitics, each
+# round routed again and kept only where it gains
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/route/${design_top}_routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+file mkdir $build/final
+
+repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin 0 \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+
+extract_parasitics -for_timing
+timing_summary $build/final/timing_eco.rpt
+
+save_stage $build/final/8_eco.odb
