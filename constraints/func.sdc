@@ -70,9 +70,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan outputs
 # A chain output carries a functional register that nothing reads outside shift, and some chains
-# end on word-clock registers, so the ports are left untimed here and timed in shift mode. Until
-# the chains are stitched the outputs are tied low, no register reaches them, and there is no path
-# to cut.
+# end on word-clock registers, so the ports are not timed here; shift mode times them. The zero
+# delay only gives the cut an endpoint. Until the chains are stitched the outputs are tied low,
+# no register reaches them, and there is no path to cut.
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
 set chain_ends [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -flat]
 if {1 in [lmap pin $chain_ends {get_property $pin is_register_clock}]} {
   # Chain outputs untimed in functional use

@@ -74,45 +74,46 @@ origin on a multiple of 0.048 um from the die origin in x and y: the pins are th
 tracks, and the first M4 track outside the macro stays free. A multiple of 0.192 um in x also
 puts the supply stripes on the M7 track grid.
 
-Along the edge, from the centre outwards (the B side is the mirror image of the A side):
+Along the edge, from west to east:
 
 .. list-table::
    :header-rows: 1
 
-   * - pins (A side, west of the centre)
-     - x of the centre (um)
+   * - pins
+     - x of the pin centres (um)
      - pitch (um)
-   * - ``clk``
-     - 180.012
-     -
-   * - ``lock_a``
-     - 179.628
-     -
-   * - ``wclk_a``
-     - 179.244
-     -
-   * - ``lane_a[287]`` down to ``lane_a[0]``
-     - 178.860 to 123.756
+   * - ``sb_a_valid``, ``sb_a_data[0:63]``, ``cfg_a_width[0:1]``, ``cfg_a_repair[0:11]``, ``cfg_a_skew[0:179]``
+     - 19.884 to 118.956
+     - 0.384
+   * - ``lane_a[0:287]``
+     - 123.756 to 178.860
      - 0.192
-   * - ``cfg_a_skew[179:0]``, ``cfg_a_repair[11:0]``, ``cfg_a_width[1:0]``, ``sb_a_data[63:0]``, ``sb_a_valid``
-     - 118.956 to 19.884
+   * - ``wclk_a``, ``lock_a``, ``clk``, ``lock_b``, ``wclk_b``
+     - 179.244 to 180.780
+     - 0.384
+   * - ``lane_b[0:287]``
+     - 181.164 to 236.268
+     - 0.192
+   * - ``cfg_b_skew[0:179]``, ``cfg_b_repair[0:11]``, ``cfg_b_width[0:1]``, ``sb_b_data[0:63]``, ``sb_b_valid``
+     - 241.068 to 340.140
      - 0.384
 
 The lane pins fill 55.3 um of the middle third on each side of the centre, A west and B east.
-Lane bits ascend from the outer end of each span towards the centre, so bits 64m to 64m + 63 of
-a direction lie under the m-th of its five FIFO macros when these are placed in order from the
-outer end of the lane span, and the write registers between pins and macros see one short, regular fan of wires into each
-macro. A pitch of four M5 tracks leaves three free tracks between two lane pins, and 0.096 um of
-space between their line ends, over twice the kit's end-to-end rule.
+The bits of both directions ascend from west to east, so bits 64m to 64m + 63 of a direction lie
+under the m-th of its five FIFO macros when these are placed from west to east in the same
+orientation, and the write registers between pins and macros see the same short, regular fan of
+wires into each macro in both directions. A pitch of four M5 tracks leaves three free tracks
+between two lane pins, and 0.096 um of space between their line ends, over twice the kit's
+end-to-end rule.
 
 The clocks sit together at the centre: the two clock multiplexers that switch the word domains to
 ``clk`` in test mode lie next to the PHY's ``clk`` pin, and each word clock starts from the inner
 end of its lanes. Each clock pin has one free pin position on each side.
 
 The sideband and configuration pins are on the outer thirds at twice the lane pitch, each side
-starting 4.8 um beyond the last lane pin. The skew bits come nearest the lanes and in the lanes'
-order (lane ``l`` at bits ``5l+4:5l``), so the wires from their registers to the deskew stage do
-not cross.
+starting 4.8 um beyond the last lane pin. The skew bits come nearest the lanes and ascend from
+west to east like the lanes (lane ``l`` at bits ``5l+4:5l``), so the wires from their registers
+to the deskew stage do not cross.
 
 A trial route checked the pins before the views were committed: a netlist of the macro and one
 flop on each output pin (1,096 flops, lane flops on their word clocks) in a die of 420 x 80 um,

@@ -86,7 +86,7 @@ PIN_CENTRE_Y = 59964
 ACCESS_BAND = 192
 CENTRE_X = 180012
 
-# Track offsets from the centre (clk) towards the west; the east side is the mirror image
+# Track offsets from the centre (clk) outwards, the same on both sides
 LOCK_TRACKS = 8
 WORD_CLOCK_TRACKS = 16
 FIRST_LANE_TRACKS = 24
@@ -109,24 +109,25 @@ def bits(name):
     return [f"{name}[{i}]" for i in range(width)] if width > 1 else [name]
 
 
-def west_sequence(side):
-    """Pins of one side from the centre outwards: word clock group, lanes, then the outer third."""
+def outward_sequence(side):
+    """Pins of one side from the centre outwards: lock and word clock, lanes, then the outer third.
+    Bits of both sides ascend from west to east, so side A runs down from its top bit and side B
+    up from bit 0."""
+    def eastward(name):
+        return bits(name) if side == "b" else list(reversed(bits(name)))
     near = [(f"lock_{side}", LOCK_TRACKS), (f"wclk_{side}", WORD_CLOCK_TRACKS)]
-    lanes = [(f"lane_{side}[{287 - j}]", FIRST_LANE_TRACKS + LANE_PITCH_TRACKS * j) for j in range(288)]
-    outer = (list(reversed(bits(f"cfg_{side}_skew")))
-             + list(reversed(bits(f"cfg_{side}_repair")))
-             + list(reversed(bits(f"cfg_{side}_width")))
-             + list(reversed(bits(f"sb_{side}_data")))
-             + bits(f"sb_{side}_valid"))
+    lanes = [(pin, FIRST_LANE_TRACKS + LANE_PITCH_TRACKS * j) for j, pin in enumerate(eastward(f"lane_{side}"))]
+    outer = (eastward(f"cfg_{side}_skew") + eastward(f"cfg_{side}_repair") + eastward(f"cfg_{side}_width")
+             + eastward(f"sb_{side}_data") + bits(f"sb_{side}_valid"))
     far = [(pin, FIRST_OUTER_TRACKS + OUTER_PITCH_TRACKS * j) for j, pin in enumerate(outer)]
     return near + lanes + far
 
 
 def pin_places():
-    """{pin bit: centre x in nm}; side A west of the centre, side B its mirror image."""
+    """{pin bit: centre x in nm}; side A west of the centre, side B east."""
     places = {"clk": CENTRE_X}
     for side, sign in (("a", -1), ("b", 1)):
-        for pin, tracks in west_sequence(side):
+        for pin, tracks in outward_sequence(side):
             places[pin] = CENTRE_X + sign * TRACK * tracks
     return places
 
