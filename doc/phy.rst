@@ -115,8 +115,8 @@ starting 4.8 um beyond the last lane pin. The skew bits come nearest the lanes a
 west to east like the lanes (lane ``l`` at bits ``5l+4:5l``), so the wires from their registers
 to the deskew stage do not cross.
 
-A trial route checked the pins before the views were committed: a netlist of the macro and one
-flop on each output pin (1,096 flops, lane flops on their word clocks) in a die of 420 x 80 um,
+A trial route, run once outside the flow on the committed LEF, checked the pins: a netlist of
+the macro and one flop on each output pin (1,096 flops, lane flops on their word clocks) in a die of 420 x 80 um,
 placed by the placer with the 8 um keep-out, routed on M2 to M7 by the router of the flow. The
 router ended with 0 violations after its second pass, and its checker with fixed shapes included
 found none. Neither checks the spacing between the macro's own pin shapes, which is why
