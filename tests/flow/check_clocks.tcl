@@ -31,6 +31,10 @@ foreach clock [all_clocks] {
     if {[get_full_name $pin] in $sources} {
       continue
     }
+    # all_registers follows the netlist past case analysis; the pin's own clocks do not
+    if {$name ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
+      continue
+    }
     set slow [get_property $pin arrival_max_rise]
     set fast [get_property $pin arrival_min_rise]
     if {$slow eq "" || $fast eq "" || [string is double -strict $slow] == 0 || [string is double -strict $fast] == 0} {

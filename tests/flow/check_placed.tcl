@@ -230,7 +230,7 @@ foreach inst [$block getInsts] {
 }
 result taps $problems "(a tap within 30 um in each cell's row)"
 
-# Utilization: cells, taps and macros over the core, as at the start and as placed
+# Utilization: cells, taps and macros over the core (fill aside), as at the start and as placed
 set cell_area 0.0
 set macro_area 0.0
 set slvt 0
@@ -242,9 +242,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
-  if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+  if {[string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match "TAPCELL*" $name]} {
     continue
   }
   incr counted
