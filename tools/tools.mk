@@ -14,3 +14,6 @@ LAYOUT_RUN = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS)
 # GDS merge and pictures
 STREAM := klayout
 STREAM_RUN = $(STREAM) -zz -r
+
+# Simulator of the unit benches
+SIMULATOR := poppy
