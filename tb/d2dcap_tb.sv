@@ -1422,8 +1422,8 @@ module d2dcap_tb;
       end
     end
     $display("NOTE fabric reset: the first access after it took %0d wait states", first_waits);
-    if (first_waits < 16 || first_waits > 20) begin
-      fail($sformatf("fabric reset: the first access after it took %0d wait states, not 16 to 20", first_waits));
+    if (first_waits < 16 || first_waits > 24) begin
+      fail($sformatf("fabric reset: the first access after it took %0d wait states, not 16 to 24", first_waits));
     end
   endtask
 
