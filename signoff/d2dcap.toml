@@ -45,3 +45,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Shift mode. The PHY keeps its word clocks running at 1 GHz in test mode; they reach only the PHY's
+# lane outputs, since the clock multiplexers give every word register clk.
+[[timing.clock]]
+name = "wclk_a"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "wclk_b"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets in shift mode: functional ports keep their functional budgets, and the tester's
+# ports (scan, resets, test controls) have 30% of the shift period.
+[[timing.port]]
+name = "trc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "xtrig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
