@@ -196,10 +196,17 @@ proc buffer_level {sinks level} {
   return $drivers
 }
 
+# Scan flops and every clock gate take scan_en; the gates that synthesis inferred come with their
+# test pin tied low
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
-  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-    [$inst findITerm SE] connect $scan_enable
+  set master [[$inst getMaster] getName]
+  if {[string match "SDFH*" $master] || [string match "ICG*" $master]} {
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] ne $scan_enable} {
+      $test_pin disconnect
+      $test_pin connect $scan_enable
+    }
   }
 }
 set sinks {}

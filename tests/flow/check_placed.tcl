@@ -278,7 +278,8 @@ set share [expr {double($slvt) / $counted}]
 result slvt_share [expr {$share > $slvt_share_limit ? [list [format %.4f $share]] : {}}] "([format %.2f [expr {100 * $share}]]% of $counted cells, limit [format %.0f [expr {100 * $slvt_share_limit}]]%)"
 
 # Scan chains: scan_in to scan_out through SI and QN, every scan flop once, each chain on one clock
-# tree, none ending on a synchronizer's first stage, and every SE on the scan_en tree
+# tree, none ending on a synchronizer's first stage, and the SE pin of every scan flop and clock
+# gate on the scan_en tree
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -375,8 +376,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "  chain $chain: $length flops, clock tree [dict keys $roots]"
 }
 foreach inst [$block getInsts] {
-  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-    if {![dict exists $seen [$inst getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match "SDFH*" $master] || [string match "ICG*" $master]} {
+    if {[string match "SDFH*" $master] && ![dict exists $seen [$inst getName]]} {
       lappend problems "[$inst getName]:in_no_chain"
     }
     set se [[$inst findITerm SE] getNet]
