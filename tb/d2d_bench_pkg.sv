@@ -43,8 +43,8 @@ package d2d_bench_pkg;
   // Seed of the words shown while a direction is unlocked
   int unsigned noise_seed = 32'h5EED_0001;
 
-  // A restart request plays the stream again from its first word at the next word cycle,
-  // as a retrain of the link does
+  // A restart request plays the stream again from its first word at the next word cycle
+  // with lock high, as a retrain of the link does
   logic restart_a = 1'b0;
   logic restart_b = 1'b0;
 

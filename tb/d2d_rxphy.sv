@@ -97,7 +97,7 @@ module d2d_rxphy (
 
   // Word cycles count from the first edge after lock rises and keep counting while
   // lock is low. Stream words and sideband indices count from the last restart, which
-  // a hold delays until it ends.
+  // waits for lock and for the end of a hold.
   always @(posedge wclk_a) begin
     if (word_cycle_a >= 0 || lock_a) begin
       word_cycle_a = word_cycle_a + 1;
@@ -107,7 +107,7 @@ module d2d_rxphy (
         sent_a = 0;
         next_a = '0;
       end else begin
-        if (restart_a) begin
+        if (restart_a && lock_a) begin
           restart_a = 1'b0;
           stream_start_a = word_cycle_a;
           restarts_a = restarts_a + 1;
@@ -142,7 +142,7 @@ module d2d_rxphy (
         sent_b = 0;
         next_b = '0;
       end else begin
-        if (restart_b) begin
+        if (restart_b && lock_b) begin
           restart_b = 1'b0;
           stream_start_b = word_cycle_b;
           restarts_b = restarts_b + 1;

@@ -149,6 +149,7 @@ module d2dcap_tb;
   logic [31:0] misc_words [64];
   int triggers_expected = 0;
   bit has_case = 1'b0;
+  bit swapped = 1'b0;
   bit watchdog_armed = 1'b0;
   int flits_sent [2];
 
@@ -435,6 +436,7 @@ module d2dcap_tb;
   endtask
 
   task automatic load_case(string folder);
+    logic [179:0] line;
     string files [9];
     files = '{"cfg.hex", "lane_a.hex", "lane_b.hex", "sb_a.hex", "sb_b.hex", "csr.hex",
               "expect_a.hex", "expect_b.hex", "expect_misc.hex"};
@@ -447,6 +449,16 @@ module d2dcap_tb;
 
     // Static configuration and lengths
     $readmemh({folder, "/cfg.hex"}, cfg_lines);
+    if (swapped) begin
+      for (int i = 0; i < 3; i++) begin
+        line = cfg_lines[i];
+        cfg_lines[i] = cfg_lines[i + 3];
+        cfg_lines[i + 3] = line;
+      end
+      line = cfg_lines[6];
+      cfg_lines[6] = cfg_lines[7];
+      cfg_lines[7] = line;
+    end
     d2d_bench_pkg::cfg_a_skew = cfg_lines[0];
     d2d_bench_pkg::cfg_a_width = cfg_lines[1][1:0];
     d2d_bench_pkg::cfg_a_repair = cfg_lines[2][11:0];
@@ -461,10 +473,10 @@ module d2dcap_tb;
     end
 
     // Streams
-    $readmemh({folder, "/lane_a.hex"}, d2d_bench_pkg::lane_a);
-    $readmemh({folder, "/lane_b.hex"}, d2d_bench_pkg::lane_b);
-    load_sideband(0, {folder, "/sb_a.hex"});
-    load_sideband(1, {folder, "/sb_b.hex"});
+    $readmemh({folder, swapped ? "/lane_b.hex" : "/lane_a.hex"}, d2d_bench_pkg::lane_a);
+    $readmemh({folder, swapped ? "/lane_a.hex" : "/lane_b.hex"}, d2d_bench_pkg::lane_b);
+    load_sideband(0, {folder, swapped ? "/sb_b.hex" : "/sb_a.hex"});
+    load_sideband(1, {folder, swapped ? "/sb_a.hex" : "/sb_b.hex"});
 
     // Register program
     $readmemh({folder, "/csr.hex"}, program_ops);
@@ -480,8 +492,8 @@ module d2dcap_tb;
     end
 
     // Expected trace and triggers
-    load_expect(0, {folder, "/expect_a.hex"});
-    load_expect(1, {folder, "/expect_b.hex"});
+    load_expect(0, {folder, swapped ? "/expect_b.hex" : "/expect_a.hex"});
+    load_expect(1, {folder, swapped ? "/expect_a.hex" : "/expect_b.hex"});
     $readmemh({folder, "/expect_misc.hex"}, misc_words);
     triggers_expected = int'(misc_words[0]);
     if (triggers_expected > 63) begin
@@ -1134,7 +1146,7 @@ module d2dcap_tb;
   // Register program
 
   task automatic wait_word_cycle(int dir, int index);
-    while (current_word_cycle(dir) < index) begin
+    while (stream_index(dir) < index) begin
       @(negedge hclk);
       run_due_events();
     end
@@ -1145,11 +1157,41 @@ module d2dcap_tb;
     lock_a_level = 1'b1;
     lock_b_level = 1'b1;
     traffic_started = 1'b1;
+
+    // A stream played again starts from the first word cycle with lock high
+    while (restart_a || restart_b) begin
+      @(negedge clk);
+    end
   endtask
 
   function automatic bit is_counter(logic [11:0] address);
     return (address >= REG_COUNTERS_A && address < REG_COUNTERS_A + 12'd48) ||
            (address >= REG_COUNTERS_B && address < REG_COUNTERS_B + 12'd48);
+  endfunction
+
+  // With the directions swapped, the registers of A and B trade places
+  function automatic logic [11:0] swap_address(logic [11:0] address);
+    if (!swapped || address < 12'h100 || address >= 12'h200) begin
+      return address;
+    end
+    return address ^ 12'h080;
+  endfunction
+
+  function automatic logic [31:0] swap_data(logic [11:0] address, logic [31:0] data);
+    logic [31:0] result;
+    result = data;
+    if (!swapped) begin
+      return result;
+    end
+    if (address >= REG_MATCH_CTRL && address < REG_MATCH_CTRL + 12'h040) begin
+      result[2:1] = {data[1], data[2]};
+    end
+    if (address == REG_STATUS) begin
+      result[1:0] = {data[0], data[1]};
+      result[6:5] = {data[5], data[6]};
+      result[8:7] = {data[7], data[8]};
+    end
+    return result;
   endfunction
 
   task automatic run_op(int i);
@@ -1160,8 +1202,8 @@ module d2dcap_tb;
     logic [31:0] rdata;
     string context_text;
     op = program_ops[i][63:56];
-    address = program_ops[i][51:40];
-    data = program_ops[i][31:0];
+    address = swap_address(program_ops[i][51:40]);
+    data = swap_data(address, program_ops[i][31:0]);
     context_text = $sformatf("csr.hex line %0d", i + 2);
     case (op)
       8'd1: ahb_write(address, data, RESP_OKAY, context_text);
@@ -1183,7 +1225,7 @@ module d2dcap_tb;
         if (!traffic_started) begin
           raise_locks();
         end
-        wait_word_cycle(0, int'(data));
+        wait_word_cycle(swapped ? 1 : 0, int'(data));
       end
       8'd6: ahb_read_value(address, rdata, context_text);
       default: fail($sformatf("%s: unknown op %h", context_text, op));
@@ -1686,7 +1728,7 @@ module d2dcap_tb;
       for (int p = 0; p < point_count; p++) begin
         found = 1'b0;
         for (int t = 0; t < triggers_expected && !found; t++) begin
-          if (!used[t] && misc_words[t + 1][31:24] == (point_dir[p] == 0 ? 8'h0A : 8'h0B) &&
+          if (!used[t] && misc_words[t + 1][31:24] == ((point_dir[p] == 0) != swapped ? 8'h0A : 8'h0B) &&
               int'(misc_words[t + 1][23:16]) == point_seq[p]) begin
             used[t] = 1'b1;
             found = 1'b1;
@@ -1952,6 +1994,47 @@ module d2dcap_tb;
     $display("NOTE matcher sweep: %0d matchers, %0d flits judged", sweep_matchers, sweep_checked);
   endtask
 
+  // The case once more with its directions swapped, from a reset with both locks low
+  task automatic play_swapped(string folder);
+    $display("NOTE %s: the case again with directions A and B swapped", test_name);
+    @(negedge clk);
+    lock_a_level = 1'b0;
+    lock_b_level = 1'b0;
+    repeat (40) @(negedge clk);
+    monitor_enable = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    swapped = 1'b1;
+    load_case(folder);
+    for (int dir = 0; dir < 2; dir++) begin
+      beat_count[dir] = 0;
+      expect_pointer[dir] = 0;
+      traced_flits[dir] = 0;
+      mode[dir] = MODE_STRICT;
+    end
+    fire_count = 0;
+    point_count = 0;
+    written_count = 0;
+    trig_out_mask = 4'h0;
+    traffic_started = 1'b0;
+    program_done = 1'b0;
+    restart_a = 1'b1;
+    restart_b = 1'b1;
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (20) @(negedge clk);
+    release_core_reset();
+    monitor_enable = 1'b1;
+    wait_core_ready("swapped directions");
+    run_program();
+    wait_traffic_end();
+    check_triggers(1'b1);
+    for (int dir = 0; dir < 2; dir++) begin
+      $display("NOTE swapped trace %s: %0d flits traced, %0d expected", direction_name(dir), traced_flits[dir],
+               expect_flits[dir]);
+    end
+  endtask
+
   // Test sequences
 
   task automatic reset_start();
@@ -1972,7 +2055,7 @@ module d2dcap_tb;
     bit complete;
     logic [271:0] first;
     // All words presented, every expected flit traced, and then a quiet trace
-    while (word_cycle_a < words_a + 8 || word_cycle_b < words_b + 8 || !events_done()) begin
+    while (stream_index(0) < words_a + 8 || stream_index(1) < words_b + 8 || !events_done()) begin
       @(negedge hclk);
     end
     complete = 1'b0;
@@ -2052,6 +2135,9 @@ module d2dcap_tb;
     end
     if (test_name == "wrap") begin
       matcher_sweep();
+    end
+    if (test_name == "repair") begin
+      play_swapped(folder);
     end
     for (int dir = 0; dir < 2; dir++) begin
       if (partial_flits_cut[dir] != 0) begin
