@@ -1,8 +1,8 @@
 // CRC-16 (16'h1021, start 16'hFFFF, most significant bit first, no reflection,
 // no final XOR) over one 256-bit beat per cycle, bytes taken in order 0 to 31.
-// Stage one registers the beat's own contribution, stage two folds it into the
-// running value shifted by 256 bit times, so `crc` covers every beat taken up to
-// two cycles before. A first beat restarts from the start value.
+// Stage one registers the beat's own contribution in four slices, stage two adds
+// them and folds them into the running value shifted by 256 bit times, so `crc`
+// covers every beat taken up to two cycles before. A first beat restarts from the start value.
 module d2d_crc16 (
   input  logic         clk,
   input  logic         rst_n,
@@ -64,15 +64,19 @@ module d2d_crc16 (
 
   localparam logic [15:0] START_SHIFTED = start_shifted();
 
-  // Stage one: contribution of the beat
-  logic [15:0] contribution;
-  logic [15:0] contribution_q;
-  logic        valid_q;
-  logic        first_q;
+  // Stage one: contribution of the beat, in four 64-bit slices
+  // Each slice's XOR tree is registered on its own and the four are added in stage two, which
+  // halves the depth of the trees that start at the widely loaded beat register.
+  logic [3:0][15:0] slice;
+  logic [3:0][15:0] slice_q;
+  logic             valid_q;
+  logic             first_q;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      contribution[i] = ^(beat_data & DATA_MATRIX[i]);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 16; i++) begin
+        slice[s][i] = ^(beat_data[64 * s +: 64] & DATA_MATRIX[i][64 * s +: 64]);
+      end
     end
   end
 
@@ -88,16 +92,18 @@ module d2d_crc16 (
 
   // Loaded in every cycle, so the valid bit stays off the long path
   always_ff @(posedge clk) begin
-    contribution_q <= contribution;
+    slice_q <= slice;
   end
 
   // Stage two: fold into the running value
   logic [15:0] shifted;
+  logic [15:0] contribution_q;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       shifted[i] = ^(crc & STATE_MATRIX[i]);
     end
+    contribution_q = slice_q[0] ^ slice_q[1] ^ slice_q[2] ^ slice_q[3];
   end
 
   always_ff @(posedge clk) begin

@@ -51,7 +51,9 @@ set_false_path -from [get_clocks {wclk_a wclk_b}] -to [get_clocks clk]
 
 # Clock gates in place of the enable multiplexers of register groups, with scan_en on their test pin
 # added in layout; wide configuration and pipeline registers load rarely, so this saves both cells and power.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# The trace output registers stay on plain enables: their enable is the trace writer's ready, which
+# arrives from the north pins at the mean clock and would meet a gate's earlier clock.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {u_trace_out.*}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 

@@ -12,6 +12,8 @@ cat > "$list" <<LIST
 rtl/d2d_pkg.sv
 rtl/d2d_sync.sv
 rtl/d2d_rst_sync.sv
+${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 rtl/d2d_clkgate.sv
 tests/unit/ahb/icg_model.sv
 rtl/d2d_ahb_slave.sv

@@ -10,7 +10,7 @@ mkdir -p "$out"
 failures=0
 
 rtl=$root/rtl
-fifo="$rtl/d2d_sync.sv $rtl/d2d_rst_sync.sv $rtl/d2d_fifo_ram.sv $root/tb/models/fakeregfile_64x64.v $rtl/d2d_lane_fifo.sv"
+fifo="$rtl/d2d_sync.sv $rtl/d2d_rst_sync.sv $cell_models $rtl/d2d_fifo_ram.sv $root/tb/models/fakeregfile_64x64.v $rtl/d2d_lane_fifo.sv"
 
 # run NAME EXPECT FILES..: EXPECT is pass, or the text a failing run must report
 run() {
