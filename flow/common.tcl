@@ -145,7 +145,7 @@ proc snap_down {value step} {
 }
 
 # Worst and total negative slack of each clock's endpoints: register and macro data pins, and the
-# output ports timed against that clock
+# output ports timed against that clock. The worst slack is printed as found, positive too.
 proc timing_summary {file} {
   set out [open $file w]
   puts $out [format "%-8s %10s %12s %8s %10s %12s %8s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
@@ -161,15 +161,15 @@ proc timing_summary {file} {
     }
     set figures {}
     foreach kind {max min} {
-      set worst 0.0
+      set worst ""
       set total 0.0
       set failing 0
       foreach pin $pins {
         set slack [get_property $pin slack_$kind]
-        if {$slack eq "" || $slack eq "INF"} {
+        if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack]} {
           continue
         }
-        if {$slack < $worst} {
+        if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
         if {$slack < 0} {
@@ -177,7 +177,7 @@ proc timing_summary {file} {
           incr failing
         }
       }
-      lappend figures [format %.1f $worst] [format %.1f $total] $failing
+      lappend figures [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [format %.1f $total] $failing
     }
     puts $out [format "%-8s %10s %12s %8s %10s %12s %8s" $name {*}$figures]
   }

@@ -7,4 +7,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# Port registers beside their pins, fixed before the scan chains are stitched by location
+file mkdir $build/place
+source [file join [file dirname [info script]] port_registers.tcl]
+
 save_stage $build/place/4_global.odb

@@ -70,6 +70,13 @@ set synchronizer_first_stages {*.stage1_q*}
 
 # Placement
 set place_density 0.62
+
+# Placement: port registers beside their pins. Slots are one and a half registers wide, and every
+# other row is left to the logic that feeds them; a port that reaches more registers than the
+# limit (a ready or a decoded control) is left to the placer.
+set port_register_spread 1.5
+set port_register_row_step 2
+set port_register_fanout_limit 8
 set placed_utilization_limit 0.72
 set slvt_share_limit 0.28
 set signal_layers M2-M7
