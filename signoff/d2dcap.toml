@@ -1,12 +1,15 @@
 # Sign-off configuration of the block d2dcap (flat, the only level)
-include = "signoff/d2dcap.limits.toml"
+include = ["signoff/d2dcap.limits.toml", "signoff/d2dcap.bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/d2dcap.v"
-def = "build/final/d2dcap.def"
-gds = "build/final/d2dcap.gds"
+synth = "$build/synth/d2dcap.v"
+def = "$build/final/d2dcap.def"
+gds = "$build/final/d2dcap.gds"
 
 [[mode]]
 name = "func"
