@@ -17,13 +17,13 @@ as_text = text:$(subst $(space),+,$(strip $(1)))
 
 export DESIGN_TOP TOP_PARAMETERS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
-export DONT_USE FUNC_SDC SIGNOFF_SDC_DIR THREADS SYNTH_EFFORT BUILD VIEWS_DIR
+export DONT_USE FUNC_SDC CAPTURE_SDC SIGNOFF_SDC_DIR THREADS SYNTH_EFFORT BUILD VIEWS_DIR
 export SDC_FILES := $(FUNC_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
 .PHONY: all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
-.PHONY: check-placed check-clocks
+.PHONY: check-placed check-clocks check-routed check-capture ir-estimate
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
 
@@ -89,7 +89,7 @@ floorplan: stage-pdn
 # Placement: global placement, scan stitching by location, then legal placement and repair
 stage-place-global: floorplan
 	$(call run_stage,place_global,flow/place_global.tcl,$(BUILD)/place/4_global.odb,\
-	  $(BUILD)/floorplan/3_pdn.odb $(CONSTRAINTS) flow/place_global.tcl $(FLOW_COMMON))
+	  $(BUILD)/floorplan/3_pdn.odb $(CONSTRAINTS) flow/place_global.tcl flow/port_registers.tcl $(FLOW_COMMON))
 
 stage-scan-stitch: stage-place-global
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/place/5_stitched.odb,\
@@ -153,12 +153,25 @@ handoff: gds
 	cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/handoff/
 	cp $(CONSTRAINTS) views/north_pins.txt $(PHY_VIEWS) $(VIEWS_DIR)/d2d_rxphy_stub.v $(BUILD)/handoff/
 
-# The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees
+# The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
+# and the final layout
 check-placed: place
 	$(LAYOUT_RUN) -log $(LOGS)/check_placed.log tests/flow/check_placed.tcl
 
 check-clocks: cts
 	$(LAYOUT_RUN) -log $(LOGS)/check_clocks.log tests/flow/check_clocks.tcl
+
+# The final layout: routing, constraints and slack at the slow and fast corners, signoff/pending aside
+check-routed: final
+	$(LAYOUT_RUN) -log $(LOGS)/check_routed.log tests/flow/check_routed.tcl
+
+# Scan capture mode on the final layout
+check-capture: final
+	$(LAYOUT_RUN) -log $(LOGS)/check_capture.log tests/flow/check_capture.tcl
+
+# Static IR drop of the final layout at the bumps that the floorplan maps
+ir-estimate: final
+	$(LAYOUT_RUN) -log $(LOGS)/ir_estimate.log tests/flow/ir_estimate.tcl
 
 # Unit tests, model tests and the bench: every run.sh under tests/ but the flow's own checks, which
 # need a layout and run from check-placed and check-clocks
