@@ -583,6 +583,39 @@ Sizing
 ======
 
 ``N_MATCH`` is a parameter of ``d2dcap`` (legal 3 to 14, planned 12). It moves
-the cell count most, since each matcher holds 512 pattern and mask flops
-and two 256-bit compare trees. The first synthesis count and the chosen value
-are recorded here at RTL freeze.
+the cell count most, since each matcher holds 512 pattern and mask flops in
+the register file and two 256-bit compare trees.
+
+The first synthesis at ``N_MATCH`` = 12 gave 113,403 cells (27,203
+registers) with enable multiplexers, and 104,777 cells with the clock gates
+that synthesis infers for register groups of four bits or more. A matcher
+costs about 2,660 cells, so ``N_MATCH`` = 6 comes nearest the planned 88,000
+cells (87,219 in that synthesis). About a quarter of all cells are the
+inverters behind the flops: the ASAP7 flops that have a scan twin have only
+a QN output, and registers keep their polarity for the equivalence checks.
+The runs are recorded in ``runs/01_first_synthesis.rst``.
+
+Floorplan
+=========
+
+The outline is 2:1 and is sized from the synthesized area at 62% starting
+utilization (standard cells and macros over the core). With 13,356 um2 of
+standard cells and 58,351 um2 of macros (the PHY 21,600, 24 trace RAMs
+33,708, 10 FIFO macros 2,341, two history RAMs 702), the core is 481.68 x
+240.84 um and the die 486.00 x 245.16 um, with a 2.16 um core margin (a
+multiple of the 0.27 um row and the 0.048 um M4 pitch). The core is taller
+than the 236 um that two rows of side bank blocks need (PHY 60, keep-out 8,
+two RAM rows of 84), so the trace banks stand in two rows of six at each
+side, A at the west and B at the east, with their pin edges paired across
+shared channels. The PHY sits centred and flush on the south edge with an
+8 um placement keep-out on its other three sides; the ten FIFO macros stand
+in one row just north of the keep-out over their lane pins, A west of the
+centre and B east, and the history RAMs at the outer ends of that row. The
+logic fills the centre band between the FIFO row and the north edge, where
+the trace pins leave in the interleaved order.
+
+The power grid has M1/M2 follow-pin rails, M5/M6 straps over the cells and
+the SRAMs, M7 for via stacks and the PHY's supply stripes, and M8/M9 as the
+main mesh. The bump map (``flow/bumps.py``) puts 25 VDD and 25 VSS bumps on
+the 40 um checkerboard with a full row just north of the PHY keep-out and
+none over the PHY.

@@ -88,3 +88,56 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# AHB-Lite burst and protection attributes carry nothing that a register slave with single
+# transfers needs; the slave accepts every burst and protection type.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite burst and protection attributes are not used by this register slave"
+
+# Clock-domain crossings
+# Scan chain outputs come first, since the chain ends follow the stitch
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.*", "u_rx_a.u_fifo.*", "u_rx_b.u_fifo.*"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives its scan_out port, which carries data only in shift mode, where both ends take the same tester clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_sb.marker_toggle", "u_rx_b.u_sb.marker_toggle", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, sideband marker toggles and word-domain reset levels, each into a two-flop d2d_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "core reset port into the reset synchronizers of the core and both word domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_rst.stage1_q", "u_fabric_rst.stage2_q"]
+reason = "fabric reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_phy.lock_a", "u_phy.lock_b"]
+to = ["u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "PHY lock, asynchronous to its word clock, holds that word domain in reset through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+to = ["u_csr.capture_addr", "u_csr.capture_write", "u_csr.capture_wdata"]
+reason = "request fields, held from before the request rises until it is acknowledged, are captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_err"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+reason = "read data and error flag, held from before the acknowledge rises until the request falls, are taken when the synchronized acknowledge rises"
