@@ -66,4 +66,9 @@ package d2d_bench_pkg;
   int restarts_a = 0;
   int restarts_b = 0;
 
+  // The bench's core clock, against which the PHY model checks its clk pin, and the faults
+  // that the model saw at its pins
+  logic core_clock = 1'b0;
+  int model_errors = 0;
+
 endpackage

@@ -168,6 +168,17 @@ module d2d_rxphy (
     end
   end
 
+  // The clk pin must be the core clock, since the sideband and configuration outputs are
+  // timed from it
+  always @(posedge clk) begin
+    if (d2d_bench_pkg::core_clock !== 1'b1) begin
+      model_errors = model_errors + 1;
+      if (model_errors <= 4) begin
+        $display("BENCH ERROR [%0t] PHY model: a rising edge at its clk pin while the core clock is low", $realtime);
+      end
+    end
+  end
+
   // Sideband, lock and static configuration change shortly after the core clock edge.
   // A sideband event goes out at the first clk edge after its word cycle started.
   always @(posedge clk) begin

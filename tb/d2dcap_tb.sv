@@ -269,6 +269,9 @@ module d2dcap_tb;
       return;
     end
     finished = 1'b1;
+    if (d2d_bench_pkg::model_errors != 0) begin
+      fail($sformatf("the PHY model saw %0d faults at its pins", d2d_bench_pkg::model_errors));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -296,8 +299,10 @@ module d2dcap_tb;
     #(211.0);
     forever begin
       clk = 1'b1;
+      d2d_bench_pkg::core_clock = 1'b1;
       #(clk_half);
       clk = 1'b0;
+      d2d_bench_pkg::core_clock = 1'b0;
       #(clk_half);
     end
   end
