@@ -264,7 +264,8 @@ def slot_seq(stimulus, direction, slot):
 
 
 def repair_case(seed):
-    """repair: spare repair in each half, then half-width degrade on each half."""
+    """repair: spare repair in each half, half-width degrade on each half, then two updates
+    one flit apart."""
     rng = random.Random(seed)
     cfg = {"a": {"skew": random_skew(rng)[0], "width": 0, "repair": 0},
            "b": {"skew": random_skew(rng)[0], "width": 0, "repair": 0x020 | 15}}
@@ -275,6 +276,8 @@ def repair_case(seed):
         "b": [(0, 0x020 | 15 | (0x20 | 0) << 6), (0, 0x020 | 9 | (0x20 | 3) << 6), (1, 0x020 | 9),
               (2, (0x20 | 3) << 6), (0, 0x020 | 1 | (0x20 | 14) << 6)],
     }
+    back_to_back = {"a": (0x020 | 5 | (0x20 | 7) << 6, 0x020 | 11),
+                    "b": (0x020 | 12, 0x020 | 2 | (0x20 | 9) << 6)}
     for name, offset in (("a", 0), ("b", 5)):
         source = sources[name]
         source.pad_to(FIRST_FLIT + offset - 7 - 1)
@@ -286,6 +289,16 @@ def repair_case(seed):
             source.tx.map_update(width, repair)
             for _ in range(10 if width == 0 else 6):
                 source.original()
+
+        # Two updates one flit apart: the second comes one word after the first word of the
+        # flit that the first applies to, so it is decoded while that flit is still in the FIFO
+        first_repair, second_repair = back_to_back[name]
+        source.idle(8)
+        source.tx.map_update(0, first_repair, advance=15)
+        source.original()
+        source.tx.map_update(0, second_repair)
+        for _ in range(4):
+            source.original()
         source.idle(3)
         source.original()
     end = max(sources["a"].index, sources["b"].index) + 100
