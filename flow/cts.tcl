@@ -96,6 +96,84 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_max_skew
 
+# Macro clock pins against the registers. A macro buffer hangs beside its pin, so the wire from its
+# tree net and the macro's large clock load can put the macro a buffer stage early or late; a
+# macro off the registers' mean arrival at the slow corner by more than the tolerance moves its
+# buffer one level up the tree (late) or onto the nearest leaf net below (early).
+proc clock_pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+
+proc register_mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [clock_pin_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+estimate_parasitics -placement
+set means {}
+set moved 0
+for {set index 0} {$index < [llength $macro_clock_pins]} {incr index} {
+  set buffer [$block findInst "clkbuf_macro_$index"]
+  set pin_iterm [lindex $macro_clock_pins $index 0]
+  set pin [get_pins "[[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]"]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [register_mean_arrival $clock]
+  }
+  set mean [dict get $means $clock]
+  set arrival [clock_pin_arrival $pin]
+  if {$mean eq "" || $arrival eq "" || abs($arrival - $mean) <= $macro_clock_tolerance} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set target ""
+  if {$arrival > $mean} {
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]]} {
+      set target [[[$driver getInst] findITerm A] getNet]
+    }
+  } else {
+    lassign [$pin_iterm getAvgXY] found x y
+    set best_distance inf
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $buffer || ![is_repeater [$inst getMaster]]} {
+        continue
+      }
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set target [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {$target ne "" && $target ne "NULL"} {
+    $input disconnect
+    $input connect $target
+    incr moved
+  }
+}
+puts "cts: $moved of [llength $macro_clock_pins] macro clock buffers moved towards the mean arrival of their clock's registers"
+
 file mkdir $build/cts
 
 # Port budgets follow the built tree: the constraints are read again with the tree in place
@@ -118,5 +196,17 @@ report_clock_latency -digits 1 > $build/cts/latency.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $build/cts/setup_slow.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $build/cts/hold_fast.rpt
 report_design_area > $build/cts/area.rpt
+
+# Hold in scan capture. The tester's ports (scan inputs, and the resets that test mode takes
+# straight to the synchronizers' flops) count from the mean clock arrival with no minimum delay,
+# and functional mode holds them constant, so only the capture constraints show their hold. This
+# pass comes after the reports because reading the capture constraints into a mode of their own
+# drops the functional ones for the rest of the session.
+read_sdc -mode capture $::env(CAPTURE_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+timing_summary $build/cts/timing_capture.rpt
 
 save_stage $build/cts/${design_top}_cts.odb $build/cts/${design_top}_cts.def

@@ -34,16 +34,18 @@ set clock_pin_gap 4.8
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Power grid: cut pitches keep the via arrays to the spacing rules of V6 and V8
+# Power grid. M5 straps carry the current between the M8 via stacks, so they are wide and the M8
+# straps close; M8 and M9 carry power alone. Cut pitches keep the via arrays to the spacing rules
+# of V6 and V8.
 set rail_width 0.018
-set m5_strap_width 0.12
+set m5_strap_width 0.312
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m8_strap_width 1.6
-set m8_strap_pitch 20.0
-set m8_south_pitch 10.0
-set m9_strap_width 1.6
+set m8_strap_pitch 10.0
+set m8_south_pitch 5.0
+set m9_strap_width 3.2
 set m9_strap_pitch 10.0
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.078 0.078}
@@ -84,10 +86,12 @@ set clock_layers M4-M7
 set setup_margin 10
 set hold_margin 10
 
-# Clock trees
-set clock_buffer_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx24_ASAP7_75t_R
-set macro_clock_buffer BUFx8_ASAP7_75t_R
+# Clock trees: SLVT buffers, about 2% of the cells, take the core tree's mean insertion at SS
+# from 474 ps (RVT) to about 300 ps, within the latency limit below
+set clock_buffer_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_tolerance 12
 set clock_max_skew 30
 set clock_wire_layer M5
 set clock_skew_limit 60
@@ -98,8 +102,11 @@ set global_route_adjustment 0.3
 set detailed_route_top M7
 set detailed_route_bottom M2
 
-# ECO
+# ECO; the capture pass aims a little over zero hold, since fill and the final extraction still
+# move a few ps
 set eco_rounds 3
+set capture_eco_rounds 2
+set capture_hold_margin 3
 
 # Finish: fillers of every threshold flavour, since a row gap beside a cell takes a filler of its
 # flavour
