@@ -2204,6 +2204,8 @@ module d2dcap_tb;
 
   task automatic run_scanlock_test();
     logic [31:0] status;
+    logic [31:0] rdata;
+    int response;
     int unsigned pattern;
     if (file_exists("tests/cases/scanlock/cfg.hex")) begin
       load_case("tests/cases/scanlock");
@@ -2278,12 +2280,19 @@ module d2dcap_tb;
     note("scanlock: the scan chains are stitched only in the netlist; in RTL this run checks the word-domain reset release in test mode and the recovery after it, not a pattern at scan_out");
 
     // Back to functional mode through both resets, since a netlist's chains have shifted
-    // every flop
+    // every flop. The fabric leaves reset first, with an access in its first cycle that
+    // must end in ERROR after the fabric's wait, since the core is still in reset.
     @(negedge clk);
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
+    ahb_transfer(1'b0, REG_ID, '0, HOOK_NONE, 1'b1, response, rdata);
+    if (response != RESP_ERROR) begin
+      fail($sformatf("scanlock: access in the first cycle after the fabric reset, with the core in reset, answered %s",
+                     response_name(response)));
+    end
+    $display("NOTE scanlock: access after the fabric reset with the core in reset: %s after %0d wait states",
+             response_name(response), last_waits);
     repeat (10) @(negedge clk);
     release_core_reset();
     monitor_enable = 1'b1;
