@@ -16,4 +16,13 @@ repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin 0 \
 extract_parasitics -for_timing
 timing_summary $build/final/timing_eco.rpt
 
+# Hold in scan capture on the routed wires. The pass after the tree leaves the tester's ports a few
+# ps short once the wires are extracted, and only the capture constraints time them. They replace
+# the functional constraints for the rest of the session, so this pass comes last.
+read_sdc -mode capture $::env(CAPTURE_SDC)
+repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $capture_hold_margin -skip_design \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $build/final/timing_eco_capture.rpt
+
 save_stage $build/final/8_eco.odb
