@@ -73,6 +73,13 @@ set_input_delay {*}$core -max 3000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# The reset synchronizers are bypassed in test mode, and their own flops take the reset ports
+# asynchronously, as in functional use: bounded to one period, removal cut.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]
+set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]
+# Core reset into the core and word-domain synchronizers, as for the fabric reset
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_core_rst.stage* u_rx_a.u_fifo.u_word_rst_sync.stage* u_rx_b.u_fifo.u_word_rst_sync.stage*}]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_core_rst.stage* u_rx_a.u_fifo.u_word_rst_sync.stage* u_rx_b.u_fifo.u_word_rst_sync.stage*}]
 
 # Each chain lies on one clock tree: chains of the fabric domain shift on hclk, all others on clk,
 # which the word domains take in test mode. A scan port counts from the clock of the register at

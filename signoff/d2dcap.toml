@@ -89,12 +89,11 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# AHB-Lite burst and protection attributes carry nothing that a register slave with single
-# transfers needs; the slave accepts every burst and protection type.
+# AHB-Lite inputs that a register slave with single transfers does not need
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "AHB-Lite burst and protection attributes are not used by this register slave"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst and protection attributes are not used by this register slave, and htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
 # Clock-domain crossings
 # Scan chain outputs come first, since the chain ends follow the stitch
