@@ -6,3 +6,13 @@ if {[info commands all_fanin] eq ""} {
     return [get_fanin {*}$args]
   }
 }
+
+# Wiring faults by metal (opens, dead ends, rings), with laypnr's own check_wiring
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# Hold repair whose missing ends are aimed past the margin (laypnr's repair_timing -hold_beyond)
+proc repair_hold_beyond {margin beyond} {
+  repair_timing -hold -hold_margin $margin -hold_beyond $beyond
+}
