@@ -76,7 +76,7 @@ foreach net [$block getNets] {
 result routing unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets [lrange $unrouted 0 4]"
 
 # Wiring faults by metal, and the router's own rule check over the whole design
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 result routing wiring [expr {$wiring_faults == 0}] "$wiring_faults faults"
 set drc_file $report_dir/routed_drc.rpt
 file delete $drc_file
