@@ -201,10 +201,11 @@ report_design_area > $build/cts/area.rpt
 # straight to the synchronizers' flops) count from the mean clock arrival with no minimum delay,
 # and functional mode holds them constant, so only the capture constraints show their hold. This
 # pass comes after the reports because reading the capture constraints into a mode of their own
-# drops the functional ones for the rest of the session.
+# drops the functional ones for the rest of the session. The ends that miss are aimed further past
+# the margin, since routing and extraction later took up to 17 ps from them.
 read_sdc -mode capture $::env(CAPTURE_SDC)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beyond $hold_margin $capture_hold_beyond
 detailed_placement
 check_placement
 timing_summary $build/cts/timing_capture.rpt

@@ -86,8 +86,12 @@ set clock_layers M4-M7
 set setup_margin 10
 set hold_margin 10
 
-# Clock trees: SLVT buffers, about 2% of the cells, take the core tree's mean insertion at SS
-# from 474 ps (RVT) to about 300 ps, within the latency limit below
+# Hold in scan capture: ends that miss are aimed this far past the margin, since routing took up
+# to 17 ps from them
+set capture_hold_beyond 20
+
+# Clock trees: SLVT buffers, about 1% of the cells, take the core tree's mean insertion at SS
+# from 474 ps (RVT) to about 320 ps, within the latency limit below
 set clock_buffer_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx8_ASAP7_75t_SL

@@ -31,8 +31,9 @@ scratch session with the same settings but the buffer flavour, and measured befo
      - 287.2 to 322.8 ps
      - 35.6 ps
 
-SLVT buffers take about 1,700 cells, 2% of the design; the placed design of ``r2`` has 10.2% SLVT
-cells against the limit of 28%. The flow now builds every tree of SLVT buffers.
+The core tree has about 1,100 buffers. The SLVT share of the placed design went from 8.1% (``r1``)
+to 10.2% (``r2``) against the limit of 28% (``tests/flow/check_placed.tcl``). The flow now builds
+every tree of SLVT buffers.
 
 In the full run ``r2`` the repaired tree measured 282.0 to 359.1 ps, skew 77.0 ps. The registers
 lay within 305.7 to 335.9 ps; the extremes were trace RAM clock pins, each fed by its own buffer

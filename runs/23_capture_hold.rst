@@ -56,12 +56,19 @@ reports), and ``flow/eco.tcl`` ends with one capture round on the routed wires.
      - +19.2 ps
      - -5.9 ps
      - the same
+   * - r4, missing ends aimed 20 ps past the margin after the tree
+     - +16.5 ps
+     - +23.6 ps
+     - +9.0 ps
+     - an SI pin inside a chain
 
 After the tree the repair padded ``scan_in[2]`` with two buffers to a 10 ps margin, and routing
 took 17 ps from it. The ECO round did not see the miss: within its session, after the functional
 rounds, it timed that end at +5.5 ps, while the check, which reads the capture constraints alone,
-times it at -5.9 ps. The cause of that difference was not found. The pass after the tree now aims
-the ends that miss 20 ps past the margin (``capture_hold_beyond``); see the run table for the run
-that tried it.
+times it at -5.9 ps. The cause of that difference was not found, so the ECO round is kept but
+not relied on. The pass after the tree now aims the ends that miss 20 ps past the margin
+(``capture_hold_beyond``), and in ``r4`` the whole mode met hold at FF with 9.0 ps to spare. That
+cost the functional setup slack some 23 ps against ``r3`` (+35.7 ps at SS, from +58.8 ps).
 
-Setup in capture has 5.5 us of slack. Shift mode was not timed by the flow.
+Setup in capture has 5.5 us of slack. Shift mode, a sign-off mode that times the same scan inputs,
+was not timed by the flow.

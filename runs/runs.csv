@@ -15,3 +15,7 @@ r3,80ead9a,place,36.2,0.0,470.9,1046.2,-6.4,,,75133,,same placement as r2
 r3,80ead9a,cts,10.2,0.0,403.4,931.0,10.0,,,,,31 of 47 macro clock buffers moved; clk tree at SS 286.7 to 343.1 ps (mean 319.6) and skew 56.4 ps; port registers within -9.2 and +22.8 ps of the clk mean
 r3,80ead9a,global_route,35.6,0.0,399.4,952.3,0.6,,,,,
 r3,2d659ec,final,58.8,0.0,396.8,963.9,8.8,3886,0,76194,107862,extracted; check_routed passes; ECO capture round in; capture hold -5.9 ps (scan_in[2] to u_ahb.ahb_hrdata[0]); IR estimate VDD 7.36% and VSS 6.03% worst and 2.26% and 2.69% at the PHY
+r4,2d659ec,place,36.2,0.0,470.9,1046.2,-6.4,,,75133,,same placement as r2 and r3
+r4,2d659ec,cts,10.2,0.0,403.4,931.0,10.0,,,,,clk tree at SS 286.7 to 343.1 ps (mean 319.6) and skew 56.4 ps; capture pass aims missing ends 20 ps past the margin
+r4,2d659ec,global_route,12.1,0.0,381.3,952.4,-1.6,,,,,1 hold endpoint repaired later in the ECO
+r4,2d659ec,final,35.7,0.0,392.3,962.5,9.0,3462,0,76148,107945,extracted; check_routed and check_capture pass (capture hold +9.0 ps at FF); IR estimate VDD 7.36% and VSS 6.02% worst and 2.26% and 2.69% at the PHY; run from 2d659ec with capture_hold_beyond of the next commit
