@@ -70,8 +70,14 @@ module d2d_deskew (
   logic [287:0] middle_q;
   logic [287:0] oldest_q;
 
+  // The reset clears the valid lane's bytes, so that the two words deskewed before the window has
+  // filled read idle; from a random power-up state they counted as framing errors.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (!rst_n) begin
+      newest_q[8*VALID_LANE +: 8] <= '0;
+      middle_q[8*VALID_LANE +: 8] <= '0;
+      oldest_q[8*VALID_LANE +: 8] <= '0;
+    end else if (in_valid) begin
       newest_q <= in_word;
       middle_q <= newest_q;
       oldest_q <= middle_q;
