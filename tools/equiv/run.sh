@@ -82,11 +82,32 @@ PY
 } > job.yaml
 timeout 3600 eqcheck --config job.yaml > eqcheck.out 2>&1
 status=$?
-tail -20 eqcheck.out
+tail -3 eqcheck.out
 case $status in
   0) echo "PASS equiv: $netlist is equivalent to the RTL (log $run/eqcheck.out)" ;;
   1) echo "FAIL equiv: not equivalent (exit 1, log $run/eqcheck.out)" ;;
   2) echo "FAIL equiv: no answer (exit 2, log $run/eqcheck.out)" ;;
   *) echo "FAIL equiv: eqcheck ended with exit $status (log $run/eqcheck.out)" ;;
 esac
-[ $status -eq 0 ]
+
+# The same job on a copy with one XOR gate made an XNOR must end in a difference
+python3 - in/net.v in/net_bad.v <<'PY' || { echo "FAIL equiv: the faulty copy could not be made"; exit 2; }
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+found = re.search(r"\bXOR2x2_ASAP7_75t_(R|L|SL)\b", text)
+if not found:
+    sys.exit("no XOR2x2 cell in the netlist")
+text = text[:found.start()] + "XNOR2x2_ASAP7_75t_" + found.group(1) + text[found.end():]
+open(sys.argv[2], "w").write(text)
+PY
+sed -e "s|'in/net.v'|'in/net_bad.v'|" -e "s|'report\.json'|'report_bad.json'|" -e "s|'eqcheck\.log'|'eqcheck_bad.log'|" job.yaml > job_bad.yaml
+timeout 3600 eqcheck --config job_bad.yaml > eqcheck_bad.out 2>&1
+bad_status=$?
+if [ $bad_status -eq 1 ]; then
+  echo "PASS equiv: the copy with one XOR made an XNOR is found different (exit 1)"
+else
+  echo "FAIL equiv: the copy with one XOR made an XNOR ended with exit $bad_status, expected 1 (log $run/eqcheck_bad.out)"
+fi
+[ $status -eq 0 ] && [ $bad_status -eq 1 ]
