@@ -147,16 +147,19 @@ set_false_path -hold -from [get_pins {u_phy/wclk_a u_phy/wclk_b}] -to [get_clock
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [sync_inputs u_csr.u_req_sync]
 set_false_path -hold -from [get_clocks hclk] -to [sync_inputs u_csr.u_req_sync]
 
-# Request fields, bounded like the request
 set request_fields [get_cells {u_ahb.req_addr* u_ahb.req_write* u_ahb.req_wdata*}]
+# Request fields, bounded like the request
 set_max_delay 10000 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
+# Request fields, hold cut like the request
 set_false_path -hold -from $request_fields -to [get_clocks clk]
 
 # Core into the fabric: acknowledge and core-ready levels
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [sync_inputs u_ahb.u_ack_sync u_ahb.u_ready_sync]
+# Acknowledge and core-ready levels, hold cut at the synchronizers
 set_false_path -hold -from [get_clocks clk] -to [sync_inputs u_ahb.u_ack_sync u_ahb.u_ready_sync]
 
-# Read data and error flag, bounded like the acknowledge
 set answer_fields [get_cells {u_csr.ack_rdata* u_csr.ack_err*}]
+# Read data and error flag, bounded like the acknowledge
 set_max_delay 10000 -ignore_clock_latency -from $answer_fields -to [get_clocks hclk]
+# Read data and error flag, hold cut like the acknowledge
 set_false_path -hold -from $answer_fields -to [get_clocks hclk]
