@@ -70,5 +70,9 @@ not relied on. The pass after the tree now aims the ends that miss 20 ps past th
 (``capture_hold_beyond``), and in ``r4`` the whole mode met hold at FF with 9.0 ps to spare. That
 cost the functional setup slack some 23 ps against ``r3`` (+35.7 ps at SS, from +58.8 ps).
 
+The removal miss at ``hresetn`` is gone from ``r2`` on. Later the capture constraints also bounded
+the reset ports into the reset synchronizers with removal cut (commit ``5584449``), which the run
+``r5`` already read; there capture hold was met with 9.7 ps to spare.
+
 Setup in capture has 5.5 us of slack. Shift mode, a sign-off mode that times the same scan inputs,
 was not timed by the flow.

@@ -19,7 +19,7 @@ r4,2d659ec,place,36.2,0.0,470.9,1046.2,-6.4,,,75133,,same placement as r2 and r3
 r4,2d659ec,cts,10.2,0.0,403.4,931.0,10.0,,,,,clk tree at SS 286.7 to 343.1 ps (mean 319.6) and skew 56.4 ps; capture pass aims missing ends 20 ps past the margin
 r4,2d659ec,global_route,12.1,0.0,381.3,952.4,-1.6,,,,,1 hold endpoint repaired later in the ECO
 r4,2d659ec,final,35.7,0.0,392.3,962.5,9.0,3462,0,76148,107945,extracted; check_routed and check_capture pass (capture hold +9.0 ps at FF); IR estimate VDD 7.36% and VSS 6.02% worst and 2.26% and 2.69% at the PHY; run from 2d659ec with capture_hold_beyond of the next commit
-r5,e13a9f6,place,25.4,0.0,466.0,1072.0,-6.5,,,75226,,flow of e13a9f6 with a working-tree edit of rtl/d2d_deskew.sv (reset of the valid lane's bytes) from another change; ideal clocks
+r5,e13a9f6,place,25.4,0.0,466.0,1072.0,-6.5,,,75226,,flow of e13a9f6 with the RTL of f106a56 (deskew reset) and the test-mode SDC of 5584449 (reset removal cut); ideal clocks
 r5,e13a9f6,cts,27.8,0.0,400.4,932.7,10.0,,,,,clk tree at SS 276.5 to 327.9 ps (mean 300.2) and skew 51.4 ps
 r5,e13a9f6,global_route,42.4,0.0,388.5,939.2,8.0,,,,,
 r5,e13a9f6,final,59.5,0.0,396.5,953.8,9.7,3170,0,76244,109418,by make check-routed check-capture ir-estimate: check_routed and check_capture pass (capture hold +9.7 ps); IR estimate VDD 6.71% and VSS 6.23% worst and 2.27% and 2.72% at the PHY
