@@ -392,6 +392,17 @@ def replay_case(seed):
     episode(a, b, 1, nak=4)
     for _ in range(3):
         a.original()
+
+    # The same in B: its newest original fails its CRC and clears its entry, so the
+    # replay after a NAK in A reads original-not-seen
+    filler(b, a.index)
+    b.original()
+    b.original(corrupt=((70, 0x20),))
+    filler(a, b.index)
+    episode(b, a, 1, nak=(b.seq - 2) & 0xFF)
+    for _ in range(3):
+        b.original()
+    filler(a, b.index)
     filler(b, a.index + 40)
     end = max(a.index, b.index) + 100
     program = [("write", 0x100, 1), ("write", 0x180, 1)]
