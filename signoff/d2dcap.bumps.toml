@@ -1,4 +1,4 @@
-# Power bumps of d2dcap as feed points on the M9 straps. Written by flow/bumps.py from build/floorplan/3_pdn.def.
+# Power bumps of d2dcap as feed points on the M9 straps. Written by flow/bumps.py from the floorplan DEF (make floorplan).
 # 40 um checkerboard, 20 um pads, none over the PHY.
 [power]
 sources.VDD = [
@@ -157,151 +157,76 @@ sources.VSS = [
   ["M9", 24.660, 33.493],
   ["M9", 24.660, 40.160],
   ["M9", 24.660, 46.827],
-  ["M9", 14.660, 33.493],
-  ["M9", 14.660, 40.160],
-  ["M9", 14.660, 46.827],
   ["M9", 64.660, 73.493],
   ["M9", 64.660, 80.160],
   ["M9", 64.660, 86.827],
-  ["M9", 54.660, 73.493],
-  ["M9", 54.660, 80.160],
-  ["M9", 54.660, 86.827],
   ["M9", 144.660, 73.493],
   ["M9", 144.660, 80.160],
   ["M9", 144.660, 86.827],
-  ["M9", 134.660, 73.493],
-  ["M9", 134.660, 80.160],
-  ["M9", 134.660, 86.827],
   ["M9", 224.660, 73.493],
   ["M9", 224.660, 80.160],
   ["M9", 224.660, 86.827],
-  ["M9", 214.660, 73.493],
-  ["M9", 214.660, 80.160],
-  ["M9", 214.660, 86.827],
   ["M9", 304.660, 73.493],
   ["M9", 304.660, 80.160],
   ["M9", 304.660, 86.827],
-  ["M9", 294.660, 73.493],
-  ["M9", 294.660, 80.160],
-  ["M9", 294.660, 86.827],
   ["M9", 384.660, 73.493],
   ["M9", 384.660, 80.160],
   ["M9", 384.660, 86.827],
-  ["M9", 374.660, 73.493],
-  ["M9", 374.660, 80.160],
-  ["M9", 374.660, 86.827],
   ["M9", 464.660, 73.493],
   ["M9", 464.660, 80.160],
   ["M9", 464.660, 86.827],
-  ["M9", 454.660, 73.493],
-  ["M9", 454.660, 80.160],
-  ["M9", 454.660, 86.827],
   ["M9", 24.660, 113.493],
   ["M9", 24.660, 120.160],
   ["M9", 24.660, 126.827],
-  ["M9", 14.660, 113.493],
-  ["M9", 14.660, 120.160],
-  ["M9", 14.660, 126.827],
   ["M9", 104.660, 113.493],
   ["M9", 104.660, 120.160],
   ["M9", 104.660, 126.827],
-  ["M9", 94.660, 113.493],
-  ["M9", 94.660, 120.160],
-  ["M9", 94.660, 126.827],
   ["M9", 184.660, 113.493],
   ["M9", 184.660, 120.160],
   ["M9", 184.660, 126.827],
-  ["M9", 174.660, 113.493],
-  ["M9", 174.660, 120.160],
-  ["M9", 174.660, 126.827],
   ["M9", 264.660, 113.493],
   ["M9", 264.660, 120.160],
   ["M9", 264.660, 126.827],
-  ["M9", 254.660, 113.493],
-  ["M9", 254.660, 120.160],
-  ["M9", 254.660, 126.827],
   ["M9", 344.660, 113.493],
   ["M9", 344.660, 120.160],
   ["M9", 344.660, 126.827],
-  ["M9", 334.660, 113.493],
-  ["M9", 334.660, 120.160],
-  ["M9", 334.660, 126.827],
   ["M9", 424.660, 113.493],
   ["M9", 424.660, 120.160],
   ["M9", 424.660, 126.827],
-  ["M9", 414.660, 113.493],
-  ["M9", 414.660, 120.160],
-  ["M9", 414.660, 126.827],
   ["M9", 64.660, 153.493],
   ["M9", 64.660, 160.160],
   ["M9", 64.660, 166.827],
-  ["M9", 54.660, 153.493],
-  ["M9", 54.660, 160.160],
-  ["M9", 54.660, 166.827],
   ["M9", 144.660, 153.493],
   ["M9", 144.660, 160.160],
   ["M9", 144.660, 166.827],
-  ["M9", 134.660, 153.493],
-  ["M9", 134.660, 160.160],
-  ["M9", 134.660, 166.827],
   ["M9", 224.660, 153.493],
   ["M9", 224.660, 160.160],
   ["M9", 224.660, 166.827],
-  ["M9", 214.660, 153.493],
-  ["M9", 214.660, 160.160],
-  ["M9", 214.660, 166.827],
   ["M9", 304.660, 153.493],
   ["M9", 304.660, 160.160],
   ["M9", 304.660, 166.827],
-  ["M9", 294.660, 153.493],
-  ["M9", 294.660, 160.160],
-  ["M9", 294.660, 166.827],
   ["M9", 384.660, 153.493],
   ["M9", 384.660, 160.160],
   ["M9", 384.660, 166.827],
-  ["M9", 374.660, 153.493],
-  ["M9", 374.660, 160.160],
-  ["M9", 374.660, 166.827],
   ["M9", 464.660, 153.493],
   ["M9", 464.660, 160.160],
   ["M9", 464.660, 166.827],
-  ["M9", 454.660, 153.493],
-  ["M9", 454.660, 160.160],
-  ["M9", 454.660, 166.827],
   ["M9", 24.660, 193.493],
   ["M9", 24.660, 200.160],
   ["M9", 24.660, 206.827],
-  ["M9", 14.660, 193.493],
-  ["M9", 14.660, 200.160],
-  ["M9", 14.660, 206.827],
   ["M9", 104.660, 193.493],
   ["M9", 104.660, 200.160],
   ["M9", 104.660, 206.827],
-  ["M9", 94.660, 193.493],
-  ["M9", 94.660, 200.160],
-  ["M9", 94.660, 206.827],
   ["M9", 184.660, 193.493],
   ["M9", 184.660, 200.160],
   ["M9", 184.660, 206.827],
-  ["M9", 174.660, 193.493],
-  ["M9", 174.660, 200.160],
-  ["M9", 174.660, 206.827],
   ["M9", 264.660, 193.493],
   ["M9", 264.660, 200.160],
   ["M9", 264.660, 206.827],
-  ["M9", 254.660, 193.493],
-  ["M9", 254.660, 200.160],
-  ["M9", 254.660, 206.827],
   ["M9", 344.660, 193.493],
   ["M9", 344.660, 200.160],
   ["M9", 344.660, 206.827],
-  ["M9", 334.660, 193.493],
-  ["M9", 334.660, 200.160],
-  ["M9", 334.660, 206.827],
   ["M9", 424.660, 193.493],
   ["M9", 424.660, 200.160],
   ["M9", 424.660, 206.827],
-  ["M9", 414.660, 193.493],
-  ["M9", 414.660, 200.160],
-  ["M9", 414.660, 206.827],
 ]
