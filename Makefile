@@ -22,7 +22,7 @@ export SDC_FILES := $(FUNC_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
-.PHONY: all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
+.PHONY: ci all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
 .PHONY: check-placed check-clocks check-routed check-capture ir-estimate
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
@@ -190,3 +190,18 @@ early: place
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
+
+# Continuous integration: the layout at full size through detailed routing with the flow's own
+# checks, equivalence of the routed netlist, the tests and bench, the sign-off command's function
+# checks, and its early check on the placed design. Every step runs; the target fails if any did.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory final check-placed check-routed check-capture || status=1; \
+	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory test || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
+	exit $$status
