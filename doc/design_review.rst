@@ -27,7 +27,7 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - At line rate a rejected flit's rollback strands the next flit's first beats, and a kept flit's metadata beat collides with the next flit's first beat.
      - high
      - The bank write stream is delayed 8 cycles, more than the 5-cycle keep decision; the metadata address is reserved and written when ready; the drain reads committed flits only.
-     - ``+test=peak`` (every second flit kept, beat by beat); trace unit test of alternating verdicts
+     - ``+test=peak`` (every second flit kept, beat by beat); ``tests/unit/trace/tb_trace_buf.sv`` (64 back-to-back flits with alternating verdicts)
    * - D3
      - Data write, metadata write and drain read can meet in one single-port bank.
      - high
@@ -37,12 +37,12 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - A replay carries newer ack/nak fields, so its CRCs differ from the original's and ordinary replays read as mismatches.
      - high
      - The history stores a block-computed CRC-32 signature with the ack/nak and replay fields zeroed.
-     - ``+test=replay``; replay unit test
+     - ``+test=replay``; ``tests/unit/flit/tb_replay.sv``
    * - D5
      - The kit's model of ``fakeregfile_64x64`` has one clock and other pin names than its LEF and Liberty.
      - medium
      - The project's own two-clock, overwrite-on-write model (``tb/models/fakeregfile_64x64.v``) is named as the macro's model.
-     - ``+test=wrap`` on RTL and netlists; FIFO unit test
+     - ``+test=wrap`` on RTL and netlists (sign-off gatesim); ``tests/unit/lane/fifo_ram_tb.sv``
    * - D6
      - After a reset in mid-traffic the LFSRs fall behind and the lane map returns to default, so every flit fails CRC and matchers fire on noise.
      - high
@@ -52,7 +52,7 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - A word-domain reset at write pointer 45 makes the core synchronizer capture a multi-bit Gray jump and read stale words; a stopped word clock never resets the write side.
      - high
      - Reset handshake: the core side holds the FIFO empty until the word reset is released and the synchronized pointer reads 0; the write pointer clears on every word clock edge while the reset is asserted.
-     - ``+test=reset_lock`` (clock running and stopped); FIFO unit test at several fill levels
+     - ``+test=reset_lock`` (clock running and stopped); ``tests/unit/lane/lane_fifo_tb.sv`` (lock loss at 14 pointer positions, clock running and stopped)
    * - D8
      - Multi-word AHB writes change live matchers and deskew selects in mid-flit.
      - high
@@ -62,27 +62,27 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - A corrupted original overwrites a good history entry, and after a reset the history RAM holds random contents.
      - high
      - Only good flits are stored, valid bits in flops are cleared by every reset of either side, and original-not-seen is its own status.
-     - ``+test=replay``; replay unit test
+     - ``+test=replay``; ``tests/unit/flit/tb_replay.sv``
    * - D10
      - With ``lock`` low in test mode the word domains are held in reset and scan capture fails.
      - medium
      - In ``test_mode`` the reset synchronizers are bypassed and ``lock`` is ignored.
-     - ``+test=scanlock``; scan flush test on the stitched netlist
+     - ``+test=scanlock``; ``tests/scan/run.sh`` (flush of every chain with lock low)
    * - D11
      - The deskew select taken straight from the PHY pins misses the core clock by about 75 ps.
      - high
      - Sideband and static configuration outputs are registered beside the PHY pins before any logic.
-     - placed timing at SS (``runs/``)
+     - placed and routed timing at SS (``runs/runs.csv``, runs r0 to r5)
    * - D12
      - IR drop at the PHY supply pins, fed only from the north, is estimated at 1.6 to 3.5%.
      - high
      - The bump grid's phase puts a full VDD/VSS row just north of the PHY keep-out, and M8/M9 are denser over the south band.
-     - static IR on the first placed floorplan (``runs/``)
+     - ``tests/flow/ir_estimate.tcl`` and sign-off ``ir`` (``runs/22_ir_drop.rst``); still open, see ``signoff/pending``
    * - D13
      - Two rows of side bank blocks need a 236 um core, which 62% utilization may not give.
      - medium
      - The height is checked at the first synthesis, with a one-row arrangement along the north edge if short.
-     - first floorplan (``runs/``)
+     - first floorplan: core 240.84 um tall (``doc/plan.rst``, Floorplan)
    * - D14
      - The peak throughput limit allowed 8.05 cycles per flit against the required 8.
      - low
@@ -92,27 +92,27 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - The cell ceiling of 176,000 admits 264,000 synthesized cells.
      - low
      - Kept as a ceiling; the planned size is met by ``N_MATCH`` and reported against 88,000.
-     - first synthesis (``runs/``)
+     - first synthesis (``runs/01_first_synthesis.rst``)
    * - R1
      - Sideband messages bypass the lane FIFO, so the flit at which a map switch or LFSR reset applies moves with the FIFO's latency and the clock phase.
      - high
      - Each decoded message is carried into the word domain and marks the next FIFO word; the switch applies at the first flit after the marked word, and the PHY presents a message in a stated window before its flit.
-     - FIFO unit test of the marker window at several clock phases; ``+test=repair``
+     - ``tests/unit/lane/marker_tb.sv`` (16 phases, two clock ratios); ``+test=repair``
    * - R2
      - The replay signature includes the CRC bytes, which differ in a replay with newer ack/nak fields.
      - high
      - Both CRC fields are zeroed in the signature as well.
-     - ``+test=replay``; replay unit test
+     - ``+test=replay``; ``tests/unit/flit/tb_replay.sv``
    * - R3
      - After the sequence number wraps, a replay of a flit whose new original failed its CRC is compared with the previous lap's flit.
      - high
      - An original that fails a CRC clears the valid bit of the expected sequence number.
-     - ``+test=replay``; replay unit test
+     - ``+test=replay`` (flit 5 fails its CRC a lap later, its replay reads original-not-seen); ``tests/unit/flit/tb_replay.sv``
    * - R4
      - In scan capture the word and core domains share ``clk`` through two trees, and neither the functional nor the shift mode checks hold on the crossings.
      - medium
      - A capture mode (``constraints/capture.sdc``) is timed by the flow and by the project's own timing script at both corners.
-     - capture-mode timing in ``runs/``
+     - ``tests/flow/check_capture.tcl`` at SS and FF (``runs/23_capture_hold.rst``)
    * - R5
      - A deskew override shifts the data against the descrambler but leaves the direction marked synchronized.
      - high
