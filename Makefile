@@ -17,13 +17,13 @@ as_text = text:$(subst $(space),+,$(strip $(1)))
 
 export DESIGN_TOP TOP_PARAMETERS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
-export DONT_USE FUNC_SDC CAPTURE_SDC SIGNOFF_SDC_DIR THREADS SYNTH_EFFORT BUILD VIEWS_DIR
+export DONT_USE FUNC_SDC CAPTURE_SDC SHIFT_SDC SIGNOFF_SDC_DIR THREADS SYNTH_EFFORT BUILD VIEWS_DIR
 export SDC_FILES := $(FUNC_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
 .PHONY: ci all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
-.PHONY: check-placed check-clocks check-routed check-capture ir-estimate
+.PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
 
@@ -86,14 +86,29 @@ floorplan: stage-pdn
 	python3 flow/bumps.py --def $(BUILD)/floorplan/3_pdn.def --lef $(VIEWS_DIR)/d2d_rxphy.lef \
 	  --out $(BUILD)/floorplan/power.sources.toml --report $(BUILD)/floorplan/bumps.txt
 
+# The sign-off's bump map (signoff/$(DESIGN_TOP).bumps.toml) is the one that flow/bumps.py writes
+# for this floorplan: bump-map copies it there, check-bumps fails when the two differ
+bump-map: floorplan
+	cp $(BUILD)/floorplan/power.sources.toml signoff/$(DESIGN_TOP).bumps.toml
+
+check-bumps: floorplan
+	@grep -v '^#' $(BUILD)/floorplan/power.sources.toml > $(BUILD)/floorplan/bumps_flow.toml
+	@grep -v '^#' signoff/$(DESIGN_TOP).bumps.toml > $(BUILD)/floorplan/bumps_signoff.toml
+	@if cmp -s $(BUILD)/floorplan/bumps_flow.toml $(BUILD)/floorplan/bumps_signoff.toml; then \
+	  echo "PASS bump_map (signoff/$(DESIGN_TOP).bumps.toml as flow/bumps.py writes it for this floorplan)"; \
+	else \
+	  echo "FAIL bump_map: signoff/$(DESIGN_TOP).bumps.toml differs from $(BUILD)/floorplan/power.sources.toml (make bump-map)"; \
+	  exit 1; \
+	fi
+
 # Placement: global placement, scan stitching by location, then legal placement and repair
 stage-place-global: floorplan
 	$(call run_stage,place_global,flow/place_global.tcl,$(BUILD)/place/4_global.odb,\
-	  $(BUILD)/floorplan/3_pdn.odb $(CONSTRAINTS) flow/place_global.tcl flow/port_registers.tcl $(FLOW_COMMON))
+	  $(BUILD)/floorplan/3_pdn.odb $(CONSTRAINTS) flow/place_global.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FLOW_COMMON))
 
 stage-scan-stitch: stage-place-global
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/place/5_stitched.odb,\
-	  $(BUILD)/place/4_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+	  $(BUILD)/place/4_global.odb flow/scan_stitch.tcl flow/port_buffers.tcl $(FLOW_COMMON))
 
 stage-place: stage-scan-stitch
 	$(call run_stage,place,flow/place.tcl,$(BUILD)/place/$(DESIGN_TOP)_placed.odb,\
@@ -169,6 +184,10 @@ check-routed: final
 check-capture: final
 	$(LAYOUT_RUN) -log $(LOGS)/check_capture.log tests/flow/check_capture.tcl
 
+# Scan shift mode on the final layout
+check-shift: final
+	$(LAYOUT_RUN) -log $(LOGS)/check_shift.log tests/flow/check_shift.tcl
+
 # Static IR drop of the final layout at the bumps that the floorplan maps
 ir-estimate: final
 	$(LAYOUT_RUN) -log $(LOGS)/ir_estimate.log tests/flow/ir_estimate.tcl
@@ -198,7 +217,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	@status=0; \
-	$(MAKE) --no-print-directory final check-placed check-routed check-capture || status=1; \
+	$(MAKE) --no-print-directory final check-bumps check-placed check-routed check-capture check-shift || status=1; \
 	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory test || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci || status=1; \

@@ -47,4 +47,5 @@ GDS_ALLOW_EMPTY := fakeram* fakeregfile* d2d_rxphy
 RTL_FILES ?= rtl/d2d_pkg.sv $(filter-out rtl/d2d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/func.sdc
 CAPTURE_SDC ?= constraints/capture.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff

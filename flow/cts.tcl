@@ -210,4 +210,13 @@ detailed_placement
 check_placement
 timing_summary $build/cts/timing_capture.rpt
 
+# Hold in scan shift, the same way: the scan inputs reach the first flop of each chain with no
+# minimum delay, and only the shift constraints time the scan-in paths
+read_sdc -mode shift $::env(SHIFT_SDC)
+estimate_parasitics -placement
+repair_hold_beyond $hold_margin $capture_hold_beyond
+detailed_placement
+check_placement
+timing_summary $build/cts/timing_shift.rpt
+
 save_stage $build/cts/${design_top}_cts.odb $build/cts/${design_top}_cts.def

@@ -25,4 +25,11 @@ repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $c
 extract_parasitics -for_timing
 timing_summary $build/final/timing_eco_capture.rpt
 
+# Hold in scan shift on the routed wires, after the capture pass and for the same reason
+read_sdc -mode shift $::env(SHIFT_SDC)
+repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $capture_hold_margin -skip_design \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $build/final/timing_eco_shift.rpt
+
 save_stage $build/final/8_eco.odb

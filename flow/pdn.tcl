@@ -35,13 +35,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# SRAMs: supply pins on M4, reached by M5 straps over each macro
+# SRAMs: supply pins on M4, reached by dense M5 straps over each macro
 set srams {}
 foreach master [list $trace_master $fifo_master $history_master] {
   lappend srams "^${master}\$"
 }
 define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_strap_width -pitch $sram_m5_strap_pitch \
+  -offset [expr {$sram_m5_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch

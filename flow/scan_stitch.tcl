@@ -227,4 +227,8 @@ foreach sink $sinks {
 }
 puts "scan_stitch: scan_en tree of $level levels, [llength $sinks] buffers at the root"
 
+# Scan ports, now wired, take their buffers at their pins
+set port_buffer_pass scan
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 save_stage $build/place/5_stitched.odb

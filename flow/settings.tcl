@@ -34,19 +34,27 @@ set clock_pin_gap 4.8
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Power grid. M5 straps carry the current between the M8 via stacks, so they are wide and the M8
-# straps close; M8 and M9 carry power alone. Cut pitches keep the via arrays to the spacing rules
-# of V6 and V8.
+# Power grid. The rails (18 nm on M1 and M2) reach M5 straps of their net every m5_strap_pitch;
+# the M5 straps carry the current to the M8 via stacks. Over the SRAMs, whose supply pins are M4
+# bars across the macro, the M5 straps are wider and closer than over the cells, since each
+# 64x64 register file draws its 3 mW on an 8.4 um width. M8 straps every 10 um (every 5 um over
+# the south band that feeds the PHY), and M9 every 8 um so that each 20 um bump lands on two
+# straps of its net; 2.8 um M9 straps leave the 1 um that the kit asks between wide M9 shapes.
+# M8 and M9 carry power alone. Each M8 strap blocks the M6 tracks under it with its via stacks, so
+# M8 stays at 10 um where signals cross. Cut pitches keep the via arrays to the spacing rules of V6
+# and V8.
 set rail_width 0.018
 set m5_strap_width 0.312
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.16
+set sram_m5_strap_width 0.408
+set sram_m5_strap_pitch 2.16
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m8_strap_width 1.6
 set m8_strap_pitch 10.0
 set m8_south_pitch 5.0
-set m9_strap_width 3.2
-set m9_strap_pitch 10.0
+set m9_strap_width 2.8
+set m9_strap_pitch 8.0
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
@@ -72,6 +80,14 @@ set synchronizer_first_stages {*.stage1_q*}
 
 # Placement
 set place_density 0.62
+
+# Placement: a buffer at each port that reaches a cell, of the size that the constraints give the
+# inputs' drivers; the scan ports take theirs after stitching
+set port_buffer_master BUFx2_ASAP7_75t_R
+# North pins take their buffers in the second row from the edge, between the rows of the trace
+# output registers
+set port_buffer_north_row 1
+set scan_ports {scan_in* scan_out* scan_en}
 
 # Placement: port registers beside their pins. Slots are one and a half registers wide, and every
 # other row is left to the logic that feeds them; a port that reaches more registers than the

@@ -1,5 +1,6 @@
-# Result of the flow for CI: no unrouted signal net, no router violation, no unconstrained endpoint,
-# no negative setup slack at the slow corner nor hold slack at the fast one, on extracted parasitics.
+# Result of the flow for CI: no unrouted signal net, no router violation, a buffer at each port, no
+# unconstrained endpoint, no negative setup slack at the slow corner nor hold slack at the fast one,
+# on extracted parasitics.
 # A failure whose key signoff/pending lists is printed as PENDING and passes; any other ends the
 # session with status 1.
 
@@ -96,6 +97,31 @@ if {![file exists $drc_file]} {
     result routing router_violations [expr {$violations == 0}] "$violations violations, $drc_file"
   }
 }
+
+# Port buffers: a signal port that reaches a cell meets one buffer and nothing else; clock ports
+# meet their trees
+set unbuffered {}
+set clock_port_names {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_port_names [$bterm getName]
+    continue
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] != 1 || ![is_repeater $master] || ![string match "BUF*" [$master getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+result electrical port_buffers [expr {[llength $unbuffered] == 0}] \
+  "[llength $unbuffered] ports without a buffer of their own [lrange [lsort -dictionary $unbuffered] 0 4]; clock ports [lsort $clock_port_names]"
 
 # Timing on extracted parasitics with the constraints as after the tree
 set ::clock_tree_built 1
