@@ -22,7 +22,7 @@ export SDC_FILES := $(FUNC_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
-.PHONY: ci all synth floorplan place cts route final gds picture views handoff test signoff early clean-layout
+.PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff early clean-layout
 .PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
@@ -157,6 +157,11 @@ picture:
 	  -rd picture=$(BUILD)/pictures/placed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/picture.log 2>&1
 	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" >> $(LOGS)/picture.log 2>&1
+
+# The README's picture of the routed layout, committed with the run that made it
+readme-picture:
+	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
+	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/readme_picture.log 2>&1
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 handoff: gds

@@ -41,7 +41,7 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[rebuilt]]
 committed = "views/d2d_rxphy*.l*"
-built = "build/views/d2d_rxphy*.l*"
+built = "$build/views/d2d_rxphy*.l*"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
