@@ -32,4 +32,17 @@ repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $c
 extract_parasitics -for_timing
 timing_summary $build/final/timing_eco_shift.rpt
 
+# Slew and capacitance on the scan enable tree. Every mode holds scan_en constant, and the layout
+# tool leaves constant nets out of its electrical repair, so the tree has not been repaired since
+# the scan stage built it; the sign-off checks the slew of every pin in each mode. With scan_en
+# free under the functional constraints, the repair sees the tree. scan_en has no input delay, so
+# no timing path starts at it; the scan inputs and test_mode stay constant.
+read_sdc -mode func $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -rounds $eco_rounds -setup_margin 0 -skip_hold \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $build/final/timing_eco_test_nets.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/final/electrical_test_nets.rpt
+
 save_stage $build/final/8_eco.odb

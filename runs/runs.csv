@@ -36,3 +36,4 @@ r12,30b8dd0,place,24.8,0.0,446.5,1001.5,-6.4,,,,,M5 0.312 every 2.16 um over cel
 r12,30b8dd0,cts,25.8,0.0,471.2,906.9,9.6,,,,,capture and shift hold passes after the tree
 r12,30b8dd0,global_route,24.3,0.0,463.4,911.4,0.9,,,,,
 r12,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,76182,,check_routed check_capture check_shift check_placed pass; capture hold +8.8 ps; shift hold +8.8 ps at FF and +25.1 ps at SS; IR estimate VDD 2.98% and VSS 2.87% worst and 2.23% and 2.16% at the PHY
+r13,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,,,r12's routed database through the ECO stage with the scan_en slew pass; 0 slew violators with scan_en free; check_routed check_capture check_shift pass; IR estimate as r12
