@@ -616,6 +616,28 @@ the trace pins leave in the interleaved order.
 
 The power grid has M1/M2 follow-pin rails, M5/M6 straps over the cells and
 the SRAMs, M7 for via stacks and the PHY's supply stripes, and M8/M9 as the
-main mesh. The bump map (``flow/bumps.py``) puts 25 VDD and 25 VSS bumps on
-the 40 um checkerboard with a full row just north of the PHY keep-out and
-none over the PHY.
+main mesh. The M5 straps are 0.312 um wide every 2.16 um of each net over the
+cells and 0.408 um every 2.16 um over the SRAMs, whose supply pins are M4
+bars across the macro; M6 straps are 0.288 um every 5.4 um; M8 straps are
+1.6 um every 10 um, and every 5 um over the south band that feeds the PHY;
+M9 straps are 2.8 um every 8 um, so that each 20 um bump covers two straps of
+its net (``flow/settings.tcl``, chosen in
+``runs/24_port_buffers_shift_grid.rst``). The bump map (``flow/bumps.py``)
+puts 25 VDD and 25 VSS bumps on the 40 um checkerboard with a full row just
+north of the PHY keep-out and none over the PHY.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f106a56`` (the deskew window reset), with
+``N_MATCH`` = 6. Its netlist (gatesyn at SS, ``build/synth/d2dcap.v``) has
+88,285 cells by the sign-off's size check, 88,187 logic cells with buffers
+and ties aside, and 24,021 registers. Its standard-cell area is 13,716 um2
+(Liberty areas of the synthesized cells) and its macro area 58,351 um2 (LEF
+outlines: the PHY 21,600, 24 trace RAMs 33,708, 10 FIFO macros 2,341, two
+history RAMs 702). The outline that 62% starting utilization gives at 2:1
+is the one above: core 481.68 x 240.84 um (116,008 um2), die 486.00 x
+245.16 um (119,148 um2); ``tests/flow/check_placed.tcl`` measures 61.98%
+starting utilization on the floorplan built from this netlist. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.

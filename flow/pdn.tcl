@@ -32,7 +32,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+# The M5 to M8 via stacks leave an M6 pad as tall as the via array; the kit allows M6 no more than
+# 0.64 um in the vertical direction (M6.W.2), so the arrays under the 1.6 um M8 straps keep six rows
+# of cuts at 0.08 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAMs: supply pins on M4, reached by dense M5 straps over each macro
@@ -45,7 +48,7 @@ add_pdn_stripe -grid sram -layer M5 -width $sram_m5_strap_width -pitch $sram_m5_
   -offset [expr {$sram_m5_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
 
 # PHY: its M7 supply stripes, reached from the M8 straps that cross it
 define_pdn_grid -name phy -macro -cells "^${phy_master}\$" -voltage_domains CORE

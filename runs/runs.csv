@@ -37,3 +37,4 @@ r12,30b8dd0,cts,25.8,0.0,471.2,906.9,9.6,,,,,capture and shift hold passes after
 r12,30b8dd0,global_route,24.3,0.0,463.4,911.4,0.9,,,,,
 r12,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,76182,,check_routed check_capture check_shift check_placed pass; capture hold +8.8 ps; shift hold +8.8 ps at FF and +25.1 ps at SS; IR estimate VDD 2.98% and VSS 2.87% worst and 2.23% and 2.16% at the PHY
 r13,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,,,r12's routed database through the ECO stage with the scan_en slew pass; 0 slew violators with scan_en free; check_routed check_capture check_shift pass; IR estimate as r12
+r14,30b8dd0,final,76.6,0.0,464.9,943.7,9.9,3581,0,,,M5 to M8 via stacks bounded to six cut rows (no M6 pad over 0.64 um); check_routed check_capture check_shift check_placed pass; IR estimate VDD 3.91% and VSS 3.58% worst and 2.26% and 2.18% at the PHY
