@@ -62,7 +62,7 @@ def trace(chain, cells, pins, drivers, aliases):
             net = pins[name]["SI"]
         elif cell.startswith("BUF") or cell.startswith("HB"):
             net = pins[name]["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = pins[name]["A"]
         else:
@@ -82,7 +82,7 @@ def clock_root(name, cells, pins, drivers, aliases):
             return "undriven " + net
         driver, pin = drivers[net]
         cell = cells[driver]
-        if cell.startswith(("BUF", "INV", "HB")):
+        if cell.startswith(("BUF", "INV", "CKINVDC", "HB")):
             net = pins[driver]["A"]
         elif cell.startswith("ICG"):
             net = pins[driver]["CLK"]
