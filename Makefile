@@ -160,6 +160,7 @@ picture:
 
 # The README's picture of the routed layout, committed with the run that made it
 readme-picture:
+	@mkdir -p doc/images $(LOGS)
 	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/readme_picture.log 2>&1
 

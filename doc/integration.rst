@@ -25,13 +25,23 @@ Hand-off views
    * - netlist
      - ``d2dcap.v`` (routed, with scan chains)
    * - parasitics
-     - ``d2dcap.spef`` per corner
+     - ``d2dcap.spef`` (one extraction: the kit has one set of RC rules for every corner)
    * - constraints
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
    * - north pin order
      - ``north_pins.txt``, one pin a line, west to east
    * - PHY views
      - ``d2d_rxphy.lef``, ``d2d_rxphy_{ss,tt,ff}.lib``, ``d2d_rxphy_stub.v``
+
+Outline
+=======
+
+The outline is fixed at RTL freeze from 62% starting utilization at 2:1
+(``doc/plan.rst``, RTL freeze): die 486.00 x 245.16 um (119,148 um2), core
+481.68 x 240.84 um (116,008 um2), a 2.16 um margin between them. The PHY
+macro stands centred and flush on the south edge. Signals use M1 to M7; M8
+and M9 carry only the block's power grid, whose M9 straps (2.8 um every 8 um
+of each net) are the supply pins.
 
 Pins
 ====

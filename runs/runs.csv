@@ -27,14 +27,17 @@ r6,7cfbd1c,place,25.8,0.0,462.4,991.0,-6.2,,,75254,,flow of the commit that adds
 r6,7cfbd1c,cts,29.7,0.0,436.1,899.0,10.0,,,,,capture and shift hold passes after the tree
 r6,7cfbd1c,global_route,-73.6,-908.4,420.8,908.5,-14.4,,,,,42 failing endpoints; grid with M5 0.408 um every 2.16 um and M9 every 8 um
 r6,7cfbd1c,final,38.8,0.0,421.2,917.1,3.4,9192,120,76171,108838,by make check-routed check-capture check-shift check-placed ir-estimate: 120 M9 spacing faults and 5 M1 loops fail check_routed; port buffers pass; capture hold +3.4 ps; shift hold +3.4 ps at FF and +23.4 ps at SS; IR estimate VDD 2.60% and VSS 2.26% worst and 2.00% and 1.93% at the PHY
-r7,30b8dd0,final,14.9,0.0,421.5,918.1,3.8,9781,5,76162,,flow of the commit that adds runs/24 with M5 0.408 um every 2.16 um over cells and SRAMs; 5 M1 loops on clock leaf nets fail check_routed; overflow here and below is the sum of the congestion report's congestion figures; IR estimate VDD 2.70% and VSS 2.37% worst and 2.23% and 2.15% at the PHY
-r8,30b8dd0,final,59.1,0.0,440.0,921.1,9.3,3117,0,76167,,r5 grid with port buffers and the shift hold pass; IR estimate VDD 6.93% and VSS 6.16% and 2.27% and 2.72% at the PHY; sign-off ir (--only ir,power) VDD 6.75% VSS 6.80%; power 437.8 mW
-r9,30b8dd0,final,44.8,0.0,467.2,923.5,8.2,5242,0,,,M5 0.312 every 5.4 um over cells and 0.408 every 2.16 um over SRAMs; IR estimate VDD 7.21% and VSS 5.32% and 2.24% and 2.16% at the PHY
-r10,30b8dd0,final,52.4,0.0,410.0,939.0,6.5,7938,0,,,M5 0.312 every 2.7 um over cells; IR estimate VDD 3.75% and VSS 3.58% and 2.24% and 2.16% at the PHY
-r11,30b8dd0,final,5.7,0.0,426.6,936.1,5.3,6548,1,,,M5 0.408 every 2.7 um over cells; 1 wiring fault; IR estimate VDD 2.82% and VSS 2.62% and 2.24% and 2.16% at the PHY
-r12,30b8dd0,place,24.8,0.0,446.5,1001.5,-6.4,,,,,M5 0.312 every 2.16 um over cells and 0.408 every 2.16 um over SRAMs (the committed grid); ideal clocks
-r12,30b8dd0,cts,25.8,0.0,471.2,906.9,9.6,,,,,capture and shift hold passes after the tree
-r12,30b8dd0,global_route,24.3,0.0,463.4,911.4,0.9,,,,,
-r12,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,76182,,check_routed check_capture check_shift check_placed pass; capture hold +8.8 ps; shift hold +8.8 ps at FF and +25.1 ps at SS; IR estimate VDD 2.98% and VSS 2.87% worst and 2.23% and 2.16% at the PHY
-r13,30b8dd0,final,45.2,0.0,466.4,921.2,8.8,12782,0,,,r12's routed database through the ECO stage with the scan_en slew pass; 0 slew violators with scan_en free; check_routed check_capture check_shift pass; IR estimate as r12
-r14,30b8dd0,final,76.6,0.0,464.9,943.7,9.9,3581,0,,,M5 to M8 via stacks bounded to six cut rows (no M6 pad over 0.64 um); check_routed check_capture check_shift check_placed pass; IR estimate VDD 3.91% and VSS 3.58% worst and 2.26% and 2.18% at the PHY
+r7,86792f4,final,14.9,0.0,421.5,918.1,3.8,9781,5,76162,,flow of the commit that adds runs/24 with M5 0.408 um every 2.16 um over cells and SRAMs; 5 M1 loops on clock leaf nets fail check_routed; overflow here and below is the sum of the congestion report's congestion figures; IR estimate VDD 2.70% and VSS 2.37% worst and 2.23% and 2.15% at the PHY
+r8,86792f4,final,59.1,0.0,440.0,921.1,9.3,3117,0,76167,,r5 grid with port buffers and the shift hold pass; IR estimate VDD 6.93% and VSS 6.16% and 2.27% and 2.72% at the PHY; sign-off ir (--only ir,power) VDD 6.75% VSS 6.80%; power 437.8 mW
+r9,86792f4,final,44.8,0.0,467.2,923.5,8.2,5242,0,,,M5 0.312 every 5.4 um over cells and 0.408 every 2.16 um over SRAMs; IR estimate VDD 7.21% and VSS 5.32% and 2.24% and 2.16% at the PHY
+r10,86792f4,final,52.4,0.0,410.0,939.0,6.5,7938,0,,,M5 0.312 every 2.7 um over cells; IR estimate VDD 3.75% and VSS 3.58% and 2.24% and 2.16% at the PHY
+r11,86792f4,final,5.7,0.0,426.6,936.1,5.3,6548,1,,,M5 0.408 every 2.7 um over cells; 1 wiring fault; IR estimate VDD 2.82% and VSS 2.62% and 2.24% and 2.16% at the PHY
+r12,86792f4,place,24.8,0.0,446.5,1001.5,-6.4,,,,,M5 0.312 every 2.16 um over cells and 0.408 every 2.16 um over SRAMs (the committed grid); ideal clocks
+r12,86792f4,cts,25.8,0.0,471.2,906.9,9.6,,,,,capture and shift hold passes after the tree
+r12,86792f4,global_route,24.3,0.0,463.4,911.4,0.9,,,,,
+r12,86792f4,final,45.2,0.0,466.4,921.2,8.8,12782,0,76182,,check_routed check_capture check_shift check_placed pass; capture hold +8.8 ps; shift hold +8.8 ps at FF and +25.1 ps at SS; IR estimate VDD 2.98% and VSS 2.87% worst and 2.23% and 2.16% at the PHY
+r13,c6150d0,final,45.2,0.0,466.4,921.2,8.8,12782,0,,,r12's routed database through the ECO stage with the scan_en slew pass; 0 slew violators with scan_en free; check_routed check_capture check_shift pass; IR estimate as r12
+r14,f8af113,place,-16.8,-16.8,430.2,1011.9,-6.4,,,,,M5 to M8 via stacks bounded to six cut rows; ideal clocks; 1 failing endpoint before the tree
+r14,f8af113,cts,29.0,0.0,479.1,922.9,10.0,,,,,clk tree at SS 278.2 to 335.3 ps (mean 303.3) and skew 57.1 ps by tests/flow/check_clocks.tcl on the CI build of the same commit (the flow repeats r14 exactly)
+r14,f8af113,global_route,63.4,0.0,471.6,935.8,7.6,,,,,
+r14,f8af113,final,76.6,0.0,464.9,943.7,9.9,3581,0,,,M5 to M8 via stacks bounded to six cut rows (no M6 pad over 0.64 um); check_routed check_capture check_shift check_placed pass; IR estimate VDD 3.91% and VSS 3.58% worst and 2.26% and 2.18% at the PHY
