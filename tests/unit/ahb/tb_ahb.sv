@@ -727,6 +727,78 @@ module tb_ahb;
     read_check(12'h120);
   endtask
 
+  // Carry and saturation of every counter
+  // The flags are set by increments here, not by a preset: each counter starts two events short
+  // of its carry, and later two events short of the high half's all-ones value, and then counts
+  // past 2^32 - 1 with all 24 events held high. With low_ones_q[1][6] or high_ones_q[0][7] held
+  // at 0 (sign-off run r14's mutants 26 and 27, which the bench of the whole block cannot reach),
+  // this fails: counter 6 of B reads 0 after its carry, and counter 7 of A wraps past all ones to
+  // 0 and counts on.
+  task automatic preset_all(input logic [31:0] value);
+    @(negedge clk);
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 12; c++) begin
+        preset_low[d][c] = value[15:0];
+        preset_high[d][c] = value[31:16];
+        preset_low_ones[d][c] = (value[15:0] == 16'hFFFF);
+        preset_high_ones[d][c] = (value[31:16] == 16'hFFFF);
+        model_count[d][c] = value;
+      end
+    end
+    force u_csr.count_low_q = preset_low;
+    force u_csr.count_high_q = preset_high;
+    force u_csr.low_ones_q = preset_low_ones;
+    force u_csr.high_ones_q = preset_high_ones;
+    @(negedge clk);
+    release u_csr.count_low_q;
+    release u_csr.count_high_q;
+    release u_csr.low_ones_q;
+    release u_csr.high_ones_q;
+  endtask
+
+  task automatic hold_events(input int cycles);
+    logic [32:0] sum;
+    @(negedge clk);
+    ev_a = '1;
+    ev_b = '1;
+    repeat (cycles) @(negedge clk);
+    ev_a = '0;
+    ev_b = '0;
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 12; c++) begin
+        sum = {1'b0, model_count[d][c]} + 33'(cycles);
+        model_count[d][c] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+      end
+    end
+  endtask
+
+  task automatic read_counters();
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 12; c++) begin
+        read_check(12'(12'h120 + 128 * d + 4 * c));
+      end
+    end
+  endtask
+
+  task automatic test_saturation_all();
+    $display("tb_ahb: carry and saturation of every counter");
+    preset_all(32'h0000_FFFE);
+    hold_events(2);
+    read_counters();
+    preset_all(32'hFFFE_FFFE);
+    hold_events(2);
+    read_counters();
+    hold_events(32'hFFFF + 2);
+    read_counters();
+    check(model_count[1][6] == 32'hFFFF_FFFF && model_count[0][7] == 32'hFFFF_FFFF, "model saturated");
+    hold_events(3);
+    read_counters();
+    write_reg(12'h004, 32'h4);
+    read_counters();
+    hold_events(1);
+    read_counters();
+  endtask
+
   // A clear lands in the cycle after the CTRL write executes. Events sampled one cycle before
   // are lost to the clear; events sampled with it or after it are counted.
   task automatic test_clear_timing();
@@ -1221,6 +1293,7 @@ module tb_ahb;
     test_trigger_control();
     test_counters();
     test_saturation();
+    test_saturation_all();
     test_clear_timing();
     test_refusal();
     test_errors();
