@@ -68,12 +68,24 @@ Open:
 
 Known weaknesses that no check fails:
 
-- Four mutants survive the bench (the mutants check passes at 90% and
-  95%): two in the saturation of the 32-bit event counters
-  (`rtl/d2d_csr.sv:508`), which the bench cannot reach in under 2^32
-  events, one in the replay history read qualifier
-  (`rtl/d2d_replay_match.sv:173`) and one in the match bank's first-beat
-  flag (`rtl/d2d_match_bank.sv:148`).
+- Four mutants survive the bench in the mutants check, in the whole
+  sign-off run on r14 and again in the run of
+  `--only bench,mutants,coverage` at commit `a4a2a44` (folder `mut-so`:
+  90%, 27 of 30, and 95%, 19 of 20, with the same four survivors).
+  Mutants 26 and 27 hold the all-ones flags of two 32-bit event counters
+  at 0 (`rtl/d2d_csr.sv:508`, counter 6 of B and counter 7 of A). The
+  bench would need 65,536 replay mismatches on B for 26 (about 55 s of
+  simulation, where the sign-off allows 40 s for all runs) and 2^32
+  events for 27, and the mutants check builds every bench against a
+  flattened netlist, so no bench of the top can preset a counter there.
+  The register slave's unit bench (`tests/unit/ahb`,
+  `test_saturation_all`) takes every counter through its carry and into
+  saturation and fails on each of the two applied by hand. Mutants 30
+  (the replay history's read qualifier, `rtl/d2d_replay_match.sv:173`)
+  and 91 (the match bank's first-beat flag, `rtl/d2d_match_bank.sv:148`)
+  change no output, which `tests/formal` proves from the lane map on with
+  all its inputs free. The sign-off does not prove them and counts them
+  as survivors.
 - The DRC deck ran on 245 of the die's 1,225 windows, as the sign-off
   draws them; the others were not run.
 - The core clock tree's skew at SS is 57.1 ps, under the flow's own limit
@@ -120,11 +132,11 @@ It builds the layout at full size through detailed routing and runs the
 flow's own checks on it (`check-bumps`, `check-placed`, `check-routed`,
 `check-capture`, `check-shift`), the equivalence of the routed netlist
 with the RTL (`tools/equiv/run.sh`), every test (`make test`: the model's
-tests, the unit benches, the top-level bench, the scan flush of the routed
-netlist, the four-state reset check and the PHY view checks), the sign-off
-command's function checks (`--only lock,design,bench,mutants,coverage`),
-and its early check on the placed design. It takes about 45 minutes on 15
-cores.
+tests, the unit benches, the formal proofs, the top-level bench, the scan
+flush of the routed netlist, the four-state reset check and the PHY view
+checks), the sign-off command's function checks (`--only
+lock,design,bench,mutants,coverage`), and its early check on the placed
+design. It takes about 45 minutes on 15 cores.
 
 The whole sign-off run is `make signoff` (about two hours, most of it in DRC).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
@@ -148,4 +160,4 @@ checkout.
 | `signoff/` | sign-off configuration, locked limits, bump map, open items |
 | `doc/` | specification (`plan.rst`), interface, PHY, integration notes, design review |
 | `runs/` | table and records of the runs that decided something |
-| `tests/` | unit benches, model tests, bench runner, flow checks, cases |
+| `tests/` | unit benches, model tests, formal proofs, bench runner, flow checks, cases |
