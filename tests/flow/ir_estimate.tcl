@@ -1,6 +1,8 @@
 # Static IR drop of VDD and VSS at the slow corner, fed at the power bumps that flow/bumps.py maps
-# onto the M9 straps. Macros draw the specification's powers (signoff/d2dcap.limits.toml, macro_mw),
-# cells a static estimate at the default activity. The worst drop of each rail, and the worst at
+# onto the M9 straps. Macros draw the specification's powers (typed in below from the requirements;
+# the limits file's macro_mw is what the sign-off adds to each macro's Liberty power, not the whole),
+# cells a static estimate at the default activity. Sheet and cut resistances are the kit's
+# setRC.tcl figures as ir_layers.tcl sets them. The worst drop of each rail, and the worst at
 # the PHY's supply pins, must stay within the specification's share of the supply.
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
@@ -17,7 +19,7 @@ foreach file [list $database $sources_file $limits_file] {
   }
 }
 
-# Drop limit and macro powers from the limits file
+# Drop limit from the limits file
 set text [open $limits_file]
 set limits [read $text]
 close $text
@@ -25,18 +27,9 @@ if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits -> drop_limit_pct]} {
   puts "FAIL limits: no ir_drop_pct in $limits_file"
   exit 1
 }
-if {![regexp -line {^macro_mw\s*=\s*\{([^\}]*)\}} $limits -> macro_list]} {
-  puts "FAIL limits: no macro_mw in $limits_file"
-  exit 1
-}
-set macro_mw {}
-foreach item [split $macro_list ,] {
-  if {![regexp {^\s*(\S+)\s*=\s*([0-9.]+)\s*$} $item -> master milliwatts]} {
-    puts "FAIL limits: unread macro power '$item'"
-    exit 1
-  }
-  dict set macro_mw $master $milliwatts
-}
+# The specification's powers of the macros (requirements, power section): 6 mW per 256x128 RAM,
+# 3 mW per 64x64 register file, 2 mW per 256x32 RAM, 45 mW for the PHY tap
+set macro_mw {fakeram_256x128 6.0 fakeregfile_64x64 3.0 fakeram7_256x32 2.0 d2d_rxphy 45.0}
 
 # Feed points of each net
 set text [open $sources_file]
@@ -66,6 +59,13 @@ foreach net {VDD VSS} {
 
 load_stage $database
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+# Kit resistances: setRC.tcl gives kohm per um of minimum-width wire and kohm a cut; the kit gives
+# M8, M9 and V8 none, so M8 and M9 take M7's sheet resistance and V8 takes V7's cut resistance
+foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+                      V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # The kit's slow corner runs at 0.63 V
 set supply 0.63
