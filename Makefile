@@ -23,7 +23,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
 .PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff early clean-layout
-.PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate
+.PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate ir-layers grid-trial
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
 
@@ -80,7 +80,7 @@ stage-scan-swap: stage-floorplan
 
 stage-pdn: stage-scan-swap
 	$(call run_stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan/3_pdn.odb,\
-	  $(BUILD)/floorplan/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) $(PHY_VIEWS))
+	  $(BUILD)/floorplan/2_scan.odb flow/pdn.tcl flow/pdn_grid.tcl $(FLOW_COMMON) $(PHY_VIEWS))
 
 floorplan: stage-pdn
 	python3 flow/bumps.py --def $(BUILD)/floorplan/3_pdn.def --lef $(VIEWS_DIR)/d2d_rxphy.lef \
@@ -197,6 +197,15 @@ check-shift: final
 # Static IR drop of the final layout at the bumps that the floorplan maps
 ir-estimate: final
 	$(LAYOUT_RUN) -log $(LOGS)/ir_estimate.log tests/flow/ir_estimate.tcl
+
+# A trial of the power grid on the finished layout (GRID_SETTINGS, GRID_DB), for ir-layers
+LOGNAME_TRIAL ?= trial
+grid-trial: final
+	$(LAYOUT_RUN) -log $(LOGS)/grid_trial_$(LOGNAME_TRIAL).log tests/flow/grid_trial.tcl
+
+# The drop layer by layer at the worst pins (IR_POWER_TSV: a sign-off power table to take the powers from)
+ir-layers: final
+	$(LAYOUT_RUN) -log $(LOGS)/ir_layers.log tests/flow/ir_layers.tcl
 
 # Unit tests, model tests and the bench: every run.sh under tests/ but the flow's own checks, which
 # need a layout and run from check-placed and check-clocks

@@ -13,7 +13,6 @@ import sys
 
 PITCH = 40.0
 PAD = 20.0
-POINTS_PER_STRAP = 3
 
 
 def fail(message):
@@ -119,8 +118,11 @@ def bump_map(die, phy, phy_size, straps):
             for strap_x, strap_ly, strap_uy, width in straps[net]:
                 if abs(strap_x - x) > PAD / 2 - width / 2:
                     continue
-                for index in range(POINTS_PER_STRAP):
-                    point_y = y - PAD / 2 + PAD * (index + 0.5) / POINTS_PER_STRAP
+                # The pad lands on the whole length of the strap under it: square feed points of the
+                # strap's width, side by side along that length
+                count = max(1, int(PAD // width))
+                for index in range(count):
+                    point_y = y - count * width / 2 + width * (index + 0.5)
                     if strap_ly <= point_y <= strap_uy:
                         points.append((strap_x, point_y))
             bumps.append((net, x, y, points))

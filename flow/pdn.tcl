@@ -1,5 +1,6 @@
 # Power grid of d2dcap: M1/M2 rails, M5/M6 straps at the cell level and over the SRAMs, M8/M9 mesh
-# (denser over the south band that feeds the PHY), M7 only in via stacks and the PHY's own stripes
+# (denser over the south band that feeds the PHY), M7 only in via stacks and the PHY's own stripes.
+# The grid itself is defined in pdn_grid.tcl.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,55 +8,7 @@ read_libraries
 read_db $build/floorplan/2_scan.odb
 set block [ord::get_db_block]
 
-# Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# South band: from the core's south edge to a strap pitch above the PHY keep-out
-set phy [lindex [instances_of $phy_master] 0]
-set phy_uy [um [[$phy getBBox] yMax]]
-set core_ly [um [[$block getCoreArea] yMin]]
-set south_band [expr {$phy_uy + $phy_keepout + $m8_strap_pitch - $core_ly}]
-set south_straps [expr {int(ceil($south_band / $m8_strap_pitch))}]
-
-# Core grid; the block's supply pins are its M9 straps
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
-  -offset [expr {$m8_strap_pitch / 4 + $m8_south_pitch}] -number_of_straps $south_straps
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}]
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The M5 to M8 via stacks leave an M6 pad as tall as the via array; the kit allows M6 no more than
-# 0.64 um in the vertical direction (M6.W.2), so the arrays under the 1.6 um M8 straps keep six rows
-# of cuts at 0.08 um
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
-
-# SRAMs: supply pins on M4, reached by dense M5 straps over each macro
-set srams {}
-foreach master [list $trace_master $fifo_master $history_master] {
-  lappend srams "^${master}\$"
-}
-define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 -width $sram_m5_strap_width -pitch $sram_m5_strap_pitch \
-  -offset [expr {$sram_m5_strap_pitch / 4}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
-
-# PHY: its M7 supply stripes, reached from the M8 straps that cross it
-define_pdn_grid -name phy -macro -cells "^${phy_master}\$" -voltage_domains CORE
-add_pdn_connect -grid phy -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
-
-pdngen
-global_connect
+source [file join [file dirname [info script]] pdn_grid.tcl]
 
 # Each supply reaches every pin
 check_power_grid -net VDD

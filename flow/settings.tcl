@@ -36,24 +36,27 @@ set tap_distance 25
 
 # Power grid. The rails (18 nm on M1 and M2) reach M5 straps of their net every m5_strap_pitch;
 # the M5 straps carry the current to the M8 via stacks. Over the SRAMs, whose supply pins are M4
-# bars across the macro, the M5 straps are wider and closer than over the cells, since each
-# 64x64 register file draws its 3 mW on an 8.4 um width. M8 straps every 10 um (every 5 um over
-# the south band that feeds the PHY), and M9 every 8 um so that each 20 um bump lands on two
-# straps of its net; 2.8 um M9 straps leave the 1 um that the kit asks between wide M9 shapes.
-# M8 and M9 carry power alone. Each M8 strap blocks the M6 tracks under it with its via stacks, so
-# M8 stays at 10 um where signals cross. Cut pitches keep the via arrays to the spacing rules of V6
-# and V8.
+# bars across the macro, the M5 straps are wider than over the cells. There are no M6 straps: an M6
+# strap of one net next to an M8 strap of the other stops pdngen's M5 to M8 stack there, and with
+# straps every 5.4 um only one crossing in five got its stack (run r14: 2,419 on VDD), which left
+# cells between the SRAM columns 30 um of M5 from an M8 strap. Without them every crossing has its
+# stack (6,776 on VDD). M8 and M9 carry power alone and form the mesh that spreads each bump's
+# current: M8 at the kit's largest width (2.0 um) with the nets alternating every 3 um (the 1 um
+# that the kit asks between wide M8 shapes), M9 straps of 3.0 um every 8 um for each net, so that
+# each 20 um bump lands on two straps of its net. Cut pitches keep the via arrays to the spacing
+# rules of V6 and V8. (tests/flow/ir_path.py gives the drop of each layer on the path from a bump
+# to a pin; doc/power.rst has the figures.)
 set rail_width 0.018
 set m5_strap_width 0.312
 set m5_strap_pitch 2.16
 set sram_m5_strap_width 0.408
 set sram_m5_strap_pitch 2.16
 set m6_strap_width 0.288
-set m6_strap_pitch 5.4
-set m8_strap_width 1.6
-set m8_strap_pitch 10.0
-set m8_south_pitch 5.0
-set m9_strap_width 2.8
+set m6_strap_pitch 0
+set m8_strap_width 2.0
+set m8_strap_pitch 6.0
+set m8_south_pitch 0
+set m9_strap_width 3.0
 set m9_strap_pitch 8.0
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.078 0.078}
