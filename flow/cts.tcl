@@ -122,57 +122,62 @@ proc register_mean_arrival {clock} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-estimate_parasitics -placement
-set means {}
-set moved 0
-for {set index 0} {$index < [llength $macro_clock_pins]} {incr index} {
-  set buffer [$block findInst "clkbuf_macro_$index"]
-  set pin_iterm [lindex $macro_clock_pins $index 0]
-  set pin [get_pins "[[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]"]
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    continue
-  }
-  set clock [get_name [lindex $clocks 0]]
-  if {![dict exists $means $clock]} {
-    dict set means $clock [register_mean_arrival $clock]
-  }
-  set mean [dict get $means $clock]
-  set arrival [clock_pin_arrival $pin]
-  if {$mean eq "" || $arrival eq "" || abs($arrival - $mean) <= $macro_clock_tolerance} {
-    continue
-  }
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  set target ""
-  if {$arrival > $mean} {
-    set driver [net_driver $net]
-    if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]]} {
-      set target [[[$driver getInst] findITerm A] getNet]
+proc align_macro_clocks {macro_clock_pins when} {
+  global macro_clock_tolerance
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set means {}
+  set moved 0
+  for {set index 0} {$index < [llength $macro_clock_pins]} {incr index} {
+    set buffer [$block findInst "clkbuf_macro_$index"]
+    set pin_iterm [lindex $macro_clock_pins $index 0]
+    set pin [get_pins "[[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
     }
-  } else {
-    lassign [$pin_iterm getAvgXY] found x y
-    set best_distance inf
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || $inst eq $buffer || ![is_repeater [$inst getMaster]]} {
-        continue
+    set clock [get_name [lindex $clocks 0]]
+    if {![dict exists $means $clock]} {
+      dict set means $clock [register_mean_arrival $clock]
+    }
+    set mean [dict get $means $clock]
+    set arrival [clock_pin_arrival $pin]
+    if {$mean eq "" || $arrival eq "" || abs($arrival - $mean) <= $macro_clock_tolerance} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set target ""
+    if {$arrival > $mean} {
+      set driver [net_driver $net]
+      if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]]} {
+        set target [[[$driver getInst] findITerm A] getNet]
       }
-      lassign [$inst getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set target [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$pin_iterm getAvgXY] found x y
+      set best_distance inf
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $buffer || ![is_repeater [$inst getMaster]]} {
+          continue
+        }
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set target [[$inst findITerm Y] getNet]
+        }
       }
     }
+    if {$target ne "" && $target ne "NULL"} {
+      $input disconnect
+      $input connect $target
+      incr moved
+    }
   }
-  if {$target ne "" && $target ne "NULL"} {
-    $input disconnect
-    $input connect $target
-    incr moved
-  }
+  puts "cts: $moved of [llength $macro_clock_pins] macro clock buffers moved towards the mean arrival of their clock's registers ($when)"
 }
-puts "cts: $moved of [llength $macro_clock_pins] macro clock buffers moved towards the mean arrival of their clock's registers"
+align_macro_clocks $macro_clock_pins "after the tree"
 
 file mkdir $build/cts
 
@@ -184,6 +189,8 @@ report_clock_skew -setup -digits 1 > $build/cts/skew_before_repair.rpt
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Repair moves the registers' arrivals: the macros are set against them once more
+align_macro_clocks $macro_clock_pins "after repair"
 detailed_placement
 check_placement
 
