@@ -150,19 +150,20 @@ gds: final
 
 # Pictures of the placed and the routed design
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PICTURE_RUN = $(STREAM_RUN) flow/picture.py -rd settings=flow/settings.tcl -rd lefs="$(PICTURE_LEFS)"
 
 picture:
 	@mkdir -p $(BUILD)/pictures $(LOGS)
-	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/place/$(DESIGN_TOP)_placed.def \
-	  -rd picture=$(BUILD)/pictures/placed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/picture.log 2>&1
-	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
-	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 -rd lefs="$(PICTURE_LEFS)" >> $(LOGS)/picture.log 2>&1
+	$(PICTURE_RUN) -rd layout_def=$(BUILD)/place/$(DESIGN_TOP)_placed.def \
+	  -rd picture=$(BUILD)/pictures/placed.png -rd width=1600 > $(LOGS)/picture.log 2>&1
+	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
+	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 >> $(LOGS)/picture.log 2>&1
 
 # The README's picture of the routed layout, committed with the run that made it
 readme-picture:
 	@mkdir -p doc/images $(LOGS)
-	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
-	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/readme_picture.log 2>&1
+	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
+	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 > $(LOGS)/readme_picture.log 2>&1
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 handoff: gds

@@ -10,11 +10,18 @@ and writes the kept flits with one metadata beat each into trace banks that
 drain to the trace writer on the north edge. It is one flat block in ASAP7
 with 36 SRAM macros and the PHY macro.
 
-![Routed layout of d2dcap (run r14)](doc/images/d2dcap_routed.png)
+![Routed layout of d2dcap, run r14 (commit f8af113)](doc/images/d2dcap_routed.png)
 
-The trace banks stand at the west (direction A) and east (B) edges, the
-PHY along the south edge with the lane FIFO macros just north of it, and the
-logic in the centre band under the interleaved north-edge trace pins.
+The picture shows the routed layout of run `r14` (commit `f8af113`), drawn
+from its final DEF by `make readme-picture` (`flow/picture.py`). The PHY sits on the south
+edge, and the lane FIFO register files of each direction stand in one row
+just north of it over their lane pins, with the replay history RAMs at the
+ends of that row. The arrows follow the beat streams: north through the
+lane paths in the centre band, sideways to the trace banks at the west
+(direction A) and east (B) edges, and back to the north edge, where the
+trace pins of A and B interleave bit by bit. Standard cells are drawn grey
+and signal wire segments of 40 um or longer light blue; the supply grid and
+the shorter wires are left out.
 
 ## Targets and results
 
