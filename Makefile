@@ -141,12 +141,24 @@ stage-finish: stage-eco
 
 final: stage-finish
 
-# GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances
+# GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances. Like a
+# stage it runs again only when its inputs change, so the GDS of one layout keeps its bytes (the
+# stream carries the time it was written).
+GDS_INPUTS = $(BUILD)/final/$(DESIGN_TOP).def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) \
+  $(MACRO_LEFS) $(CELL_GDS) $(call as_text,$(GDS_ALLOW_EMPTY))
+
 gds: final
-	$(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/final/$(DESIGN_TOP).def -rd out=$(BUILD)/final/$(DESIGN_TOP).gds \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(LOGS)/gds.log 2>&1 \
-	  || { echo "gds: failed, see $(LOGS)/gds.log"; exit 1; }
+	@if [ -f $(BUILD)/final/$(DESIGN_TOP).gds ] && $(STAMP) check $(BUILD)/stamps/gds $(GDS_INPUTS); then \
+	  echo "gds: inputs unchanged, $(BUILD)/final/$(DESIGN_TOP).gds stands"; \
+	else \
+	  echo "gds: running flow/gds.py, log $(LOGS)/gds.log"; \
+	  rm -f $(BUILD)/stamps/gds; \
+	  hash=$$($(STAMP) hash $(GDS_INPUTS)) || exit 1; \
+	  $(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/final/$(DESIGN_TOP).def -rd out=$(BUILD)/final/$(DESIGN_TOP).gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(LOGS)/gds.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/gds || { echo "gds: failed, see $(LOGS)/gds.log"; exit 1; }; \
+	fi
 
 # Pictures of the placed and the routed design
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
