@@ -176,15 +176,98 @@ readme-picture:
 	$(STREAM_RUN) flow/picture.py -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 -rd lefs="$(PICTURE_LEFS)" > $(LOGS)/readme_picture.log 2>&1
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# Hand-off to chip integration, built from the final layout into $(HANDOFF): GDS, netlists, SPEF,
+# abstract LEF, Liberty at SS, TT and FF, the constraints of every mode, the PHY views and the north
+# pin order, timing reports of every mode and corner, IR reports and drop map, the views check and
+# a manifest. The parts run side by side, one core each; each part lists what it wrote in
+# $(HANDOFF_DATA)/built/, which the manifest reads.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_DATA := $(BUILD)/handoff_data
+HANDOFF_JOBS ?= 4
+HANDOFF_THREADS ?= 1
+HANDOFF_BUMPS ?= $(BUILD)/floorplan/power.sources.toml
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),handoff-lib-$(corner))
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(mode)-$(corner)))
+HANDOFF_BUILT = $(HANDOFF_DATA)/built/$(1).txt
+export HANDOFF HANDOFF_DATA HANDOFF_BUMPS
+
+.PHONY: handoff-parts handoff-copy handoff-layout handoff-ir handoff-map handoff-check
+.PHONY: $(HANDOFF_LIBS) $(HANDOFF_TIMING)
+
 handoff: gds
-	@mkdir -p $(BUILD)/handoff $(LOGS)
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
-	    || { echo "views: failed at $$corner, see $(LOGS)/views_$$corner.log"; exit 1; }; \
-	done
-	cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/handoff/
-	cp $(CONSTRAINTS) views/north_pins.txt $(PHY_VIEWS) $(VIEWS_DIR)/d2d_rxphy_stub.v $(BUILD)/handoff/
+	@rm -rf $(HANDOFF) $(HANDOFF_DATA)
+	@mkdir -p $(HANDOFF) $(HANDOFF_DATA)/built $(LOGS)
+	python3 flow/handoff_manifest.py source --def $(BUILD)/final/$(DESIGN_TOP).def \
+	  --db $(BUILD)/final/$(DESIGN_TOP).odb --out $(HANDOFF_DATA)/source.txt
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) handoff-parts
+	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --lists $(HANDOFF_DATA)/built \
+	  --source $(HANDOFF_DATA)/source.txt --out $(HANDOFF)/MANIFEST.txt
+
+handoff-parts: handoff-copy handoff-layout $(HANDOFF_LIBS) $(HANDOFF_TIMING) handoff-ir handoff-map handoff-check
+
+# Files made by other targets, copied as they stand
+handoff-copy:
+	@mkdir -p $(HANDOFF)/constraints $(HANDOFF)/phy
+	cp $(BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF)/
+	cp $(BUILD)/final/$(DESIGN_TOP).v $(HANDOFF)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF)/constraints/
+	cp $(PHY_VIEWS) $(VIEWS_DIR)/d2d_rxphy_stub.v $(HANDOFF)/phy/
+	cp views/north_pins.txt $(HANDOFF)/
+	@echo $(HANDOFF)/$(DESIGN_TOP).gds > $(call HANDOFF_BUILT,gds)
+	@echo $(HANDOFF)/$(DESIGN_TOP).v > $(call HANDOFF_BUILT,final)
+	@printf '%s\n' $(addprefix $(HANDOFF)/phy/,$(notdir $(PHY_VIEWS)) d2d_rxphy_stub.v) > $(call HANDOFF_BUILT,views)
+	@printf '%s\n' $(addprefix $(HANDOFF)/constraints/,$(notdir $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC))) \
+	  $(HANDOFF)/north_pins.txt > $(call HANDOFF_BUILT,handoff-copy)
+
+# Netlist with power pins, SPEF and abstract LEF
+handoff-layout:
+	$(LAYOUT_RUN) -log $(LOGS)/handoff_layout.log flow/handoff_layout.tcl > /dev/null \
+	  || { echo "handoff-layout: failed, see $(LOGS)/handoff_layout.log"; exit 1; }
+	@printf '%s\n' $(addprefix $(HANDOFF)/$(DESIGN_TOP),_pg.v .spef .lef) > $(call HANDOFF_BUILT,$@)
+
+# Timing model of one corner, in a session of its own
+$(HANDOFF_LIBS): handoff-lib-%: handoff-layout
+	VIEW_CORNER=$* $(LAYOUT_RUN) -log $(LOGS)/handoff_lib_$*.log flow/views.tcl > /dev/null \
+	  || { echo "$@: failed, see $(LOGS)/handoff_lib_$*.log"; exit 1; }
+	@echo $(HANDOFF)/$(DESIGN_TOP)_$*.lib > $(call HANDOFF_BUILT,$@)
+
+# Timing reports of one mode at one corner
+$(HANDOFF_TIMING): handoff-timing-%: handoff-layout
+	HANDOFF_MODE=$(word 1,$(subst -, ,$*)) HANDOFF_CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(LAYOUT_RUN) -log $(LOGS)/handoff_timing_$*.log flow/handoff_timing.tcl > /dev/null \
+	  || { echo "$@: failed, see $(LOGS)/handoff_timing_$*.log"; exit 1; }
+	python3 flow/handoff_ports.py --slacks $(HANDOFF_DATA)/timing/$(subst -,_,$*)/ports.tsv \
+	  --sdc $(HANDOFF_DATA)/timing/$(subst -,_,$*)/effective.sdc --config signoff/$(DESIGN_TOP).toml \
+	  --mode $(word 1,$(subst -, ,$*)) --corner $(word 2,$(subst -, ,$*)) --source $(HANDOFF_DATA)/source.txt \
+	  --out $(HANDOFF)/reports/timing/$(subst -,_,$*)/ports.rpt
+	@printf '%s\n' $(addprefix $(HANDOFF)/reports/timing/$(subst -,_,$*)/,summary.rpt paths.rpt ports.rpt) \
+	  > $(call HANDOFF_BUILT,$@)
+
+# Static IR drop at SS: worst of each rail, PHY supply pins, each SRAM
+handoff-ir:
+	@mkdir -p $(HANDOFF)/reports/ir
+	$(LAYOUT_RUN) -log $(LOGS)/handoff_ir.log flow/handoff_ir.tcl > /dev/null \
+	  || { echo "$@: failed, see $(LOGS)/handoff_ir.log"; exit 1; }
+	python3 flow/handoff_ir.py --data $(HANDOFF_DATA)/ir --bumps $(HANDOFF_BUMPS) \
+	  --limits signoff/$(DESIGN_TOP).limits.toml --source $(HANDOFF_DATA)/source.txt \
+	  --out $(HANDOFF)/reports/ir/ir.rpt --drawing $(HANDOFF_DATA)/ir/map.tsv
+	@echo $(HANDOFF)/reports/ir/ir.rpt > $(call HANDOFF_BUILT,$@)
+
+handoff-map: handoff-ir
+	$(STREAM_RUN) flow/ir_map.py -rd drawing=$(HANDOFF_DATA)/ir/map.tsv -rd picture=$(HANDOFF)/reports/ir/ir_map.png \
+	  -rd width=1600 -rd height=1200 > $(LOGS)/handoff_map.log 2>&1 \
+	  || { echo "$@: failed, see $(LOGS)/handoff_map.log"; exit 1; }
+	@echo $(HANDOFF)/reports/ir/ir_map.png > $(call HANDOFF_BUILT,$@)
+
+# The block's LEF and Liberty against the final DEF, and the bad inputs that must fail
+handoff-check: handoff-layout $(HANDOFF_LIBS)
+	@mkdir -p $(HANDOFF)/reports
+	{ sed 's/^/# /' $(HANDOFF_DATA)/source.txt; python3 tests/views/check_block_views.py --views $(HANDOFF) \
+	  --def $(BUILD)/final/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
+	  > $(HANDOFF)/reports/views_check.txt; status=$$?; cat $(HANDOFF)/reports/views_check.txt; exit $$status
+	@echo $(HANDOFF)/reports/views_check.txt > $(call HANDOFF_BUILT,$@)
 
 # The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
 # and the final layout
