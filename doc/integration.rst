@@ -2,107 +2,425 @@
 Integration notes
 =================
 
-``d2dcap`` is delivered as a flat hard block with the PHY tap macro
-``d2d_rxphy`` placed inside it. The analyzer carries two copies, one per
-tapped module; they share nothing but the cross-trigger wires.
-
-Hand-off views
-==============
-
-``make handoff`` writes the views into ``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-   * - layout
-     - ``d2dcap.gds`` (standard cells and SRAMs as instances of the kit's cells)
-   * - abstract
-     - ``d2dcap.lef``
-   * - timing
-     - ``d2dcap_slow.lib``, ``d2dcap_typical.lib``, ``d2dcap_fast.lib``, each written in a session of its own corner
-   * - netlist
-     - ``d2dcap.v`` (routed, with scan chains)
-   * - parasitics
-     - ``d2dcap.spef`` (one extraction: the kit has one set of RC rules for every corner)
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
-   * - north pin order
-     - ``north_pins.txt``, one pin a line, west to east
-   * - PHY views
-     - ``d2d_rxphy.lef``, ``d2d_rxphy_{ss,tt,ff}.lib``, ``d2d_rxphy_stub.v``
+``d2dcap`` is delivered as a flat hard block in ASAP7 with the PHY tap macro ``d2d_rxphy`` placed
+inside it. The analyzer carries two copies, one per tapped module. They share the core clock and
+the cross-trigger wires and nothing else. This note is what the chip team needs to place, power,
+time and test the block. Figures that change from one layout to the next (slack, drop) are not
+copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the run records under
+``runs/``, each with the run that made it. The block is not signed off yet, and the README says
+which checks are open.
 
 Outline
 =======
 
-The outline is fixed at RTL freeze from 62% starting utilization at 2:1
-(``doc/plan.rst``, RTL freeze): die 486.00 x 245.16 um (119,148 um2), core
-481.68 x 240.84 um (116,008 um2), a 2.16 um margin between them. The PHY
-macro stands centred and flush on the south edge. Signals use M1 to M7; M8
-and M9 carry only the block's power grid, whose M9 straps (2.8 um every 8 um
-of each net) are the supply pins.
+The outline is set at RTL freeze from 62% starting utilization at 2:1 (``flow/floorplan.tcl``,
+``plan.rst``). The final DEF of run ``r14``, which the hand-off is built from, has these figures
+(``build/floorplan/floorplan.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - width
+     - height
+     - origin
+   * - die, the abstract's ``SIZE``
+     - 486.54 um
+     - 245.43 um
+     - (0, 0)
+   * - core (rows)
+     - 482.22 um
+     - 241.11 um
+     - (2.16, 2.16)
+
+The PHY macro (360 x 60 um) stands centred and flush on the south edge, with an 8 um placement
+keep-out on its west, east and north sides. The 24 trace RAMs stand in two rows of six at the west
+(direction A) and east (direction B) edges, the ten lane FIFO macros in a row just north of the
+PHY keep-out. Signals and clocks use M1 to M7. M8 and M9 carry the block's power grid alone, and
+the block's supply pins are its M9 straps. The abstract blocks every layer over the whole outline,
+so the chip routes nothing over the block.
 
 Pins
 ====
 
-The trace ports leave on the north edge in the trace writer's order, which
-interleaves the two directions bit by bit (``trc_a_data[0]``,
-``trc_b_data[0]``, ``trc_a_data[1]``, and so on, then the tags, the valids
-and the readys). ``views/north_pins.txt`` is the committed order and the pin
-placement script reads it; ``tests/flow/`` checks the placed pins against
-it. ``clk`` and ``rst_n`` sit at the west end of the north edge, near the
-root of the core clock tree. The AHB-Lite port, ``hclk``, ``hresetn``, the
-cross-trigger and the scan ports use the west edge. The south edge carries no
-pins: the PHY's link side connects to its own bumps inside the macro.
+.. list-table::
+   :header-rows: 1
 
-Timing budgets
-==============
+   * - edge
+     - layer
+     - pins
+     - place
+   * - north
+     - M5
+     - ``clk``, ``rst_n``, then the 548 trace pins in the order of ``north_pins.txt``
+     - ``clk`` at x = 161.676 um and ``rst_n`` beside it, the trace pins from x = 167.052 um to 324.588 um at a pitch of 0.288 um, all ending at the die edge
+   * - west
+     - M4
+     - AHB-Lite, ``hclk``, ``hresetn``, ``xtrig_in[3:0]``, ``xtrig_out[3:0]``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``test_mode`` (137 pins)
+     - from y = 2.94 um to 55.164 um at a pitch of 0.384 um, west of the PHY and south of the A trace banks
+   * - south, east
+     -
+     - none
+     -
+
+The south edge has no pins: the PHY's link side connects to its own bumps inside the macro. The
+exact place of every pin is in the abstract LEF and the DEF. The pin placement script
+(``flow/floorplan.tcl``) finds the ports by query and places the north pins in the order of
+``views/north_pins.txt``, and ``tests/flow/check_placed.tcl`` holds the placed pins to that order,
+to their edges and to their layers.
+
+North pin order
+===============
+
+Both trace streams leave on the north edge in the trace writer's order, which interleaves the two
+directions bit by bit, west to east: ``trc_a_data[0]``, ``trc_b_data[0]``, ``trc_a_data[1]``,
+``trc_b_data[1]``, and so on to ``trc_b_data[255]``, then ``trc_a_tag[0]``, ``trc_b_tag[0]`` to
+``trc_b_tag[15]``, then ``trc_a_valid``, ``trc_b_valid``, ``trc_a_ready``, ``trc_b_ready``.
+``north_pins.txt`` holds this order, one pin a line; ``flow/north_pins.py`` writes it.
+
+Supplies, bumps and IR drop
+===========================
+
+The block has one supply, ``VDD`` and ``VSS``, 0.63 V at the sign-off corner SS. Its supply pins
+are M9 straps over the full height of the core, 2.8 um wide every 8 um of each net, the two nets
+alternating (the first ``VSS`` strap from x = 2.76 um, the first ``VDD`` strap from x = 6.76 um). Below them the grid has M8 straps every 10 um (every
+5 um over the south band that feeds the PHY), M5 and M6 straps and the M1/M2 rails
+(``flow/pdn.tcl``, ``flow/settings.tcl``). The PHY takes its 45 mW from the block's M8 straps,
+which cross its M7 supply stripes.
+
+The block's drop limit of 2% of the supply on each rail (``signoff/d2dcap.limits.toml``) holds for
+the block alone, fed from the die's power bumps as the bump map places them: a 40 um grid, ``VDD``
+and ``VSS`` in a checkerboard, 20 um pads, a full row of both just north of the PHY keep-out, and
+no core-rail bump over the PHY, whose area carries the link's signal bumps. ``flow/bumps.py``
+writes the map from the floorplan's DEF, and ``signoff/d2dcap.bumps.toml`` is the committed copy
+that the sign-off reads (``make check-bumps`` holds the two equal). For ``r14`` the map has 25
+``VDD`` and 25 ``VSS`` bumps: two in the row at y = 40.2 um beside the PHY, and rows of twelve at
+y = 80.2, 120.2, 160.2 and 200.2 um, columns at x = 23.3 + 40k um.
+
+Each bump lands on the block's own M9 straps of its net under its pad, at the bump map's places,
+and the analysis holds those points at the ideal supply. The drop of the bumps, the package and
+anything the chip puts between them and the straps therefore comes on top of the block's drop and
+must come out of the chip's own share of the supply budget: in a hierarchy the levels' drops add.
+A chip that moves the bumps, thins them or feeds the block from elsewhere changes the block's drop
+and must run the analysis again on the block's grid.
+
+The drop is open. The sign-off run on ``r14`` found it above 2% on both rails, at the FIFO
+register files over the PHY keep-out, and above 2% at the PHY supply pins, with the sign-off's own
+macro powers (``runs/27_whole_signoff.rst``, ``signoff/pending``). The hand-off's IR report is the
+flow's analysis with the specification's macro powers and a static cell estimate, so its figures
+differ from the sign-off's; it gives the worst drop of each rail, the drop at the PHY and at each
+SRAM, and a drop map.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - use
+   * - ``clk``
+     - port ``clk``
+     - 740.7 ps (1.35 GHz)
+     - 22.2 ps / 8 ps
+     - core; also the PHY's ``clk`` pin, and both word domains in test mode
+   * - ``wclk_a``, ``wclk_b``
+     - PHY pins ``u_phy/wclk_a``, ``u_phy/wclk_b``, inside the block
+     - 1000 ps
+     - 30 ps / 8 ps
+     - lane FIFO write side of each direction
+   * - ``hclk``
+     - port ``hclk``
+     - 2500 ps (400 MHz)
+     - 75 ps / 8 ps
+     - AHB-Lite slave
+   * - ``clk``, ``hclk`` in the test modes
+     - same ports
+     - 10000 ps (100 MHz)
+     - 300 ps / 8 ps
+     - scan shift and capture
+
+The chip drives two clocks, ``clk`` and ``hclk``. They are asynchronous to each other, and the PHY's
+word clocks are asynchronous to both. Every crossing inside the block goes through a two-flop
+synchronizer or is qualified by one, so the chip need not relate the clocks. The one relation the
+chip must keep is between the two copies of the block: ``xtrig_in`` is taken as synchronous to
+``clk``, so both copies must get the same core clock, balanced against each other within the
+cross-trigger budget below.
+
+The port budgets count from the mean arrival of the block's clock at its registers, so the chip
+balances its clock to that mean. The Liberty models give the block's clock insertion at each
+corner (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``hclk``). In run
+``r14`` the core tree measured 278.2 to 335.3 ps at SS with 57.1 ps of skew
+(``tests/flow/check_clocks.tcl``, ``runs/runs.csv``).
+
+Resets
+======
+
+All resets are active low, asserted asynchronously and released through a two-flop reset
+synchronizer in each domain, so a reset is released on the second rising edge of its domain's
+clock, which must be running then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - source
+   * - ``rst_n``
+     - core domain and both word domains
+     - chip
+   * - ``hresetn``
+     - fabric domain (AHB-Lite slave)
+     - chip
+   * - ``lock_a``, ``lock_b`` low
+     - word domain A or B alone
+     - the PHY, inside the block
+
+The resets need no order. Each may be asserted and released alone, at any time, and
+``interface.rst`` (Resets) states what the ports and the other domains do meanwhile. Two cases
+matter to the chip's reset sequence. While the core is in reset, the trace ports hold ``valid``
+low and ignore ``ready``, and every AHB access ends with an ERROR response. After ``rst_n`` rises,
+AHB accesses keep getting ERROR until the core has signalled ready through the handshake, at most
+6 ``hclk`` cycles later. After ``hresetn`` rises, the first access is accepted but takes 16 to 24
+wait states.
+
+Port budgets
+============
+
+The block was timed with these external delays (``constraints/*.sdc``, and the
+specification's budgets under ``[[timing.port]]`` in ``signoff/``):
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - clock
-     - input delay
-     - output delay
-   * - trace ports
+     - input delay (min / max)
+     - output delay (min / max)
+   * - trace ports (``trc_*``)
      - ``clk``
-     - 260 ps
-     - 260 ps
-   * - cross-trigger
+     - 0 / 260 ps
+     - 0 / 260 ps
+   * - cross-trigger (``xtrig_*``)
      - ``clk``
-     - 370 ps
-     - 370 ps
-   * - AHB-Lite
+     - 0 / 370 ps
+     - 0 / 370 ps
+   * - AHB-Lite (``ahb_*``)
      - ``hclk``
-     - 1100 ps
-     - 1100 ps
+     - 0 / 1100 ps
+     - 0 / 1100 ps
+   * - scan ports, ``rst_n``, ``hresetn``, in shift and capture
+     - ``clk``, or ``hclk`` for the fabric chain
+     - 0 / 3000 ps
+     - 0 / 3000 ps
 
-Delays count from the mean arrival of the block's clock at its port
-registers, so the integrator balances the top's clock to that mean. Every
-port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the
-block's constraints. ``rst_n`` and ``hresetn`` are asynchronous and may come
-from any clock. ``xtrig_in`` is taken as synchronous to ``clk``, since the
-two blocks on the die share the core clock.
-
-Power
-=====
-
-The block's supply pins are its M9 straps on ``VDD`` and ``VSS``. The IR
-analysis assumes the die's core-rail bumps on a 40 um grid, ``VDD`` and
-``VSS`` in a checkerboard, with no core-rail bump over the PHY, whose area
-carries the link's signal bumps; ``flow/bumps.py`` writes that map. The
-static drop limit of 2% per rail covers the block alone. A package or top
-level that adds its own drop must share the budget out between the levels,
-since the drops add.
+The functional ports keep their functional budgets in the test modes. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in the block's constraints. In functional
+mode ``rst_n`` and ``hresetn`` are asynchronous and may come from any clock; the block bounds each
+as a crossing into its reset synchronizer. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are
+not read. Each timing report's ``ports.rpt`` gives, for every port group, the slack at these
+budgets and the range of external delay that still meets setup and hold at that corner.
 
 Test
 ====
 
-Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched
-by location, one set of chains per clock tree (core, word A, word B,
-fabric). In ``test_mode`` the word-domain registers are clocked from
-``clk`` through ``d2d_clkmux``, the reset synchronizers pass their resets
-straight through, and the PHY's ``lock`` outputs are ignored. Shift runs at
-100 MHz on ``clk`` and ``hclk``.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+     - functional
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``scan_in[15:0]``
+     - chain inputs
+     - don't care
+     - 0
+   * - ``scan_out[15:0]``
+     - chain outputs
+     - chain outputs
+     - not timed
+
+``test_mode`` switches both word domains to ``clk`` through the clock multiplexers beside the PHY,
+passes ``rst_n`` and ``hresetn`` straight through the reset synchronizers, and makes the block
+ignore ``lock_a`` and ``lock_b``. Every flop then shifts and captures on a port clock, and the PHY
+may keep its word clocks running. Scan shift runs at 100 MHz on ``clk`` and ``hclk``.
+
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
+placement, each on one clock tree. The lengths below are those of the stitch of ``r14``
+(``build/place/scan_chains.rpt``), 24,013 scan flops in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock tree (functional)
+     - shifts on
+     - flops each
+   * - 0
+     - ``wclk_a``
+     - ``clk``
+     - 305
+   * - 1
+     - ``wclk_b``
+     - ``clk``
+     - 305
+   * - 2
+     - ``hclk``
+     - ``hclk``
+     - 100
+   * - 3 to 15
+     - ``clk``
+     - ``clk``
+     - 1,792 or 1,793
+
+The ASAP7 scan flop has only an inverted output, so a chain inverts at each flop whose output feeds
+the next scan input without an inverter. ``tests/scan/chains.py`` traces each chain of a netlist
+from ``scan_out`` back to ``scan_in`` and counts its flops and inversions, and
+``tests/scan/run.sh`` flushes a pattern through all 16 chains of the routed netlist with ``lock``
+high and low (a copy with one chain cut must fail). The handshake between ``clk`` and ``hclk``
+stays a crossing in the test modes, so the test program must pulse ``clk`` and ``hclk`` in
+separate capture cycles. The PHY's lane outputs change on its word clocks, which no register takes
+in test mode, so the patterns must treat the lane inputs as unknown.
+
+Memory and PHY models
+=====================
+
+The SRAMs are the kit's ``fakeram_256x128`` (24 trace RAMs), ``fakeregfile_64x64`` (10 lane FIFO
+macros) and ``fakeram7_256x32`` (2 replay history RAMs). The kit gives them an abstract LEF and one
+typical Liberty view, which the flow, the sign-off and the hand-off read at every corner, with 10%
+added to their delays each way (``constraints/*.sdc``). Every figure that rests on them is an
+estimate: the block's SS and FF timing through the SRAMs, and its Liberty models where SRAM paths
+reach the ports. The bench uses the project's own behavioural models (``tb/models/``), the
+two-clock register file among them.
+
+The PHY views (``views/``) are written by ``views/gen_phy_views.py`` from the specification
+(``phy.rst``): an abstract LEF, Liberty at SS, TT and FF, and a port stub. Their pin timing is the
+specification's (lane words 400 ps after the word clock, sideband 260 ps and configuration and
+lock 370 ps after ``clk``), and the earliest output change that they give for hold is the
+specification's stated figure, not a characterization. The macro powers used for IR analysis are the specification's estimates: 6 mW per
+``fakeram_256x128``, 3 mW per ``fakeregfile_64x64``, 2 mW per ``fakeram7_256x32`` and 45 mW for
+the PHY. The sign-off adds its own ``macro_mw`` to each SRAM's Liberty power in the bench's
+workload instead, as ``signoff/d2dcap.limits.toml`` explains.
+
+Abstract and timing models
+==========================
+
+``make handoff`` writes both from the final database of the layout, with the layout tool.
+
+The abstract LEF (``d2dcap.lef``, ``write_abstract_lef -bloat_occupied_layers``) has the die as
+its ``SIZE``, every signal pin with its shape, layer and direction as in the final DEF, and
+``VDD`` and ``VSS`` as their M9 straps. Every layer that the block uses, M1 to M9 and the
+threshold implant layers, is blocked over the whole outline. It has no antenna figures, because
+the kit has no antenna rules.
+
+The Liberty models (``d2dcap_ss.lib``, ``d2dcap_tt.lib``, ``d2dcap_ff.lib``,
+``write_timing_model``) are written each in a session with that corner alone loaded, from the
+functional constraints without their ``set_driving_cell`` line and with the hand-off SPEF. A
+session with several corners loaded gives the fast model slow figures and hides hold at the top,
+and a driving cell on the clock port would enter every arc. Each model has, at its corner, the
+setup and hold of every timed input against ``clk`` or ``hclk``, two clock-to-output arcs of every
+timed output (the latest, and the earliest, which carries an ``sdf_cond``), the clock insertion
+and minimum period of ``clk`` and ``hclk``, and the pin capacitances and limits. Times are in ps
+and capacitances in fF, unlike the PHY views (ns and pF).
+
+What the models leave out, and where they say more than the block's constraints:
+
+- The test modes. The models are written in functional mode with ``test_mode`` and ``scan_en``
+  held at 0, so ``scan_in`` and the test controls have no arcs. The shift and capture constraints
+  with the netlist and the SPEF time the test modes at the chip.
+- Path exceptions that end at a pin (``-to``), which the model writer cannot carry and warns
+  about. Two of them reach ports. The functional constraints leave ``scan_out`` untimed, yet
+  ``scan_out[2]`` to ``scan_out[15]`` appear with clock-to-output arcs from ``hclk`` and ``clk``
+  (chains 0 and 1 end on word-clock registers and have none). And ``rst_n`` and ``hresetn``,
+  which the constraints bound as crossings into their reset synchronizers, appear with setup and
+  hold arcs against ``clk`` and ``hclk``. The chip should leave ``scan_out`` untimed in functional
+  mode and treat both resets as asynchronous, as the block's own constraints do.
+- The unread AHB inputs, which have no arcs.
+- Power: the models have no power groups.
+
+``tests/views/check_block_views.py``, run by ``make handoff``, holds the views to the final DEF:
+the LEF has the die as its size and every pin of the DEF with its direction, use and edge; each
+Liberty has every signal port with its direction; and every clock-to-output arc and the minimum
+period of each clock fall from SS to TT to FF. The bad inputs under ``tests/cases/block_views/``
+must each make it fail, among them a LEF with a pin removed and a fast model that carries the slow
+corner's minimum periods.
+
+Hand-off files
+==============
+
+``make handoff`` builds everything below into ``build/handoff/`` from the final layout; from a
+clean checkout it first runs the whole flow. ``MANIFEST.txt`` lists every file with its sha256,
+its size and the make target that built it, under the commit (and whether the tree was clean) and
+the final DEF with its sha256. Every report names the same commit and DEF in its header. On an
+existing final layout the target takes a few minutes (2.6 minutes on ``r14`` with the GDS already
+streamed, 4.7 with the stream); the parts run four at a time, one core each
+(``HANDOFF_JOBS``, ``HANDOFF_THREADS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - target
+   * - ``d2dcap.gds``
+     - layout, standard cells as instances of the kit's cells; the SRAMs and the PHY are abstracts without drawn layout
+     - ``gds``
+   * - ``d2dcap.v``
+     - final netlist without power pins, scan chains stitched
+     - ``final``
+   * - ``d2dcap_pg.v``
+     - final netlist with ``VDD`` and ``VSS`` pins, for integration LVS; fill, decap and tap cells left out as in ``d2dcap.v``
+     - ``handoff-layout``
+   * - ``d2dcap.spef``
+     - parasitics of the final layout; the kit's rules hold one extraction corner, so the one file serves SS, TT and FF
+     - ``handoff-layout``
+   * - ``d2dcap.lef``
+     - abstract
+     - ``handoff-layout``
+   * - ``d2dcap_ss.lib``, ``d2dcap_tt.lib``, ``d2dcap_ff.lib``
+     - timing models with the PHY inside
+     - ``handoff-lib-ss``, ``-tt``, ``-ff``
+   * - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - the constraints of each mode as the sign-off and the flow read them; they source the sign-off command's ``sdc.tcl`` for the port budgets' reference
+     - ``handoff-copy``
+   * - ``phy/d2d_rxphy.lef``, ``phy/d2d_rxphy_{ss,tt,ff}.lib``, ``phy/d2d_rxphy_stub.v``
+     - PHY views
+     - ``views``
+   * - ``north_pins.txt``
+     - north pin order
+     - ``handoff-copy``
+   * - ``reports/timing/MODE_CORNER/summary.rpt``
+     - worst and total negative slack and failing endpoints by clock and by path group, setup and hold, and the worst endpoint of each group; modes ``func``, ``shift``, ``capture`` at SS, TT and FF
+     - ``handoff-timing-MODE-CORNER``
+   * - ``reports/timing/MODE_CORNER/paths.rpt``
+     - the five worst setup and hold paths of each path group, clock paths expanded
+     - ``handoff-timing-MODE-CORNER``
+   * - ``reports/timing/MODE_CORNER/ports.rpt``
+     - port timing against the budgets, by port group and for every port
+     - ``handoff-timing-MODE-CORNER``
+   * - ``reports/ir/ir.rpt``
+     - static drop at SS: worst of each rail, at the PHY supply pins and at each SRAM
+     - ``handoff-ir``
+   * - ``reports/ir/ir_map.png``
+     - drop map of both rails with the macros and bumps
+     - ``handoff-map``
+   * - ``reports/views_check.txt``
+     - result of the views check and its bad inputs
+     - ``handoff-check``
+
+The timing reports are the layout tool's own timing of the final layout, each mode at one corner
+alone, on the hand-off SPEF with the constraints' 5% OCV derates; the sign-off command's figures,
+from its own extraction and timer, are in its run record. The shift and capture reports come out
+the same: the two constraint files differ only in ``scan_en``, and the kit's scan flop checks its
+data and scan inputs whatever ``scan_en`` holds.
