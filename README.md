@@ -129,7 +129,9 @@ cores.
 The whole sign-off run is `make signoff` (about two hours, most of it in DRC).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `readme-picture`, `views` (the PHY views), `handoff`
-(GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/`), `test`,
+(GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF, SDC, PHY views, timing and
+IR reports and a manifest in `build/handoff/`, a few minutes on a final layout;
+`doc/integration.rst` lists the files), `test`,
 `early`, `ir-estimate` and `bump-map`. A stage runs again only when the
 contents of its inputs change. `build/` is a link to a folder outside the
 checkout.
@@ -146,6 +148,6 @@ checkout.
 | `flow/` | layout stages (Tcl), bump map, pictures, GDS stream |
 | `tools/` | synthesis script, tool include, tool notes and versions |
 | `signoff/` | sign-off configuration, locked limits, bump map, open items |
-| `doc/` | specification (`plan.rst`), interface, PHY, integration notes, design review |
+| `doc/` | specification (`plan.rst`), interface, PHY, integration notes, design review, release notes |
 | `runs/` | table and records of the runs that decided something |
 | `tests/` | unit benches, model tests, bench runner, flow checks, cases |
