@@ -363,9 +363,10 @@ Hand-off files
 clean checkout it first runs the whole flow. ``MANIFEST.txt`` lists every file with its sha256,
 its size and the make target that built it, under the commit (and whether the tree was clean) and
 the final DEF with its sha256. Every report names the same commit and DEF in its header. On an
-existing final layout the target takes a few minutes (2.6 minutes on ``r14`` with the GDS already
-streamed, 4.7 with the stream); the parts run four at a time, one core each
-(``HANDOFF_JOBS``, ``HANDOFF_THREADS``).
+existing final layout the target takes a few minutes: 2.9 minutes on ``r14`` with the GDS already
+streamed, and 5.7 minutes with the two-minute stream, which runs again only when the final DEF or
+the stream's inputs change. The parts run four at a time, one core each (``HANDOFF_JOBS``,
+``HANDOFF_THREADS``).
 
 .. list-table::
    :header-rows: 1
