@@ -160,7 +160,7 @@ def write_report(voltages, macros, power, limit_pct, args):
           f"VSS {pct(max(p[3] for p in voltages['VSS'])):.2f}% in {args.out}")
 
 
-def write_drawing(voltages, macros, bumps, die, path):
+def write_drawing(voltages, macros, bumps, die, source, path):
     """Two panels, VDD above and VSS below, each the die in tiles coloured by their worst pin's drop;
     the analysis gives each macro one node, whose drop fills the macro's outline."""
     worst = max(pin[3] for net in voltages for pin in voltages[net])
@@ -210,6 +210,15 @@ def write_drawing(voltages, macros, bumps, die, path):
              "grey frames: SRAMs and the PHY", "squares: bumps, VDD white, VSS black"]
     for number, note in enumerate(notes):
         rows.append(f"text\ttext\t{legend_x:.3f}\t{ly + BINS * 18.0 + 8 + (len(notes) - number) * 10:.3f}\t{note}")
+    # Commit and layout, from the source record
+    record = source.read_text().splitlines()
+    commit = next((line.split()[1][:12] + " " + line[line.find("("):] for line in record if line.startswith("commit ")), None)
+    layout = next((line for line in record if line.startswith("layout ")), None)
+    if commit is None or layout is None or "sha256" not in layout:
+        raise Failure(f"{source}: no commit or layout line")
+    stamp = [f"commit {commit}", f"DEF {layout.split()[1]}", f"sha256 {layout.split('sha256')[1].strip()[:16]}..."]
+    for number, line in enumerate(stamp):
+        rows.append(f"text\ttext\t{legend_x:.3f}\t{uy + height + PANEL_GAP_UM - 30 - number * 10:.3f}\t{line}")
     path.write_text("\n".join(rows) + "\n")
 
 
@@ -235,7 +244,7 @@ def main():
             raise Failure(f"{args.data}/die.txt: not four numbers")
         bumps = read_bumps(args.bumps)
         write_report(voltages, macros, power, float(limit_pct), args)
-        write_drawing(voltages, macros, bumps, die, args.drawing)
+        write_drawing(voltages, macros, bumps, die, args.source, args.drawing)
     except (Failure, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"handoff_ir: FAIL {error}")
         return 1
