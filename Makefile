@@ -312,8 +312,10 @@ test:
 	  echo "== $$script"; sh $$script || status=1; \
 	done; exit $$status
 
+# The whole sign-off of the built layout; SIGNOFF_FLAGS passes --record, --release or -j
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run signoff/$(DESIGN_TOP).toml
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS)
 
 early: place
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESIGN_TOP)_placed.def --out $(BUILD)/signoff-early

@@ -158,7 +158,9 @@ proc align_macro_clocks {macro_clock_pins when} {
       set best_distance inf
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || $inst eq $buffer || ![is_repeater [$inst getMaster]]} {
+        # A leaf buffer of the tree, not another macro's buffer, which would put two in a row
+        if {![$iterm isInputSignal] || $inst eq $buffer || ![is_repeater [$inst getMaster]]
+            || [string match "clkbuf_macro_*" [$inst getName]]} {
           continue
         }
         lassign [$inst getLocation] leaf_x leaf_y

@@ -1,6 +1,6 @@
-# Power grid of d2dcap: M1/M2 rails, M5/M6 straps at the cell level and over the SRAMs, M8/M9 mesh
-# (denser over the south band that feeds the PHY), M7 only in via stacks and the PHY's own stripes.
-# The grid itself is defined in pdn_grid.tcl.
+# Power grid of d2dcap: M1/M2 rails, M5 straps at the cell level and over the SRAMs, M5 to M8 via
+# stacks at every crossing, the M8/M9 mesh, M7 only in via stacks and the PHY's own stripes. The
+# grid itself is defined in pdn_grid.tcl (settings and reasons in settings.tcl).
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -53,9 +53,13 @@ if {$m6_strap_pitch > 0} {
   add_pdn_connect -grid core -layers {M5 M6}
 }
 # The M5 to M8 via stacks leave an M6 pad as tall as the via array; the kit allows M6 no more than
-# 0.64 um in the vertical direction (M6.W.2), so the arrays under the 1.6 um M8 straps keep six rows
-# of cuts at 0.08 um
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+# 0.64 um in the vertical direction (M6.W.2), so either the stack's M6 and M7 shapes are split
+# (stack_split_cuts) or the arrays keep six rows of cuts at 0.08 um
+if {[info exists stack_split_cuts] && [llength $stack_split_cuts]} {
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -split_cuts $stack_split_cuts
+} else {
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAMs: supply pins on M4, reached by dense M5 straps over each macro
@@ -70,7 +74,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 if {$m6_strap_pitch > 0} {
   add_pdn_connect -grid sram -layers {M5 M6}
 }
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+if {[info exists stack_split_cuts] && [llength $stack_split_cuts]} {
+  add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -split_cuts $stack_split_cuts
+} else {
+  add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+}
 
 # PHY: its M7 supply stripes, reached from the M8 straps that cross it
 define_pdn_grid -name phy -macro -cells "^${phy_master}\$" -voltage_domains CORE

@@ -38,14 +38,14 @@ set tap_distance 25
 # the M5 straps carry the current to the M8 via stacks. Over the SRAMs, whose supply pins are M4
 # bars across the macro, the M5 straps are wider than over the cells. There are no M6 straps: an M6
 # strap of one net next to an M8 strap of the other stops pdngen's M5 to M8 stack there, and with
-# straps every 5.4 um only one crossing in five got its stack (run r14: 2,419 on VDD), which left
-# cells between the SRAM columns 30 um of M5 from an M8 strap. Without them every crossing has its
-# stack (6,776 on VDD). M8 and M9 carry power alone and form the mesh that spreads each bump's
+# straps every 5.4 um most crossings over the cells lost their stack (run r14: 2,419 stacks on VDD,
+# SRAM grids included), which left cells between the SRAM columns 30 um of M5 from an M8 strap.
+# Without them every crossing has its stack (6,776 on VDD with the M8 below). M8 and M9 carry power alone and form the mesh that spreads each bump's
 # current: M8 at the kit's largest width (2.0 um) with the nets alternating every 3 um (the 1 um
 # that the kit asks between wide M8 shapes), M9 straps of 3.0 um every 8 um for each net, so that
 # each 20 um bump lands on two straps of its net. Cut pitches keep the via arrays to the spacing
 # rules of V6 and V8. (tests/flow/ir_path.py gives the drop of each layer on the path from a bump
-# to a pin; doc/power.rst has the figures.)
+# to a pin; runs/28_ir_grid.rst has the figures.)
 set rail_width 0.018
 set m5_strap_width 0.312
 set m5_strap_pitch 2.16
@@ -58,6 +58,10 @@ set m8_strap_pitch 6.0
 set m8_south_pitch 0
 set m9_strap_width 3.0
 set m9_strap_pitch 8.0
+# The M5 to M8 stacks fill the whole crossing with cuts, and their M6 and M7 shapes are split every
+# 0.16 um, so that no M6 shape exceeds the kit's 0.64 um vertical width (M6.W.2); bounding the rows
+# to six instead left 2 to 3 cuts a level (grid trial t7: 0.13 to 0.16 points less drop)
+set stack_split_cuts {M6 0.16 M7 0.16}
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
