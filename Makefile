@@ -23,6 +23,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
 .PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff early clean-layout
+.PHONY: test-rtl test-netlist equiv signoff-function ci-place ci-final ci-checks ci-function ci-netlist ci-tests ci-early
 .PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
@@ -199,34 +200,102 @@ ir-estimate: final
 	$(LAYOUT_RUN) -log $(LOGS)/ir_estimate.log tests/flow/ir_estimate.tcl
 
 # Unit tests, model tests and the bench: every run.sh under tests/ but the flow's own checks, which
-# need a layout and run from check-placed and check-clocks
+# need a layout and run from check-placed and check-clocks. The scan flush needs the routed netlist,
+# the others the sources alone.
 TEST_SCRIPTS = $(sort $(filter-out tests/flow/%,$(wildcard tests/*/run.sh tests/*/*/run.sh)))
+NETLIST_TESTS = tests/scan/run.sh
+RTL_TESTS = $(filter-out $(NETLIST_TESTS),$(TEST_SCRIPTS))
 
-test:
-	@status=0; for script in $(TEST_SCRIPTS); do \
+define run_tests
+	@status=0; for script in $(1); do \
 	  echo "== $$script"; sh $$script || status=1; \
 	done; exit $$status
+endef
+
+test:
+	$(call run_tests,$(TEST_SCRIPTS))
+
+test-rtl:
+	$(call run_tests,$(RTL_TESTS))
+
+test-netlist:
+	$(call run_tests,$(NETLIST_TESTS))
+
+# Equivalence of the final netlist with the RTL; it needs make final first
+equiv:
+	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v
 
 signoff: gds
 	signoff run signoff/$(DESIGN_TOP).toml
 
+EARLY_RUN = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESIGN_TOP)_placed.def --out $(BUILD)/signoff-early
+
 early: place
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESIGN_TOP)_placed.def --out $(BUILD)/signoff-early
+	$(EARLY_RUN)
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
 
 # Continuous integration: the layout at full size through detailed routing with the flow's own
 # checks, equivalence of the routed netlist, the tests and bench, the sign-off command's function
-# checks, and its early check on the placed design. Every step runs; the target fails if any did.
+# checks, and its early check on the placed design. It runs as branches in three lanes side by side,
+# each branch with its own log in $(LOGS)/ci_NAME.log:
+#   layout, THREADS (8, tools/tools.mk):
+#     place     synthesis, floorplan and placement
+#     final     clock trees, routing, ECO and the final database
+#     checks    the flow's checks of the floorplan, placement and final layout
+#   sign-off, 4 cores:
+#     function  the sign-off's function checks (-j 4)
+#     netlist   equivalence (4 threads), then the scan flush (2), once final has passed
+#   tests, 4 cores:
+#     tests     the tests of the sources (test-rtl), the bench built with 4 jobs, the simulations
+#               one at a time
+#     early     the sign-off's early check (-j 4), once place has passed
+# A lane runs one branch at a time, so at most 8 + 4 + 4 = 16 threads are pinned at once, which
+# fits a CI machine of 16 cores. A branch waits for the one before it in its lane whether that
+# passed or not, and for the layout branch whose results it reads, which must have passed. make ci
+# prints each branch's outcome and time, and fails if any branch failed or could not run.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS ?= 4
+CI_BENCH_JOBS ?= 4
+CI_EARLY_JOBS ?= 4
+CI_EQUIV_THREADS ?= 4
+CI_SCAN_THREADS ?= 2
+CI_BRANCHES := place final checks function netlist tests early
+CI_BRANCH = sh .ci/branch run
 
 ci:
-	@status=0; \
-	$(MAKE) --no-print-directory final check-bumps check-placed check-routed check-capture check-shift || status=1; \
-	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v || status=1; \
-	$(MAKE) --no-print-directory test || status=1; \
-	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci || status=1; \
-	$(MAKE) --no-print-directory early || status=1; \
-	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
-	exit $$status
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/ci_start $(foreach name,$(CI_BRANCHES),$(LOGS)/ci_$(name).status)
+	@date +%s > $(LOGS)/ci_start
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix ci-,$(CI_BRANCHES)) || true
+	@sh .ci/branch report $(LOGS) $(CI_BRANCHES)
+
+signoff-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+
+# The sub-makes run one target at a time (-j1), so that no branch takes more than its cores. Only
+# place and final build layout stages, one after the other; the branches beside them only read
+# what these built. A failed function or tests branch (its error ignored here, its status kept for
+# the report) still lets the next branch in its lane run.
+ci-place:
+	@$(CI_BRANCH) place $(LOGS) $(MAKE) --no-print-directory -j1 place
+
+ci-final: ci-place
+	@$(CI_BRANCH) final $(LOGS) $(MAKE) --no-print-directory -j1 final
+
+ci-checks: ci-final
+	@$(CI_BRANCH) checks $(LOGS) $(MAKE) --no-print-directory -j1 -k check-bumps check-placed check-routed check-capture check-shift
+
+ci-function:
+	-@$(CI_BRANCH) function $(LOGS) $(MAKE) --no-print-directory -j1 signoff-function
+
+ci-netlist: ci-final | ci-function
+	@EQUIV_THREADS=$(CI_EQUIV_THREADS) SCAN_THREADS=$(CI_SCAN_THREADS) \
+	  $(CI_BRANCH) netlist $(LOGS) $(MAKE) --no-print-directory -j1 -k equiv test-netlist
+
+ci-tests:
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) $(MAKE) --no-print-directory -j1 -k test-rtl
+
+ci-early: ci-place | ci-tests
+	@$(CI_BRANCH) early $(LOGS) $(EARLY_RUN) -j $(CI_EARLY_JOBS)
