@@ -238,64 +238,65 @@ clean-layout:
 
 # Continuous integration: the layout at full size through detailed routing with the flow's own
 # checks, equivalence of the routed netlist, the tests and bench, the sign-off command's function
-# checks, and its early check on the placed design. It runs as branches in three lanes side by side,
+# checks, and its early check on the placed design. It runs as branches in two lanes side by side,
 # each branch with its own log in $(LOGS)/ci_NAME.log:
-#   layout, THREADS (8, tools/tools.mk):
+#   layout lane, THREADS (8, tools/tools.mk):
 #     place     synthesis, floorplan and placement
-#     final     clock trees, routing, ECO and the final database
-#     checks    the flow's checks of the floorplan, placement and final layout
-#   sign-off, 4 cores:
+#     final     clock trees, routing, ECO and the final database, once place has passed
+#     checks    the flow's checks of the floorplan, placement and final layout, once final has passed
+#     early     the sign-off's early check on the placed design (-j THREADS), once place has passed
+#   sign-off lane, 4 cores:
+#     tests     the tests of the sources (test-rtl): the bench built with 4 jobs, the simulations
+#               one at a time
 #     function  the sign-off's function checks (-j 4)
 #     netlist   equivalence (4 threads), then the scan flush (2), once final has passed
-#   tests, 4 cores:
-#     tests     the tests of the sources (test-rtl), the bench built with 4 jobs, the simulations
-#               one at a time
-#     early     the sign-off's early check (-j 4), once place has passed
-# A lane runs one branch at a time, so at most 8 + 4 + 4 = 16 threads are pinned at once, which
-# fits a CI machine of 16 cores. A branch waits for the one before it in its lane whether that
-# passed or not, and for the layout branch whose results it reads, which must have passed. make ci
-# prints each branch's outcome and time, and fails if any branch failed or could not run.
+# A lane runs one branch at a time, so at most 8 + 4 = 12 threads are pinned at once; on a CI
+# machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
+# runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
+# make ci prints each branch's outcome and time, and fails if any branch failed or could not run.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
-CI_EARLY_JOBS ?= 4
+CI_EARLY_JOBS ?= $(THREADS)
 CI_EQUIV_THREADS ?= 4
 CI_SCAN_THREADS ?= 2
-CI_BRANCHES := place final checks function netlist tests early
+CI_BRANCHES := place final checks early tests function netlist
 CI_BRANCH = sh .ci/branch run
+CI_MAKE = $(MAKE) --no-print-directory -j1
 
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_start $(foreach name,$(CI_BRANCHES),$(LOGS)/ci_$(name).status)
 	@date +%s > $(LOGS)/ci_start
-	@$(MAKE) --no-print-directory -k -j 3 $(addprefix ci-,$(CI_BRANCHES)) || true
+	@$(MAKE) --no-print-directory -j 2 $(addprefix ci-,$(CI_BRANCHES))
 	@sh .ci/branch report $(LOGS) $(CI_BRANCHES)
 
 signoff-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
 
-# The sub-makes run one target at a time (-j1), so that no branch takes more than its cores. Only
-# place and final build layout stages, one after the other; the branches beside them only read
-# what these built. A failed function or tests branch (its error ignored here, its status kept for
-# the report) still lets the next branch in its lane run.
+# The order-only prerequisites set the order within a lane, and netlist after final; the third
+# argument of a branch names the branches whose results it reads. Their errors are ignored here,
+# since the report judges them. The sub-makes run one target at a time (-j1), so that a branch
+# keeps to its cores. Only place and final build layout stages, one after the other; the branches
+# beside them only read what these built.
 ci-place:
-	@$(CI_BRANCH) place $(LOGS) $(MAKE) --no-print-directory -j1 place
+	-@$(CI_BRANCH) place $(LOGS) - $(CI_MAKE) place
 
-ci-final: ci-place
-	@$(CI_BRANCH) final $(LOGS) $(MAKE) --no-print-directory -j1 final
+ci-final: | ci-place
+	-@$(CI_BRANCH) final $(LOGS) place $(CI_MAKE) final
 
-ci-checks: ci-final
-	@$(CI_BRANCH) checks $(LOGS) $(MAKE) --no-print-directory -j1 -k check-bumps check-placed check-routed check-capture check-shift
+ci-checks: | ci-final
+	-@$(CI_BRANCH) checks $(LOGS) final $(CI_MAKE) -k check-bumps check-placed check-routed check-capture check-shift
 
-ci-function:
-	-@$(CI_BRANCH) function $(LOGS) $(MAKE) --no-print-directory -j1 signoff-function
-
-ci-netlist: ci-final | ci-function
-	@EQUIV_THREADS=$(CI_EQUIV_THREADS) SCAN_THREADS=$(CI_SCAN_THREADS) \
-	  $(CI_BRANCH) netlist $(LOGS) $(MAKE) --no-print-directory -j1 -k equiv test-netlist
+ci-early: | ci-checks
+	-@$(CI_BRANCH) early $(LOGS) place $(EARLY_RUN) -j $(CI_EARLY_JOBS)
 
 ci-tests:
-	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) $(MAKE) --no-print-directory -j1 -k test-rtl
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-rtl
 
-ci-early: ci-place | ci-tests
-	@$(CI_BRANCH) early $(LOGS) $(EARLY_RUN) -j $(CI_EARLY_JOBS)
+ci-function: | ci-tests
+	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) signoff-function
+
+ci-netlist: | ci-function ci-final
+	-@EQUIV_THREADS=$(CI_EQUIV_THREADS) SCAN_THREADS=$(CI_SCAN_THREADS) \
+	  $(CI_BRANCH) netlist $(LOGS) final $(CI_MAKE) -k equiv test-netlist
