@@ -123,16 +123,30 @@ with the RTL (`tools/equiv/run.sh`), every test (`make test`: the model's
 tests, the unit benches, the top-level bench, the scan flush of the routed
 netlist, the four-state reset check and the PHY view checks), the sign-off
 command's function checks (`--only lock,design,bench,mutants,coverage`),
-and its early check on the placed design. It takes about 45 minutes on 15
-cores.
+and its early check on the placed design.
+
+These run in two lanes side by side. The layout lane builds the design
+from synthesis to the final database at 8 threads, then runs the flow's
+checks and the early check. The sign-off lane runs the tests that need
+only the sources (`make test-rtl`) and the function checks at 4 cores,
+then the equivalence and the scan flush once the final netlist is there.
+So at most 12 threads are pinned at once, and the Makefile's `ci` target
+gives the sizing. Each branch logs to `build/logs/ci_NAME.log`, a branch
+whose inputs were not built is not run, and `make ci` ends with each
+branch's outcome and time and fails if any branch failed or did not run.
+A run from a fresh clone at commit `6c51281` took 19 min 40 s on a
+15-core machine that other jobs shared (load average 5 to 10), with the
+sign-off lane last (tests 5:17, function checks 10:56, equivalence and
+scan flush 3:27) and the layout lane done at 18:32.
 
 The whole sign-off run is `make signoff` (about two hours, most of it in DRC).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `picture`, `readme-picture`, `views` (the PHY views), `handoff`
-(GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/`), `test`,
-`early`, `ir-estimate` and `bump-map`. A stage runs again only when the
-contents of its inputs change. `build/` is a link to a folder outside the
-checkout.
+(GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/`), `test`
+(all tests), `test-rtl`, `test-netlist` (the scan flush of the final
+netlist), `equiv`, `signoff-function`, `early`, `ir-estimate` and
+`bump-map`. A stage runs again only when the contents of its inputs
+change. `build/` is a link to a folder outside the checkout.
 
 ## Repository
 
