@@ -82,7 +82,7 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - Two rows of side bank blocks need a 236 um core, which 62% utilization may not give.
      - medium
      - The height is checked at the first synthesis, with a one-row arrangement along the north edge if short.
-     - first floorplan: core 240.84 um tall (``doc/plan.rst``, Floorplan)
+     - first floorplan: core 241.11 um tall (``doc/plan.rst``, Floorplan)
    * - D14
      - The peak throughput limit allowed 8.05 cycles per flit against the required 8.
      - low

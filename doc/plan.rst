@@ -601,9 +601,10 @@ Floorplan
 The outline is 2:1 and is sized from the synthesized area at 62% starting
 utilization (standard cells and macros over the core). With 13,356 um2 of
 standard cells and 58,351 um2 of macros (the PHY 21,600, 24 trace RAMs
-33,708, 10 FIFO macros 2,341, two history RAMs 702), the core is 481.68 x
-240.84 um and the die 486.00 x 245.16 um, with a 2.16 um core margin (a
-multiple of the 0.27 um row and the 0.048 um M4 pitch). The core is taller
+33,708, 10 FIFO macros 2,341, two history RAMs 702), the core comes to
+481.68 x 240.84 um; the floorplan rounds it up to whole rows and sites, to
+482.22 x 241.11 um (893 rows), and the die is 486.54 x 245.43 um with a
+2.16 um core margin (a multiple of the 0.27 um row and the 0.048 um M4 pitch). The core is taller
 than the 236 um that two rows of side bank blocks need (PHY 60, keep-out 8,
 two RAM rows of 84), so the trace banks stand in two rows of six at each
 side, A at the west and B at the east, with their pin edges paired across
@@ -614,17 +615,20 @@ centre and B east, and the history RAMs at the outer ends of that row. The
 logic fills the centre band between the FIFO row and the north edge, where
 the trace pins leave in the interleaved order.
 
-The power grid has M1/M2 follow-pin rails, M5/M6 straps over the cells and
-the SRAMs, M7 for via stacks and the PHY's supply stripes, and M8/M9 as the
-main mesh. The M5 straps are 0.312 um wide every 2.16 um of each net over the
+The power grid has M1/M2 follow-pin rails, M5 straps over the cells and the
+SRAMs, M7 for via stacks and the PHY's supply stripes, and M8/M9 as the main
+mesh. The M5 straps are 0.312 um wide every 2.16 um of each net over the
 cells and 0.408 um every 2.16 um over the SRAMs, whose supply pins are M4
-bars across the macro; M6 straps are 0.288 um every 5.4 um; M8 straps are
-1.6 um every 10 um, and every 5 um over the south band that feeds the PHY;
-M9 straps are 2.8 um every 8 um, so that each 20 um bump covers two straps of
-its net (``flow/settings.tcl``, chosen in
-``runs/24_port_buffers_shift_grid.rst``). The bump map (``flow/bumps.py``)
-puts 25 VDD and 25 VSS bumps on the 40 um checkerboard with a full row just
-north of the PHY keep-out and none over the PHY.
+bars across the macro; every crossing of an M5 strap with an M8 strap of its
+net has a via stack (the M6 straps of the first grids stopped most of those
+stacks and were taken out). M8 straps are 2.0 um wide (the kit's largest)
+with the two nets alternating every 3 um, phased so that a strap of each net
+runs over the channel between the trace RAM rows; M9 straps are 3.0 um every
+8 um, so that each 20 um bump lands on two straps of its net. Over the FIFO
+register files the stacks fill each crossing with cuts
+(``flow/settings.tcl``, chosen in ``runs/28_ir_grid.rst``). The bump map
+(``flow/bumps.py``) puts 25 VDD and 25 VSS bumps on the 40 um checkerboard
+with a full row just north of the PHY keep-out and none over the PHY.
 
 RTL freeze
 ==========
@@ -636,8 +640,10 @@ and ties aside, and 24,021 registers. Its standard-cell area is 13,716 um2
 (Liberty areas of the synthesized cells) and its macro area 58,351 um2 (LEF
 outlines: the PHY 21,600, 24 trace RAMs 33,708, 10 FIFO macros 2,341, two
 history RAMs 702). The outline that 62% starting utilization gives at 2:1
-is the one above: core 481.68 x 240.84 um (116,008 um2), die 486.00 x
-245.16 um (119,148 um2); ``tests/flow/check_placed.tcl`` measures 61.98%
+is the one above: core 482.22 x 241.11 um (116,268 um2), die 486.54 x
+245.43 um (119,411.5 um2, as the final DEF's DIEAREA gives it); the earlier
+figures 481.68 x 240.84 um and 486.00 x 245.16 um were the outline before
+the floorplan rounded it to whole rows and sites. ``tests/flow/check_placed.tcl`` measures 61.98%
 starting utilization on the floorplan built from this netlist. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.

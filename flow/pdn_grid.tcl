@@ -53,31 +53,33 @@ if {$m6_strap_pitch > 0} {
   add_pdn_connect -grid core -layers {M5 M6}
 }
 # The M5 to M8 via stacks leave an M6 pad as tall as the via array; the kit allows M6 no more than
-# 0.64 um in the vertical direction (M6.W.2), so either the stack's M6 and M7 shapes are split
-# (stack_split_cuts) or the arrays keep six rows of cuts at 0.08 um
-if {[info exists stack_split_cuts] && [llength $stack_split_cuts]} {
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -split_cuts $stack_split_cuts
-} else {
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
-}
+# 0.64 um in the vertical direction (M6.W.2), so the arrays keep six rows of cuts at 0.08 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# SRAMs: supply pins on M4, reached by dense M5 straps over each macro
-set srams {}
-foreach master [list $trace_master $fifo_master $history_master] {
-  lappend srams "^${master}\$"
-}
-define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 -width $sram_m5_strap_width -pitch $sram_m5_strap_pitch \
-  -offset [expr {$sram_m5_strap_pitch / 4}]
-add_pdn_connect -grid sram -layers {M4 M5}
-if {$m6_strap_pitch > 0} {
-  add_pdn_connect -grid sram -layers {M5 M6}
-}
-if {[info exists stack_split_cuts] && [llength $stack_split_cuts]} {
-  add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -split_cuts $stack_split_cuts
-} else {
-  add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+# SRAMs: supply pins on M4, reached by dense M5 straps over each macro. The FIFO register files
+# draw the most current for their size and sit in the row that feeds from the bump row's side, so
+# their stacks to M8 fill each crossing with cuts, their M6 and M7 shapes split (fifo_split_cuts);
+# over the other SRAMs and the cells the stacks keep six rows, which leaves the M6 tracks under
+# each M8 strap free between the M6 pads
+foreach {grid masters split} [list sram [list $trace_master $history_master] {} \
+                                   fifo [list $fifo_master] $fifo_split_cuts] {
+  set patterns {}
+  foreach master $masters {
+    lappend patterns "^${master}\$"
+  }
+  define_pdn_grid -name $grid -macro -cells $patterns -voltage_domains CORE -halo $macro_halo
+  add_pdn_stripe -grid $grid -layer M5 -width $sram_m5_strap_width -pitch $sram_m5_strap_pitch \
+    -offset [expr {$sram_m5_strap_pitch / 4}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  if {$m6_strap_pitch > 0} {
+    add_pdn_connect -grid $grid -layers {M5 M6}
+  }
+  if {[llength $split]} {
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -split_cuts $split
+  } else {
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows 6
+  }
 }
 
 # PHY: its M7 supply stripes, reached from the M8 straps that cross it

@@ -15,7 +15,10 @@ set phy_master d2d_rxphy
 set fifo_master fakeregfile_64x64
 set history_master fakeram7_256x32
 set trace_master fakeram_256x128
-set fifo_gap 4.32
+# The FIFO register files draw 6.5 mW each in the sign-off's workload: a gap of two M5 strap pitches
+# between them spreads the row's current over more of the bump row than the 4.32 um of the first
+# floorplans (runs/28_ir_grid.rst)
+set fifo_gap 8.64
 set history_gap 8.64
 set trace_channel 10.8
 set macro_halo 1.08
@@ -58,10 +61,12 @@ set m8_strap_pitch 6.0
 set m8_south_pitch 0
 set m9_strap_width 3.0
 set m9_strap_pitch 8.0
-# The M5 to M8 stacks fill the whole crossing with cuts, and their M6 and M7 shapes are split every
-# 0.16 um, so that no M6 shape exceeds the kit's 0.64 um vertical width (M6.W.2); bounding the rows
-# to six instead left 2 to 3 cuts a level (grid trial t7: 0.13 to 0.16 points less drop)
-set stack_split_cuts {M6 0.16 M7 0.16}
+# The M5 to M8 stacks keep six rows of cuts. Split stacks (-split_cuts, one cut a via) fill the
+# crossing with cuts, but over the whole block (run g3) they blocked the M6 tracks under every M8
+# strap and cost 200 ps of setup at global route, and even over the FIFO register files alone
+# (run g4) each single cut into a 2.0 um M8 strap breaks the kit's MINIMUMCUT rule for M8 (two
+# cuts into a wire of 1.805 um or wider): 9,360 router markers. fifo_split_cuts stays empty.
+set fifo_split_cuts {}
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}

@@ -41,3 +41,8 @@ r14,f8af113,place,-16.8,-16.8,430.2,1011.9,-6.4,,,,,M5 to M8 via stacks bounded 
 r14,f8af113,cts,29.0,0.0,479.1,922.9,10.0,,,,,clk tree at SS 278.2 to 335.3 ps (mean 303.3) and skew 57.1 ps by tests/flow/check_clocks.tcl on the CI build of the same commit (the flow repeats r14 exactly)
 r14,f8af113,global_route,63.4,0.0,471.6,935.8,7.6,,,,,
 r14,f8af113,final,76.6,0.0,464.9,943.7,9.9,3581,0,,,M5 to M8 via stacks bounded to six cut rows (no M6 pad over 0.64 um); check_routed check_capture check_shift check_placed pass; IR estimate VDD 3.91% and VSS 3.58% worst and 2.26% and 2.18% at the PHY
+g1,e17a204,final,44.4,0.0,449.7,922.0,10.0,8577,0,,,grid without M6 straps: stacks at every M5 to M8 crossing; M8 2.0 um with nets alternating every 3 um; M9 3.0 um; clk skew at SS 68.6 ps (over the flow's 60); sign-off --only power,ir: VDD under 2% and VSS 2.0049%
+g2,82a6218,final,65.2,0.0,482.0,925.9,9.0,8504,0,,,macro clock buffers set again after repair; clk skew 76.4 ps from a trace RAM buffer hung behind another macro's buffer
+g3,4b89ab6,global_route,-189.8,-16210.9,,,,,,,,M5 to M8 stacks split over the whole block; stopped at global route (the split stacks block the M6 tracks under every M8 strap)
+g4,4b89ab6,final,48.1,0.0,457.7,923.7,5.1,6071,9360,,,stacks split over the FIFO register files only (not committed); 9360 router markers: Minimum Cut (a single V7 cut into a 2.0 um M8 strap); clk skew 53.2 ps
+g5,HEAD,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,FIFO register files 8.64 um apart; no split stacks; clk skew at SS 46.7 ps; placed clk slack +24.7 ps; the project's drop analysis at g1's sign-off powers 1.60% VDD and 1.68% VSS

@@ -19,6 +19,10 @@ if {[info exists ::env(GRID_SETTINGS)] && $::env(GRID_SETTINGS) ne ""} {
 read_libraries
 read_db $database
 set block [ord::get_db_block]
+# GRID_MOVES: a Tcl file that moves macros before the grid is drawn (cells stay where they were)
+if {[info exists ::env(GRID_MOVES)] && $::env(GRID_MOVES) ne ""} {
+  source $::env(GRID_MOVES)
+}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach wire [$net getSWires] {
