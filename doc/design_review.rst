@@ -76,8 +76,8 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
    * - D12
      - IR drop at the PHY supply pins, fed only from the north, is estimated at 1.6 to 3.5%.
      - high
-     - The bump grid's phase puts a full VDD/VSS row just north of the PHY keep-out, and M8/M9 are denser over the south band.
-     - ``tests/flow/ir_estimate.tcl`` and sign-off ``ir`` (``runs/22_ir_drop.rst``); still open, see ``signoff/pending``
+     - The bump grid's phase puts a full VDD/VSS row just north of the PHY keep-out; M8 at the kit's largest width with the nets every 3 um, M9 at 3.0 um, a via stack at every M5 to M8 crossing (``runs/28_ir_grid.rst``).
+     - ``tests/flow/ir_estimate.tcl``, ``tests/flow/ir_layers.tcl`` and sign-off ``ir``: 1.74% and 1.51% at the PHY supply pins in the sign-off run on ``r15`` (``runs/29_release.rst``)
    * - D13
      - Two rows of side bank blocks need a 236 um core, which 62% utilization may not give.
      - medium

@@ -7,14 +7,15 @@ inside it. The analyzer carries two copies, one per tapped module. They share th
 the cross-trigger wires and nothing else. This note is what the chip team needs to place, power,
 time and test the block. Figures that change from one layout to the next (slack, drop) are not
 copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the run records under
-``runs/``, each with the run that made it. The block is not signed off yet, and the README says
-which checks are open.
+``runs/``, each with the run that made it. The README gives the sign-off verdicts of release 1.0
+and what stands open.
 
 Outline
 =======
 
 The outline is set at RTL freeze from 62% starting utilization at 2:1 (``flow/floorplan.tcl``,
-``plan.rst``). The final DEF of run ``r14``, which the hand-off is built from, has these figures
+``plan.rst``). The final DEF of run ``r15`` (release 1.0), which the hand-off is built from, has
+these figures
 (``build/floorplan/floorplan.rpt``):
 
 .. list-table::
@@ -82,20 +83,24 @@ Supplies, bumps and IR drop
 ===========================
 
 The block has one supply, ``VDD`` and ``VSS``, 0.63 V at the sign-off corner SS. Its supply pins
-are M9 straps over the full height of the core, 2.8 um wide every 8 um of each net, the two nets
-alternating (the first ``VSS`` strap from x = 2.76 um, the first ``VDD`` strap from x = 6.76 um). Below them the grid has M8 straps every 10 um (every
-5 um over the south band that feeds the PHY), M5 and M6 straps and the M1/M2 rails
-(``flow/pdn.tcl``, ``flow/settings.tcl``). The PHY takes its 45 mW from the block's M8 straps,
-which cross its M7 supply stripes.
+are M9 straps over the full height of the core, 3.0 um wide every 8 um of each net, the two nets
+alternating (the first ``VSS`` strap centred at x = 4.16 um, the first ``VDD`` strap at
+x = 8.16 um). Below them the grid has M8 straps 2.0 um wide with the nets alternating every 3 um,
+via stacks from M5 to M8 at every crossing of an M5 strap with an M8 strap of its net, M5 straps
+over the cells and the SRAMs, and the M1/M2 rails; there are no M6 straps (``flow/pdn.tcl``,
+``flow/pdn_grid.tcl``, ``flow/settings.tcl``, ``runs/28_ir_grid.rst``). The PHY takes its 45 mW
+from the block's M8 straps, which cross its M7 supply stripes.
 
 The block's drop limit of 2% of the supply on each rail (``signoff/d2dcap.limits.toml``) holds for
 the block alone, fed from the die's power bumps as the bump map places them: a 40 um grid, ``VDD``
 and ``VSS`` in a checkerboard, 20 um pads, a full row of both just north of the PHY keep-out, and
 no core-rail bump over the PHY, whose area carries the link's signal bumps. ``flow/bumps.py``
 writes the map from the floorplan's DEF, and ``signoff/d2dcap.bumps.toml`` is the committed copy
-that the sign-off reads (``make check-bumps`` holds the two equal). For ``r14`` the map has 25
-``VDD`` and 25 ``VSS`` bumps: two in the row at y = 40.2 um beside the PHY, and rows of twelve at
-y = 80.2, 120.2, 160.2 and 200.2 um, columns at x = 23.3 + 40k um.
+that the sign-off reads (``make check-bumps`` holds the two equal). The map has 25 ``VDD`` and 25
+``VSS`` bumps: two in the row at y = 40.2 um beside the PHY, and rows of twelve at y = 80.2, 120.2,
+160.2 and 200.2 um, columns at x = 23.3 + 40k um. Each pad lands on the two M9 straps of its net
+under it, and the map gives six feed points along each strap, squares of the strap's width side by
+side over the pad's 20 um.
 
 Each bump lands on the block's own M9 straps of its net under its pad, at the bump map's places,
 and the analysis holds those points at the ideal supply. The drop of the bumps, the package and
@@ -104,12 +109,15 @@ must come out of the chip's own share of the supply budget: in a hierarchy the l
 A chip that moves the bumps, thins them or feeds the block from elsewhere changes the block's drop
 and must run the analysis again on the block's grid.
 
-The drop is open. The sign-off run on ``r14`` found it above 2% on both rails, at the FIFO
-register files over the PHY keep-out, and above 2% at the PHY supply pins, with the sign-off's own
-macro powers (``runs/27_whole_signoff.rst``, ``signoff/pending``). The hand-off's IR report is the
-flow's analysis with the specification's macro powers and a static cell estimate, so its figures
-differ from the sign-off's; it gives the worst drop of each rail, the drop at the PHY and at each
-SRAM, and a drop map.
+In the sign-off run of release 1.0 (run ``r15``, ``runs/29_release.rst``) the drop is 1.75% on
+``VDD`` (11.0 mV, at the FIFO register file ``u_rx_a.u_fifo.u_ram.u_ram3``) and 1.67% on ``VSS``
+(10.5 mV, at ``u_rx_b.u_fifo.u_ram.u_ram1``), and 1.75% and 1.51% at the PHY's supply pins,
+within the 2%. The sign-off gives each SRAM its Liberty power in the bench's workload (6.5 mW a
+register file, 3.8 mW a history RAM, where the specification takes 3 and 2 mW) and each trace RAM
+that plus 2.2 mW (6.0 mW), and the PHY 45 mW. The hand-off's IR report is the flow's analysis with
+the specification's macro powers and a static cell estimate, so its figures differ from the
+sign-off's (1.43% and 1.41% on ``r15``); it gives the worst drop of each rail, the drop at the
+PHY and at each SRAM, and a drop map.
 
 Clocks
 ======
@@ -153,7 +161,7 @@ cross-trigger budget below.
 The port budgets count from the mean arrival of the block's clock at its registers, so the chip
 balances its clock to that mean. The Liberty models give the block's clock insertion at each
 corner (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``hclk``). In run
-``r14`` the core tree measured 278.2 to 335.3 ps at SS with 57.1 ps of skew
+``r15`` the core tree measured 286.0 to 332.7 ps at SS with 46.7 ps of skew
 (``tests/flow/check_clocks.tcl``, ``runs/runs.csv``).
 
 Resets
@@ -257,7 +265,7 @@ ignore ``lock_a`` and ``lock_b``. Every flop then shifts and captures on a port 
 may keep its word clocks running. Scan shift runs at 100 MHz on ``clk`` and ``hclk``.
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
-placement, each on one clock tree. The lengths below are those of the stitch of ``r14``
+placement, each on one clock tree. The lengths below are those of the stitch of ``r15``
 (``build/place/scan_chains.rpt``), 24,013 scan flops in all:
 
 .. list-table::
@@ -363,8 +371,8 @@ Hand-off files
 clean checkout it first runs the whole flow. ``MANIFEST.txt`` lists every file with its sha256,
 its size and the make target that built it, under the commit (and whether the tree was clean) and
 the final DEF with its sha256. Every report names the same commit and DEF in its header. On an
-existing final layout the target takes a few minutes: 2.9 minutes on ``r14`` with the GDS already
-streamed, and 5.7 minutes with the two-minute stream, which runs again only when the final DEF or
+existing final layout the target takes a few minutes: 4.9 minutes on ``r15`` with the GDS already
+streamed (2.9 on ``r14``), and 5.7 minutes on ``r14`` with the two-minute stream, which runs again only when the final DEF or
 the stream's inputs change. The parts run four at a time, one core each (``HANDOFF_JOBS``,
 ``HANDOFF_THREADS``).
 

@@ -1,12 +1,6 @@
-====================
-Release 1.0 (draft)
-====================
-
-.. note::
-
-   This is a draft. Every entry written as ``[to be filled in: ...]`` waits for the whole sign-off
-   run of the release and is filled in from that run's record. Nothing in this draft states a
-   result of that run.
+===========
+Release 1.0
+===========
 
 Release 1.0 of ``d2dcap`` is the first hand-off of the block to chip integration: the passive UCIe
 link capture front end, flat in ASAP7 at 1.35 GHz, with its 36 SRAM macros and the receive PHY tap
@@ -22,22 +16,30 @@ Release
    * - item
      - value
    * - release commit
-     - ``[to be filled in: commit of the release, from MANIFEST.txt]``
+     - ``771ea9b`` (the layout and flow); the records and documents of the release follow in the
+       commits after it, which change no file that the flow or the sign-off reads but
+       ``runs/signoff.csv``
    * - layout run
-     - ``[to be filled in: run name in runs/runs.csv]``
+     - ``r15`` in ``runs/runs.csv`` (``runs/29_release.rst``)
    * - final DEF and its sha256
-     - ``[to be filled in: from the header of MANIFEST.txt]``
-   * - sign-off run
-     - ``[to be filled in: signoff run signoff/d2dcap.toml --record, its folder and commit]``
-   * - sign-off verdict
-     - ``[to be filled in: SIGNOFF PASS, OPEN or FAIL, and the open or failing checks]``
-   * - project's own checks (scan flush, four-state reset check, flow checks)
-     - ``[to be filled in: result of make signoff's scripts]``
-   * - ``MANIFEST.txt`` sha256
-     - ``[to be filled in]``
+     - ``build/final/d2dcap.def``, ``37a7b2d30e725cc18d3e1637ea3fb0eaa2bd12f84ca7373d86dc9a5ac070b07d``
+   * - sign-off runs
+     - ``make signoff SIGNOFF_FLAGS="--record ..."`` from a clean checkout of ``771ea9b``, and
+       ``signoff run signoff/d2dcap.toml --release`` on the same build
+   * - sign-off verdicts
+     - ``--release``: SIGNOFF FAIL, 29 checks passing and ``record`` failing on the figures that
+       ``runs/signoff.csv`` held from ``r14`` (``runs/signoff_r15_release.txt``);
+       ``--record``: see ``runs/29_release.rst``
+   * - project's own checks
+     - every flow check of ``make ci`` passes on ``r15`` (check-bumps, check-placed, check-clocks,
+       check-routed, check-capture, check-shift), and the scan flush and the reset check run in
+       ``make test``
+   * - ``MANIFEST.txt``
+     - written by ``make handoff`` under commit ``771ea9b`` (tree clean) and the DEF above
 
-If the verdict is not ``SIGNOFF PASS``, the release goes out as not signed off, with every open
-item of ``signoff/pending`` listed below under known weaknesses with the run's figure.
+The block meets every target of the requirements in the ``--release`` run; it is signed off only
+with ``SIGNOFF PASS``, which that run did not give (its one failing check, ``record``, compares
+with figures recorded before this layout existed).
 
 Contents
 ========
@@ -109,7 +111,7 @@ Results
 =======
 
 The targets and their measured figures are those of the README's table, which names the run of
-each figure. For the release they come from the release's sign-off run:
+each figure. From the ``--release`` run on ``r15``:
 
 .. list-table::
    :header-rows: 1
@@ -119,66 +121,55 @@ each figure. For the release they come from the release's sign-off run:
      - release figure
    * - setup at SS, functional mode
      - >= 0
-     - ``[to be filled in]``
+     - +28.0 ps (TT +140.4 ps, FF +198.7 ps)
    * - hold at FF, functional and shift modes
      - >= 0
-     - ``[to be filled in]``
-   * - shift mode (10 ns), setup and hold
+     - +10.1 ps
+   * - shift mode (10 ns), setup and hold at SS
      - >= 0
-     - ``[to be filled in]``
+     - +5592.6 ps, +23.0 ps
    * - static IR drop, VDD and VSS, and at the PHY supply pins
      - <= 2%
-     - ``[to be filled in]``
+     - 1.75% and 1.67%; 1.74% and 1.51% at the PHY
    * - SLVT share of standard cells
      - <= 28%
-     - ``[to be filled in: flow run]``
+     - 8.53% (flow, ``r15``)
    * - trigger latency (bench)
      - <= 6 cycles
-     - ``[to be filled in]``
+     - 5
    * - peak cycles per flit, lost flits (bench)
      - <= 8.0, 0
-     - ``[to be filled in]``
+     - 8.00, 0
    * - DRC and LVS
      - no class of error beyond a stock block's
-     - ``[to be filled in]``
+     - none (245 of 1,225 windows); LVS 7 of 7
 
 Known weaknesses
 ================
 
-These stand as of the whole sign-off run on ``r14`` (commit ``f8af113``, ``runs/27_whole_signoff.rst``)
-and ``signoff/pending``. The release's sign-off run may close or change them:
-``[to be filled in: the list as that run leaves it]``.
-
-- **Static IR drop is open.** The sign-off run on ``r14`` found 5.08% on ``VDD`` and 4.29% on
-  ``VSS`` against 2%, and 3.28% and 2.83% at the PHY supply pins, the worst at the FIFO register
-  files over the PHY keep-out. The sign-off gives each SRAM its Liberty power in the bench's
-  workload plus the limits' ``macro_mw``; the project's estimate with the specification's SRAM
-  powers read 3.91% and 3.58% on ``r14``. Both rails stand in ``signoff/pending``. The next grid
-  planned is M8 every 5 um over the FIFO row and the centre band.
+- The ``--release`` run failed ``record`` only: ``runs/signoff.csv`` held the figures of ``r14``
+  (power 438.99 mW with the earlier limits' macro powers, worst setup 83.42 ps). The run with ``--record`` writes this layout's figures in their place.
 - The drop limit holds for the block alone, fed at the bump map's places on its M9 straps. The
-  chip's bumps and package add their own drop (``integration.rst``).
+  chip's bumps and package add their own drop (``integration.rst``). The sign-off analyses the
+  register files and history RAMs at their Liberty power (6.5 and 3.8 mW), above the
+  specification's 3 and 2 mW.
 - Four mutants survive the bench: two in the saturation of the 32-bit event counters
-  (``rtl/d2d_csr.sv``), which the bench cannot reach in under 2^32 events, one in the replay
-  history read qualifier (``rtl/d2d_replay_match.sv``) and one in the match bank's first-beat flag
-  (``rtl/d2d_match_bank.sv``).
+  (``rtl/d2d_csr.sv``), which the bench cannot reach in under 2^32 events and the register
+  slave's unit bench catches, and two that change no output (``rtl/d2d_replay_match.sv``,
+  ``rtl/d2d_match_bank.sv``), which ``tests/formal`` proves.
 - The DRC deck ran on 245 of the die's 1,225 windows, as the sign-off draws them; the others were
   not run.
-- The core clock tree's skew at SS is 57.1 ps in the flow's measure on ``r14``, under the flow's
-  own limit of 60 ps with little margin.
+- The worst setup path at SS is the cross-trigger input ``xtrig_in[3]`` at +28.0 ps against its
+  port budget.
 - The SRAMs have typical views only, so every SS and FF figure through them, in the flow, the
   sign-off and the block's Liberty models, is an estimate with 10% derate each way. The macro
-  powers for IR are the specification's estimates.
+  powers for IR are estimates.
 - The block's Liberty models carry clock-to-output arcs on ``scan_out[2]`` to ``scan_out[15]``
   and setup and hold arcs on ``rst_n`` and ``hresetn``, because the model writer leaves out the
   constraints' path exceptions that end at a pin; the chip must leave ``scan_out`` untimed in
   functional mode and treat the resets as asynchronous (``integration.rst``).
 - The shift and capture timing reports are the same, because the kit's scan flop checks its data
   and scan inputs whatever ``scan_en`` holds; the two modes are not told apart by timing.
-- ``tests/flow/ir_estimate.tcl`` (``make ir-estimate``) takes ``macro_mw`` of the limits file as
-  each macro's whole power, but the locked limits now hold only the sign-off's additions
-  (2.2 mW for a trace RAM, nothing for the register files and history RAMs). On ``r14``, with the
-  limits of commit ``951e423``, it reads 3.87% and 3.58%, and 2.73% and 2.60% at the PHY, in place of the 3.91%, 3.58%, 2.26% and
-  2.18% that the specification's powers give, which ``make handoff``'s IR report reproduces.
-- The outline in ``plan.rst`` (RTL freeze) and the README, die 486.00 x 245.16 um and core
-  481.68 x 240.84 um, is not the one the floorplan built: the final DEF of ``r14`` has a die of
-  486.54 x 245.43 um and a core of 482.22 x 241.11 um (``integration.rst``).
+- The sign-off's drop analysis (the installed ``openroad``) and the flow's (laypnr) differ by 0.1
+  to 0.3 points on the same layout and powers (``runs/28_ir_grid.rst``); the hand-off's IR report
+  is the flow's, at the specification's powers.
