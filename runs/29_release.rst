@@ -20,8 +20,9 @@ stage stood (their inputs' contents had not changed) and the sign-off started at
 build/signoff-release`` on the same build.
 
 - The ``--record`` run (``make signoff``) was killed by the machine's memory limit 20 minutes in,
-  while four sign-off runs shared 47 GB; it was started again alone with ``-j 4``
-  (its outcome follows below).
+  while four sign-off runs shared 47 GB; it was started again with ``-j 4`` beside the
+  ``--release`` run. Its result is added here when it ends; when this record was written it had
+  passed every check that the ``--release`` run passed up to ``gatesim``, and its DRC was running.
 - The ``--release`` run finished: SIGNOFF FAIL, with 29 checks passing and one failing, ``record``
   (``runs/signoff_r15_release.txt``).
 
@@ -79,3 +80,9 @@ The hand-off
 check passed on the block's LEF and Liberty, and each of its five bad inputs failed as it must.
 Its IR report, with the specification's macro powers and a static cell estimate, reads 1.43% on
 VDD and 1.41% on VSS.
+
+CI
+==
+
+``.ci/run`` from a fresh clone of commit ``faf953a`` (this record's first version) with an empty
+HOME passed in 19 min 37 s; its layout lane built a final DEF identical to ``r15``'s.

@@ -156,10 +156,11 @@ So at most 12 threads are pinned at once, and the Makefile's `ci` target
 gives the sizing. Each branch logs to `build/logs/ci_NAME.log`, a branch
 whose inputs were not built is not run, and `make ci` ends with each
 branch's outcome and time and fails if any branch failed or did not run.
-A run from a fresh clone at commit `6c51281` took 19 min 40 s on a
-15-core machine that other jobs shared (load average 5 to 10), with the
-sign-off lane last (tests 5:17, function checks 10:56, equivalence and
-scan flush 3:27) and the layout lane done at 18:32.
+CI (`.ci/run`, a fresh clone with an empty HOME) passed on commit `faf953a`
+in 19 min 37 s on a 15-core machine that a sign-off run shared: layout lane
+place 2:32, final 6:22, flow checks 1:47, early check 6:25; sign-off lane
+tests 5:57, function checks 10:46, equivalence and scan flush 2:51. Its
+final DEF is byte for byte that of run `r15`.
 
 The whole sign-off run is `make signoff` (about two hours, most of it in DRC).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
