@@ -21,8 +21,9 @@ build/signoff-release`` on the same build.
 
 - The ``--record`` run (``make signoff``) was killed by the machine's memory limit 20 minutes in,
   while four sign-off runs shared 47 GB; it was started again with ``-j 4`` beside the
-  ``--release`` run. Its result is added here when it ends; when this record was written it had
-  passed every check that the ``--release`` run passed up to ``gatesim``, and its DRC was running.
+  ``--release`` run and finished: **SIGNOFF PASS**, 29 checks passing and ``frozen``,
+  ``antenna``, ``levels``, ``faults`` and ``record`` not applicable; 17 figures written to
+  ``runs/signoff.csv`` (``runs/signoff_r15.txt``). Its figures equal the ``--release`` run's.
 - The ``--release`` run finished: SIGNOFF FAIL, with 29 checks passing and one failing, ``record``
   (``runs/signoff_r15_release.txt``).
 
@@ -32,15 +33,15 @@ each register file, 6 to each trace RAM and 2 to each history RAM; the locked li
 to each trace RAM only) and worst setup slack 27.96 ps against 83.42 ps. The other 17 figures
 were within their tolerances.
 
-Results of the ``--release`` run
-================================
+Results
+=======
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - r14 (whole run, earlier limits)
-     - r15 (``--release``)
+     - r15 (``--record`` and ``--release``)
    * - setup at SS / TT / FF, functional
      - +83.4 / +210.7 / +253.4 ps
      - +28.0 / +140.4 / +198.7 ps

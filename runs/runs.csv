@@ -46,4 +46,4 @@ g2,82a6218,final,65.2,0.0,482.0,925.9,9.0,8504,0,,,macro clock buffers set again
 g3,4b89ab6,global_route,-189.8,-16210.9,,,,,,,,M5 to M8 stacks split over the whole block; stopped at global route (the split stacks block the M6 tracks under every M8 strap)
 g4,4b89ab6,final,48.1,0.0,457.7,923.7,5.1,6071,9360,,,stacks split over the FIFO register files only (not committed); 9360 router markers: Minimum Cut (a single V7 cut into a 2.0 um M8 strap); clk skew 53.2 ps
 g5,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,FIFO register files 8.64 um apart; no split stacks; clk skew at SS 46.7 ps; placed clk slack +24.7 ps; the project's drop analysis at g1's sign-off powers 1.60% VDD and 1.68% VSS
-r15,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,release 1.0: make signoff from a clean checkout; final DEF identical to g5; sign-off --release: 29 checks pass (setup at SS +28.0 ps at an xtrig_in port; hold at FF +10.1 ps; drop 1.75% VDD and 1.67% VSS) and record fails on the figures recorded for r14
+r15,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,release 1.0: make signoff from a clean checkout; final DEF identical to g5; make signoff --record: SIGNOFF PASS (29 checks); sign-off --release: 29 checks pass (setup at SS +28.0 ps at an xtrig_in port; hold at FF +10.1 ps; drop 1.75% VDD and 1.67% VSS) and record fails on the figures recorded for r14
