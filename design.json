@@ -55,7 +55,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lock",
-      "+test=scanlock"
+      "+test=scanlock",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",

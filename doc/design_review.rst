@@ -118,3 +118,18 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - high
      - An override taking effect clears the synchronized state until the next retrain exit.
      - ``+test=deskew``
+   * - F3
+     - A valid-lane code that breaks a flit: the RTL counts one framing error for an illegal code in mid-flit and none for the data codes after it, nor for a flit cut by a deskew override taking effect; the reference model counts the word and the flit, and every data code outside a flit.
+     - low
+     - Open: the count is not settled in the specification.
+     - ``tests/unit/framing/run.sh``: fails on release 1.0 (5 of 10 scenarios differ from the model); ``+test=framing`` compares the framing counters with the model's 12 (A) and 11 (B)
+   * - F4
+     - An AHB transfer presented while ``hresetn`` is low is taken: wait states with OKAY while in reset, and no request to the core.
+     - medium
+     - Open.
+     - ``tests/unit/ahb/run.sh``, ``test_transfer_in_fabric_reset``: fails on release 1.0 (24 cycles with ``ahb_hreadyout`` low while ``hresetn`` is low in each of the six runs)
+   * - F5
+     - A CTRL write with enable 1 that lands in the cycle in which the register file sees the sequencer fire without rearm leaves CTRL.enable 1 and STATUS.fired 0 with the sequencer halted; it never fires again until enable is written 0.
+     - medium
+     - Open.
+     - ``tests/unit/trace/run.sh``, ``tb_trig_ctrl``: fails on release 1.0 (write swept over 13 event offsets; offset 2 leaves the sequencer halted with enable 1)

@@ -458,6 +458,68 @@ def deskew_case(seed):
 
 
 
+def set_valid_code(tx, index, code):
+    """Replace the valid-lane byte of word `index`, as a fault on the valid lane would."""
+    shift = 8 * lanes.VALID_LANE
+    word = tx.words[index]
+    tx.words[index] = word & ~(0xFF << shift) | (code << shift)
+
+
+def damaged_flit(source, word, code):
+    """An original whose valid lane carries `code` in word `word`; the flit cannot arrive whole."""
+    start, _, _ = source.original()
+    set_valid_code(source.tx, start + word, code)
+    source.tx.flits[-1]["complete"] = False
+    return start
+
+
+def framing_case(seed):
+    """framing: valid-lane codes that break a flit, with the words of the flit after them.
+
+    A: an illegal code in the third word of a flit and in its last word, and a run of three
+    data codes in an idle gap. B: an idle code in the second word of a flit and an illegal
+    code in its sixth. The rest of a broken flit keeps its data codes (8'hFF). Each broken
+    flit leaves the descramblers out of step, so a retrain exit restarts them before the
+    next flit.
+    """
+    rng = random.Random(seed)
+    cfg = {name: {"skew": random_skew(rng)[0], "width": 0, "repair": 0} for name in ("a", "b")}
+    sources = make_sources(rng, cfg, {"a": 40, "b": 140})
+    a, b = sources["a"], sources["b"]
+    for source, offset in ((a, 0), (b, 5)):
+        source.pad_to(FIRST_FLIT + offset - 8)
+        source.tx.retrain_exit()
+        source.pad_to(FIRST_FLIT + offset)
+
+    def send(source, count):
+        for _ in range(count):
+            source.original()
+            source.idle(3, fill=True)
+
+    def broken(source, word, code):
+        damaged_flit(source, word, code)
+        source.idle(8, fill=True)
+        source.tx.retrain_exit()
+        send(source, 6)
+
+    send(a, 10)
+    broken(a, 2, 0x5A)
+    broken(a, 7, 0x7E)
+    a.idle(5, fill=True)
+    for _ in range(3):
+        a.idle(1, fill=True)
+        set_valid_code(a.tx, a.index - 1, lanes.VALID_DATA)
+    a.idle(5, fill=True)
+    send(a, 6)
+    send(b, 12)
+    broken(b, 1, lanes.VALID_IDLE)
+    broken(b, 5, 0xF0)
+    end = max(a.index, b.index) + 100
+    program = [("write", 0x100, 1), ("write", 0x180, 1)]
+    program += final_reads(end)
+    return finish(cfg, sources, program)
+
+
 MARK_D = (224 + 8, b"\x5E\x1D\xC0\xA7")
 
 
@@ -609,6 +671,7 @@ CASES = {
     "deskew": lambda: deskew_case(505),
     "ahbcsr": lambda: ahbcsr_case(606),
     "wrap": lambda: wrap_case(707),
+    "framing": lambda: framing_case(808),
 }
 
 

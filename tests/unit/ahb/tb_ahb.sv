@@ -1157,6 +1157,91 @@ module tb_ahb;
     end
   endtask
 
+  // Transfers presented while hresetn is low
+  // A master that keeps driving a transfer into a fabric reset is not obeying AHB-Lite, but the
+  // slave must still take nothing: hreadyout stays high with OKAY, no request reaches the core,
+  // and a write leaves the register as it was, also when hresetn rises right after the transfer.
+  int in_reset_wait_cycles = 0;
+  int in_reset_error_cycles = 0;
+
+  task automatic present_in_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input int hold_cycles);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    repeat (hold_cycles) begin
+      @(posedge hclk);
+      #1;
+      ahb_hwdata = wdata;
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic test_transfer_in_fabric_reset();
+    int rises;
+    int case_index;
+    logic [31:0] held_value;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    $display("tb_ahb: transfers presented while hresetn is low");
+    case_index = 0;
+    for (int lead = 0; lead < 3; lead++) begin
+      for (int release_after = 0; release_after < 3; release_after++) begin
+        for (int hold = 1; hold <= 2; hold++) begin
+          bit write;
+          write = case_index[1];
+          case_index++;
+          held_value = 32'(6'h15 + case_index);
+          write_reg(12'h00C, held_value);
+          value = ~held_value & 32'h3F;
+          rises = req_rises;
+
+          // hresetn falls; the transfer is driven after the master's own reset response
+          @(posedge hclk);
+          #(hclk_period / 3) hresetn = 1'b0;
+          repeat (lead) @(posedge hclk);
+          #(hclk_period / 7);
+          fork
+            present_in_reset(write, 12'h00C, value, hold);
+            begin
+              while (hresetn === 1'b0) begin
+                @(posedge hclk);
+                if (hresetn === 1'b0) begin
+                  if (ahb_hreadyout !== 1'b1) in_reset_wait_cycles++;
+                  if (ahb_hresp !== 1'b0) in_reset_error_cycles++;
+                  check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+                        $sformatf("hreadyout high with OKAY while hresetn is low (%s, lead %0d, hold %0d)",
+                                  write ? "write" : "read", lead, hold));
+                end
+              end
+            end
+            begin
+              // hresetn rises release_after cycles after the last edge of the transfer
+              repeat (hold + release_after) @(posedge hclk);
+              #(hclk_period / 4) hresetn = 1'b1;
+            end
+          join
+
+          // Quiet bus after the release: no request and no wait state for the dropped transfer
+          repeat (24) begin
+            @(posedge hclk);
+            check(ahb_hreadyout === 1'b1, "no wait state after the release for a transfer seen in reset");
+          end
+          check(req_rises == rises, $sformatf("no request for a %s presented while hresetn was low (lead %0d, release %0d, hold %0d)",
+                                              write ? "write" : "read", lead, release_after, hold));
+          read_reg(12'h00C, rdata);
+          check(rdata === held_value, $sformatf("TRIG_OUT %08h after a write presented in reset, expected %08h unchanged",
+                                            rdata, held_value));
+        end
+      end
+    end
+    $display("tb_ahb: transfers in reset: %0d cycles with hreadyout low and %0d with ERROR while hresetn was low",
+             in_reset_wait_cycles, in_reset_error_cycles);
+  endtask
+
   // Back-to-back transfers with the next address phase during the current data phase
   typedef struct {
     bit          write;
@@ -1300,6 +1385,7 @@ module tb_ahb;
     test_pipelined();
     test_fabric_reset_mid_access();
     test_fabric_reset_first_cycle();
+    test_transfer_in_fabric_reset();
     test_timestamp_carry();
     @(negedge clk);
     rst_pin_n = 1'b0;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit tests of the matchers, trigger sequencer and trace path; exits non-zero on any failure
+# Unit tests of the matchers, trigger sequencer with its control registers, and trace path; exits non-zero on any failure
 # Usage: tests/unit/trace/run.sh [seed]
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -38,9 +38,11 @@ run_bench tb_match_bank "$rtl/d2d_pkg.sv" "$rtl/d2d_matcher.sv" "$rtl/d2d_match_
 run_bench tb_trig_seq "$rtl/d2d_pkg.sv" "$rtl/d2d_matcher.sv" "$rtl/d2d_match_bank.sv" "$rtl/d2d_trig_seq.sv"
 run_bench tb_trace_buf "$rtl/d2d_pkg.sv" "$rtl/d2d_trace_buf.sv" "$rtl/d2d_trace_ram.sv" "$ram_model"
 run_bench tb_trace_out "$rtl/d2d_trace_out.sv"
+run_bench tb_trig_ctrl "$rtl/d2d_pkg.sv" "$rtl/d2d_sync.sv" "$rtl/d2d_clkgate.sv" "$root/tests/unit/ahb/icg_model.sv" \
+  "$rtl/d2d_csr.sv" "$rtl/d2d_trig_seq.sv"
 
 if [ $failures -ne 0 ]; then
-  echo "FAIL: $failures of 4 trace unit benches"
+  echo "FAIL: $failures of 5 trace unit benches"
   exit 1
 fi
-echo "PASS: 4 of 4 trace unit benches"
+echo "PASS: 5 of 5 trace unit benches"
