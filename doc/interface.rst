@@ -184,7 +184,8 @@ Addresses of matchers at or above ``N_MATCH`` are not in the map.
 The counters are 32 bits and saturate. The counter number ``c`` gives:
 0 flits assembled, 1 CRC errors, 2 flits kept, 3 flits dropped for lack of
 space, 4 words or flits lost to a reset, 5 replay matches, 6 replay mismatches,
-7 originals not seen, 8 NAKs seen in this direction, 9 framing errors,
+7 originals not seen, 8 NAKs seen in this direction, 9 framing errors (one for each word that
+breaks the framing, as ``plan.rst`` "Lane words" gives it),
 10 sideband messages decoded, 11 unknown sideband messages.
 
 When a counter clear and an event of that counter fall in one cycle, the
@@ -198,7 +199,8 @@ with bit 1 set commits: the override enable (bit 0 of the same write) and the
 selects then take effect together at the next first word of a flit at the
 deskew stage (or the next word if no flit arrives within 16 words), framing
 restarts there, and the direction's synchronized state is cleared until the
-next retrain exit. Flits after it carry metadata bit 76 while the override is
+next retrain exit. A flit still open at that word (a first-word code in the
+middle of a flit) is dropped without a framing error. Flits after it carry metadata bit 76 while the override is
 in effect.
 
 Matcher writes against live traffic

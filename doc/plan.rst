@@ -120,12 +120,35 @@ physical lane ``l``.
 
 The valid lane frames the flits. After deskew, its 8 bits in a word are read
 as follows: ``8'h0F`` marks the first word of a flit, ``8'hFF`` every other
-word of a flit, ``8'h00`` an idle word. Any other value is a framing error:
-the word is treated as idle and counted. A first-word code in the middle of a
-flit ends that flit as a framing error (it is dropped and counted) and starts
-a new one. A flit is 8 words at full width and 16 words in half-width
-degrade. A flit that ends early (idle word before its last word) is dropped
-and counted as a framing error.
+word of a flit, ``8'h00`` an idle word. A flit is 8 words at full width and
+16 words in half-width degrade.
+
+The framing-error counter counts each word that breaks the framing once. A
+flit that such a word ends is dropped and is not counted again:
+
+- A word with any other code counts one framing error and is treated as
+  idle, so a flit open at that word is dropped with it.
+- An idle word in an open flit before its last word ends the flit early: one
+  framing error, and the flit is dropped.
+- A first-word code in an open flit counts one framing error, drops the open
+  flit and starts a new one.
+- A data code (``8'hFF``) while no flit is open is passed over and not
+  counted. It is the rest of a flit that was already dropped, either counted
+  above or cut by a reset or an override.
+
+For example, an illegal code in the third word of a full-width flit counts
+one framing error, and the five data words after it count nothing; so does
+an illegal code in the last word. A flit cut by a word-domain reset is
+counted as lost instead (``interface.rst``, counter 4). A deskew override
+taking effect restarts the framing at its word: the open flit is dropped
+without a count, since the host asked for the restart, and the word is read
+afresh under the rules above.
+
+We count the fault, not the words it touches. One corrupted valid-lane byte
+then reads as one error wherever it falls, while counting the dropped flit
+and its later data words as well would give 1 to 8 counts for the same fault
+at full width and up to 16 in degrade. This is also how the RTL has counted
+since release 1.0, so settling the rule needed no RTL change.
 
 Deskew
 ------

@@ -66,9 +66,8 @@ class Receiver:
                     out = self.deskew.push(word)
                     self.override = bool(enable)
                     self.sync = False
-                    if self.current is not None:
-                        self.current = None
-                        self._framing_error(cycle - DESKEW_DELAY)
+                    # Framing restarts: the open flit is dropped without a count
+                    self.current = None
                     self.override_switches.append(cycle)
                     pending_commit = None
             self._frame(cycle - DESKEW_DELAY, out)
@@ -104,19 +103,20 @@ class Receiver:
                 self._framing_error(time)
             self._start(time)
             self._take(time, out)
-        elif code == lanes.VALID_DATA and self.current is not None:
-            self._take(time, out)
+        elif code == lanes.VALID_DATA:
+            # Data codes with no flit open are the rest of a flit already
+            # dropped, and are passed over without a count
+            if self.current is not None:
+                self._take(time, out)
         elif code == lanes.VALID_IDLE:
             if self.current is not None:
                 self.current = None
                 self._framing_error(time)
         else:
-            # Any other code, and a data code outside a flit, is a framing
-            # error and the word is taken as idle.
+            # Any other code is one framing error, and the word is taken as
+            # idle: an open flit is dropped with it and not counted again
             self._framing_error(time)
-            if self.current is not None:
-                self.current = None
-                self._framing_error(time)
+            self.current = None
 
     def _start(self, time):
         if self.pending is not None:
