@@ -159,3 +159,9 @@ set_false_path -hold -from [get_pins u_phy/clk] -to [get_cells u_rx_b.u_fifo.u_w
 # Fabric reset into its synchronizer
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]
 set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]
+
+# Fabric reset as the AHB slave's transfer mask. AHB-Lite releases hresetn after a rising hclk
+# edge, so on its way to the slave's state it is timed like the other AHB inputs; the exceptions
+# above still bound its way into the synchronizer.
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]

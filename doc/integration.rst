@@ -193,7 +193,7 @@ matter to the chip's reset sequence. While the core is in reset, the trace ports
 low and ignore ``ready``, and every AHB access ends with an ERROR response. After ``rst_n`` rises,
 AHB accesses keep getting ERROR until the core has signalled ready through the handshake, at most
 6 ``hclk`` cycles later. After ``hresetn`` rises, the first access is accepted but takes 16 to 24
-wait states.
+wait states. While ``hresetn`` is low the slave takes no transfer at all.
 
 Port budgets
 ============
@@ -216,7 +216,7 @@ specification's budgets under ``[[timing.port]]`` in ``signoff/``):
      - ``clk``
      - 0 / 370 ps
      - 0 / 370 ps
-   * - AHB-Lite (``ahb_*``)
+   * - AHB-Lite (``ahb_*``), and ``hresetn`` in functional mode
      - ``hclk``
      - 0 / 1100 ps
      - 0 / 1100 ps
@@ -227,8 +227,12 @@ specification's budgets under ``[[timing.port]]`` in ``signoff/``):
 
 The functional ports keep their functional budgets in the test modes. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in the block's constraints. In functional
-mode ``rst_n`` and ``hresetn`` are asynchronous and may come from any clock; the block bounds each
-as a crossing into its reset synchronizer. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are
+mode ``rst_n`` may come from any clock, and the block bounds it as a crossing into its reset
+synchronizers. ``hresetn`` is asserted asynchronously, but its release must come after a rising
+edge of ``hclk`` within the AHB-Lite input budget, as AHB-Lite requires (AMBA 3 AHB-Lite Protocol
+Specification, chapter "Clock and Reset"): besides its reset synchronizer, the AHB slave reads it
+directly so that no transfer is taken while it is low, and that path is timed as an AHB input
+(1100 ps) since release 1.1. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are
 not read. Each timing report's ``ports.rpt`` gives, for every port group, the slack at these
 budgets and the range of external delay that still meets setup and hold at that corner.
 

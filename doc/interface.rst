@@ -225,7 +225,7 @@ Resets
      - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low, trace banks empty
      - the AHB slave answers every access with ERROR until the core is ready again; an access in flight completes with ERROR
    * - ``hresetn`` low
-     - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
+     - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY; a transfer presented while ``hresetn`` is low is not taken (no wait state, no request to the core)
      - the core keeps running; a request in flight is withdrawn and the core completes or drops it without a response
    * - ``lock_a`` low
      - word domain A reset; the FIFO write pointer clears; the PHY may stop ``wclk_a``
@@ -241,7 +241,11 @@ in the cycles before it saw the reset belong to a flit that is dropped and
 counted.
 
 An AHB access in the first cycle after ``hresetn`` rises is accepted
-normally, with more wait states than usual (16 to 24): after a fabric reset
+normally, with more wait states than usual (16 to 24). The slave's
+synchronized reset is still low in that cycle, so the slave reads ``hresetn``
+itself to tell this access from one presented while ``hresetn`` is low; the
+release of ``hresetn`` therefore comes after a rising ``hclk`` edge within the
+AHB-Lite input budget, as AHB-Lite requires. After a fabric reset
 the slave raises no request for 15 ``hclk`` cycles, so that an acknowledge
 for a request withdrawn by the reset cannot be taken as the answer to a new
 one. This holds for core clock periods up to twice the fabric period.

@@ -88,6 +88,15 @@ reset, since the ASAP7 scan flops have no reset pin.
      - ``hresetn``
      - ``fabric_rst_n``
 
+The AHB slave also reads ``hresetn`` unsynchronized, as a mask on its
+transfer input, because its synchronized reset is released two ``hclk``
+edges after ``hresetn`` while a master may present its first transfer in
+the first cycle. AHB-Lite releases ``hresetn`` after a rising ``hclk`` edge
+(AMBA 3 AHB-Lite Protocol Specification, chapter "Clock and Reset"), so that
+path is timed as an AHB input. It is the one asynchronous input that reaches
+logic other than a reset synchronizer, and it is listed as such in the
+crossings of ``signoff/d2dcap.toml``.
+
 In ``test_mode`` the reset synchronizers pass their reset input straight
 through (the scan flops then see ``rst_n`` and ``hresetn`` directly) and
 ``lock_a`` and ``lock_b`` are ignored.

@@ -5,6 +5,7 @@
 module d2d_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   // verilator lint_off UNUSEDSIGNAL
@@ -75,7 +76,7 @@ module d2d_ahb_slave (
   logic transfer;
   logic legal;
 
-  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & hresetn;
   assign legal = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00);
 
   // Transfer state
@@ -97,9 +98,11 @@ module d2d_ahb_slave (
 
   // Transfers seen in reset
   // The reset synchronizer releases this slave up to two cycles after hresetn rises, while a
-  // master can present its first transfer in the first cycle. Masters drive IDLE while in reset,
-  // so a transfer seen in reset is such a first transfer: it is taken as in IDLE, and the reset
-  // leaves the state alone in the next cycle so that the transfer is not lost.
+  // master can present its first transfer in the first cycle. A transfer seen while rst_n is still
+  // low but hresetn is high is such a first transfer: it is taken as in IDLE, and the reset leaves
+  // the state alone in the next cycle so that the transfer is not lost. The raw hresetn masks the
+  // transfer, so that nothing is taken while hresetn itself is low; AHB-Lite releases hresetn
+  // after a rising hclk edge, and it is timed as an AHB input.
   logic taken_q;
 
   always_ff @(posedge hclk) begin

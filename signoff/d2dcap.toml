@@ -123,6 +123,13 @@ to = ["u_fabric_rst.stage1_q", "u_fabric_rst.stage2_q"]
 reason = "fabric reset port into its reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_ahb.state", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.taken_q", "u_ahb.pending_addr", "u_ahb.pending_write"]
+reason = "fabric reset port as the AHB slave's transfer mask, so that no transfer is taken while hresetn is low; AHB-Lite releases hresetn after a rising hclk edge, and the path is timed as an AHB input (1.1 ns); its assertion is asynchronous, and the synchronized reset resets the same flops within two hclk edges"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["u_phy.lock_a", "u_phy.lock_b"]

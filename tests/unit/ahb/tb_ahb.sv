@@ -101,6 +101,7 @@ module tb_ahb;
   d2d_ahb_slave u_ahb (
     .hclk          (hclk),
     .rst_n         (fabric_rst_n),
+    .hresetn       (hresetn),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
