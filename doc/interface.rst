@@ -190,6 +190,12 @@ breaks the framing, as ``plan.rst`` "Lane words" gives it),
 
 When a counter clear and an event of that counter fall in one cycle, the
 counter reads 1 afterwards: the clear applies first and the event is counted.
+In the same way, when a ``CTRL`` write and a fire of the sequencer without
+rearm reach the register file in one cycle, the write applies first and the
+fire then stops the sequencer: ``CTRL`` bit 0 reads 0 and ``STATUS`` bit 2
+reads 1, whatever bit 0 of the write was, and a later write of the enable
+arms the sequencer again. ``CTRL`` bit 0 set with ``STATUS`` bit 2 clear
+always means that the sequencer is armed.
 
 Deskew override
 ---------------

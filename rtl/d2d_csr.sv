@@ -291,13 +291,15 @@ module d2d_csr #(
       ovr_enable_q <= '0;
       ovr_commit_q <= '0;
     end else begin
+      // A CTRL write in the cycle in which the fire arrives applies first, and the fire then
+      // stops the sequencer, so that CTRL.enable and STATUS.fired agree with its state
       if (write_ctrl_q) begin
-        trig_enable_q <= capture_wdata[0];
+        trig_enable_q <= capture_wdata[0] & ~fired_pulse_q;
         trig_rearm_q <= capture_wdata[1];
       end else if (fired_pulse_q) begin
         trig_enable_q <= 1'b0;
       end
-      if (write_ctrl_q && capture_wdata[0]) begin
+      if (write_ctrl_q && capture_wdata[0] && !fired_pulse_q) begin
         fired_q <= 1'b0;
       end else if (fired_pulse_q) begin
         fired_q <= 1'b1;

@@ -92,6 +92,13 @@ module tb_trig_ctrl;
     if (xtrig_out[0] && !xtrig_out_q) xtrig_out_rises <= xtrig_out_rises + 1;
   end
 
+  // Cycles in which the register file takes a CTRL write and the fire together
+  int coincidences = 0;
+
+  always @(posedge clk) begin
+    if (u_csr.write_ctrl_q === 1'b1 && u_csr.fired_pulse_q === 1'b1) coincidences <= coincidences + 1;
+  end
+
   task automatic fail(input string what);
     errors++;
     $display("ERROR tb_trig_ctrl: %s (cycle %0d)", what, cycle);
@@ -209,8 +216,12 @@ module tb_trig_ctrl;
 
     $display("FIGURE trig_ctrl_outcomes stopped %0d armed %0d halted_enabled %0d other %0d", outcome_stopped,
              outcome_armed, outcome_halted_enabled, outcome_other);
+    $display("FIGURE trig_ctrl_coincidences %0d", coincidences);
     if (outcome_stopped == 0 || outcome_armed == 0) begin
       fail("the sweep did not put the event on both sides of the CTRL write");
+    end
+    if (coincidences == 0) begin
+      fail("no CTRL write reached the register file in the cycle of a fire");
     end
     if (errors == 0) begin
       $display("PASS tb_trig_ctrl");
