@@ -55,8 +55,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lock",
-      "+test=scanlock",
-      "+test=framing"
+      "+test=scanlock"
     ]
   },
   "spec": "doc/plan.rst",

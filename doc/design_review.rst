@@ -119,17 +119,17 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - An override taking effect clears the synchronized state until the next retrain exit.
      - ``+test=deskew``
    * - F3
-     - A valid-lane code that breaks a flit: the RTL counts one framing error for an illegal code in mid-flit and none for the data codes after it, nor for a flit cut by a deskew override taking effect; the reference model counts the word and the flit, and every data code outside a flit.
+     - A valid-lane code that breaks a flit in mid-flit. Release 1.0's RTL counts one framing error for the word and none for the flit it drops, for the data codes after it, or for a flit cut by a deskew override taking effect; the specification's wording read as two, and the model counted the word, the flit and every later data code (in ``+test=ahbcsr`` 13 against the RTL's 3 in direction A, and 28 against 3 in direction B, which runs in half-width degrade).
      - low
-     - Open: the count is not settled in the specification.
-     - ``tests/unit/framing/run.sh``: fails on release 1.0 (5 of 10 scenarios differ from the model); ``+test=framing`` compares the framing counters with the model's 12 (A) and 11 (B)
+     - Specification settled (``plan.rst``, Lane words, with the reason): one count for each word that breaks the framing, none for data codes with no flit open, none for a flit cut by an override. The model now counts so; the RTL is unchanged.
+     - ``tests/unit/framing/run.sh`` (ten code sequences against the model): 5 differed on release 1.0, all equal now. ``+test=ahbcsr`` with broken flits in both directions: failed on release 1.0 against the model's counts before the fix (A 3 against 13, B 3 against 28), passes. ``tests/model/test_framing.py``
    * - F4
-     - An AHB transfer presented while ``hresetn`` is low is taken: wait states with OKAY while in reset, and no request to the core.
+     - An AHB transfer presented while ``hresetn`` is low is taken: wait states with OKAY and no request to the core, against ``ahb_hreadyout`` high in reset and no transfer accepted while the logic behind a port is in reset.
      - medium
-     - Open.
-     - ``tests/unit/ahb/run.sh``, ``test_transfer_in_fabric_reset``: fails on release 1.0 (24 cycles with ``ahb_hreadyout`` low while ``hresetn`` is low in each of the six runs)
+     - The raw ``hresetn`` masks the slave's transfer term: one AND input, a new input of ``d2d_ahb_slave``, no register and no new block port. That path is timed as an AHB input (``constraints/func.sdc``) and listed as a crossing of scheme other.
+     - ``tests/unit/ahb/run.sh``, ``test_transfer_in_fabric_reset`` (18 reads and writes in reset): failed on release 1.0 in all six runs (24 cycles with ``ahb_hreadyout`` low while ``hresetn`` was low), passes. ``+test=reset_fabric`` and ``+test=scanlock`` pass
    * - F5
-     - A CTRL write with enable 1 that lands in the cycle in which the register file sees the sequencer fire without rearm leaves CTRL.enable 1 and STATUS.fired 0 with the sequencer halted; it never fires again until enable is written 0.
+     - A CTRL write with enable 1 that reaches the register file in the cycle of a sequencer fire without rearm leaves CTRL.enable 1 and STATUS.fired 0 with the sequencer halted, so it never fires again until enable is written 0.
      - medium
-     - Open.
-     - ``tests/unit/trace/run.sh``, ``tb_trig_ctrl``: fails on release 1.0 (write swept over 13 event offsets; offset 2 leaves the sequencer halted with enable 1)
+     - ``interface.rst`` gives the outcome: the write applies first, and the fire then stops the sequencer (enable 0, fired 1). In ``d2d_csr`` the write no longer sets the enable or clears fired in the cycle of the fire (two terms, no register).
+     - ``tests/unit/trace/run.sh``, ``tb_trig_ctrl`` (write swept over 13 event offsets): failed on release 1.0 (offset 2 halted with enable 1), passes, with the coincident cycle checked

@@ -465,66 +465,22 @@ def set_valid_code(tx, index, code):
     tx.words[index] = word & ~(0xFF << shift) | (code << shift)
 
 
-def damaged_flit(source, word, code):
-    """An original whose valid lane carries `code` in word `word`; the flit cannot arrive whole."""
+def broken_flit(source, word, code):
+    """An original whose valid lane carries `code` in word `word`, so it cannot arrive whole;
+    then a retrain exit for the next flit, since the receiver's descramblers stopped with it."""
     start, _, _ = source.original()
     set_valid_code(source.tx, start + word, code)
     source.tx.flits[-1]["complete"] = False
+    source.idle(8, fill=True)
+    source.tx.retrain_exit()
     return start
-
-
-def framing_case(seed):
-    """framing: valid-lane codes that break a flit, with the words of the flit after them.
-
-    A: an illegal code in the third word of a flit and in its last word, and a run of three
-    data codes in an idle gap. B: an idle code in the second word of a flit and an illegal
-    code in its sixth. The rest of a broken flit keeps its data codes (8'hFF). Each broken
-    flit leaves the descramblers out of step, so a retrain exit restarts them before the
-    next flit.
-    """
-    rng = random.Random(seed)
-    cfg = {name: {"skew": random_skew(rng)[0], "width": 0, "repair": 0} for name in ("a", "b")}
-    sources = make_sources(rng, cfg, {"a": 40, "b": 140})
-    a, b = sources["a"], sources["b"]
-    for source, offset in ((a, 0), (b, 5)):
-        source.pad_to(FIRST_FLIT + offset - 8)
-        source.tx.retrain_exit()
-        source.pad_to(FIRST_FLIT + offset)
-
-    def send(source, count):
-        for _ in range(count):
-            source.original()
-            source.idle(3, fill=True)
-
-    def broken(source, word, code):
-        damaged_flit(source, word, code)
-        source.idle(8, fill=True)
-        source.tx.retrain_exit()
-        send(source, 6)
-
-    send(a, 10)
-    broken(a, 2, 0x5A)
-    broken(a, 7, 0x7E)
-    a.idle(5, fill=True)
-    for _ in range(3):
-        a.idle(1, fill=True)
-        set_valid_code(a.tx, a.index - 1, lanes.VALID_DATA)
-    a.idle(5, fill=True)
-    send(a, 6)
-    send(b, 12)
-    broken(b, 1, lanes.VALID_IDLE)
-    broken(b, 5, 0xF0)
-    end = max(a.index, b.index) + 100
-    program = [("write", 0x100, 1), ("write", 0x180, 1)]
-    program += final_reads(end)
-    return finish(cfg, sources, program)
 
 
 MARK_D = (224 + 8, b"\x5E\x1D\xC0\xA7")
 
 
 def ahbcsr_case(seed):
-    """ahbcsr: register map, ERROR responses and matcher writes against traffic.
+    """ahbcsr: register map, ERROR responses, matcher writes against traffic, framing errors.
 
     Matcher 4 is written while disabled and enabled at word cycle 950; its
     marker only appears before 900 (no hit) and after 1060 (hit). Matcher 3
@@ -561,6 +517,16 @@ def ahbcsr_case(seed):
     # A word with an illegal valid-lane code in an idle gap
     a.tx.bad_valid_word(0x5A)
     a.idle(4, fill=True)
+    # Codes that break a flit and leave its data codes after them: an illegal code in the
+    # third word, then in the last word; a run of data codes in an idle gap. Each broken flit
+    # leaves the descramblers out of step, so a retrain exit restarts them.
+    broken_flit(a, 2, 0x5A)
+    send_until(a, a.index + 40, 3)
+    broken_flit(a, 7, 0x7E)
+    for _ in range(3):
+        a.idle(1, fill=True)
+        set_valid_code(a.tx, a.index - 1, lanes.VALID_DATA)
+    a.idle(5, fill=True)
     send_until(a, 800, 3)
     a.tx.sideband_word(0x55 << 56 | 0x1234)
     send_until(a, 1600, 3)
@@ -569,6 +535,12 @@ def ahbcsr_case(seed):
     b.original(stop_after=5)
     b.idle(4, fill=True)
     b.tx.retrain_exit()
+    send_until(b, 1400, 1)
+    # An idle code in the second word and an illegal code in the sixth, each with the flit's
+    # data codes after it
+    broken_flit(b, 1, lanes.VALID_IDLE)
+    send_until(b, b.index + 40, 1)
+    broken_flit(b, 5, 0xF0)
     send_until(b, 1600, 1)
     end = max(a.index, b.index) + 100
 
@@ -671,7 +643,6 @@ CASES = {
     "deskew": lambda: deskew_case(505),
     "ahbcsr": lambda: ahbcsr_case(606),
     "wrap": lambda: wrap_case(707),
-    "framing": lambda: framing_case(808),
 }
 
 

@@ -2352,7 +2352,6 @@ module d2dcap_tb;
       "workload", "peak", "repair", "replay", "deskew", "ahbcsr", "wrap", "backpressure",
       "reset_core", "reset_fabric", "reset_lock": run_case_test();
       "scanlock": run_scanlock_test();
-      "framing": run_case_test();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
