@@ -1,5 +1,6 @@
 # Spare cells for metal-only fixes: groups of small cells in free sites of the logic regions, inputs
-# tied low, outputs open, named spare_*.
+# tied low but for the flops' clocks, outputs open, named spare_*. The spare flops stay out of the
+# scan chains (scan input and enable tied low).
 #
 # The settings live here rather than in settings.tcl, because settings.tcl is an input of every stage
 # of the base layout, which a change there would run again.
@@ -35,6 +36,12 @@ set spare_reach 40.0
 
 # Cells of a group lie within this distance (um) of its target
 set spare_search_limit 20.0
+
+# Clock pins of the spare flops: "leaf" puts each on the clock net of the nearest register, when a
+# buffer of the tree drives it; "tie" ties it low with the other inputs. A tied clock pin is an
+# unclocked register pin, so check_setup is not clean (170 such pins on the trial of release 1.0),
+# and the sign-off's constrained check asks for it to be clean.
+set spare_flop_clock leaf
 
 namespace eval spare {}
 
@@ -134,7 +141,8 @@ proc spare::take {x y width} {
   variable free
   variable fill
   variable displaced
-  variable emptied
+  variable cleared
+  variable spare_sites
   set runs {}
   foreach run [dict get $free $y] {
     lassign $run x0 x1 orient origin
@@ -150,6 +158,7 @@ proc spare::take {x y width} {
     }
   }
   dict set free $y $runs
+  dict lappend spare_sites $y [list $x [expr {$x + $width}]]
   if {![dict exists $fill $y]} {
     return
   }
@@ -158,7 +167,7 @@ proc spare::take {x y width} {
     lassign $piece f0 f1 fill_inst
     if {$f1 > $x && $f0 < $x + $width} {
       dict incr displaced [[$fill_inst getMaster] getName]
-      incr emptied [expr {($f1 - $f0) - (min($f1, $x + $width) - max($f0, $x))}]
+      dict lappend cleared $y [list $f0 $f1]
       odb::dbInst_destroy $fill_inst
     } else {
       lappend kept $piece
@@ -230,7 +239,13 @@ proc spare::place_group {tile sets target_x target_y} {
     lassign $item inst set_index
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getSigType] eq "CLOCK" && $::spare_flop_clock eq "leaf"} {
+        set box [$inst getBBox]
+        $iterm connect [nearest_leaf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
         $iterm connect [dict get $ties $set_index]
       }
     }
@@ -240,6 +255,23 @@ proc spare::place_group {tile sets target_x target_y} {
   set entry [list $group $tile $sets [expr {$sum_x / $count}] [expr {$sum_y / $count}] $instances]
   lappend groups $entry
   return $entry
+}
+
+# Clock net of the register nearest to a point, among those on a net that a tree buffer drives
+proc spare::nearest_leaf {x y} {
+  variable leaves
+  set best ""
+  foreach leaf $leaves {
+    set distance [expr {abs($x - [lindex $leaf 0]) + abs($y - [lindex $leaf 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set net [lindex $leaf 2]
+    }
+  }
+  if {$best eq ""} {
+    error "insert_spare_cells: no register on a buffered clock net"
+  }
+  return $net
 }
 
 # Distance from each register to the nearest group centre: {distance group} per register
@@ -266,6 +298,10 @@ proc spare::coverage {} {
 # Places groups of spare cells into the free sites of the logic regions of the loaded, placed design.
 # Fill cells (removable_masters, by default the flow's fillers and decaps) give way where a spare
 # lands; every other cell stays where it is. Writes the report and returns the number of spare cells.
+# It needs common.tcl and settings.tcl, and the power grid's global connections in the database. The
+# sites that removed fill leaves beside a spare stay empty for the caller's filler_placement; the
+# tie nets are left for the caller's incremental route (global_route -start_incremental before the
+# call, -end_incremental and detailed_route after it).
 proc insert_spare_cells {report_file {removable_masters ""}} {
   namespace eval spare {
     variable groups {}
@@ -274,8 +310,10 @@ proc insert_spare_cells {report_file {removable_masters ""}} {
     variable taken [dict create]
     variable rows [dict create]
     variable displaced [dict create]
-    variable emptied 0
+    variable cleared [dict create]
+    variable spare_sites [dict create]
     variable registers {}
+    variable leaves {}
   }
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -350,6 +388,16 @@ proc insert_spare_cells {report_file {removable_masters ""}} {
       set unit [spare::unit_of [$inst getName]]
       if {$unit ne ""} {
         lappend spare::registers [list $center_x $center_y $unit]
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
+          continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]]} {
+          lappend spare::leaves [list $center_x $center_y $net]
+        }
       }
     }
   }
@@ -472,7 +520,8 @@ proc spare::report {report_file tiles sized logic_count set_size removable_maste
   variable groups
   variable registers
   variable displaced
-  variable emptied
+  variable cleared
+  variable spare_sites
   variable site_width
   variable row_height
   variable grid
@@ -499,6 +548,19 @@ proc spare::report {report_file tiles sized logic_count set_size removable_maste
   puts $out "Tiles: $columns x $tile_rows of [format %.2f [um $tile_w]] x [format %.2f [um $tile_h]] um over the core"
   puts $out "$sized groups sized by their tile: round($::spare_share x logic cells / $set_size) sets where standard cells cover >= $::spare_min_density of the tile's rows"
   puts $out "[expr {[llength $groups] - $sized}] groups of one set for registers farther than $::spare_reach um from any group"
+  set clocked 0
+  set leaf_nets [dict create]
+  foreach group $groups {
+    foreach inst [lindex $group 5] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match spare_* [[$iterm getNet] getName]]} {
+          incr clocked
+          dict set leaf_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  puts $out "Flop clocks ($::spare_flop_clock): $clocked clock pins on [dict size $leaf_nets] clock nets of the nearest registers, the other inputs tied low"
   puts $out ""
   puts $out "Cells by type"
   puts $out [format "  %-24s %6s %10s" master cells area_um2]
@@ -568,7 +630,27 @@ proc spare::report {report_file tiles sized logic_count set_size removable_maste
     puts $out [format "  %-24s %6d" $master_name [dict get $displaced $master_name]]
     incr removed [dict get $displaced $master_name]
   }
+  set cleared_width 0
+  set spare_width 0
+  set covered 0
+  dict for {y spans} $spare_sites {
+    foreach span $spans {
+      incr spare_width [expr {[lindex $span 1] - [lindex $span 0]}]
+      if {[dict exists $cleared $y]} {
+        foreach fill_span [dict get $cleared $y] {
+          incr covered [expr {max(0, min([lindex $span 1], [lindex $fill_span 1]) - max([lindex $span 0], [lindex $fill_span 0]))}]
+        }
+      }
+    }
+  }
+  dict for {y spans} $cleared {
+    foreach span $spans {
+      incr cleared_width [expr {[lindex $span 1] - [lindex $span 0]}]
+    }
+  }
+  set emptied [expr {$cleared_width - $covered}]
   puts $out "  $removed fill cells removed; [expr {$emptied / $site_width}] sites ([format %.3f [expr {$emptied * $row_height / $per_um2}]] um2) beside the spares left empty for the refill"
+  puts $out "  [expr {($spare_width - $covered) / $site_width}] sites of spares held no fill before"
 
   puts $out ""
   puts $out "Tiles with logic cells"

@@ -1,7 +1,8 @@
 # Spare cells of a database (CHECK_DB, default the final one) against its start layout (CHECK_START, a
 # DEF): every spare_* cell placed legally on a row in the row's orientation, dont_touch, supplied,
-# every input on a spare tie cell's net, no output loaded; every cell of the start but fill in its
-# place. Every check prints one line; any failure ends the session with status 1.
+# every input on a spare tie cell's net (a flop's clock pin may be on a clock net of other
+# registers), no output loaded; every cell of the start but fill in its place. Every check prints one
+# line; any failure ends the session with status 1.
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -125,8 +126,10 @@ foreach net [$block getNets] {
 result dont_touch $problems
 result supplies $supplies
 
-# Inputs on the net of a spare tie cell; outputs of the other spares open; tie nets reach spares only
+# Inputs on the net of a spare tie cell, or a flop's clock pin on a clock net of other registers;
+# outputs of the other spares open; tie nets reach spares only
 set untied {}
+set clocked 0
 set loaded {}
 set tie_loads {}
 foreach inst $spares {
@@ -140,6 +143,18 @@ foreach inst $spares {
     set net [$iterm getNet]
     if {[$mterm getIoType] eq "INPUT"} {
       set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      if {[$mterm getSigType] eq "CLOCK" && $driver ne "" && ![string match spare_* [[$driver getInst] getName]]} {
+        set on_tree 0
+        foreach other [$net getITerms] {
+          if {[[$other getMTerm] getSigType] eq "CLOCK" && ![string match spare_* [[$other getInst] getName]]} {
+            set on_tree 1
+          }
+        }
+        if {$on_tree} {
+          incr clocked
+          continue
+        }
+      }
       if {$driver eq "" || ![string match spare_* [[$driver getInst] getName]] \
           || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
         lappend untied "$name/[$mterm getName]"
@@ -161,7 +176,7 @@ foreach inst $spares {
     }
   }
 }
-result inputs_tied $untied
+result inputs_tied $untied "($clocked flop clock pins on clock nets of other registers)"
 result outputs_open $loaded
 result tie_nets_spare_only $tie_loads
 

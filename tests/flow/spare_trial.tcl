@@ -64,6 +64,20 @@ if {$route} {
   puts "spare_trial: [llength $tie_nets] tie nets, $unrouted without wire"
 }
 
+# Register clock pins that no clock reaches, which the spare flops would add with tied clocks
+check_setup -no_clock -unconstrained_endpoints
+
+# Slack by clock on extracted wires, as flow/finish.tcl reports it for the final layout
+if {$route} {
+  stopwatch timing {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    extract_parasitics -for_timing
+    timing_summary $out_dir/timing.rpt
+  }
+}
+
 stopwatch save {
   save_stage $out_dir/${design_top}.odb $out_dir/${design_top}.def
 }
