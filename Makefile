@@ -304,6 +304,37 @@ grid-trial: final
 ir-layers: final
 	$(LAYOUT_RUN) -log $(LOGS)/ir_layers.log tests/flow/ir_layers.tcl
 
+# Spare cells: a trial on a copy of a routed, filled database (SPARE_START, by default the final one),
+# the spare check of the trial against the start's DEF, and the same check on a copy with planted
+# faults, each of which must show as a failing check
+.PHONY: spare-trial check-spares check-spares-faults
+SPARE_START ?= $(BUILD)/final/$(DESIGN_TOP).odb
+SPARE_START_DEF ?= $(basename $(SPARE_START)).def
+SPARE_TRIAL := $(BUILD)/spare_trial
+SPARE_FAULTS := $(BUILD)/spare_faults
+SPARE_PLANTED := spare_placement check_placement dont_touch supplies inputs_tied outputs_open start_cells_in_place
+
+spare-trial:
+	@mkdir -p $(SPARE_TRIAL) $(LOGS)
+	SPARE_START=$(SPARE_START) SPARE_OUT=$(SPARE_TRIAL) $(LAYOUT_RUN) -log $(LOGS)/spare_trial.log tests/flow/spare_trial.tcl
+
+check-spares:
+	CHECK_DB=$(SPARE_TRIAL)/$(DESIGN_TOP).odb CHECK_START=$(SPARE_START_DEF) $(LAYOUT_RUN) -log $(LOGS)/check_spares.log \
+	  tests/flow/check_spares.tcl
+
+check-spares-faults:
+	@mkdir -p $(SPARE_FAULTS) $(LOGS)
+	@rm -f $(LOGS)/check_spares_faults.log
+	FAULT_DB=$(SPARE_TRIAL)/$(DESIGN_TOP).odb FAULT_OUT=$(SPARE_FAULTS)/$(DESIGN_TOP).odb $(LAYOUT_RUN) \
+	  -log $(LOGS)/spare_faults.log tests/cases/spare_faults/plant.tcl > /dev/null
+	-CHECK_DB=$(SPARE_FAULTS)/$(DESIGN_TOP).odb CHECK_START=$(SPARE_START_DEF) $(LAYOUT_RUN) \
+	  -log $(LOGS)/check_spares_faults.log tests/flow/check_spares.tcl > /dev/null
+	@status=0; grep -q '^PASS start_cells_read' $(LOGS)/check_spares_faults.log || { echo "FAIL the check did not read the start"; status=1; }; \
+	for check in $(SPARE_PLANTED); do \
+	  if grep -q "^FAIL $$check" $(LOGS)/check_spares_faults.log; then echo "PASS $$check fails on its planted fault"; \
+	  else echo "FAIL $$check passed a planted fault"; status=1; fi; \
+	done; exit $$status
+
 # Unit tests, model tests and the bench: every run.sh under tests/ but the flow's own checks, which
 # need a layout and run from check-placed and check-clocks. The scan flush needs the routed netlist,
 # the others the sources alone.
