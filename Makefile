@@ -23,7 +23,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
 .PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff early clean-layout
-.PHONY: test-rtl test-netlist equiv signoff-function ci-place ci-final ci-checks ci-function ci-netlist ci-tests ci-early
+.PHONY: test-rtl test-netlist equiv signoff-function ci-base ci-final ci-checks ci-function ci-netlist ci-tests
 .PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate ir-layers grid-trial
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
 .PHONY: stage-cts stage-route stage-eco stage-finish
@@ -140,7 +140,47 @@ stage-finish: stage-eco
 	$(call run_stage,finish,flow/finish.tcl,$(BUILD)/final/$(DESIGN_TOP).odb,\
 	  $(BUILD)/final/8_eco.odb flow/finish.tcl $(FLOW_COMMON))
 
-final: stage-finish
+final: stage-functional-finish
+
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which is rebuilt from history:
+# flow/base_checkout.sh writes the sources of BASE_COMMIT to $(BASE_DIR)/src, and that commit's own
+# Makefile builds its layout into $(BASE_BUILD), as from a clean checkout of it. The stages above
+# (floorplan to finish) lay out the present RTL from scratch; they are not the release's layout.
+BASE_COMMIT := 771ea9bd0053581a67d73888a6ad3006e7ff74f7
+BASE_DIR := $(BUILD)/base/src
+BASE_BUILD := $(BUILD)/base/build
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+export BASE_BUILD ECO_PATCH
+.PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish
+base-sources:
+	@sh flow/base_checkout.sh $(BASE_COMMIT) $(BASE_DIR)
+base: base-sources
+	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(THREADS) gds
+# The base's own checks of its floorplan, bump map and placement
+base-checks: base
+	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(THREADS) -k check-bumps check-placed
+# The functional patch: what the base layout's netlist needs to do what the present RTL's netlist does
+PATCH_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).v flow/netlist_patch.py \
+  $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
+patch: synth base
+	@mkdir -p $(ECO_DIR) $(LOGS)
+	@if [ -f $(ECO_PATCH) ] && $(STAMP) check $(BUILD)/stamps/patch $(PATCH_INPUTS); then \
+	  echo "patch: inputs unchanged, $(ECO_PATCH) stands"; \
+	else \
+	  echo "patch: running flow/netlist_patch.py, log $(LOGS)/patch.log"; \
+	  rm -f $(BUILD)/stamps/patch; \
+	  hash=$$($(STAMP) hash $(PATCH_INPUTS)) || exit 1; \
+	  python3 flow/netlist_patch.py --layout $(BASE_BUILD)/final/$(DESIGN_TOP).v --new $(SYNTH_DIR)/$(DESIGN_TOP).v \
+	    --lib $(SLOW_LIBS) $(MACRO_SLOW_LIBS) --tcl $(ECO_PATCH) --report $(ECO_DIR)/patch.rpt > $(LOGS)/patch.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/patch || { cat $(LOGS)/patch.log; echo "patch: failed"; exit 1; }; \
+	fi
+stage-functional-eco: patch
+	$(call run_stage,functional_eco,flow/functional_eco.tcl,$(ECO_DIR)/9_functional.odb,\
+	  $(BASE_BUILD)/final/$(DESIGN_TOP).odb $(ECO_PATCH) $(CONSTRAINTS) flow/functional_eco.tcl flow/spare_cells.tcl $(FLOW_COMMON))
+stage-functional-finish: stage-functional-eco
+	$(call run_stage,functional_finish,flow/functional_finish.tcl,$(BUILD)/final/$(DESIGN_TOP).odb,\
+	  $(ECO_DIR)/9_functional.odb flow/functional_finish.tcl flow/finish.tcl $(FLOW_COMMON))
 
 # GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances. Like a
 # stage it runs again only when its inputs change, so the GDS of one layout keeps its bytes (the
@@ -343,15 +383,16 @@ early: place
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
 
-# Continuous integration: the layout at full size through detailed routing with the flow's own
-# checks, equivalence of the routed netlist, the tests and bench, the sign-off command's function
-# checks, and its early check on the placed design. It runs as branches in two lanes side by side,
-# each branch with its own log in $(LOGS)/ci_NAME.log:
+# Continuous integration: release 1.0's layout rebuilt from history with its own checks, the
+# functional ECO of the present RTL on it with the flow's checks of the final layout, equivalence
+# of the ECO's netlist, the tests and bench, and the sign-off command's function checks. It runs as
+# branches in two lanes side by side, each branch with its own log in $(LOGS)/ci_NAME.log:
 #   layout lane, THREADS (8, tools/tools.mk):
-#     place     synthesis, floorplan and placement
-#     final     clock trees, routing, ECO and the final database, once place has passed
-#     checks    the flow's checks of the floorplan, placement and final layout, once final has passed
-#     early     the sign-off's early check on the placed design (-j THREADS), once place has passed
+#     base      release 1.0's sources from history and its flow to GDS (make base)
+#     final     synthesis of the present RTL, the patch, the ECO and the final database, once
+#               base has passed
+#     checks    the base's checks of its floorplan and placement, and the flow's checks of the
+#               final layout (routing, slack, capture and shift), once final has passed
 #   sign-off lane, 4 cores:
 #     tests     the tests of the sources (test-rtl): the bench built with 4 jobs, the simulations
 #               one at a time
@@ -361,13 +402,15 @@ clean-layout:
 # machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
 # runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
 # make ci prints each branch's outcome and time, and fails if any branch failed or could not run.
+# The sign-off's early check on a placed design belongs to a new layout; the release is an ECO on
+# a routed one, so make ci does not run it (make early runs it on a placement of the present RTL
+# from scratch, make place).
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
-CI_EARLY_JOBS ?= $(THREADS)
 CI_EQUIV_THREADS ?= 4
 CI_SCAN_THREADS ?= 2
-CI_BRANCHES := place final checks early tests function netlist
+CI_BRANCHES := base final checks tests function netlist
 CI_BRANCH = sh .ci/branch run
 CI_MAKE = $(MAKE) --no-print-directory -j1
 
@@ -384,19 +427,16 @@ signoff-function:
 # The order-only prerequisites set the order within a lane, and netlist after final; the third
 # argument of a branch names the branches whose results it reads. Their errors are ignored here,
 # since the report judges them. The sub-makes run one target at a time (-j1), so that a branch
-# keeps to its cores. Only place and final build layout stages, one after the other; the branches
+# keeps to its cores. Only base and final build layout stages, one after the other; the branches
 # beside them only read what these built.
-ci-place:
-	-@$(CI_BRANCH) place $(LOGS) - $(CI_MAKE) place
+ci-base:
+	-@$(CI_BRANCH) base $(LOGS) - $(CI_MAKE) base
 
-ci-final: | ci-place
-	-@$(CI_BRANCH) final $(LOGS) place $(CI_MAKE) final
+ci-final: | ci-base
+	-@$(CI_BRANCH) final $(LOGS) base $(CI_MAKE) final
 
 ci-checks: | ci-final
-	-@$(CI_BRANCH) checks $(LOGS) final $(CI_MAKE) -k check-bumps check-placed check-routed check-capture check-shift
-
-ci-early: | ci-checks
-	-@$(CI_BRANCH) early $(LOGS) place $(EARLY_RUN) -j $(CI_EARLY_JOBS)
+	-@$(CI_BRANCH) checks $(LOGS) final $(CI_MAKE) -k base-checks check-routed check-capture check-shift
 
 ci-tests:
 	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-rtl

@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build/final/8_eco.odb
+# The database to finish: the timing ECO of a layout built here, or the functional ECO on the base
+# release's layout (FINISH_INPUT)
+if {[info exists ::env(FINISH_INPUT)] && $::env(FINISH_INPUT) ne ""} {
+  load_stage $::env(FINISH_INPUT)
+} else {
+  load_stage $build/final/8_eco.odb
+}
 set block [ord::get_db_block]
 
 filler_placement $filler_masters
