@@ -6,6 +6,10 @@
 set -u
 commit=$1
 folder=$2
+if ! git cat-file -e "$commit^{commit}" 2> /dev/null && [ "$(git rev-parse --is-shallow-repository)" = true ]; then
+  echo "base: commit $commit is not in this shallow clone; fetching the history"
+  git fetch --quiet --unshallow || true
+fi
 if ! git cat-file -e "$commit^{commit}" 2> /dev/null; then
   echo "FAIL base: commit $commit is not in this clone; the base layout is rebuilt from history, so a shallow clone needs 'git fetch --unshallow'"
   exit 2
