@@ -55,7 +55,10 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lock",
-      "+test=scanlock"
+      "+test=scanlock",
+      "+test=relock_message",
+      "+test=relock_map",
+      "+test=relock_deskew"
     ]
   },
   "spec": "doc/plan.rst",

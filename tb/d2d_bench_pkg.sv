@@ -57,6 +57,29 @@ package d2d_bench_pkg;
   logic drop_retrain_a = 1'b0;
   logic drop_retrain_b = 1'b0;
 
+  // Sideband words sent at a set time whether lock is high or low, as the PHY may do while it
+  // trains; each goes out at the first clk edge at or after its time, ahead of the stream's
+  localparam int MAX_TRAINING_SIDEBAND = 4;
+  logic [63:0] training_sideband_a [MAX_TRAINING_SIDEBAND];
+  logic [63:0] training_sideband_b [MAX_TRAINING_SIDEBAND];
+  realtime training_sideband_time_a [MAX_TRAINING_SIDEBAND];
+  realtime training_sideband_time_b [MAX_TRAINING_SIDEBAND];
+  int training_sideband_count_a = 0;
+  int training_sideband_count_b = 0;
+
+  // Configuration that the PHY trains to: when set, the static outputs change to it at the first
+  // clk edge `training_cfg_x_delay` after lock falls, and the package's cfg_x_* follow
+  logic training_cfg_a_valid = 1'b0;
+  logic training_cfg_b_valid = 1'b0;
+  logic [179:0] training_cfg_a_skew = '0;
+  logic [1:0] training_cfg_a_width = '0;
+  logic [11:0] training_cfg_a_repair = '0;
+  logic [179:0] training_cfg_b_skew = '0;
+  logic [1:0] training_cfg_b_width = '0;
+  logic [11:0] training_cfg_b_repair = '0;
+  realtime training_cfg_a_delay = 0.0;
+  realtime training_cfg_b_delay = 0.0;
+
   // Published by the PHY model: index of the current word cycle (-1 before the first lock),
   // the word cycle at which the stream last started, and the number of restarts
   int word_cycle_a = -1;

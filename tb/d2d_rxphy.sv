@@ -179,32 +179,96 @@ module d2d_rxphy (
     end
   end
 
+  // Training: sideband words at set times, and the trained configuration a set time after lock
+  // falls. The static outputs may change only while lock is low (the specification's "Pins").
+  int training_sent_a = 0;
+  int training_sent_b = 0;
+  logic training_word_a;
+  logic training_word_b;
+  realtime lock_fall_a = 0.0;
+  realtime lock_fall_b = 0.0;
+
+  function automatic logic [207:0] cfg_outputs_a();
+    return {cfg_a_skew, cfg_a_width, cfg_a_repair, 14'd0};
+  endfunction
+
+  function automatic logic [207:0] cfg_outputs_b();
+    return {cfg_b_skew, cfg_b_width, cfg_b_repair, 14'd0};
+  endfunction
+
+  task automatic check_static(string name, logic locked, logic [207:0] old_value, logic [207:0] new_value);
+    if (locked && old_value !== new_value) begin
+      model_errors = model_errors + 1;
+      if (model_errors <= 4) begin
+        $display("BENCH ERROR [%0t] PHY model: static configuration of %s changed while lock was high", $realtime, name);
+      end
+    end
+  endtask
+
   // Sideband, lock and static configuration change shortly after the core clock edge.
   // A sideband event goes out at the first clk edge after its word cycle started.
   always @(posedge clk) begin
+    logic [207:0] before_a;
+    logic [207:0] before_b;
+    logic locked_a;
+    logic locked_b;
     edge_due_a = due_a;
     edge_due_b = due_b;
     #(CLK_DELAY);
+    training_word_a = training_sent_a < training_sideband_count_a &&
+                      training_sideband_time_a[training_sent_a] <= $realtime - CLK_DELAY;
+    training_word_b = training_sent_b < training_sideband_count_b &&
+                      training_sideband_time_b[training_sent_b] <= $realtime - CLK_DELAY;
+    if (lock_a && !lock_a_level) begin
+      lock_fall_a = $realtime;
+    end
+    if (lock_b && !lock_b_level) begin
+      lock_fall_b = $realtime;
+    end
+    if (training_cfg_a_valid && !lock_a_level && $realtime >= lock_fall_a + training_cfg_a_delay) begin
+      training_cfg_a_valid = 1'b0;
+      d2d_bench_pkg::cfg_a_skew = training_cfg_a_skew;
+      d2d_bench_pkg::cfg_a_width = training_cfg_a_width;
+      d2d_bench_pkg::cfg_a_repair = training_cfg_a_repair;
+    end
+    if (training_cfg_b_valid && !lock_b_level && $realtime >= lock_fall_b + training_cfg_b_delay) begin
+      training_cfg_b_valid = 1'b0;
+      d2d_bench_pkg::cfg_b_skew = training_cfg_b_skew;
+      d2d_bench_pkg::cfg_b_width = training_cfg_b_width;
+      d2d_bench_pkg::cfg_b_repair = training_cfg_b_repair;
+    end
     while (drop_retrain_a && sent_a < edge_due_a && sideband_a[sent_a][63:56] == 8'hA3) begin
       sent_a = sent_a + 1;
     end
     while (drop_retrain_b && sent_b < edge_due_b && sideband_b[sent_b][63:56] == 8'hA3) begin
       sent_b = sent_b + 1;
     end
-    if (sent_a < edge_due_a) begin
+    if (training_word_a) begin
+      sb_a_valid = 1'b1;
+      sb_a_data = training_sideband_a[training_sent_a];
+      training_sent_a = training_sent_a + 1;
+    end else if (sent_a < edge_due_a) begin
       sb_a_valid = 1'b1;
       sb_a_data = sideband_a[sent_a][63:0];
       sent_a = sent_a + 1;
     end else begin
       sb_a_valid = 1'b0;
     end
-    if (sent_b < edge_due_b) begin
+    if (training_word_b) begin
+      sb_b_valid = 1'b1;
+      sb_b_data = training_sideband_b[training_sent_b];
+      training_sent_b = training_sent_b + 1;
+    end else if (sent_b < edge_due_b) begin
       sb_b_valid = 1'b1;
       sb_b_data = sideband_b[sent_b][63:0];
       sent_b = sent_b + 1;
     end else begin
       sb_b_valid = 1'b0;
     end
+    before_a = cfg_outputs_a();
+    before_b = cfg_outputs_b();
+    locked_a = lock_a;
+    locked_b = lock_b;
     lock_a = lock_a_level;
     lock_b = lock_b_level;
     cfg_a_skew = d2d_bench_pkg::cfg_a_skew;
@@ -213,6 +277,8 @@ module d2d_rxphy (
     cfg_b_skew = d2d_bench_pkg::cfg_b_skew;
     cfg_b_width = d2d_bench_pkg::cfg_b_width;
     cfg_b_repair = d2d_bench_pkg::cfg_b_repair;
+    check_static("A", locked_a && lock_a, before_a, cfg_outputs_a());
+    check_static("B", locked_b && lock_b, before_b, cfg_outputs_b());
   end
 
 endmodule

@@ -59,6 +59,7 @@ module d2dcap_tb;
   localparam int EVENT_FABRIC_RESET_WRITE = 3;
   localparam int EVENT_FABRIC_RESET_ILLEGAL = 5;
   localparam int EVENT_LOCK = 4;
+  localparam int EVENT_RELOCK = 6;
 
   // Ports of the design
   logic clk = 1'b0;
@@ -243,6 +244,7 @@ module d2dcap_tb;
   int event_stop_clock [MAX_EVENTS];
   int event_state [MAX_EVENTS];
   int event_count = 0;
+  int relock_scenario [MAX_EVENTS];
 
   // Ready pattern state
   int unsigned ready_state [2];
@@ -1602,6 +1604,7 @@ module d2dcap_tb;
           EVENT_FABRIC_RESET_READ: fabric_reset_event(1'b0);
           EVENT_FABRIC_RESET_WRITE: fabric_reset_event(1'b1);
           EVENT_FABRIC_RESET_ILLEGAL: fabric_reset_illegal_event();
+          EVENT_RELOCK: relock_event(event_dir[e], event_length_ns[e], relock_scenario[e]);
           default: lock_event(event_dir[e], event_length_ns[e], event_stop_clock[e]);
         endcase
         event_state[e] = 2;
@@ -1656,6 +1659,7 @@ module d2dcap_tb;
         add_event(EVENT_LOCK, 1, -1, 300, CLOCK_BACK_AFTER_LOCK, 300, 51);
       end
       default: begin
+        plan_relock_events();
       end
     endcase
     if (event_count > 0 && event_index[0] < 0) begin
@@ -2040,6 +2044,272 @@ module d2dcap_tb;
     end
   endtask
 
+  // Lock loss with training. The PHY may send sideband messages and change its static
+  // configuration while lock is low; these runs make it do so and check the direction after relock.
+
+  localparam int RELOCK_RETRAIN_LOW = 0;
+  localparam int RELOCK_MAP_LOW = 1;
+  localparam int RELOCK_NEW_MAP = 2;
+  localparam int RELOCK_CASE_MAP = 3;
+  localparam int RELOCK_IN_FLIT = 4;
+
+  function automatic string relock_text(int scenario);
+    case (scenario)
+      RELOCK_RETRAIN_LOW: return "retrain exit while lock is low";
+      RELOCK_MAP_LOW: return "new repair and a map update back to the case's map while lock is low";
+      RELOCK_NEW_MAP: return "new width, repair and skew";
+      RELOCK_CASE_MAP: return "back to the case's configuration";
+      default: return "lock lost in mid-flit, idle words after relock";
+    endcase
+  endfunction
+
+  function automatic logic [179:0] case_skew(int dir);
+    return cfg_lines[3 * dir];
+  endfunction
+
+  function automatic logic [13:0] case_map(int dir);
+    return {cfg_lines[3 * dir + 1][1:0], cfg_lines[3 * dir + 2][11:0]};
+  endfunction
+
+  // The configuration that a retrain leaves at the PHY's outputs
+  logic [179:0] relock_skew [2];
+  logic [13:0] relock_map [2];
+
+  task automatic train_to(int dir, logic [179:0] skew, logic [13:0] map, realtime delay);
+    relock_skew[dir] = skew;
+    relock_map[dir] = map;
+    if (dir == 0) begin
+      training_cfg_a_skew = skew;
+      training_cfg_a_width = map[13:12];
+      training_cfg_a_repair = map[11:0];
+      training_cfg_a_delay = delay;
+      training_cfg_a_valid = 1'b1;
+    end else begin
+      training_cfg_b_skew = skew;
+      training_cfg_b_width = map[13:12];
+      training_cfg_b_repair = map[11:0];
+      training_cfg_b_delay = delay;
+      training_cfg_b_valid = 1'b1;
+    end
+  endtask
+
+  task automatic training_message(int dir, logic [63:0] message, realtime at);
+    if (dir == 0) begin
+      training_sideband_a[training_sideband_count_a] = message;
+      training_sideband_time_a[training_sideband_count_a] = at;
+      training_sideband_count_a = training_sideband_count_a + 1;
+    end else begin
+      training_sideband_b[training_sideband_count_b] = message;
+      training_sideband_time_b[training_sideband_count_b] = at;
+      training_sideband_count_b = training_sideband_count_b + 1;
+    end
+  endtask
+
+  task automatic set_drop_retrain(int dir, logic value);
+    if (dir == 0) begin
+      drop_retrain_a = value;
+    end else begin
+      drop_retrain_b = value;
+    end
+  endtask
+
+  task automatic set_hold(int dir, logic value);
+    if (dir == 0) begin
+      hold_a = value;
+    end else begin
+      hold_b = value;
+    end
+  endtask
+
+  task automatic set_lock(int dir, logic value);
+    if (dir == 0) begin
+      lock_a_level = value;
+    end else begin
+      lock_b_level = value;
+    end
+  endtask
+
+  // Valid lane code of stream word `index` after deskew with the case's select
+  function automatic logic [7:0] deskewed_code(int dir, int index);
+    logic [23:0] window;
+    logic [287:0] word;
+    int select;
+    select = int'(case_skew(dir)[34*5 +: 5]);
+    if (select > 16) begin
+      select = 16;
+    end
+    window = '0;
+    for (int i = index - 2; i <= index; i++) begin
+      word = i >= 0 ? lane_word(dir, i) : '0;
+      window = {word[34*8 +: 8], window[23:8]};
+    end
+    return window[select +: 8];
+  endfunction
+
+  task automatic check_map(int dir, logic [13:0] expected, string context_text);
+    logic [31:0] map;
+    ahb_read_value(dir == 0 ? REG_MAP_A : REG_MAP_B, map, context_text);
+    if (map[13:0] != expected) begin
+      fail($sformatf("%s: MAP_%s reads width %b repair %h, expected width %b repair %h", context_text,
+                     direction_name(dir), map[13:12], map[11:0], expected[13:12], expected[11:0]));
+    end else begin
+      $display("NOTE %s: MAP_%s reads width %b repair %h", context_text, direction_name(dir), map[13:12], map[11:0]);
+    end
+  endtask
+
+  // The stream played again after relock carries no retrain exit of its own, since one came
+  // while lock was low: synchronized flits are right from the restart on
+  task automatic restart_without_retrain(int dir);
+    int retrain_index;
+    retrain_index = retrain_exit_after(dir, -1);
+    set_drop_retrain(dir, 1'b1);
+    restart_stream(dir);
+    window_retrain_index[dir] = 0;
+    fork
+      begin
+        while (restart_count_of(dir) < window_restart[dir] || stream_index(dir) <= retrain_index + 1) begin
+          @(negedge clk);
+        end
+        set_drop_retrain(dir, 1'b0);
+      end
+    join_none
+  endtask
+
+  task automatic relock_event(int dir, int length_ns, int scenario);
+    longint start_ts;
+    realtime start_time;
+    int relock_cycle;
+    logic [31:0] framing_before;
+    logic [31:0] framing_after;
+    logic [11:0] framing_address;
+    $display("NOTE lock %s low for %0d ns at word cycle %0d: %s", direction_name(dir), length_ns,
+             current_word_cycle(dir), relock_text(scenario));
+    disrupted = 1'b1;
+    framing_address = (dir == 0 ? REG_COUNTERS_A : REG_COUNTERS_B) + 12'd36;
+
+    // In mid-flit: a few words into a flit of the stream, with the framing errors counted so far
+    if (scenario == RELOCK_IN_FLIT) begin
+      ahb_read_value(framing_address, framing_before, "relock: framing errors before the loss");
+      while (!(deskewed_code(dir, stream_index(dir) - 2) == 8'h0F && deskewed_code(dir, stream_index(dir) + 3) == 8'hFF)) begin
+        @(negedge clk);
+      end
+    end
+
+    @(negedge clk);
+    start_ts = cycle_ts;
+    start_time = $realtime;
+    set_lock(dir, 1'b0);
+    open_window(dir, start_ts + 40);
+    case (scenario)
+      RELOCK_RETRAIN_LOW: begin
+        training_message(dir, {8'hA3, 56'd0}, start_time + length_ns * 500.0);
+      end
+      RELOCK_MAP_LOW: begin
+        train_to(dir, case_skew(dir), {case_map(dir)[13:12], 12'h025}, 0.0);
+        training_message(dir, {8'hA1, 42'd0, case_map(dir)}, start_time + length_ns * 500.0);
+      end
+      RELOCK_NEW_MAP: begin
+        train_to(dir, {case_skew(dir)[174:0], case_skew(dir)[179:175]}, dir == 0 ? 14'h1023 : 14'h2000, 200000.0);
+      end
+      RELOCK_CASE_MAP: begin
+        train_to(dir, case_skew(dir), case_map(dir), 200000.0);
+      end
+      default: begin
+      end
+    endcase
+    #(start_time + length_ns * 1000.0 - $realtime);
+
+    // Relock
+    @(negedge clk);
+    case (scenario)
+      RELOCK_RETRAIN_LOW: restart_without_retrain(dir);
+      RELOCK_CASE_MAP: begin
+        set_drop_retrain(dir, 1'b0);
+        restart_stream(dir);
+      end
+      RELOCK_IN_FLIT: set_hold(dir, 1'b1);
+      default: begin
+        set_drop_retrain(dir, 1'b1);
+        if (dir == 0) begin
+          restart_a = 1'b1;
+        end else begin
+          restart_b = 1'b1;
+        end
+      end
+    endcase
+    set_lock(dir, 1'b1);
+    relock_cycle = current_word_cycle(dir);
+    repeat (100) @(negedge clk);
+
+    case (scenario)
+      RELOCK_MAP_LOW: begin
+        // The update marks the first word after relock and is in force from the first flit after it
+        while (current_word_cycle(dir) < relock_cycle + 40) begin
+          @(negedge clk);
+        end
+        check_map(dir, case_map(dir), "relock: map update while lock was low");
+        while (current_word_cycle(dir) < relock_cycle + 200) begin
+          @(negedge clk);
+        end
+        set_drop_retrain(dir, 1'b0);
+        restart_stream(dir);
+      end
+      RELOCK_NEW_MAP: begin
+        check_map(dir, relock_map[dir], "relock: new configuration");
+      end
+      RELOCK_CASE_MAP: begin
+        check_map(dir, case_map(dir), "relock: configuration of the case again");
+      end
+      RELOCK_IN_FLIT: begin
+        // Idle words only until the counter is read; no flit may start in them
+        while (current_word_cycle(dir) < relock_cycle + 400) begin
+          @(negedge clk);
+        end
+        ahb_read_value(framing_address, framing_after, "relock: framing errors after the loss");
+        if (framing_after != framing_before) begin
+          fail($sformatf("relock %s: %0d framing errors counted across a lock loss in mid-flit followed by idle words",
+                         direction_name(dir), framing_after - framing_before));
+        end else begin
+          $display("NOTE relock %s: no framing error across the lock loss in mid-flit", direction_name(dir));
+        end
+        set_hold(dir, 1'b0);
+        restart_stream(dir);
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Plans the disruptions of a relock run
+  task automatic plan_relock_events();
+    case (test_name)
+      "relock_message": begin
+        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 3 / 10, 45);
+        relock_scenario[event_count - 1] = RELOCK_RETRAIN_LOW;
+        add_event(EVENT_RELOCK, 1, -1, 1000, CLOCK_RUNNING, 100, 20);
+        relock_scenario[event_count - 1] = RELOCK_MAP_LOW;
+      end
+      "relock_map": begin
+        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 2 / 10, 45);
+        relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
+        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, 300, 17);
+        relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
+        add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 100, 30);
+        relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
+        add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 300, 51);
+        relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
+      end
+      "relock_deskew": begin
+        add_event(EVENT_RELOCK, 0, -1, 500, CLOCK_RUNNING, words_a * 3 / 10, 40);
+        relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
+        add_event(EVENT_RELOCK, 1, -1, 500, CLOCK_RUNNING, 100, 20);
+        relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
   // Test sequences
 
   task automatic reset_start();
@@ -2101,6 +2371,9 @@ module d2dcap_tb;
     if (!file_exists({folder, "/cfg.hex"}) &&
         (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_lock")) begin
       note($sformatf("%s has no case folder of its own, the workload case is played", test_name));
+      folder = "tests/cases/workload";
+    end
+    if (!file_exists({folder, "/cfg.hex"}) && test_name.substr(0, 6) == "relock") begin
       folder = "tests/cases/workload";
     end
     load_case(folder);
@@ -2352,6 +2625,7 @@ module d2dcap_tb;
       "workload", "peak", "repair", "replay", "deskew", "ahbcsr", "wrap", "backpressure",
       "reset_core", "reset_fabric", "reset_lock": run_case_test();
       "scanlock": run_scanlock_test();
+      "relock_message", "relock_map", "relock_deskew": run_case_test();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -53,6 +53,16 @@ for seed in $seeds; do
   run tb_flit_asm pass $flit +seed=$seed
   run tb_replay pass $replay +seed=$seed
 done
+# Replay history across a lock loss, through the whole receive direction with the workload case
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v $cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+rx="$rtl/d2d_pkg.sv $rtl/d2d_sync.sv $rtl/d2d_rst_sync.sv $cells $rtl/d2d_fifo_ram.sv $root/tb/models/fakeregfile_64x64.v \
+  $rtl/d2d_lane_fifo.sv $rtl/d2d_deskew.sv $rtl/d2d_sb_decode.sv $rtl/d2d_lane_map.sv $rtl/d2d_descramble.sv \
+  $rtl/d2d_crc16.sv $rtl/d2d_crc32.sv $rtl/d2d_flit_asm.sv $rtl/d2d_hist_ram.sv $root/tb/models/fakeram7_256x32.v \
+  $rtl/d2d_replay_match.sv $rtl/d2d_rx.sv $here/tb_rx_relock.sv"
+cd "$root" || exit 1
+run tb_rx_relock pass $rx
+
 run tb_crc fail $crc +seed=1 +bad_output
 run tb_flit_asm fail $flit +seed=1 +bad_output
 run tb_replay fail $replay +seed=1 +bad_output

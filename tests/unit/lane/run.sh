@@ -78,6 +78,8 @@ run sb_decode_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_sb_decode.sv" "$root/tests/uni
 run descramble_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_descramble.sv" "$root/tests/unit/lane/descramble_tb.sv"
 run marker_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
   "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/marker_tb.sv"
+run relock_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
+  "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/relock_tb.sv"
 
 if [ $failures -ne 0 ]; then
   echo "lane unit tests: $failures failed"
