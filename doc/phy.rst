@@ -60,6 +60,10 @@ they apply to, and at least 1 word cycle after the first word of the flit before
 message per direction is in flight, one per 16 word cycles. The block's switch boundary
 (``plan.rst``, "Sideband messages and the switch boundary") depends on these three rules.
 
+While ``lock_x`` is low the PHY trains, and it may send a sideband message then (a retrain exit
+or a map update). A message sent while lock is low counts as in flight until the first word after
+lock rises, so at most one is sent per lock loss.
+
 Pin placement
 =============
 

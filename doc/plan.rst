@@ -218,6 +218,15 @@ and at least 1 word cycle after the first word of the flit before. With
 that, the switch flit does not depend on the clock phase. At most one
 message per direction may be in flight at once (one per 16 word cycles).
 
+The PHY may also deliver a message while lock is low, with its word clock
+running or stopped. The word side then holds the marker through the word
+reset and writes it with the first word after the reset ends, so the
+message takes effect at the first flit whose first word comes after that
+word. Such a message is in flight until that word, so the PHY sends at most
+one per lock loss. A marker that reaches the core before any message has
+been decoded since the core reset is ignored, because the decoder's toggle
+returns to 0 at that reset and the word side cannot tell that from a message.
+
 Scrambling
 ----------
 

@@ -59,6 +59,18 @@ module d2d_lane_fifo (
 
   assign marker = toggle_sync ^ toggle_seen;
 
+  // A marker seen while the word domain is in reset is kept for the first word written after it,
+  // since a message may come while lock is low. It is not reset, so that the word reset keeps it.
+  logic marker_pending;
+
+  always_ff @(posedge wclk) begin
+    if (word_rst_n) begin
+      marker_pending <= 1'b0;
+    end else if (marker) begin
+      marker_pending <= 1'b1;
+    end
+  end
+
   // Write pointer, cleared on every word-clock edge in reset
   logic [6:0] write_count;
   logic [6:0] write_count_next;
@@ -86,7 +98,7 @@ module d2d_lane_fifo (
   logic [319:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_data = {31'd0, marker, lane_q};
+  assign write_data = {31'd0, marker | marker_pending, lane_q};
 
   d2d_fifo_ram u_ram (
     .wclk (wclk),
@@ -188,6 +200,18 @@ module d2d_lane_fifo (
     end
   end
 
+  // Markers count once a message has been decoded since the core reset. The decoder's toggle
+  // returns to 0 at that reset, which the word side can take for a message and keep pending.
+  logic message_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_seen <= 1'b0;
+    end else if (marker_toggle) begin
+      message_seen <= 1'b1;
+    end
+  end
+
   // Read data register
   logic read_pending;
 
@@ -200,7 +224,7 @@ module d2d_lane_fifo (
     end else begin
       read_pending <= read_enable;
       word_valid <= read_pending;
-      word_marker <= read_pending && read_data[288];
+      word_marker <= read_pending && read_data[288] && message_seen;
       word_restart <= restart_request;
     end
   end
