@@ -227,7 +227,7 @@ Resets
      - the core keeps running; a request in flight is withdrawn and the core completes or drops it without a response
    * - ``lock_a`` low
      - word domain A reset; the FIFO write pointer clears; the PHY may stop ``wclk_a``
-     - the core holds the A FIFO empty, drops the A flit in progress and counts it, clears A's synchronized state and history valid bits, and reloads A's lane map from the PHY
+     - the core holds the A FIFO empty, drops the A flit in progress and counts it, clears A's synchronized state and history valid bits, and loads A's lane map from the PHY's configuration as it stands when lock rises
    * - ``lock_b`` low
      - the same for B
      -

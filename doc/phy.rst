@@ -62,7 +62,9 @@ message per direction is in flight, one per 16 word cycles. The block's switch b
 
 While ``lock_x`` is low the PHY trains, and it may send a sideband message then (a retrain exit
 or a map update). A message sent while lock is low counts as in flight until the first word after
-lock rises, so at most one is sent per lock loss.
+lock rises, so at most one is sent per lock loss. The PHY may also change its static
+configuration while lock is low. The static configuration outputs change only then and are
+stable when lock rises.
 
 Pin placement
 =============

@@ -319,7 +319,10 @@ exit sets it at its switch flit, together with the LFSR reset. While it is
 clear, flits are marked unsynchronized in their metadata and tag, are not
 counted as CRC errors, and give no matcher hits, no NAK events and no
 trigger events. After any reset the active lane map is loaded from the PHY's
-``cfg_x_width`` and ``cfg_x_repair``.
+``cfg_x_width`` and ``cfg_x_repair``. After a word-domain reset the load is
+repeated in every cycle in which the core sees that reset, so the map in
+force after relock is the PHY's configuration at the rise of lock, which
+the PHY may change while lock is low (``phy.rst``, "Pins").
 
 Matchers, filter and trigger
 ----------------------------

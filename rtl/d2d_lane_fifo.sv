@@ -168,7 +168,7 @@ module d2d_lane_fifo (
       pointer_zero_seen <= pointer_zero;
       restart_request <= 1'b0;
     end else begin
-      restart_request <= !word_running && !hold;
+      restart_request <= !word_running;
       if (!word_running) begin
         hold <= 1'b1;
         pointer_zero_seen <= (hold && pointer_zero_seen) || pointer_zero;

@@ -94,13 +94,19 @@ module lane_fifo_tb;
     random_sync = $test$plusargs("random_sync");
   end
 
+  // The restart lasts while the core sees the word reset; each one counts once
+  logic restart_level = 1'b0;
+
   always @(posedge clk) begin
     #1;
     if (rst_n && word_restart) begin
-      restarts_seen++;
+      if (!restart_level) begin
+        restarts_seen++;
+      end
       expect_gap = 1'b1;
       reset_window = 1'b0;
     end
+    restart_level = rst_n && word_restart;
     if (rst_n && !word_valid && word_marker) begin
       errors++;
       $error("marker without a word");
@@ -188,9 +194,11 @@ module lane_fifo_tb;
       lock_loss(positions[p] + 11, 1'b1, $sformatf("peak rate, clock stopped, %0d words", positions[p] + 11));
     end
 
-    // Core reset in mid-traffic, and the first access after it; the core's own reset gives no restart
-    restarts_before_core_resets = restarts_seen;
+    // Core reset in mid-traffic, and the first access after it. The core's own reset gives no
+    // restart, unless the word domain is still in reset when the core leaves its own (the word
+    // clock back only after the release): the core then restarts once, until the word side runs.
     for (int r = 0; r < 8; r++) begin
+      restarts_before_core_resets = restarts_seen;
       wclk_half = (r % 2 == 0) ? 500.0 : 370.35;
       repeat (17 + 23 * r) @(posedge clk);
       #(37.0 * r);
@@ -209,11 +217,10 @@ module lane_fifo_tb;
       end
       wclk_run = 1'b1;
       expect_flow($sformatf("core reset %0d", r));
-    end
-
-    if (restarts_seen != restarts_before_core_resets) begin
-      errors++;
-      $error("%0d restarts after core resets", restarts_seen - restarts_before_core_resets);
+      if (restarts_seen - restarts_before_core_resets > ((r >= 5) ? 1 : 0)) begin
+        errors++;
+        $error("core reset %0d: %0d restarts", r, restarts_seen - restarts_before_core_resets);
+      end
     end
 
     // Test mode ignores lock
