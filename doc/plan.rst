@@ -137,7 +137,10 @@ lane's select ``s`` (0 to 16, values above 16 read as 16), the output word is
 ``out[k] = W[k + s]``. A larger select means less delay, so ``s`` is the
 lane's lateness in UI against the earliest lane: a lane with ``s`` = 16 passes
 the newest word unchanged, and one with ``s`` = 0 is delayed by 16 UI. The
-window advances only on FIFO words.
+window advances only on FIFO words. A core reset and a word-domain reset of
+the direction set the valid lane's part of the window to idle, so the two
+words after a lock loss are deskewed as if idle words came before them and
+never mix the valid lane with words from before the loss.
 
 The selects come from the PHY's static configuration ``cfg_x_skew`` (5 bits
 per lane, lane ``l`` at bits ``5l+4:5l``), registered beside the PHY pins,

@@ -70,10 +70,11 @@ module d2d_deskew (
   logic [287:0] middle_q;
   logic [287:0] oldest_q;
 
-  // The reset clears the valid lane's bytes, so that the two words deskewed before the window has
-  // filled read idle; from a random power-up state they counted as framing errors.
+  // A reset or a restart clears the valid lane's bytes, so that the two words deskewed before the
+  // window has filled again read idle. From a random power-up state, or from the words before a
+  // lock loss, they counted as framing errors or started a flit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || in_restart) begin
       newest_q[8*VALID_LANE +: 8] <= '0;
       middle_q[8*VALID_LANE +: 8] <= '0;
       oldest_q[8*VALID_LANE +: 8] <= '0;
