@@ -84,6 +84,22 @@ module d2d_replay_match (
     end
   end
 
+  // History clear
+  // The clear lasts 7 cycles past the word reset, since a flit whose last word was read just
+  // before the core saw the reset reaches its status up to 9 cycles after that read.
+  logic [2:0] clear_tail;
+  logic       history_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      clear_tail <= 3'd7;
+    end else if (clear_tail != 3'd0) begin
+      clear_tail <= clear_tail - 3'd1;
+    end
+  end
+
+  assign history_clear = clear || (clear_tail != 3'd0);
+
   // Window and history state
   logic         armed;
   logic         recorded;
@@ -255,7 +271,7 @@ module d2d_replay_match (
   // A NAK in the cycle of a flit status applies after that flit, so it arms the
   // window even when the flit itself disarms it.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || history_clear) begin
       armed <= 1'b0;
     end else if (nak_in_valid) begin
       armed <= 1'b1;
@@ -271,7 +287,7 @@ module d2d_replay_match (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || history_clear) begin
       recorded <= 1'b0;
     end else if (is_original) begin
       recorded <= 1'b1;
@@ -293,7 +309,7 @@ module d2d_replay_match (
   logic       valid_value;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || history_clear) begin
       valid_write <= 1'b0;
     end else begin
       valid_write <= is_original | is_lost_original;
@@ -314,7 +330,7 @@ module d2d_replay_match (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || history_clear) begin
       entry_valid <= '0;
     end else if (valid_write) begin
       entry_valid[valid_addr] <= valid_value;

@@ -108,6 +108,7 @@ module tb_replay;
   int counts [4];
   int nak_with_decision = 0;
   int clear_near_decision = 0;
+  int clear_tail = 0;
   int naks_out = 0;
 
   // Beat tracking as in the flit assembler test
@@ -131,6 +132,7 @@ module tb_replay;
       decisions.delete();
       outcomes.delete();
       model_reset();
+      clear_tail = 7;
     end else begin
       // Outputs against the model
       if (outcomes.size() != 0 && outcomes[0].due == cycle) begin
@@ -219,9 +221,15 @@ module tb_replay;
         model_armed = 1;
         model_lo = nak_in_seq + 8'd1;
       end
+      // The history clear lasts 7 cycles past the clear input, for the flits still in the
+      // pipeline ahead of the replay stage when the core saw the word reset
       if (clear === 1'b1) begin
         model_reset();
         clear_near_decision += int'(cycle - last_decision <= 1);
+        clear_tail = 7;
+      end else if (clear_tail != 0) begin
+        model_reset();
+        clear_tail--;
       end
 
       // Follow the beat stream
