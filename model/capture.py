@@ -46,6 +46,14 @@ class ReplayHistory:
         self.armed = False
         self.low = 0
 
+    def clear(self):
+        """A reset of either side of the direction. Flits that ended before it, even those
+        whose status comes after it in the block's pipeline, are not in the history."""
+        self.valid = [False] * 256
+        self.newest = None
+        self.expected = None
+        self.armed = False
+
     def arm(self, nak_seq):
         self.armed = True
         self.low = (nak_seq + 1) & 0xFF
@@ -176,6 +184,13 @@ class Capture:
         state.override = flit["override"]
         state.width, state.repair = flit["width"], flit["repair"]
         flit["controls"] = [matcher.control for matcher in self.matchers]
+
+    def word_reset(self, direction, width, repair):
+        """Lock loss of a direction, taken after every flit that ended before it."""
+        state = self.dirs[direction]
+        state.history.clear()
+        state.sync = False
+        state.width, state.repair = width, repair
 
     def flit_ends(self, ended):
         """Flits of both directions whose results fall in one cycle, A first."""

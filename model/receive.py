@@ -39,14 +39,24 @@ class Receiver:
         self.current = None
         self.override_switches = []
         self.count_events = []
+        self.lost_flits = 0
+        self.relocks = 0
 
-    def run(self, words, sideband, commits=(), tail=64):
-        """commits: (word cycle, enable, 180-bit select field) of override commits."""
+    def run(self, words, sideband, commits=(), tail=64, relocks=()):
+        """commits: (word cycle, enable, 180-bit select field) of override commits.
+
+        relocks: (word cycle, 180-bit select field, width, repair) of lock losses. The word at
+        that cycle is the first one written after lock rises again, and the configuration is
+        the PHY's at that rise. A message sent while lock was low has the cycle of that word.
+        """
         messages = list(sideband)
         commits = sorted(commits)
+        relocks = sorted(relocks)
         pending_commit = None
         total = len(words) + tail
         for cycle in range(total):
+            while relocks and relocks[0][0] <= cycle:
+                self.relock(*relocks.pop(0)[1:])
             while messages and messages[0][0] <= cycle - DESKEW_DELAY:
                 self._decode(*messages.pop(0))
             while commits and commits[0][0] <= cycle:
@@ -75,6 +85,23 @@ class Receiver:
         if pending_commit is not None or messages:
             raise StimulusError("override commit or message after the end of the run")
         return self.flits
+
+    def relock(self, skew_field, width, repair):
+        """A word-domain reset: the flit in progress is lost, the direction is unsynchronized,
+        an unapplied message is dropped, the map is the PHY's configuration at the rise of
+        lock, and the valid lane of the deskew window reads idle."""
+        if self.current is not None:
+            self.current = None
+            self.lost_flits += 1
+        self.sync = False
+        self.pending = None
+        self.width = width
+        self.repair = repair
+        self.cfg_selects = lanes.selects_from_field(skew_field)
+        if not self.override:
+            self.deskew.selects = list(self.cfg_selects)
+        self.deskew.window[lanes.VALID_LANE] = 0
+        self.relocks += 1
 
     def _decode(self, index, word):
         code = (word >> 56) & 0xFF
