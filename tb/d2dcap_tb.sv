@@ -2071,6 +2071,9 @@ module d2dcap_tb;
     return {cfg_lines[3 * dir + 1][1:0], cfg_lines[3 * dir + 2][11:0]};
   endfunction
 
+  // A direction given its retrain exit while lock was low must be synchronized again
+  bit relock_resync_due [2] = '{1'b0, 1'b0};
+
   // The configuration that a retrain leaves at the PHY's outputs
   logic [179:0] relock_skew [2];
   logic [13:0] relock_map [2];
@@ -2182,8 +2185,15 @@ module d2dcap_tb;
     logic [31:0] framing_before;
     logic [31:0] framing_after;
     logic [11:0] framing_address;
-    $display("NOTE lock %s low for %0d ns at word cycle %0d: %s", direction_name(dir), length_ns,
-             current_word_cycle(dir), relock_text(scenario));
+    // A stream that has ended is played again first, so that the loss comes in mid-traffic
+    if (stream_index(dir) >= (dir == 0 ? words_a : words_b)) begin
+      restart_stream(dir);
+      while (restart_count_of(dir) < window_restart[dir] || stream_index(dir) < 300) begin
+        @(negedge clk);
+      end
+    end
+    $display("NOTE lock %s low for %0d ns at word cycle %0d (stream word %0d): %s", direction_name(dir), length_ns,
+             current_word_cycle(dir), stream_index(dir), relock_text(scenario));
     disrupted = 1'b1;
     framing_address = (dir == 0 ? REG_COUNTERS_A : REG_COUNTERS_B) + 12'd36;
 
@@ -2203,6 +2213,7 @@ module d2dcap_tb;
     case (scenario)
       RELOCK_RETRAIN_LOW: begin
         training_message(dir, {8'hA3, 56'd0}, start_time + length_ns * 500.0);
+        relock_resync_due[dir] = 1'b1;
       end
       RELOCK_MAP_LOW: begin
         train_to(dir, case_skew(dir), {case_map(dir)[13:12], 12'h025}, 0.0);
@@ -2278,6 +2289,15 @@ module d2dcap_tb;
       default: begin
       end
     endcase
+  endtask
+
+  task automatic relock_end_checks();
+    for (int dir = 0; dir < 2; dir++) begin
+      if (relock_resync_due[dir] && mode[dir] != MODE_STRICT) begin
+        fail($sformatf("relock %s: no synchronized flit after the retrain exit sent while lock was low",
+                       direction_name(dir)));
+      end
+    end
   endtask
 
   // Plans the disruptions of a relock run
@@ -2373,7 +2393,7 @@ module d2dcap_tb;
       note($sformatf("%s has no case folder of its own, the workload case is played", test_name));
       folder = "tests/cases/workload";
     end
-    if (!file_exists({folder, "/cfg.hex"}) && test_name.substr(0, 6) == "relock") begin
+    if (!file_exists({folder, "/cfg.hex"}) && test_name.substr(0, 5) == "relock") begin
       folder = "tests/cases/workload";
     end
     load_case(folder);
@@ -2407,6 +2427,7 @@ module d2dcap_tb;
       check_drop_counters();
     end
     check_triggers(test_name != "backpressure" && !disrupted);
+    relock_end_checks();
     if (test_name == "ahbcsr") begin
       transfer_rule_checks();
       cross_trigger_checks();
