@@ -55,10 +55,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lock",
-      "+test=scanlock",
-      "+test=relock_message",
-      "+test=relock_map",
-      "+test=relock_deskew"
+      "+test=scanlock"
     ]
   },
   "spec": "doc/plan.rst",

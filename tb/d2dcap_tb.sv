@@ -1659,9 +1659,9 @@ module d2dcap_tb;
         add_event(EVENT_LOCK, 1, -1, 300, CLOCK_BACK_AFTER_LOCK, 300, 51);
       end
       default: begin
-        plan_relock_events();
       end
     endcase
+    plan_relock_events();
     if (event_count > 0 && event_index[0] < 0) begin
       event_index[0] = index_at_fill(event_dir[0], event_delay[0], event_fill[0]);
     end
@@ -2185,9 +2185,12 @@ module d2dcap_tb;
     logic [31:0] framing_before;
     logic [31:0] framing_after;
     logic [11:0] framing_address;
-    // A stream that has ended is played again first, so that the loss comes in mid-traffic
+    // A stream that has ended is played again first, so that the loss comes in mid-traffic. It
+    // starts again through a plain lock loss that trains to the case's configuration, since the
+    // map at its end may be one that a message set.
     if (stream_index(dir) >= (dir == 0 ? words_a : words_b)) begin
-      restart_stream(dir);
+      train_to(dir, case_skew(dir), case_map(dir), 0.0);
+      lock_event(dir, 100, CLOCK_RUNNING);
       while (restart_count_of(dir) < window_restart[dir] || stream_index(dir) < 300) begin
         @(negedge clk);
       end
@@ -2300,34 +2303,34 @@ module d2dcap_tb;
     end
   endtask
 
-  // Plans the disruptions of a relock run
+  // Plans the lock losses with training. The sign-off run reset_lock takes all of them after its
+  // own, since the bench is held to twelve runs; relock_message, relock_map and relock_deskew run
+  // each group alone.
   task automatic plan_relock_events();
-    case (test_name)
-      "relock_message": begin
-        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 3 / 10, 45);
-        relock_scenario[event_count - 1] = RELOCK_RETRAIN_LOW;
-        add_event(EVENT_RELOCK, 1, -1, 1000, CLOCK_RUNNING, 100, 20);
-        relock_scenario[event_count - 1] = RELOCK_MAP_LOW;
-      end
-      "relock_map": begin
-        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 2 / 10, 45);
-        relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
-        add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, 300, 17);
-        relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
-        add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 100, 30);
-        relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
-        add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 300, 51);
-        relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
-      end
-      "relock_deskew": begin
-        add_event(EVENT_RELOCK, 0, -1, 500, CLOCK_RUNNING, words_a * 3 / 10, 40);
-        relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
-        add_event(EVENT_RELOCK, 1, -1, 500, CLOCK_RUNNING, 100, 20);
-        relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
-      end
-      default: begin
-      end
-    endcase
+    bit every;
+    every = test_name == "reset_lock";
+    if (every || test_name == "relock_message") begin
+      add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 3 / 10, 45);
+      relock_scenario[event_count - 1] = RELOCK_RETRAIN_LOW;
+      add_event(EVENT_RELOCK, 1, -1, 1000, CLOCK_RUNNING, 100, 20);
+      relock_scenario[event_count - 1] = RELOCK_MAP_LOW;
+    end
+    if (every || test_name == "relock_map") begin
+      add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, words_a * 2 / 10, 45);
+      relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
+      add_event(EVENT_RELOCK, 0, -1, 1000, CLOCK_RUNNING, 300, 17);
+      relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
+      add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 100, 30);
+      relock_scenario[event_count - 1] = RELOCK_NEW_MAP;
+      add_event(EVENT_RELOCK, 1, -1, 600, CLOCK_RUNNING, 300, 51);
+      relock_scenario[event_count - 1] = RELOCK_CASE_MAP;
+    end
+    if (every || test_name == "relock_deskew") begin
+      add_event(EVENT_RELOCK, 0, -1, 500, CLOCK_RUNNING, words_a * 3 / 10, 40);
+      relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
+      add_event(EVENT_RELOCK, 1, -1, 500, CLOCK_RUNNING, 100, 20);
+      relock_scenario[event_count - 1] = RELOCK_IN_FLIT;
+    end
   endtask
 
   // Test sequences
