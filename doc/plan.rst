@@ -169,7 +169,10 @@ lane's select ``s`` (0 to 16, values above 16 read as 16), the output word is
 ``out[k] = W[k + s]``. A larger select means less delay, so ``s`` is the
 lane's lateness in UI against the earliest lane: a lane with ``s`` = 16 passes
 the newest word unchanged, and one with ``s`` = 0 is delayed by 16 UI. The
-window advances only on FIFO words.
+window advances only on FIFO words. A core reset and a word-domain reset of
+the direction set the valid lane's part of the window to idle, so the two
+words after a lock loss are deskewed as if idle words came before them and
+never mix the valid lane with words from before the loss.
 
 The selects come from the PHY's static configuration ``cfg_x_skew`` (5 bits
 per lane, lane ``l`` at bits ``5l+4:5l``), registered beside the PHY pins,
@@ -250,6 +253,15 @@ and at least 1 word cycle after the first word of the flit before. With
 that, the switch flit does not depend on the clock phase. At most one
 message per direction may be in flight at once (one per 16 word cycles).
 
+The PHY may also deliver a message while lock is low, with its word clock
+running or stopped. The word side then holds the marker through the word
+reset and writes it with the first word after the reset ends, so the
+message takes effect at the first flit whose first word comes after that
+word. Such a message is in flight until that word, so the PHY sends at most
+one per lock loss. A marker that reaches the core before any message has
+been decoded since the core reset is ignored, because the decoder's toggle
+returns to 0 at that reset and the word side cannot tell that from a message.
+
 Scrambling
 ----------
 
@@ -310,7 +322,12 @@ and replay fields, because a replay carries newer ack/nak fields and so
 different CRC bytes.
 
 Each entry has a valid bit in flops. All valid bits are cleared by a reset of
-either side of the direction (core reset or word-domain reset).
+either side of the direction (core reset or word-domain reset). The clear
+lasts until 7 cycles after the core has seen the word reset end, so that a
+flit whose last word left the lane FIFO just before the core saw the reset,
+and whose status reaches the replay stage up to 9 cycles after that word,
+is cleared too. A NAK event from the other direction during the clear is
+dropped.
 
 A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit
@@ -342,7 +359,10 @@ exit sets it at its switch flit, together with the LFSR reset. While it is
 clear, flits are marked unsynchronized in their metadata and tag, are not
 counted as CRC errors, and give no matcher hits, no NAK events and no
 trigger events. After any reset the active lane map is loaded from the PHY's
-``cfg_x_width`` and ``cfg_x_repair``.
+``cfg_x_width`` and ``cfg_x_repair``. After a word-domain reset the load is
+repeated in every cycle in which the core sees that reset, so the map in
+force after relock is the PHY's configuration at the rise of lock, which
+the PHY may change while lock is low (``phy.rst``, "Pins").
 
 Matchers, filter and trigger
 ----------------------------
