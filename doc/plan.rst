@@ -322,12 +322,12 @@ and replay fields, because a replay carries newer ack/nak fields and so
 different CRC bytes.
 
 Each entry has a valid bit in flops. All valid bits are cleared by a reset of
-either side of the direction (core reset or word-domain reset). The clear
-lasts until 7 cycles after the core has seen the word reset end, so that a
-flit whose last word left the lane FIFO just before the core saw the reset,
-and whose status reaches the replay stage up to 9 cycles after that word,
-is cleared too. A NAK event from the other direction during the clear is
-dropped.
+either side of the direction (core reset or word-domain reset). No entry is
+written, and no window or recorded state is kept, until 7 cycles after the
+core has seen the word reset end, so that a flit whose last word left the
+lane FIFO just before the core saw the reset, and whose status reaches the
+replay stage up to 9 cycles after that word, leaves nothing in the history.
+A NAK event from the other direction in that time is dropped.
 
 A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit

@@ -72,16 +72,28 @@ module d2d_deskew (
 
   // A reset or a restart clears the valid lane's bytes, so that the two words deskewed before the
   // window has filled again read idle. From a random power-up state, or from the words before a
-  // lock loss, they counted as framing errors or started a flit.
+  // lock loss, they counted as framing errors or started a flit. The other lanes' bytes only
+  // shift, as before the restart term was added.
   always_ff @(posedge clk) begin
     if (!rst_n || in_restart) begin
       newest_q[8*VALID_LANE +: 8] <= '0;
       middle_q[8*VALID_LANE +: 8] <= '0;
       oldest_q[8*VALID_LANE +: 8] <= '0;
     end else if (in_valid) begin
-      newest_q <= in_word;
-      middle_q <= newest_q;
-      oldest_q <= middle_q;
+      newest_q[8*VALID_LANE +: 8] <= in_word[8*VALID_LANE +: 8];
+      middle_q[8*VALID_LANE +: 8] <= newest_q[8*VALID_LANE +: 8];
+      oldest_q[8*VALID_LANE +: 8] <= middle_q[8*VALID_LANE +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      newest_q[287:8*VALID_LANE+8] <= in_word[287:8*VALID_LANE+8];
+      middle_q[287:8*VALID_LANE+8] <= newest_q[287:8*VALID_LANE+8];
+      oldest_q[287:8*VALID_LANE+8] <= middle_q[287:8*VALID_LANE+8];
+      newest_q[8*VALID_LANE-1:0] <= in_word[8*VALID_LANE-1:0];
+      middle_q[8*VALID_LANE-1:0] <= newest_q[8*VALID_LANE-1:0];
+      oldest_q[8*VALID_LANE-1:0] <= middle_q[8*VALID_LANE-1:0];
     end
   end
 

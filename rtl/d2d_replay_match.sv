@@ -329,8 +329,10 @@ module d2d_replay_match (
     valid_value <= is_original;
   end
 
+  // The valid bits keep the short clear: valid_write is held low through the longer one, so no
+  // entry is written before it ends.
   always_ff @(posedge clk) begin
-    if (!rst_n || history_clear) begin
+    if (!rst_n || clear) begin
       entry_valid <= '0;
     end else if (valid_write) begin
       entry_valid[valid_addr] <= valid_value;
