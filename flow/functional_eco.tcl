@@ -81,7 +81,17 @@ proc new_net {name} {
 }
 
 set tie_index 0
+set copy_choices {}
 proc resolve {ref near_inst} {
+  if {[string first | $ref] >= 0} {
+    foreach single [split $ref |] {
+      set net [resolve $single $near_inst]
+      if {![$net isDoNotTouch]} {
+        return $net
+      }
+    }
+    error "functional_eco: every copy of $ref is dont_touch"
+  }
   set kind [lindex [split $ref :] 0]
   set rest [string range $ref [expr {[string length $kind] + 1}] end]
   switch $kind {
@@ -163,6 +173,9 @@ foreach entry $patch_pins {
   set net [resolve $ref $inst]
   [$inst findITerm $pin] connect $net
   dict set touched_nets [$net getName] $net
+  if {[string first | $ref] >= 0} {
+    lappend copy_choices [list [$inst findITerm $pin] [split $ref |]]
+  }
 }
 
 # Changed endpoints: the new net replaces the old one at the front of any buffer chain ahead of
@@ -200,6 +213,9 @@ foreach entry $patch_endpoints {
   set old_net [$target getNet]
   $target disconnect
   $target connect $net
+  if {[string first | $ref] >= 0} {
+    lappend copy_choices [list $target [split $ref |]]
+  }
   lappend old_drivers $old_net
   dict set touched_nets [$net getName] $net
   dict set touched_nets [$old_net getName] $old_net
@@ -208,11 +224,14 @@ foreach entry $patch_endpoints {
 
 # Logic that no longer drives anything is removed; registers, macros and clock cells stay
 set removed_logic {}
-set work $old_drivers
+set work {}
+foreach net $old_drivers {
+  lappend work [$net getName]
+}
 while {[llength $work] > 0} {
-  set net [lindex $work 0]
+  set net [$block findNet [lindex $work 0]]
   set work [lrange $work 1 end]
-  if {[$net getBTerms] ne ""} {
+  if {$net eq "NULL" || [$net getBTerms] ne ""} {
     continue
   }
   set loads 0
@@ -249,10 +268,11 @@ while {[llength $work] > 0} {
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+      lappend inputs [[$iterm getNet] getName]
     }
   }
   lappend removed_logic "[$inst getName] [$master getName]"
+  dict unset inst_by_name [plain [$inst getName]]
   odb::dbInst_destroy $inst
   dict unset touched_nets [$net getName]
   odb::dbNet_destroy $net
@@ -295,6 +315,58 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
 }
+# A signal that the base carries on several nets (a buffer tree) is taken from the copy nearest
+# each new pin, so that no base driver gets every new load; hold buffers are taken last
+proc reference_location {ref} {
+  set kind [lindex [split $ref :] 0]
+  set rest [string range $ref [expr {[string length $kind] + 1}] end]
+  if {$kind eq "pin"} {
+    set colon [string last : $rest]
+    return [[find_inst [string range $rest 0 [expr {$colon - 1}]]] getLocation]
+  }
+  set net [resolve $ref ""]
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [[$driver getInst] getLocation]
+  }
+  return ""
+}
+set reconnected 0
+foreach choice $copy_choices {
+  lassign $choice iterm refs
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_cost 0
+  foreach ref $refs {
+    if {[catch {reference_location $ref} location]} {
+      continue
+    }
+    if {$location eq ""} {
+      continue
+    }
+    if {[[resolve $ref ""] isDoNotTouch]} {
+      continue
+    }
+    lassign $location rx ry
+    set cost [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {[string match "pin:hold*" $ref]} {
+      set cost [expr {$cost + 1000000000}]
+    }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $ref
+      set best_cost $cost
+    }
+  }
+  set net [resolve $best ""]
+  if {$net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched_nets [$net getName] $net
+    incr reconnected
+  }
+}
+note "pins moved to a nearer copy of their signal: $reconnected of [llength $copy_choices]"
+
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] in {PLACED}} {
@@ -414,21 +486,14 @@ foreach change $chain_changes {
 }
 
 # 5. Spare cells
-set spare_insts [insert_spare_cells $eco_dir/spare_cells.rpt]
-foreach inst [$block getInsts] {
-  if {[string match "spare_*" [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set touched_nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-  }
-}
+set spare_count [insert_spare_cells $eco_dir/spare_cells.rpt]
+note "spare cells: $spare_count (report spare_cells.rpt)"
 global_connect
 
 # 6. Routing of the changed nets
+# Clock nets that gain a sink keep their wires for the incremental route to extend
 foreach {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -443,21 +508,39 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 timing_summary $eco_dir/timing_patched.rpt
 
-# Repair with every base cell held: only buffers are added
+# Repair with every base cell held: new cells are sized and buffers added. The margin (ps) stands
+# for the sign-off's pessimism over the flow's timing, about 8 ps on release 1.0 (36.7 ps in the
+# flow, 28.0 ps at sign-off)
+set functional_eco_setup_margin 20
 foreach inst [$block getInsts] {
   if {[dict exists $base_insts [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
-repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin 0 \
+repair_routed_timing -rounds $eco_rounds -setup_margin $functional_eco_setup_margin -hold_margin 0 \
   -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $eco_dir/timing_repaired.rpt
+
+# Hold in scan capture and shift, as the base's own ECO stage repaired it: the new registers sit in
+# the chains and on the capture paths
+read_sdc -mode capture $::env(CAPTURE_SDC)
+repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $capture_hold_margin -skip_design \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $eco_dir/timing_capture.rpt
+read_sdc -mode shift $::env(SHIFT_SDC)
+repair_routed_timing -rounds $capture_eco_rounds -setup_margin 0 -hold_margin $capture_hold_margin -skip_design \
+  -route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+extract_parasitics -for_timing
+timing_summary $eco_dir/timing_shift.rpt
+read_sdc -mode func $::env(FUNC_SDC)
+
 foreach inst [$block getInsts] {
   if {[dict exists $base_insts [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
-extract_parasitics -for_timing
-timing_summary $eco_dir/timing_repaired.rpt
 
 close $report
 save_stage $eco_dir/9_functional.odb

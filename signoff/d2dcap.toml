@@ -11,6 +11,14 @@ synth = "$build/synth/d2dcap.v"
 def = "$build/final/d2dcap.def"
 gds = "$build/final/d2dcap.gds"
 
+# Release 1.1 is a functional ECO on the routed layout of release 1.0 (make base rebuilds it from
+# commit 771ea9b under build/base); 1.0's placement, clock tree, ports, pins and outline stay
+[frozen]
+start = "$build/base/build/final/d2dcap.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "spare*: spare cells that the ECO puts into free sites, their flops on the nearest leaf of the clock tree"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
