@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by reading the requirements and the
 plan, working concrete cases through them and recomputing the budgets. A
-second review added cases R1 to R5. Each row gives the failing case, its
+second review added cases R1 to R5, and a functional review of release 1.0's
+RTL against the specification added F1 to F7 (fixed in release 1.1 where
+their cases showed a fault). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Tests named
 ``+test=...`` are runs of the top-level bench (``tb/d2dcap_tb.sv``); the
 others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
@@ -118,6 +120,16 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - high
      - An override taking effect clears the synchronized state until the next retrain exit.
      - ``+test=deskew``
+   * - F1
+     - A sideband message (retrain exit or map update) decoded while the word domain is in reset, with lock low or up to a few ns before it rises, is counted but marks no word: the lane FIFO wrote the one-word marker only while the word reset was released. The direction then never synchronizes again, or keeps the wrong map. On 1.0, ``relock_tb`` marked no word for messages 10.0 and 4.0 to 3.0 ns before lock rose with the word clock running, and marked a word without any message after a core reset with the word clock stopped; ``+test=relock_message`` left A unsynchronized for all 150 flits after relock and MAP_B at the training configuration's repair 025 instead of the update's 000.
+     - high
+     - A marker seen during the word reset is held in ``marker_pending`` and written with the first word after the reset; the core side takes markers only once a message has been decoded since its reset (``message_seen``). Plan "Sideband messages and the switch boundary" and PHY "Pins" state the case, one message per lock loss.
+     - ``tests/unit/lane/relock_tb.sv`` (message from 4 ns before lock rises to 6 ns after in 0.5 ns steps and at 10 ns before, clock running and stopped; core reset with the toggle at 1); ``+test=reset_lock`` (its lock losses with training; the group alone is ``+test=relock_message``); ``tests/model/test_relock.py``. Fail on 1.0, pass on 1.1.
+   * - F2
+     - After a lock loss the lane map was loaded when the core first saw the word reset, so a width or repair that the PHY trains to during the loss never reached the map, while the deskew took the new skew. On 1.0, MAP_A read 000 after training to width 01 repair 023 and 1023 after training back, and A's flits decoded wrongly (``+test=relock_map``); ``relock_tb`` found the map from before training in all four configuration cases.
+     - high
+     - The lane FIFO's restart request, which reloads the map, is held in every cycle in which the core sees the word reset, so the last load takes the configuration at the rise of lock. Plan "Synchronized state", interface "Resets" and PHY "Pins" (static outputs change only while lock is low and are stable when it rises).
+     - ``+test=reset_lock`` (new repair, width and skew, MAP_A/B read back, then the case's configuration with flits checked; the group alone is ``+test=relock_map``); ``tests/unit/lane/relock_tb.sv``; ``tests/model/test_relock.py``. Fail on 1.0, pass on 1.1.
    * - F3
      - A valid-lane code that breaks a flit in mid-flit. Release 1.0's RTL counts one framing error for the word and none for the flit it drops, for the data codes after it, or for a flit cut by a deskew override taking effect; the specification's wording read as two, and the model counted the word, the flit and every later data code (in ``+test=ahbcsr`` 13 against the RTL's 3 in direction A, and 28 against 3 in direction B, which runs in half-width degrade).
      - low
@@ -133,3 +145,13 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - medium
      - ``interface.rst`` gives the outcome: the write applies first, and the fire then stops the sequencer (enable 0, fired 1). In ``d2d_csr`` the write no longer sets the enable or clears fired in the cycle of the fire (two terms, no register).
      - ``tests/unit/trace/run.sh``, ``tb_trig_ctrl`` (write swept over 13 event offsets): failed on release 1.0 (offset 2 halted with enable 1), passes, with the coincident cycle checked
+   * - F6
+     - A flit whose last word left the lane FIFO just before the core saw a short lock loss reached the replay stage after the history clear had ended (its status comes 9 cycles after that word, the hold lasts 2 to 4 cycles), so its entry and the recorded state survived the reset. On 1.0, ``tb_rx_relock`` left one entry valid in 78 of 192 lock losses of 0.3, 1.0 and 2.5 ns just after a good flit, none at 6 ns.
+     - medium
+     - The replay stage holds its clear for 7 cycles after the hold ends (``clear_tail``) for the window's armed state, the recorded state and ``valid_write``; the valid bits keep the short clear, since ``valid_write``, held low through the longer one, writes none before it ends. Plan "Replay matching".
+     - ``tests/unit/flit/tb_rx_relock.sv``; ``tests/unit/flit/tb_replay.sv`` (models the longer clear); ``tests/model/test_relock.py``. Fail on 1.0, pass on 1.1.
+   * - F7
+     - The deskew window kept the valid lane's words from before a lock loss, so with a valid-lane select below 16 the first two words after relock mixed the cut flit's codes with the new words: a spurious first-word code and a framing error. On 1.0, ``+test=relock_deskew`` counted 1 framing error in A (select 12) and 1 in B (select 3) in idle words after a loss in mid-flit; ``relock_tb`` counted 2 and 1 framing errors and one flit start with selects 4 and 12.
+     - medium
+     - The restart clears the valid lane's bytes of the window, as the core reset already did. Plan "Deskew".
+     - ``+test=reset_lock`` (the group alone is ``+test=relock_deskew``); ``tests/unit/lane/relock_tb.sv``; ``tests/model/test_relock.py``. Fail on 1.0, pass on 1.1.
