@@ -152,7 +152,7 @@ BASE_BUILD := $(BUILD)/base/build
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 export BASE_BUILD ECO_PATCH
-.PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish
+.PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish early-eco
 base-sources:
 	@sh flow/base_checkout.sh $(BASE_COMMIT) $(BASE_DIR)
 base: base-sources
@@ -309,7 +309,11 @@ handoff-check: handoff-layout $(HANDOFF_LIBS)
 	{ sed 's/^/# /' $(HANDOFF_DATA)/source.txt; python3 tests/views/check_block_views.py --views $(HANDOFF) \
 	  --def $(BUILD)/final/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
 	  > $(HANDOFF)/reports/views_check.txt; status=$$?; cat $(HANDOFF)/reports/views_check.txt; exit $$status
-	@echo $(HANDOFF)/reports/views_check.txt > $(call HANDOFF_BUILT,$@)
+	{ echo "# the same views against release 1.0's final DEF ($(BASE_BUILD)/final/$(DESIGN_TOP).def): outline and pins unchanged"; \
+	  python3 tests/views/check_block_views.py --views $(HANDOFF) --def $(BASE_BUILD)/final/$(DESIGN_TOP).def \
+	  --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
+	  > $(HANDOFF)/reports/views_check_1_0.txt; status=$$?; cat $(HANDOFF)/reports/views_check_1_0.txt; exit $$status
+	@printf '%s\n' $(HANDOFF)/reports/views_check.txt $(HANDOFF)/reports/views_check_1_0.txt > $(call HANDOFF_BUILT,$@)
 
 # The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
 # and the final layout
@@ -411,6 +415,11 @@ EARLY_RUN = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESI
 early: place
 	$(EARLY_RUN)
 
+# The early check on the ECO's final DEF, the release's own placement (the sign-off's layout tool
+# reads no database of this flow's layout tool: its schema is newer)
+early-eco: final
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/final/$(DESIGN_TOP).def --out $(BUILD)/signoff-early-eco
+
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
 
@@ -433,15 +442,14 @@ clean-layout:
 # machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
 # runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
 # make ci prints each branch's outcome and time, and fails if any branch failed or could not run.
-# The sign-off's early check on a placed design belongs to a new layout; the release is an ECO on
-# a routed one, so make ci does not run it (make early runs it on a placement of the present RTL
-# from scratch, make place).
+#     early     the sign-off's early check (constraints and taps) on the ECO's final DEF, once
+#               final has passed
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
 CI_EQUIV_THREADS ?= 4
 CI_SCAN_THREADS ?= 2
-CI_BRANCHES := base final checks tests function netlist
+CI_BRANCHES := base final checks early tests function netlist
 CI_BRANCH = sh .ci/branch run
 CI_MAKE = $(MAKE) --no-print-directory -j1
 
@@ -468,6 +476,9 @@ ci-final: | ci-base
 
 ci-checks: | ci-final
 	-@$(CI_BRANCH) checks $(LOGS) final $(CI_MAKE) -k base-checks check-routed check-capture check-shift
+
+ci-early: | ci-checks
+	-@$(CI_BRANCH) early $(LOGS) final $(CI_MAKE) early-eco
 
 ci-tests:
 	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-rtl

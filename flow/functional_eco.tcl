@@ -1,9 +1,10 @@
 # Functional ECO on the routed layout of the base release: the patch of flow/netlist_patch.py is put
-# into the base's final database without moving, resizing or removing any cell of the base.
+# into the base's final database without moving or resizing any cell of the base.
 #
-#   1. The base's fill comes out, so that its sites are free; flow/functional_eco_finish.tcl fills again.
+#   1. The base's fill comes out, so that its sites are free; flow/functional_finish.tcl fills again.
 #   2. New cells and nets as the patch lists them; the changed endpoints are reconnected. A changed
-#      pin keeps the hold buffers in front of it: the first buffer's input takes the new net.
+#      pin keeps the hold buffers in front of it: the first buffer's input takes the new net. Base
+#      gates that then drive nothing are removed.
 #   3. New cells go to the free sites nearest the cells that they connect, every base cell locked.
 #   4. A new register becomes its scan twin, is clocked from the leaf net of the nearest register of
 #      its clock, takes that register's scan enable, and enters the chain just ahead of it.
