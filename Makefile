@@ -152,7 +152,7 @@ BASE_BUILD := $(BUILD)/base/build
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 export BASE_BUILD ECO_PATCH
-.PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish early-eco
+.PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish early-eco handoff-base-lef
 base-sources:
 	@sh flow/base_checkout.sh $(BASE_COMMIT) $(BASE_DIR)
 base: base-sources
@@ -227,7 +227,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_DATA := $(BUILD)/handoff_data
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
-HANDOFF_BUMPS ?= $(BUILD)/floorplan/power.sources.toml
+# The committed bump map, which the sign-off reads: the ECO keeps the base's floorplan, whose
+# bump map base-checks holds equal to it
+HANDOFF_BUMPS ?= signoff/$(DESIGN_TOP).bumps.toml
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),handoff-lib-$(corner))
@@ -304,7 +306,14 @@ handoff-map: handoff-ir
 	@echo $(HANDOFF)/reports/ir/ir_map.png > $(call HANDOFF_BUILT,$@)
 
 # The block's LEF and Liberty against the final DEF, and the bad inputs that must fail
-handoff-check: handoff-layout $(HANDOFF_LIBS)
+# Release 1.0's abstract, written by the flow of its own commit from its final database
+handoff-base-lef: base
+	@rm -rf $(BASE_BUILD)/handoff $(BASE_BUILD)/handoff_data
+	@mkdir -p $(BASE_BUILD)/handoff $(BASE_BUILD)/handoff_data/built $(LOGS)
+	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(HANDOFF_THREADS) handoff-layout > $(LOGS)/handoff_base_lef.log 2>&1 \
+	  || { cat $(LOGS)/handoff_base_lef.log; echo "$@: failed"; exit 1; }
+
+handoff-check: handoff-layout handoff-base-lef $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF)/reports
 	{ sed 's/^/# /' $(HANDOFF_DATA)/source.txt; python3 tests/views/check_block_views.py --views $(HANDOFF) \
 	  --def $(BUILD)/final/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
@@ -313,7 +322,13 @@ handoff-check: handoff-layout $(HANDOFF_LIBS)
 	  python3 tests/views/check_block_views.py --views $(HANDOFF) --def $(BASE_BUILD)/final/$(DESIGN_TOP).def \
 	  --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
 	  > $(HANDOFF)/reports/views_check_1_0.txt; status=$$?; cat $(HANDOFF)/reports/views_check_1_0.txt; exit $$status
-	@printf '%s\n' $(HANDOFF)/reports/views_check.txt $(HANDOFF)/reports/views_check_1_0.txt > $(call HANDOFF_BUILT,$@)
+	{ echo "# abstract LEF against release 1.0's, which the flow of $(BASE_COMMIT) writes from its final database"; \
+	  if cmp -s $(BASE_BUILD)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef; then \
+	    echo "PASS lef_1_0: identical, sha256 $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -d' ' -f1)"; \
+	  else echo "FAIL lef_1_0: the abstracts differ"; diff $(BASE_BUILD)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef | head -20; fi; } \
+	  > $(HANDOFF)/reports/lef_1_0.txt; cat $(HANDOFF)/reports/lef_1_0.txt; grep -q '^PASS lef_1_0' $(HANDOFF)/reports/lef_1_0.txt
+	@printf '%s\n' $(HANDOFF)/reports/views_check.txt $(HANDOFF)/reports/views_check_1_0.txt \
+	  $(HANDOFF)/reports/lef_1_0.txt > $(call HANDOFF_BUILT,$@)
 
 # The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
 # and the final layout

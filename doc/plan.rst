@@ -686,7 +686,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``f106a56`` (the deskew window reset), with
-``N_MATCH`` = 6. Its netlist (gatesyn at SS, ``build/synth/d2dcap.v``) has
+``N_MATCH`` = 6. Its netlist (synthesis at SS, ``build/synth/d2dcap.v``) has
 88,285 cells by the sign-off's size check, 88,187 logic cells with buffers
 and ties aside, and 24,021 registers. Its standard-cell area is 13,716 um2
 (Liberty areas of the synthesized cells) and its macro area 58,351 um2 (LEF
