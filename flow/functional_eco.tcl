@@ -51,6 +51,11 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# A repeater that does not invert: the kit's buffers and hold buffers
+proc is_buffer {master} {
+  return [expr {[is_repeater $master] && [regexp {^(BUF|HB)} [$master getName]]}]
+}
+
 set base_insts [dict create]
 foreach inst [$block getInsts] {
   dict set base_insts [$inst getName] 1
@@ -119,7 +124,7 @@ proc resolve {ref near_inst} {
       # An input port's buffer drives every load of the port
       foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[is_repeater $master] && [$iterm isInputSignal]} {
+        if {[is_buffer $master] && [$iterm isInputSignal]} {
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal]} {
               return [$out getNet]
@@ -180,7 +185,8 @@ foreach entry $patch_pins {
 }
 
 # Changed endpoints: the new net replaces the old one at the front of any buffer chain ahead of
-# the pin that serves that pin alone
+# the pin that serves that pin alone. Only buffers are passed (is_buffer): an inverter ahead of the
+# pin is logic of the old function, and taking its input would invert the new one.
 set old_drivers {}
 foreach entry $patch_endpoints {
   lassign $entry name pin ref
@@ -200,7 +206,7 @@ foreach entry $patch_endpoints {
   while {1} {
     set old_net [$target getNet]
     set driver [net_driver $old_net]
-    if {$driver ne "" && [is_repeater [[$driver getInst] getMaster]] && [llength [$old_net getITerms]] == 2
+    if {$driver ne "" && [is_buffer [[$driver getInst] getMaster]] && [llength [$old_net getITerms]] == 2
         && [$old_net getBTerms] eq "" && ![dict exists $touched_nets [$old_net getName]]} {
       foreach iterm [[$driver getInst] getITerms] {
         if {[$iterm isInputSignal]} {
