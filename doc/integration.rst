@@ -7,14 +7,36 @@ inside it. The analyzer carries two copies, one per tapped module. They share th
 the cross-trigger wires and nothing else. This note is what the chip team needs to place, power,
 time and test the block. Figures that change from one layout to the next (slack, drop) are not
 copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the run records under
-``runs/``, each with the run that made it. The README gives the sign-off verdicts of release 1.0
+``runs/``, each with the run that made it. The README gives the sign-off verdicts of each release
 and what stands open.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0 (``release.rst``). A chip that
+has placed and timed 1.0 keeps its floorplan: the outline, every pin with its shape, layer and
+place, the north pin order, the supply straps, the bump map and the placement of every 1.0 cell
+are those of 1.0, and the core clock tree is 1.0's, with the new registers on its leaf nets. The
+abstract LEF is the same as 1.0's (``make handoff`` checks the 1.1 views against 1.0's final DEF,
+``reports/views_check_1_0.txt``).
+
+What changes for the chip:
+
+- The netlist, the SPEF, the GDS and the Liberty models. Take them all from the 1.1 hand-off
+  and time the block again; the release notes give the block's slack at each corner.
+- Ten registers are added (``u_rx_a``/``u_rx_b``: ``u_fifo.marker_pending``,
+  ``u_fifo.message_seen`` and ``u_replay.clear_tail[2:0]``), each a scan flop in a chain of its
+  clock. Chains 0, 1, 7, 8 and 10 grow, and chains 0 and 1 now end with a true output where they
+  ended inverted (table under Test). A test program built for 1.0 must be regenerated.
+- ``hresetn`` now also masks the AHB slave's transfer directly, so that no transfer is taken while
+  it is low. Its release is timed as an AHB input against ``hclk`` (Port budgets).
+- 1,360 spare cells stand in the logic regions (Spare cells).
 
 Outline
 =======
 
 The outline is set at RTL freeze from 62% starting utilization at 2:1 (``flow/floorplan.tcl``,
-``plan.rst``). The final DEF of run ``r15`` (release 1.0), which the hand-off is built from, has
+``plan.rst``). The final DEF of run ``r15`` (release 1.0), whose outline release 1.1 keeps, has
 these figures
 (``build/floorplan/floorplan.rpt``):
 
@@ -269,8 +291,10 @@ ignore ``lock_a`` and ``lock_b``. Every flop then shifts and captures on a port 
 may keep its word clocks running. Scan shift runs at 100 MHz on ``clk`` and ``hclk``.
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
-placement, each on one clock tree. The lengths below are those of the stitch of ``r15``
-(``build/place/scan_chains.rpt``), 24,013 scan flops in all:
+placement, each on one clock tree. The ECO of release 1.1 puts each new register into the chain
+of its nearest register of the same clock, just ahead of it. The lengths below are those of the
+final netlists of 1.0 and 1.1 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in 1.0
+and 24,023 in 1.1. The 170 spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -278,23 +302,57 @@ placement, each on one clock tree. The lengths below are those of the stitch of 
    * - chains
      - clock tree (functional)
      - shifts on
-     - flops each
+     - flops each, 1.0
+     - flops each, 1.1
+     - output, 1.1
    * - 0
      - ``wclk_a``
      - ``clk``
      - 305
+     - 306
+     - true (1.0: inverted)
    * - 1
      - ``wclk_b``
      - ``clk``
      - 305
+     - 306
+     - true (1.0: inverted)
    * - 2
      - ``hclk``
      - ``hclk``
      - 100
-   * - 3 to 15
+     - 100
+     - true
+   * - 7
      - ``clk``
      - ``clk``
-     - 1,792 or 1,793
+     - 1,792
+     - 1,794
+     - true
+   * - 8
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,795
+     - inverted
+   * - 10
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,797
+     - inverted
+   * - 3, 5, 9, 11, 13
+     - ``clk``
+     - ``clk``
+     - 1,792
+     - 1,792
+     - true
+   * - 4, 6, 12, 14, 15
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,793
+     - inverted
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts at each flop whose output feeds
 the next scan input without an inverter. ``tests/scan/chains.py`` traces each chain of a netlist
@@ -304,6 +362,31 @@ high and low (a copy with one chain cut must fail). The handshake between ``clk`
 stays a crossing in the test modes, so the test program must pulse ``clk`` and ``hclk`` in
 separate capture cycles. The PHY's lane outputs change on its word clocks, which no register takes
 in test mode, so the patterns must treat the lane inputs as unknown.
+
+Spare cells
+===========
+
+Release 1.1 puts 1,360 spare cells in free sites of the logic regions
+(``flow/spare_cells.tcl``, ``runs/30_spare_cells.rst``), so that a later fix can be made in metal
+alone. They are 57 groups of one or more sets. A set holds two ``SDFHx1`` scan flops, two each of
+``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI21x1``,
+``OAI21x1``, ``AO22x1`` and ``AOI22x1`` (all RVT), and a ``TIELOx1`` whose net ties every input of
+the set. The kit has no 2:1 mux, so ``AO22x1`` with an inverter of the set makes one. Outputs are
+open, and every cell and tie net is named ``spare_*`` and marked dont_touch.
+
+Forty groups are sized from their region, at 1% of the logic cells of each 32 x 34 um tile whose
+rows are at least 20% covered by standard cells. Seventeen groups of one set cover the registers
+that were then still more than 40 um from a group, in the channels between the trace RAMs, along
+the trace output rows and by the AHB pins. Every register lies within 39.6 um (Manhattan) of a
+group's centre, and the mean distance is 9 to 30 um by unit. The spares add 1.25% to the logic
+cells and 166 um2.
+
+The spare flops are clocked: each clock pin is on the leaf clock net of the nearest register, so
+a fix finds its flops on the tree and timed, and ``check_setup`` reports no unclocked register.
+Their scan input and enable are tied low, so they are in no chain. A metal-only fix clears
+dont_touch on the cells that it uses, takes their inputs off the tie net and wires them. The
+placement of the spares is in the final DEF, and the groups with their places, sizes and the
+nearest register of each unit are in ``build/eco/spare_cells.rpt``.
 
 Memory and PHY models
 =====================
@@ -354,10 +437,12 @@ What the models leave out, and where they say more than the block's constraints:
 - Path exceptions that end at a pin (``-to``), which the model writer cannot carry and warns
   about. Two of them reach ports. The functional constraints leave ``scan_out`` untimed, yet
   ``scan_out[2]`` to ``scan_out[15]`` appear with clock-to-output arcs from ``hclk`` and ``clk``
-  (chains 0 and 1 end on word-clock registers and have none). And ``rst_n`` and ``hresetn``,
-  which the constraints bound as crossings into their reset synchronizers, appear with setup and
-  hold arcs against ``clk`` and ``hclk``. The chip should leave ``scan_out`` untimed in functional
-  mode and treat both resets as asynchronous, as the block's own constraints do.
+  (chains 0 and 1 end on word-clock registers and have none). And ``rst_n``, which the
+  constraints bound as a crossing into its reset synchronizers, appears with setup and hold arcs
+  against ``clk``. The chip should leave ``scan_out`` untimed in functional mode and treat
+  ``rst_n`` as asynchronous, as the block's own constraints do. ``hresetn`` is asserted
+  asynchronously too, but since release 1.1 its release is timed against ``hclk`` as an AHB input,
+  so its arcs against ``hclk`` are real (Port budgets).
 - The unread AHB inputs, which have no arcs.
 - Power: the models have no power groups.
 
