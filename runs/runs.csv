@@ -47,3 +47,5 @@ g3,4b89ab6,global_route,-189.8,-16210.9,,,,,,,,M5 to M8 stacks split over the wh
 g4,4b89ab6,final,48.1,0.0,457.7,923.7,5.1,6071,9360,,,stacks split over the FIFO register files only (not committed); 9360 router markers: Minimum Cut (a single V7 cut into a 2.0 um M8 strap); clk skew 53.2 ps
 g5,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,FIFO register files 8.64 um apart; no split stacks; clk skew at SS 46.7 ps; placed clk slack +24.7 ps; the project's drop analysis at g1's sign-off powers 1.60% VDD and 1.68% VSS
 r15,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,release 1.0: make signoff from a clean checkout; final DEF identical to g5; make signoff --record: SIGNOFF PASS (29 checks); sign-off --release: 29 checks pass (setup at SS +28.0 ps at an xtrig_in port; hold at FF +10.1 ps; drop 1.75% VDD and 1.67% VSS) and record fails on the figures recorded for r14
+e0,d9004c7,final,26.4,0.0,445.0,704.9,10.3,,0,76280,110160,first functional ECO of release 1.1 on r15: sign-off --record failed equiv (u_csr.fired_q inverted: the stage took an inverter ahead of its D pin for a buffer) and could not run power and ir (the workload failed on the final netlist)
+e1,d3885c1,final,26.4,0.0,445.0,703.6,10.3,,0,76280,110159,release 1.1: functional ECO on r15 (rebuilt from history; final DEF of 1.0 byte for byte); 78 changed endpoints; 10 registers and 138 gates added and 126 dead base gates removed; 1360 spare cells; 346 nets rerouted; router markers 0; no global route overflow figure (incremental route only); setup after patching -45.6 ps and after repair +26.6 ps
