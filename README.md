@@ -37,15 +37,14 @@ tree stays with the ten new registers on its leaf nets, and 1,360 spare cells go
 for later metal-only fixes. `doc/release.rst` gives the faults and their cases, what changed for
 integration and what did not, the ECO's figures, the spares and the known weaknesses.
 
-**Release 1.1 is not signed off yet.** Its whole sign-off run, `make signoff
-SIGNOFF_FLAGS="--record -j 4"` from a clean checkout of commit `d3885c1` with an empty `build/`,
-had passed 13 checks and failed none when this README was written (`lock`, `rebuilt`, `size`,
-`design`, `placement`, `structure`, `frozen`, `grid`, `equiv`, `crossings`, `lvs`, `coverage`
-pass, `antenna` not applicable); the others (`bench`, `mutants`, `gatesim`, `rtl`, `macros`,
-`routing`, `power`, `ir`, `drc`, `corners`, `parasitics`, `slack`, `clocks`, `electrical`,
-`sdc`, `constrained`, `exceptions`, `goals`, `levels`, `faults`, `record`) were still running, and
-the `--release` run against its figures has not been run. The project's own checks and CI pass on
-that commit (below). The first run of the ECO, on commit `d9004c7`, failed `equiv` on
+**Release 1.1 passed its whole sign-off with `--record`, and its `--release` run has not been
+run, so it is not yet released as signed off.** `make signoff SIGNOFF_FLAGS="--record -j 4"` from
+a clean checkout of commit `d3885c1` with an empty `build/` gave SIGNOFF PASS: 30 checks passing,
+`frozen` among them, and `antenna`, `levels`, `faults` and `record` not applicable
+(`runs/signoff_e1.txt`; its figures are in `runs/signoff.csv`). At SS setup is +27.7 ps (an
+`xtrig_in` port path), hold at FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS. It took
+4 h 44 min, sharing the machine with CI for most of it. The `--release` run against these figures
+is the open item. The first run of the ECO, on commit `d9004c7`, failed `equiv` on
 `u_csr.fired_q`, a fault of the ECO stage that `d3885c1` fixes (`runs/31_functional_eco.rst`).
 
 Where the requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, applied
@@ -73,8 +72,8 @@ closed. Its figures are in `doc/release.rst`.
 Release 1.1's figures come from the flow (`runs/runs.csv`, run `e1`, commit `d3885c1`), from the
 sign-off checks that had finished in its `--record` run (`frozen`, `size`), from the sign-off's
 function checks in CI on `d3885c1` (`bench`, `coverage`, `mutants`, which judge the RTL) and from
-the hand-off's reports. The sign-off's own slack, drop and power of 1.1 are not measured yet: the
-flow's figures stand in for them and are marked so. Release 1.0's column is its sign-off
+the hand-off's reports. The `--record` sign-off's slack and drop of 1.1 are in `runs/signoff_e1.txt` (setup +27.7 ps at
+SS, hold +10.0 ps at FF, drop 1.75% / 1.67%). Release 1.0's column is its sign-off
 (`runs/signoff_r15.txt`).
 
 | target | limit | 1.1 (run e1) | 1.0 (r15) |
@@ -106,8 +105,8 @@ the sign-off's function checks (`lock`, `design`, `bench`, `mutants`, `coverage`
 
 Open, and deviations:
 
-- The whole sign-off of release 1.1: the rest of the `--record` run, then the `--release` run
-  against its figures. Until one gives SIGNOFF PASS, 1.1 is not signed off.
+- The `--release` run of release 1.1 against the figures of its `--record` run (SIGNOFF PASS,
+  `runs/signoff_e1.txt`) has not been run.
 
 - The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, which make
   applies to a copy of the frozen design, with a sign-off configuration of its own. This release
@@ -139,7 +138,7 @@ Known weaknesses that no check fails:
 - The drop limit holds for the block alone, fed at the bump map's places on its M9 straps; the
   chip's bumps and package add their own drop (`doc/integration.rst`). The sign-off analyses the
   register files and history RAMs at their Liberty power, above the specification's 3 and 2 mW;
-  for 1.0 the drop closed with those powers, and for 1.1 it has not been judged yet.
+  the drop closes with those powers in both releases.
 - The DRC deck runs on a sample of the die's windows, as the sign-off draws them (245 of 1,225
   for 1.0); the others are not run.
 - The SRAMs have typical views only, so every SS and FF figure through them is an estimate with
@@ -205,8 +204,8 @@ did not run. CI (`.ci/run`, a fresh clone with an empty HOME) passed on commit `
 equivalence and scan flush 3:18.
 
 The whole sign-off run is `make signoff`, which builds everything first. For release 1.1 from a
-clean checkout with an empty `build/` it had not finished after 2 h 25 min, sharing the machine
-with CI, so no time alone is given yet. Release 1.0's took 31 min 39 s alone, layout included.
+clean checkout with an empty `build/` it took 4 h 44 min with `--record`, sharing the machine
+with CI for most of that, so no time alone is given yet. Release 1.0's took 31 min 39 s alone, layout included.
 `make` alone (release 1.0's layout from history, then the ECO) took 14 min 38 s at 8 threads.
 
 Release 1.0 stays buildable. `make` rebuilds it from history rather than from an archived
