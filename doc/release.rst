@@ -26,8 +26,8 @@ Build and verdict
    * - item
      - value
    * - release commit
-     - not yet: the flow is that of ``d3885c1``; the release commit will add the figures of its
-       ``--record`` run to ``runs/signoff.csv``
+     - ``f3ed3b2``: the layout and flow of ``d3885c1`` with the figures of its ``--record`` run in
+       ``runs/signoff.csv``; the commits after it change only documents and records
    * - base layout
      - release 1.0, run ``r15`` of commit ``771ea9b``, rebuilt from history by ``make`` into
        ``build/base/`` (final DEF sha256 ``37a7b2d3...``, byte for byte ``r15``'s)
@@ -37,13 +37,15 @@ Build and verdict
      - ``build/final/d2dcap.def``, ``3b038df7cf881953ecc462711237afa02d3d69cf8308f246423ec88dcce12378``
    * - sign-off runs
      - ``make signoff SIGNOFF_FLAGS="--record -j 4"`` from a clean checkout of ``d3885c1`` with
-       an empty ``build/``, then ``signoff run signoff/d2dcap.toml --release -j 4`` in the same
-       checkout and build, against the figures that the first run wrote
+       an empty ``build/``, which wrote ``runs/signoff.csv``; then ``make signoff
+       SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of ``f3ed3b2`` with an empty
+       ``build/``, the locked limits beside it and nothing else running (2 h 18 min 51 s, layout
+       included)
    * - sign-off verdicts
-     - not yet given: the ``--record`` run had passed ``lock``, ``rebuilt``, ``size``, ``design``,
-       ``placement``, ``structure``, ``frozen``, ``grid``, ``equiv``, ``crossings``, ``lvs`` and
-       ``coverage`` (``antenna`` not applicable) and failed none when this note was written; the
-       other checks and the ``--release`` run are open, so 1.1 is not signed off
+     - ``--release``: SIGNOFF PASS, 31 checks passing, ``frozen`` and ``record`` among them, and
+       ``antenna``, ``levels`` and ``faults`` not applicable (``runs/signoff_e1_release.txt``);
+       ``--record``: SIGNOFF PASS, 30 checks passing, ``record`` not applicable
+       (``runs/signoff_e1.txt``). Both built the final DEF above. Release 1.1 is signed off
    * - project's own checks
      - the flow's checks of the final layout (``check-routed``, ``check-capture``,
        ``check-shift``) and the base's (``check-bumps``, ``check-placed``), the sign-off's early
@@ -170,10 +172,48 @@ in metal alone (``integration.rst``, Spare cells; ``runs/30_spare_cells.rst``).
 Results
 -------
 
-The README's table gives 1.1's figures as far as they are measured: the flow's timing (``clk``
-+26.4 ps setup at SS and +10.3 ps hold at FF), the ECO's ``frozen`` figures, and the bench,
-coverage (99.65% lines, 99.38% branches) and mutants (90% and 95%) of the sign-off's function
-checks in CI. The sign-off's slack, drop and power of 1.1 are not measured yet.
+From the ``--release`` sign-off run of ``f3ed3b2`` (``runs/signoff_e1_release.txt``), against the
+requirements' targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.1
+   * - ``clk`` at 1.35 GHz, setup at SS with OCV, functional mode
+     - >= 0
+     - +27.7 ps (``xtrig_in[2]`` to ``u_trig.xtrig_in_q[2]``)
+   * - hold at FF, functional and shift modes
+     - >= 0
+     - +10.0 ps
+   * - shift mode (10 ns), setup at SS and hold at SS
+     - >= 0
+     - +5551.1 ps (``hresetn``, now timed as an AHB input), +23.0 ps
+   * - static IR drop, VDD and VSS, and at the PHY supply pins
+     - <= 2%
+     - 1.75% and 1.67%; 1.75% and 1.51% at the PHY
+   * - SLVT share of standard cells
+     - <= 28%
+     - 11.58% (count of the final DEF, fillers, decaps and taps aside)
+   * - trigger latency (bench)
+     - <= 6 cycles
+     - 5
+   * - peak cycles per flit, lost flits (bench)
+     - <= 8.0, 0
+     - 8.00, 0
+   * - coverage, lines and branches
+     - >= 90%
+     - 99.65%, 99.38%
+   * - mutants caught, all and control
+     - >= 85%, 70%
+     - 90%, 95%
+   * - cells (synthesized), die area
+     - about 88,000; <= 119,420 um2
+     - 88,277; 119,411.5 um2
+   * - power in the sign-off's workload
+     - (reported)
+     - 313.7 mW, 260.7 mW of it in the macros (1.0: 313.5 mW)
 
 Known weaknesses
 ----------------

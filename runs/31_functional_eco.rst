@@ -129,13 +129,17 @@ The sign-off
 ============
 
 The second ``make signoff SIGNOFF_FLAGS="--record -j 4"`` from a clean checkout, of ``d3885c1``,
-built the same final DEF (sha256 ``3b038df7...``) and, when this record was written, had passed
-``lock``, ``rebuilt``, ``size``, ``design``, ``placement``, ``structure``, ``frozen`` (7 of 7:
-cells_added 1,517, cells_removed 126, cells_resized 0, cells_moved 0, nets_rerouted 982),
-``grid``, ``equiv`` (24,031 registers proved), ``crossings``, ``lvs`` and ``coverage``, with
-``antenna`` not applicable and no check failed. The rest of that run and the ``--release`` run were
-not finished, so release 1.1 is not signed off by this record. CI on ``d3885c1`` passed in
-98 min 40 s.
+built the same final DEF (sha256 ``3b038df7...``) and gave SIGNOFF PASS: 30 checks passing, with
+``frozen`` 7 of 7 (cells_added 1,517, cells_removed 126, cells_resized 0, cells_moved 0,
+nets_rerouted 982), and ``antenna``, ``levels``, ``faults`` and ``record`` not applicable
+(``runs/signoff_e1.txt``). It wrote its figures to ``runs/signoff.csv``, committed as ``f3ed3b2``.
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of ``f3ed3b2``, with an empty
+``build/`` and nothing else running, built the same final DEF again and gave SIGNOFF PASS: 31
+checks passing, ``record`` (19 of 19) and ``frozen`` among them, and ``antenna``, ``levels`` and
+``faults`` not applicable (``runs/signoff_e1_release.txt``). Setup at SS is +27.7 ps, hold at FF
++10.0 ps, the drop 1.75% on VDD and 1.67% on VSS. It took 2 h 18 min 51 s: the build to the GDS
+15 min, the checks the rest. CI on ``d3885c1`` passed in 98 min 40 s.
 
 What was not checked
 ====================

@@ -8,7 +8,7 @@ r1,9f915c6,cts,1.4,0.0,417.2,930.8,9.9,,,,,clk tree at SS 452.3 to 508.5 ps (mea
 r1,9f915c6,global_route,-43.6,-113.3,399.0,942.3,3.2,,,,,8 failing endpoints
 r1,9f915c6,final,9.9,0.0,399.3,955.7,5.5,1404,0,76035,112946,extracted; check_routed passes; capture mode hold -51.1 ps (scan_in[3]) and removal -33.6 ps (hresetn)
 r2,80ead9a,place,36.2,0.0,470.9,1046.2,-6.4,,,75133,,SLVT clock buffers; grid with 0.312 um M5 and M8 every 10 um; ideal clocks
-r2,80ead9a,cts,13.4,0.0,422.2,931.1,10.0,,,,,clk tree at SS 282.0 to 359.1 ps (mean 318.8) and skew 77.0 ps; the extremes are trace RAM clock pins; macro buffers not yet balanced (run from e43f687 with the tree and grid settings of 80ead9a, before its macro balancing)
+r2,80ead9a,cts,13.4,0.0,422.2,931.1,10.0,,,,,"clk tree at SS 282.0 to 359.1 ps (mean 318.8) and skew 77.0 ps; the extremes are trace RAM clock pins; macro buffers not yet balanced (run from e43f687 with the tree and grid settings of 80ead9a, before its macro balancing)"
 r2,80ead9a,global_route,27.9,0.0,421.4,952.1,-3.4,,,,,2 hold endpoints repaired later in the ECO
 r2,80ead9a,final,42.7,0.0,419.7,966.9,8.1,3632,0,76161,108393,extracted; check_routed passes; capture hold -6.7 ps (scan_in[2] to u_ahb.ahb_hrdata[0]); IR estimate VDD 7.16% and VSS 5.86% worst and 2.26% and 2.69% at the PHY
 r3,80ead9a,place,36.2,0.0,470.9,1046.2,-6.4,,,75133,,same placement as r2
@@ -28,7 +28,7 @@ r6,7cfbd1c,cts,29.7,0.0,436.1,899.0,10.0,,,,,capture and shift hold passes after
 r6,7cfbd1c,global_route,-73.6,-908.4,420.8,908.5,-14.4,,,,,42 failing endpoints; grid with M5 0.408 um every 2.16 um and M9 every 8 um
 r6,7cfbd1c,final,38.8,0.0,421.2,917.1,3.4,9192,120,76171,108838,by make check-routed check-capture check-shift check-placed ir-estimate: 120 M9 spacing faults and 5 M1 loops fail check_routed; port buffers pass; capture hold +3.4 ps; shift hold +3.4 ps at FF and +23.4 ps at SS; IR estimate VDD 2.60% and VSS 2.26% worst and 2.00% and 1.93% at the PHY
 r7,86792f4,final,14.9,0.0,421.5,918.1,3.8,9781,5,76162,,flow of the commit that adds runs/24 with M5 0.408 um every 2.16 um over cells and SRAMs; 5 M1 loops on clock leaf nets fail check_routed; overflow here and below is the sum of the congestion report's congestion figures; IR estimate VDD 2.70% and VSS 2.37% worst and 2.23% and 2.15% at the PHY
-r8,86792f4,final,59.1,0.0,440.0,921.1,9.3,3117,0,76167,,r5 grid with port buffers and the shift hold pass; IR estimate VDD 6.93% and VSS 6.16% and 2.27% and 2.72% at the PHY; sign-off ir (--only ir,power) VDD 6.75% VSS 6.80%; power 437.8 mW
+r8,86792f4,final,59.1,0.0,440.0,921.1,9.3,3117,0,76167,,"r5 grid with port buffers and the shift hold pass; IR estimate VDD 6.93% and VSS 6.16% and 2.27% and 2.72% at the PHY; sign-off ir (--only ir,power) VDD 6.75% VSS 6.80%; power 437.8 mW"
 r9,86792f4,final,44.8,0.0,467.2,923.5,8.2,5242,0,,,M5 0.312 every 5.4 um over cells and 0.408 every 2.16 um over SRAMs; IR estimate VDD 7.21% and VSS 5.32% and 2.24% and 2.16% at the PHY
 r10,86792f4,final,52.4,0.0,410.0,939.0,6.5,7938,0,,,M5 0.312 every 2.7 um over cells; IR estimate VDD 3.75% and VSS 3.58% and 2.24% and 2.16% at the PHY
 r11,86792f4,final,5.7,0.0,426.6,936.1,5.3,6548,1,,,M5 0.408 every 2.7 um over cells; 1 wiring fault; IR estimate VDD 2.82% and VSS 2.62% and 2.24% and 2.16% at the PHY
@@ -41,11 +41,11 @@ r14,f8af113,place,-16.8,-16.8,430.2,1011.9,-6.4,,,,,M5 to M8 via stacks bounded 
 r14,f8af113,cts,29.0,0.0,479.1,922.9,10.0,,,,,clk tree at SS 278.2 to 335.3 ps (mean 303.3) and skew 57.1 ps by tests/flow/check_clocks.tcl on the CI build of the same commit (the flow repeats r14 exactly)
 r14,f8af113,global_route,63.4,0.0,471.6,935.8,7.6,,,,,
 r14,f8af113,final,76.6,0.0,464.9,943.7,9.9,3581,0,,,M5 to M8 via stacks bounded to six cut rows (no M6 pad over 0.64 um); check_routed check_capture check_shift check_placed pass; IR estimate VDD 3.91% and VSS 3.58% worst and 2.26% and 2.18% at the PHY
-g1,e17a204,final,44.4,0.0,449.7,922.0,10.0,8577,0,,,grid without M6 straps: stacks at every M5 to M8 crossing; M8 2.0 um with nets alternating every 3 um; M9 3.0 um; clk skew at SS 68.6 ps (over the flow's 60); sign-off --only power,ir: VDD under 2% and VSS 2.0049%
+g1,e17a204,final,44.4,0.0,449.7,922.0,10.0,8577,0,,,"grid without M6 straps: stacks at every M5 to M8 crossing; M8 2.0 um with nets alternating every 3 um; M9 3.0 um; clk skew at SS 68.6 ps (over the flow's 60); sign-off --only power,ir: VDD under 2% and VSS 2.0049%"
 g2,82a6218,final,65.2,0.0,482.0,925.9,9.0,8504,0,,,macro clock buffers set again after repair; clk skew 76.4 ps from a trace RAM buffer hung behind another macro's buffer
 g3,4b89ab6,global_route,-189.8,-16210.9,,,,,,,,M5 to M8 stacks split over the whole block; stopped at global route (the split stacks block the M6 tracks under every M8 strap)
 g4,4b89ab6,final,48.1,0.0,457.7,923.7,5.1,6071,9360,,,stacks split over the FIFO register files only (not committed); 9360 router markers: Minimum Cut (a single V7 cut into a 2.0 um M8 strap); clk skew 53.2 ps
 g5,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,FIFO register files 8.64 um apart; no split stacks; clk skew at SS 46.7 ps; placed clk slack +24.7 ps; the project's drop analysis at g1's sign-off powers 1.60% VDD and 1.68% VSS
 r15,771ea9b,final,36.7,0.0,495.9,1004.6,10.3,4582,0,,,release 1.0: make signoff from a clean checkout; final DEF identical to g5; make signoff --record: SIGNOFF PASS (29 checks); sign-off --release: 29 checks pass (setup at SS +28.0 ps at an xtrig_in port; hold at FF +10.1 ps; drop 1.75% VDD and 1.67% VSS) and record fails on the figures recorded for r14
 e0,d9004c7,final,26.4,0.0,445.0,704.9,10.3,,0,76280,110160,first functional ECO of release 1.1 on r15: sign-off --record failed equiv (u_csr.fired_q inverted: the stage took an inverter ahead of its D pin for a buffer) and could not run power and ir (the workload failed on the final netlist)
-e1,d3885c1,final,26.4,0.0,445.0,703.6,10.3,,0,76280,110159,release 1.1: functional ECO on r15 (rebuilt from history; final DEF of 1.0 byte for byte); 78 changed endpoints; 10 registers and 138 gates added and 126 dead base gates removed; 1360 spare cells; 346 nets rerouted; router markers 0; no global route overflow figure (incremental route only); setup after patching -45.6 ps and after repair +26.6 ps
+e1,d3885c1,final,26.4,0.0,445.0,703.6,10.3,,0,76280,110159,release 1.1: functional ECO on r15 (rebuilt from history; final DEF of 1.0 byte for byte); 78 changed endpoints; 10 registers and 138 gates added and 126 dead base gates removed; 1360 spare cells; 346 nets rerouted; router markers 0; no global route overflow figure (incremental route only); setup after patching -45.6 ps and after repair +26.6 ps; make signoff --record (d3885c1): SIGNOFF PASS (30 checks); make signoff --release (f3ed3b2): SIGNOFF PASS (31 checks with record and frozen; setup at SS +27.7 ps at an xtrig_in port; hold at FF +10.0 ps; drop 1.75% VDD and 1.67% VSS)

@@ -37,14 +37,19 @@ tree stays with the ten new registers on its leaf nets, and 1,360 spare cells go
 for later metal-only fixes. `doc/release.rst` gives the faults and their cases, what changed for
 integration and what did not, the ECO's figures, the spares and the known weaknesses.
 
-**Release 1.1 passed its whole sign-off with `--record`, and its `--release` run has not been
-run, so it is not yet released as signed off.** `make signoff SIGNOFF_FLAGS="--record -j 4"` from
-a clean checkout of commit `d3885c1` with an empty `build/` gave SIGNOFF PASS: 30 checks passing,
-`frozen` among them, and `antenna`, `levels`, `faults` and `record` not applicable
-(`runs/signoff_e1.txt`; its figures are in `runs/signoff.csv`). At SS setup is +27.7 ps (an
-`xtrig_in` port path), hold at FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS. It took
-4 h 44 min, sharing the machine with CI for most of it. The `--release` run against these figures
-is the open item. The first run of the ECO, on commit `d9004c7`, failed `equiv` on
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean
+checkout of the release commit `f3ed3b2` (its records in `runs/signoff.csv`, an empty `build/`, the
+locked limits beside it and nothing else running) gave SIGNOFF PASS: 31 checks passing, `frozen`
+and `record` among them, and `antenna`, `levels` and `faults` not applicable
+(`runs/signoff_e1_release.txt`). It built the same final DEF as layout run `e1` (sha256
+`3b038df7...`) and took 2 h 18 min 51 s, layout included. At SS setup is +27.7 ps (an `xtrig_in`
+port path), hold at FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS (1.75% and 1.51% at the
+PHY's supply pins). Every figure of its excerpt but the RTL simulation's run time equals the
+`--record` run's before it: `make signoff SIGNOFF_FLAGS="--record -j 4"` from a clean checkout of
+`d3885c1` (the layout and flow of 1.1; `f3ed3b2` adds only records and documents) gave SIGNOFF PASS
+with 30 checks passing and `record` not applicable (`runs/signoff_e1.txt`), and wrote
+`runs/signoff.csv`.
+The first run of the ECO, on commit `d9004c7`, failed `equiv` on
 `u_csr.fired_q`, a fault of the ECO stage that `d3885c1` fixes (`runs/31_functional_eco.rst`).
 
 Where the requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, applied
@@ -69,44 +74,44 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 1.1's figures come from the flow (`runs/runs.csv`, run `e1`, commit `d3885c1`), from the
-sign-off checks that had finished in its `--record` run (`frozen`, `size`), from the sign-off's
-function checks in CI on `d3885c1` (`bench`, `coverage`, `mutants`, which judge the RTL) and from
-the hand-off's reports. The `--record` sign-off's slack and drop of 1.1 are in `runs/signoff_e1.txt` (setup +27.7 ps at
-SS, hold +10.0 ps at FF, drop 1.75% / 1.67%). Release 1.0's column is its sign-off
-(`runs/signoff_r15.txt`).
+Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
+`runs/signoff_e1_release.txt`), with the flow's figures of `e1` (`runs/runs.csv`) where the
+sign-off gives none. Release 1.0's column is its sign-off (`runs/signoff_r15.txt`).
 
-| target | limit | 1.1 (run e1) | 1.0 (r15) |
+| target | limit | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
 |---|---|---|---|
-| `clk` 740.7 ps (1.35 GHz), setup at SS | >= 0 | +26.4 ps (flow); hand-off timing +29.7 ps | +28.0 ps (sign-off) |
-| hold at FF | >= 0 | +10.3 ps (flow) | +10.1 ps (sign-off) |
-| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
-| capture and shift hold at FF (flow, ECO stage) | >= 0 | +10.2 ps | +23.0 ps shift at SS (sign-off) |
-| static IR drop, VDD / VSS | <= 2% | 1.43% / 1.41% (hand-off's own analysis at the specification's macro powers; sign-off not yet run) | 1.75% / 1.67% (sign-off) |
-| ECO: cells added, removed, resized, moved; nets rerouted | moved 0 | 1,517, 126, 0, 0; 982 (sign-off `frozen`) | |
+| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +27.7 ps (`xtrig_in[2]` port path; register to register +26.4 ps in the flow) | +28.0 ps |
+| hold at FF, functional mode | >= 0 | +10.0 ps | +10.1 ps |
+| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
+| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow, run e1) | >= 0 | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
+| SLVT share of logic cells (final DEF, counted as `tests/flow/check_placed.tcl` counts: fillers, decaps and taps aside) | <= 28% | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
+| static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% |
+| drop at the PHY's supply pins, VDD / VSS | <= 2% | 1.75% / 1.51% | 1.74% / 1.51% |
+| power in the sign-off's workload | (reported) | 313.7 mW, 260.7 mW of it in the macros | 313.5 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | moved 0 | 1,517, 126, 0, 0; 982 (`frozen` 7 of 7) | |
 | spare cells | about 1% | 1,360 (1.25% of logic cells), every register within 39.6 um of a group | none |
-| outline, pins, pin order, placement of 1.0 | unchanged | unchanged (`frozen` 7 of 7; abstract LEF identical to 1.0's) | |
-| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,314 (flow's patch report; sign-off `size` passes) | 88,285 |
-| bench `trigger_latency_cycles` | <= 6 | 5 (CI function checks) | 5 |
+| outline, pins, pin order, placement of 1.0 | unchanged | unchanged (`frozen`; abstract LEF identical to 1.0's) | |
+| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,277 (`size`) | 88,285 |
+| bench `trigger_latency_cycles` | <= 6 | 5 | 5 |
 | bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 |
 | bench `lost_flits` | 0 | 0 | 0 |
 | coverage, lines / branches | >= 90% | 99.65% / 99.38% | 99.64% / 99.36% |
 | mutants caught, all / control | >= 85% / 70% | 90% / 95% | 90% / 95% |
-| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 (outline unchanged) | 119,411.5 um2 |
+| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 | 119,411.5 um2 |
 
 ## What is closed and what is open
 
-Closed for release 1.1 so far: the 13 sign-off checks above that had passed in the `--record`
-run, and the project's own checks, which pass in CI on `d3885c1`: the flow's checks of the final
-layout (`check-routed`, `check-capture`, `check-shift`) and the base's (`check-bumps`,
+Closed for release 1.1: the whole sign-off, `SIGNOFF PASS` under `--release` from a clean checkout
+of `f3ed3b2` (31 checks passing, `frozen` and `record` among them; `antenna`, `levels` and `faults`
+not applicable, since the kit has no antenna rules, no macro is a hardened block and no fault is
+listed), and the project's own checks, which pass in CI on `d3885c1`: the flow's checks of the
+final layout (`check-routed`, `check-capture`, `check-shift`) and the base's (`check-bumps`,
 `check-placed`), the sign-off's early check on the final DEF, the equivalence of the final netlist
 with the RTL (`tools/equiv/run.sh`), the scan flush of all 16 chains, every test of the sources and
-the sign-off's function checks (`lock`, `design`, `bench`, `mutants`, `coverage`).
+the sign-off's function checks (`lock`, `design`, `bench`, `mutants`, `coverage`). `make handoff`
+builds 1.1's views, and its abstract LEF equals 1.0's byte for byte (`reports/lef_1_0.txt`).
 
 Open, and deviations:
-
-- The `--release` run of release 1.1 against the figures of its `--record` run (SIGNOFF PASS,
-  `runs/signoff_e1.txt`) has not been run.
 
 - The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, which make
   applies to a copy of the frozen design, with a sign-off configuration of its own. This release
@@ -168,7 +173,7 @@ on the west edge; `doc/integration.rst` gives the pins, supplies, bumps and
 hand-off views. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Release 1.1 changes the RTL for the
 findings F1, F2 and F4 to F7 of the functional review (`doc/design_review.rst`); its netlist has
-88,314 cells by the flow's patch report (the sign-off's size check passes), and the ECO keeps 1.0's outline.
+88,277 cells by the sign-off's size check, and the ECO keeps 1.0's outline.
 
 ## Building and testing
 
@@ -204,8 +209,10 @@ did not run. CI (`.ci/run`, a fresh clone with an empty HOME) passed on commit `
 equivalence and scan flush 3:18.
 
 The whole sign-off run is `make signoff`, which builds everything first. For release 1.1 from a
-clean checkout with an empty `build/` it took 4 h 44 min with `--record`, sharing the machine
-with CI for most of that, so no time alone is given yet. Release 1.0's took 31 min 39 s alone, layout included.
+clean checkout with an empty `build/`, alone on the 15-core machine, `make signoff
+SIGNOFF_FLAGS="--release -j 8"` took 2 h 18 min 51 s: 15 min to build release 1.0 from history, the
+ECO and the GDS, then 2 h 4 min of sign-off checks at 8 jobs, of which `gatesim`, `routing`,
+`mutants` and `drc` finish last. Release 1.0's took 31 min 39 s alone, layout included.
 `make` alone (release 1.0's layout from history, then the ECO) took 14 min 38 s at 8 threads.
 
 Release 1.0 stays buildable. `make` rebuilds it from history rather than from an archived
