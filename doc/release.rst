@@ -51,7 +51,8 @@ Build and verdict
        ``check-shift``) and the base's (``check-bumps``, ``check-placed``), the sign-off's early
        check on the final DEF, ``tools/equiv/run.sh`` (the final netlist proved equal to the RTL)
        and the scan flush of all 16 chains pass in ``make ci`` (CI on ``d3885c1``, 98 min 40 s); ``make handoff``
-       at ``d3885c1`` (tree clean, 2 min 40 s on the built layout) wrote 49 files, and its
+       at ``d3885c1`` (tree clean, 2 min 40 s on the built layout), and again at ``f3ed3b2`` on the
+       build of its ``--release`` run (2 min 2 s), each wrote 49 files, and their
        ``reports/lef_1_0.txt`` finds the abstract LEF byte for byte equal to the one that the
        flow of ``771ea9b`` writes from 1.0's final database (sha256 ``d78b9191...``), and
        ``reports/views_check_1_0.txt`` passes the 1.1 views against 1.0's final DEF
