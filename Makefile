@@ -182,6 +182,112 @@ stage-functional-finish: stage-functional-eco
 	$(call run_stage,functional_finish,flow/functional_finish.tcl,$(BUILD)/final/$(DESIGN_TOP).odb,\
 	  $(ECO_DIR)/9_functional.odb flow/functional_finish.tcl flow/finish.tcl $(FLOW_COMMON))
 
+# Release 1.2 is a metal-only ECO on the final layout of release 1.1, which the targets above build
+# (make final). Its RTL and test changes are patches in eco/, applied to a copy of the sources in
+# $(METAL_ECO_SRC). The patched RTL is synthesized twice: as the sign-off's reference netlist, and
+# with the spare cells' masters alone, from which flow/spare_patch.py takes the logic that the ECO
+# builds from spare cells. flow/metal_eco.tcl rewires the spares of 1.1's final database; no cell is
+# added, removed, moved or resized.
+METAL_ECO := $(BUILD)/metal_eco
+METAL_ECO_SRC := $(METAL_ECO)/src
+METAL_ECO_PATCHES := eco/rtl.patch eco/tests.patch
+METAL_ECO_SYNTH := $(METAL_ECO)/synth
+SPARE_SYNTH := $(METAL_ECO)/synth_spare
+METAL_ECO_PATCH := $(METAL_ECO)/patch.tcl
+METAL_ECO_FINAL := $(METAL_ECO)/final
+SPARE_SLOW_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SLOW_LIBS))
+export METAL_ECO METAL_ECO_PATCH METAL_ECO_FINAL
+.PHONY: metal-eco-sources metal-eco-synth spare-synth metal-eco-patch stage-metal-eco metal-eco metal-eco-gds
+.PHONY: early-metal-eco
+
+metal-eco-sources:
+	@sh flow/metal_eco_sources.sh $(METAL_ECO_SRC) $(METAL_ECO)/design.json $(METAL_ECO_PATCHES)
+
+# Synthesis of the patched RTL: $(1) folder, $(2) stamp, $(3) extra environment, $(4) its input files
+define metal_eco_synth
+	@mkdir -p $(1) $(LOGS)
+	@{ echo $(METAL_ECO_SRC)/rtl/d2d_pkg.sv; ls $(METAL_ECO_SRC)/rtl/*.sv | grep -v '/d2d_pkg.sv$$'; } > $(1)/rtl.f.new
+	@cmp -s $(1)/rtl.f.new $(1)/rtl.f || mv $(1)/rtl.f.new $(1)/rtl.f
+	@rm -f $(1)/rtl.f.new
+	@inputs="$$(cat $(1)/rtl.f) $(FUNC_SDC) $(CONSTRAINTS) $(PHY_VIEWS) tools/synth.tcl tools/tools.mk flow/config.mk flow/spare_library.py \
+	  $(call as_text,$(TOP_PARAMETERS)) $(call as_text,$(DONT_USE)) $(4) $(call as_text,$(SYNTH_EFFORT))"; \
+	if [ -f $(1)/$(DESIGN_TOP).v ] && $(STAMP) check $(BUILD)/stamps/$(2) $$inputs; then \
+	  echo "$(2): inputs unchanged, $(1)/$(DESIGN_TOP).v stands"; \
+	else \
+	  echo "$(2): running, log $(LOGS)/$(2).log"; \
+	  rm -f $(BUILD)/stamps/$(2); \
+	  hash=$$($(STAMP) hash $$inputs) || exit 1; \
+	  env SYNTH_DIR=$(1) RTL_LIST=$(1)/rtl.f $(3) $(SYNTH_RUN) > $(LOGS)/$(2).log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/$(2) || { echo "$(2): failed, see $(LOGS)/$(2).log"; exit 1; }; \
+	fi
+endef
+
+metal-eco-synth: metal-eco-sources $(PHY_VIEWS)
+	$(call metal_eco_synth,$(METAL_ECO_SYNTH),metal_eco_synth,,)
+
+# The spare cells' masters alone, RVT as the spares are
+spare-synth: metal-eco-sources $(PHY_VIEWS)
+	@python3 flow/spare_library.py $(SPARE_SLOW_LIBS) > $(METAL_ECO)/spare_dont_use.txt
+	$(call metal_eco_synth,$(SPARE_SYNTH),spare_synth,SLOW_LIBS="$(SPARE_SLOW_LIBS)" DONT_USE="$$(cat $(METAL_ECO)/spare_dont_use.txt)",$(METAL_ECO)/spare_dont_use.txt $(SPARE_SLOW_LIBS))
+
+METAL_ECO_PATCH_INPUTS = $(BUILD)/final/$(DESIGN_TOP).v $(SPARE_SYNTH)/$(DESIGN_TOP).v flow/netlist_patch.py flow/spare_patch.py \
+  $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
+metal-eco-patch: final spare-synth
+	@mkdir -p $(METAL_ECO) $(LOGS)
+	@if [ -f $(METAL_ECO_PATCH) ] && $(STAMP) check $(BUILD)/stamps/metal_eco_patch $(METAL_ECO_PATCH_INPUTS); then \
+	  echo "metal_eco_patch: inputs unchanged, $(METAL_ECO_PATCH) stands"; \
+	else \
+	  echo "metal_eco_patch: running flow/spare_patch.py, log $(LOGS)/metal_eco_patch.log"; \
+	  rm -f $(BUILD)/stamps/metal_eco_patch; \
+	  hash=$$($(STAMP) hash $(METAL_ECO_PATCH_INPUTS)) || exit 1; \
+	  python3 flow/spare_patch.py --layout $(BUILD)/final/$(DESIGN_TOP).v --new $(SPARE_SYNTH)/$(DESIGN_TOP).v \
+	    --lib $(SLOW_LIBS) $(MACRO_SLOW_LIBS) --tcl $(METAL_ECO_PATCH) --report $(METAL_ECO)/patch.rpt > $(LOGS)/metal_eco_patch.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/metal_eco_patch || { cat $(LOGS)/metal_eco_patch.log; echo "metal_eco_patch: failed"; exit 1; }; \
+	fi
+
+stage-metal-eco: metal-eco-patch
+	$(call run_stage,metal_eco,flow/metal_eco.tcl,$(METAL_ECO_FINAL)/$(DESIGN_TOP).def,\
+	  $(BUILD)/final/$(DESIGN_TOP).odb $(METAL_ECO_PATCH) $(CONSTRAINTS) flow/metal_eco.tcl $(FLOW_COMMON))
+
+metal-eco: stage-metal-eco metal-eco-synth
+
+METAL_ECO_GDS_INPUTS = $(METAL_ECO_FINAL)/$(DESIGN_TOP).def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) \
+  $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(call as_text,$(GDS_ALLOW_EMPTY))
+metal-eco-gds: metal-eco
+	@if [ -f $(METAL_ECO_FINAL)/$(DESIGN_TOP).gds ] && $(STAMP) check $(BUILD)/stamps/metal_eco_gds $(METAL_ECO_GDS_INPUTS); then \
+	  echo "metal_eco_gds: inputs unchanged, $(METAL_ECO_FINAL)/$(DESIGN_TOP).gds stands"; \
+	else \
+	  echo "metal_eco_gds: running flow/gds.py, log $(LOGS)/metal_eco_gds.log"; \
+	  rm -f $(BUILD)/stamps/metal_eco_gds; \
+	  hash=$$($(STAMP) hash $(METAL_ECO_GDS_INPUTS)) || exit 1; \
+	  $(STREAM_RUN) flow/gds.py -rd def_file=$(METAL_ECO_FINAL)/$(DESIGN_TOP).def -rd out=$(METAL_ECO_FINAL)/$(DESIGN_TOP).gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(LOGS)/metal_eco_gds.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/metal_eco_gds || { echo "metal_eco_gds: failed, see $(LOGS)/metal_eco_gds.log"; exit 1; }; \
+	fi
+
+# The flow's checks, equivalence with the patched RTL and the scan flush, on the layout of release 1.2
+.PHONY: check-metal-eco equiv-metal-eco scan-metal-eco metal-eco-wires test-metal-eco
+check-metal-eco: metal-eco
+	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_routed_metal_eco.log tests/flow/check_routed.tcl
+	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_capture_metal_eco.log tests/flow/check_capture.tcl
+	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_shift_metal_eco.log tests/flow/check_shift.tcl
+
+equiv-metal-eco: metal-eco
+	RTL_FILES="$$(tr '\n' ' ' < $(METAL_ECO_SYNTH)/rtl.f)" EQUIV_STAGES=$(METAL_ECO_SYNTH)/stages EQUIV_DIR=$(BUILD)/equiv_metal_eco \
+	  sh tools/equiv/run.sh $(METAL_ECO_FINAL)/$(DESIGN_TOP).v
+
+scan-metal-eco: metal-eco
+	SCAN_DIR=$(BUILD)/scan_metal_eco sh tests/scan/run.sh $(METAL_ECO_FINAL)/$(DESIGN_TOP).v
+
+# Wire length by layer that the ECO removed and added, against release 1.1's final DEF
+metal-eco-wires: metal-eco
+	python3 flow/metal_eco_wires.py --before $(BUILD)/final/$(DESIGN_TOP).def --after $(METAL_ECO_FINAL)/$(DESIGN_TOP).def \
+	  --out $(METAL_ECO)/wires.rpt
+
+early-metal-eco: metal-eco
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(METAL_ECO_FINAL)/$(DESIGN_TOP).def --out $(BUILD)/signoff-early-metal-eco
+
 # GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances. Like a
 # stage it runs again only when its inputs change, so the GDS of one layout keeps its bytes (the
 # stream carries the time it was written).
@@ -420,9 +526,13 @@ test-netlist:
 equiv:
 	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v
 
-# The whole sign-off of the built layout; SIGNOFF_FLAGS passes --record, --release or -j
+# The whole sign-off of release 1.2, the metal-only ECO; SIGNOFF_FLAGS passes --record, --release or
+# -j. signoff-1-1 signs off release 1.1's layout with its own configuration.
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: metal-eco-gds
+	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-1-1: gds
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS)
 
 EARLY_RUN = signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/$(DESIGN_TOP)_placed.def --out $(BUILD)/signoff-early
@@ -438,33 +548,34 @@ early-eco: final
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
 
-# Continuous integration: release 1.0's layout rebuilt from history with its own checks, the
-# functional ECO of the present RTL on it with the flow's checks of the final layout, equivalence
-# of the ECO's netlist, the tests and bench, and the sign-off command's function checks. It runs as
+# Continuous integration: release 1.0's layout rebuilt from history, release 1.1's functional ECO on
+# it, release 1.2's metal-only ECO on that with the flow's checks of its layout and the early check on
+# its DEF, equivalence of 1.2's netlist with the patched RTL and the scan flush of it, the tests of
+# the patched sources, and the sign-off command's function checks of 1.2's configuration. It runs as
 # branches in two lanes side by side, each branch with its own log in $(LOGS)/ci_NAME.log:
 #   layout lane, THREADS (8, tools/tools.mk):
 #     base      release 1.0's sources from history and its flow to GDS (make base)
-#     final     synthesis of the present RTL, the patch, the ECO and the final database, once
-#               base has passed
-#     checks    the base's checks of its floorplan and placement, and the flow's checks of the
-#               final layout (routing, slack, capture and shift), once final has passed
+#     final     release 1.1: synthesis, the functional patch, the ECO and the final database
+#     metal     release 1.2: the patched RTL synthesized twice, the patch and the metal-only ECO
+#     checks    the base's checks of its floorplan and placement, and the flow's checks of 1.2's
+#               layout (routing, slack, capture and shift)
+#     early     the sign-off's early check on 1.2's final DEF
 #   sign-off lane, 4 cores:
-#     tests     the tests of the sources (test-rtl): the bench built with 4 jobs, the simulations
-#               one at a time
-#     function  the sign-off's function checks (-j 4)
-#     netlist   equivalence (4 threads), then the scan flush (2), once final has passed
+#     tests     the tests of the patched sources, in their copy (test-metal-eco): the bench built
+#               with 4 jobs, the simulations one at a time
+#     function  the sign-off's function checks of 1.2 (-j 4)
+#     netlist   equivalence (4 threads), then the scan flush (2), once metal has passed
+# The patched sources are written once before the lanes start, so that both read the same copy.
 # A lane runs one branch at a time, so at most 8 + 4 = 12 threads are pinned at once; on a CI
 # machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
 # runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
 # make ci prints each branch's outcome and time, and fails if any branch failed or could not run.
-#     early     the sign-off's early check (constraints and taps) on the ECO's final DEF, once
-#               final has passed
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
 CI_EQUIV_THREADS ?= 4
 CI_SCAN_THREADS ?= 2
-CI_BRANCHES := base final checks early tests function netlist
+CI_BRANCHES := base final metal checks early tests function netlist
 CI_BRANCH = sh .ci/branch run
 CI_MAKE = $(MAKE) --no-print-directory -j1
 
@@ -472,35 +583,47 @@ ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_start $(foreach name,$(CI_BRANCHES),$(LOGS)/ci_$(name).status)
 	@date +%s > $(LOGS)/ci_start
+	@$(MAKE) --no-print-directory metal-eco-sources
 	@$(MAKE) --no-print-directory -j 2 $(addprefix ci-,$(CI_BRANCHES))
 	@sh .ci/branch report $(LOGS) $(CI_BRANCHES)
 
-signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+signoff-function: metal-eco-sources
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
 
-# The order-only prerequisites set the order within a lane, and netlist after final; the third
+# The tests of release 1.2's sources, run in their copy: every run.sh under tests/ but the flow's
+# checks and the scan flush, which need a layout
+test-metal-eco: metal-eco-sources
+	@status=0; for script in $$(ls $(METAL_ECO_SRC)/tests/*/run.sh $(METAL_ECO_SRC)/tests/*/*/run.sh \
+	  | grep -v -e '/tests/flow/' -e '/tests/scan/' | sort); do \
+	  echo "== $$script"; sh $$script || status=1; \
+	done; exit $$status
+
+# The order-only prerequisites set the order within a lane, and netlist after metal; the third
 # argument of a branch names the branches whose results it reads. Their errors are ignored here,
 # since the report judges them. The sub-makes run one target at a time (-j1), so that a branch
-# keeps to its cores. Only base and final build layout stages, one after the other; the branches
-# beside them only read what these built.
+# keeps to its cores. Only base, final and metal build layout stages, one after the other; the
+# branches beside them only read what these built.
 ci-base:
 	-@$(CI_BRANCH) base $(LOGS) - $(CI_MAKE) base
 
 ci-final: | ci-base
 	-@$(CI_BRANCH) final $(LOGS) base $(CI_MAKE) final
 
-ci-checks: | ci-final
-	-@$(CI_BRANCH) checks $(LOGS) final $(CI_MAKE) -k base-checks check-routed check-capture check-shift
+ci-metal: | ci-final
+	-@$(CI_BRANCH) metal $(LOGS) final $(CI_MAKE) metal-eco metal-eco-wires
+
+ci-checks: | ci-metal
+	-@$(CI_BRANCH) checks $(LOGS) metal $(CI_MAKE) -k base-checks check-metal-eco
 
 ci-early: | ci-checks
-	-@$(CI_BRANCH) early $(LOGS) final $(CI_MAKE) early-eco
+	-@$(CI_BRANCH) early $(LOGS) metal $(CI_MAKE) early-metal-eco
 
 ci-tests:
-	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-rtl
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-metal-eco
 
 ci-function: | ci-tests
 	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) signoff-function
 
-ci-netlist: | ci-function ci-final
+ci-netlist: | ci-function ci-metal
 	-@EQUIV_THREADS=$(CI_EQUIV_THREADS) SCAN_THREADS=$(CI_SCAN_THREADS) \
-	  $(CI_BRANCH) netlist $(LOGS) final $(CI_MAKE) -k equiv test-netlist
+	  $(CI_BRANCH) netlist $(LOGS) metal $(CI_MAKE) -k equiv-metal-eco scan-metal-eco
