@@ -195,6 +195,12 @@ METAL_ECO_SYNTH := $(METAL_ECO)/synth
 SPARE_SYNTH := $(METAL_ECO)/synth_spare
 METAL_ECO_PATCH := $(METAL_ECO)/patch.tcl
 METAL_ECO_FINAL := $(METAL_ECO)/final
+# The constraints of release 1.2: release 1.1's with the patch's changes, from the copy
+METAL_ECO_CONSTRAINTS := $(addprefix $(METAL_ECO_SRC)/constraints/,func.sdc capture.sdc shift.sdc)
+# Release 1.1's own functional constraints, for the ECO's view of 1.1's slack
+export BASE_FUNC_SDC := $(FUNC_SDC)
+METAL_ECO_SDC = FUNC_SDC=$(METAL_ECO_SRC)/constraints/func.sdc CAPTURE_SDC=$(METAL_ECO_SRC)/constraints/capture.sdc \
+  SHIFT_SDC=$(METAL_ECO_SRC)/constraints/shift.sdc SDC_FILES=$(METAL_ECO_SRC)/constraints/func.sdc
 SPARE_SLOW_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SLOW_LIBS))
 export METAL_ECO METAL_ECO_PATCH METAL_ECO_FINAL
 .PHONY: metal-eco-sources metal-eco-synth spare-synth metal-eco-patch stage-metal-eco metal-eco metal-eco-gds
@@ -209,7 +215,7 @@ define metal_eco_synth
 	@{ echo $(METAL_ECO_SRC)/rtl/d2d_pkg.sv; ls $(METAL_ECO_SRC)/rtl/*.sv | grep -v '/d2d_pkg.sv$$'; } > $(1)/rtl.f.new
 	@cmp -s $(1)/rtl.f.new $(1)/rtl.f || mv $(1)/rtl.f.new $(1)/rtl.f
 	@rm -f $(1)/rtl.f.new
-	@inputs="$$(cat $(1)/rtl.f) $(FUNC_SDC) $(CONSTRAINTS) $(PHY_VIEWS) tools/synth.tcl tools/tools.mk flow/config.mk flow/spare_library.py \
+	@inputs="$$(cat $(1)/rtl.f) $(METAL_ECO_CONSTRAINTS) $(PHY_VIEWS) tools/synth.tcl tools/tools.mk flow/config.mk flow/spare_library.py \
 	  $(call as_text,$(TOP_PARAMETERS)) $(call as_text,$(DONT_USE)) $(4) $(call as_text,$(SYNTH_EFFORT))"; \
 	if [ -f $(1)/$(DESIGN_TOP).v ] && $(STAMP) check $(BUILD)/stamps/$(2) $$inputs; then \
 	  echo "$(2): inputs unchanged, $(1)/$(DESIGN_TOP).v stands"; \
@@ -217,7 +223,7 @@ define metal_eco_synth
 	  echo "$(2): running, log $(LOGS)/$(2).log"; \
 	  rm -f $(BUILD)/stamps/$(2); \
 	  hash=$$($(STAMP) hash $$inputs) || exit 1; \
-	  env SYNTH_DIR=$(1) RTL_LIST=$(1)/rtl.f $(3) $(SYNTH_RUN) > $(LOGS)/$(2).log 2>&1 && \
+	  env SYNTH_DIR=$(1) RTL_LIST=$(1)/rtl.f $(METAL_ECO_SDC) $(3) $(SYNTH_RUN) > $(LOGS)/$(2).log 2>&1 && \
 	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/$(2) || { echo "$(2): failed, see $(LOGS)/$(2).log"; exit 1; }; \
 	fi
 endef
@@ -245,9 +251,14 @@ metal-eco-patch: final spare-synth
 	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/metal_eco_patch || { cat $(LOGS)/metal_eco_patch.log; echo "metal_eco_patch: failed"; exit 1; }; \
 	fi
 
+# The stage reads release 1.2's constraints; private, so that release 1.1's stages, which it
+# depends on, keep their own
+stage-metal-eco: private FUNC_SDC = $(METAL_ECO_SRC)/constraints/func.sdc
+stage-metal-eco: private CAPTURE_SDC = $(METAL_ECO_SRC)/constraints/capture.sdc
+stage-metal-eco: private SHIFT_SDC = $(METAL_ECO_SRC)/constraints/shift.sdc
 stage-metal-eco: metal-eco-patch
 	$(call run_stage,metal_eco,flow/metal_eco.tcl,$(METAL_ECO_FINAL)/$(DESIGN_TOP).def,\
-	  $(BUILD)/final/$(DESIGN_TOP).odb $(METAL_ECO_PATCH) $(CONSTRAINTS) flow/metal_eco.tcl $(FLOW_COMMON))
+	  $(BUILD)/final/$(DESIGN_TOP).odb $(METAL_ECO_PATCH) $(METAL_ECO_CONSTRAINTS) flow/metal_eco.tcl $(FLOW_COMMON))
 
 metal-eco: stage-metal-eco metal-eco-synth
 
@@ -269,9 +280,9 @@ metal-eco-gds: metal-eco
 # The flow's checks, equivalence with the patched RTL and the scan flush, on the layout of release 1.2
 .PHONY: check-metal-eco equiv-metal-eco scan-metal-eco metal-eco-wires test-metal-eco
 check-metal-eco: metal-eco
-	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_routed_metal_eco.log tests/flow/check_routed.tcl
-	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_capture_metal_eco.log tests/flow/check_capture.tcl
-	CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_shift_metal_eco.log tests/flow/check_shift.tcl
+	$(METAL_ECO_SDC) CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_routed_metal_eco.log tests/flow/check_routed.tcl
+	$(METAL_ECO_SDC) CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_capture_metal_eco.log tests/flow/check_capture.tcl
+	$(METAL_ECO_SDC) CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_shift_metal_eco.log tests/flow/check_shift.tcl
 
 equiv-metal-eco: metal-eco
 	RTL_FILES="$$(tr '\n' ' ' < $(METAL_ECO_SYNTH)/rtl.f)" EQUIV_STAGES=$(METAL_ECO_SYNTH)/stages EQUIV_DIR=$(BUILD)/equiv_metal_eco \

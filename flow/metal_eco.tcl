@@ -21,10 +21,38 @@ set final_dir $::env(METAL_ECO_FINAL)
 set eco_dir [file dirname $patch_file]
 file mkdir $final_dir
 
-load_stage $build/final/${design_top}.odb
+# Release 1.2's constraints name registers that only the patch adds, so they are read once the
+# spares are wired
+read_libraries
+read_db $build/final/${design_top}.odb
+set_wire_values
+set_dont_use [layout_dont_use]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $patch_file
+
+# Slack of release 1.1's nets at the slow corner, with its own constraints and extracted wires, so
+# that the patch taps the copies of a signal that have time to spare
+set ::clock_tree_built 1
+read_sdc $::env(BASE_FUNC_SDC)
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+set driver_slack [dict create]
+foreach entry [concat $patch_pins $patch_endpoints] {
+  foreach single [split [lindex $entry 2] |] {
+    if {![string match pin:* $single] || [dict exists $driver_slack $single]} {
+      continue
+    }
+    set rest [string range $single 4 end]
+    set colon [string last : $rest]
+    set pin [get_pins -quiet "[string range $rest 0 [expr {$colon - 1}]]/[string range $rest [expr {$colon + 1}] end]"]
+    set slack ""
+    if {[llength $pin] == 1} {
+      set slack [get_property $pin slack_max]
+    }
+    dict set driver_slack $single [expr {[string is double -strict $slack] ? $slack : 1000.0}]
+  }
+}
 
 set report [open $eco_dir/metal_eco.rpt w]
 proc note {text} {
@@ -78,6 +106,19 @@ set spare_substitutes [dict create \
   AOI21x1_ASAP7_75t_R {
     {AOI21x1_ASAP7_75t_R {A1 A1 A2 A2 B B}} {AOI22x1_ASAP7_75t_R {A1 A1 A2 A2 B1 B B2 B}}}]
 set substitute_penalty [dbu 5.0]
+
+# A net of 1.1 whose new loads lie farther than this (um) from its driver takes them behind a spare
+# buffer, of these masters, placed within half that distance of the driver
+set isolation_reach [dbu 15.0]
+set isolation_buffers {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# A copy of a signal whose driver has less slack than this (ps) counts as farther by the weight
+# (database units a ps) when the patch chooses among copies; a net of 1.1 with less slack takes its
+# new loads behind a spare buffer wherever one stands within the reach below of its driver
+set tap_slack_margin 60.0
+set tap_slack_weight [dbu 1.0]
+set isolation_slack 40.0
+set isolation_buffer_reach [dbu 10.0]
 
 set free_spares [dict create]
 set spare_ties [dict create]
@@ -148,6 +189,13 @@ proc resolve {ref point} {
       # Hold buffers are taken last, so that their delay stays on the path that they serve
       if {[string match "pin:hold*" $single]} {
         set cost [expr {$cost + 1000000000}]
+      }
+      # A copy with little slack costs as if it lay farther: the new load slows all its paths
+      if {[dict exists $::driver_slack $single]} {
+        set short [expr {$::tap_slack_margin - [dict get $::driver_slack $single]}]
+        if {$short > 0} {
+          set cost [expr {$cost + int($short * $::tap_slack_weight)}]
+        }
       }
       if {$best eq "" || $cost < $best_cost} {
         set best $single
@@ -329,6 +377,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 
 set spare_of [dict create]
 set pin_map_of [dict create]
+set candidates_of [dict create]
 set used_by_master [dict create]
 foreach name $cells {
   set master [dict get $master_of $name]
@@ -337,6 +386,7 @@ foreach name $cells {
       error "metal_eco: register $name is a $master, which no spare flop stands for"
     }
     set master [dict get $spare_master_of_register $master]
+    dict set candidates_of $name [list [list $master {}]]
   } elseif {[dict get $kind_of $name] ne "logic"} {
     error "metal_eco: $name is a [dict get $kind_of $name] ($master), which no spare stands for"
   }
@@ -372,6 +422,7 @@ foreach name $cells {
     error "metal_eco: no free spare is left for $name ($master)"
   }
   dict set pin_map_of $name $best_map
+  dict set candidates_of $name $candidates
   set master [[$best getMaster] getName]
   set remaining {}
   foreach spare [dict get $free_spares $master] {
@@ -386,7 +437,206 @@ foreach name $cells {
   note "cell $name ($master) on [$best getName] at [um [lindex [centre $best] 0]] [um [lindex [centre $best] 1]], [format %.1f [um $best_cost]] um from its target"
 }
 
+# Refinement: the cells move among the spares to shorten the patch's wires. Each net's length is the
+# half perimeter of its cells and of the fixed points that it reaches (drivers of 1.1 and changed
+# endpoints). A cell moves to the free spare, or swaps with the cell of the spare, that shortens
+# its nets most, within the reach below; passes repeat while any move helps. A first choice by
+# nearness alone spreads a cone over neighbouring groups, and every hop between groups costs a
+# weak spare over 100 ps at the slow corner.
+set refine_reach [dbu 60.0]
+set spare_centre [dict create]
+foreach master [dict keys $free_spares] {
+  foreach spare [dict get $free_spares $master] {
+    dict set spare_centre $spare [centre $spare]
+  }
+}
+foreach name $cells {
+  set spare [dict get $spare_of $name]
+  dict set spare_centre $spare [centre $spare]
+}
+set cell_nets [dict create]
+set net_cells [dict create]
+set net_points [dict create]
+foreach name $cells {
+  set keys {}
+  foreach pair [dict get $pins_of $name] {
+    lassign $pair pin ref
+    if {[string match const:* $ref]} {
+      continue
+    }
+    if {[string match new:* $ref]} {
+      set key $ref
+      set net [string range $ref 4 end]
+      if {![dict exists $net_points $key]} {
+        dict set net_points $key {}
+        if {[dict exists $endpoint_point $net]} {
+          dict set net_points $key [dict get $endpoint_point $net]
+        }
+      }
+    } else {
+      set key "fixed:$name:$pin"
+      set spare_point [dict get $spare_centre [dict get $spare_of $name]]
+      set best ""
+      set best_cost 0
+      foreach single [split $ref |] {
+        set location [reference_location $single]
+        if {$location eq ""} {
+          continue
+        }
+        set cost [expr {abs([lindex $location 0] - [lindex $spare_point 0]) + abs([lindex $location 1] - [lindex $spare_point 1])}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $location
+          set best_cost $cost
+        }
+      }
+      dict set net_points $key [expr {$best eq "" ? {} : [list $best]}]
+    }
+    if {$key ni $keys} {
+      lappend keys $key
+      dict lappend net_cells $key $name
+    }
+  }
+  dict set cell_nets $name $keys
+}
+proc net_length {key moved_cell moved_point {other_cell ""} {other_point ""}} {
+  set points [dict get $::net_points $key]
+  foreach cell [dict get $::net_cells $key] {
+    if {$cell eq $moved_cell} {
+      lappend points $moved_point
+    } elseif {$cell eq $other_cell} {
+      lappend points $other_point
+    } else {
+      lappend points [dict get $::spare_centre [dict get $::spare_of $cell]]
+    }
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc cell_length {name point {other ""} {other_point ""}} {
+  set total 0
+  set keys [dict get $::cell_nets $name]
+  if {$other ne ""} {
+    foreach key [dict get $::cell_nets $other] {
+      if {$key ni $keys} {
+        lappend keys $key
+      }
+    }
+  }
+  foreach key $keys {
+    incr total [net_length $key $name $point $other $other_point]
+  }
+  return $total
+}
+proc pin_map_for {name master} {
+  foreach candidate [dict get $::candidates_of $name] {
+    lassign $candidate spare_master pin_map
+    if {$spare_master eq $master} {
+      return [list 1 $pin_map]
+    }
+  }
+  return [list 0 {}]
+}
+proc total_length {} {
+  set total 0
+  foreach key [dict keys $::net_cells] {
+    incr total [net_length $key "" {}]
+  }
+  return $total
+}
+set length_before [total_length]
+set moves 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set pass_moves 0
+  foreach name $cells {
+    set spare [dict get $spare_of $name]
+    lassign [dict get $spare_centre $spare] x y
+    set current [cell_length $name [list $x $y]]
+    set best_gain 0
+    set best_move ""
+    # Free spares of the cell's function
+    foreach candidate [dict get $candidates_of $name] {
+      lassign $candidate spare_master pin_map
+      if {![dict exists $free_spares $spare_master]} {
+        continue
+      }
+      foreach free [dict get $free_spares $spare_master] {
+        set point [dict get $spare_centre $free]
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $refine_reach} {
+          continue
+        }
+        set penalty [expr {$spare_master eq [dict get $master_of $name] ? 0 : $substitute_penalty}]
+        set gain [expr {$current - [cell_length $name $point] - $penalty}]
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best_move [list free $free $pin_map]
+        }
+      }
+    }
+    # Swaps with cells whose spares each can take
+    set my_master [[$spare getMaster] getName]
+    foreach other $cells {
+      if {$other eq $name} {
+        continue
+      }
+      set other_spare [dict get $spare_of $other]
+      set point [dict get $spare_centre $other_spare]
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $refine_reach} {
+        continue
+      }
+      lassign [pin_map_for $name [[$other_spare getMaster] getName]] fits_mine map_mine
+      lassign [pin_map_for $other $my_master] fits_other map_other
+      if {!$fits_mine || !$fits_other} {
+        continue
+      }
+      set before [cell_length $name [list $x $y] $other $point]
+      set after [cell_length $name $point $other [list $x $y]]
+      set gain [expr {$before - $after}]
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_move [list swap $other $map_mine $map_other]
+      }
+    }
+    if {$best_move eq ""} {
+      continue
+    }
+    if {[lindex $best_move 0] eq "free"} {
+      lassign $best_move kind free pin_map
+      set free_master [[$free getMaster] getName]
+      dict set free_spares $free_master [lsearch -all -inline -not -exact [dict get $free_spares $free_master] $free]
+      dict lappend free_spares $my_master $spare
+      dict set spare_of $name $free
+      dict set pin_map_of $name $pin_map
+    } else {
+      lassign $best_move kind other map_mine map_other
+      set other_spare [dict get $spare_of $other]
+      dict set spare_of $name $other_spare
+      dict set spare_of $other $spare
+      dict set pin_map_of $name $map_mine
+      dict set pin_map_of $other $map_other
+    }
+    incr pass_moves
+  }
+  incr moves $pass_moves
+  if {$pass_moves == 0} {
+    break
+  }
+}
+set used_by_master [dict create]
+foreach name $cells {
+  set spare [dict get $spare_of $name]
+  dict set inst_by_name $name $spare
+  dict incr used_by_master [[$spare getMaster] getName]
+  note "cell $name ([dict get $master_of $name]) on [$spare getName] at [um [lindex [dict get $spare_centre $spare] 0]] [um [lindex [dict get $spare_centre $spare] 1]]"
+}
+note "refinement: $moves moves, the patch's wire length from [format %.0f [um $length_before]] to [format %.0f [um [total_length]]] um"
+
 # The spares leave their tie nets and take the patch's nets
+set tapped [dict create]
+set buffer_spares {}
 foreach name $cells {
   set spare [dict get $spare_of $name]
   $spare setDoNotTouch 0
@@ -427,8 +677,77 @@ foreach name $cells {
     set net [resolve $ref $point]
     $iterm connect $net
     touch $net
+    if {![string match new:* $ref] && ![string match const:* $ref]} {
+      dict lappend tapped [$net getName] $iterm
+    }
   }
 }
+
+# A net of release 1.1 that takes spare inputs far from its driver would carry their wire on its own
+# paths: such loads take a spare buffer beside the driver, so that 1.1's net sees one pin
+set isolated 0
+foreach {net_name iterms} $tapped {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [centre [$driver getInst]] dx dy
+  set farthest 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set slack 1000.0
+  foreach {key value} $driver_slack {
+    if {[string match "pin:[plain [[$driver getInst] getName]]:*" $key]} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  if {$farthest <= $isolation_reach && $slack >= $isolation_slack} {
+    continue
+  }
+  set best ""
+  set best_cost 0
+  foreach master $isolation_buffers {
+    foreach spare [dict get $free_spares $master] {
+      lassign [centre $spare] x y
+      set cost [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $spare
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq "" || $best_cost > max($farthest / 2, $isolation_buffer_reach)} {
+    note "net $net_name: loads up to [format %.1f [um $farthest]] um from its driver, no spare buffer near the driver"
+    continue
+  }
+  set master [[$best getMaster] getName]
+  dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+  dict incr used_by_master $master
+  $best setDoNotTouch 0
+  set buffered [odb::dbNet_create $block "metal_eco_net_buffer_$isolated"]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getNet] setDoNotTouch 0
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $buffered
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  touch $buffered
+  lappend buffer_spares $best
+  incr isolated
+  note "net $net_name: [llength $iterms] spare loads up to [format %.1f [um $farthest]] um away behind [$best getName], [format %.1f [um $best_cost]] um from the driver"
+}
+note "existing nets given a spare buffer for their new loads: $isolated"
 
 # 2. Changed endpoints
 foreach entry $patch_endpoints {
@@ -471,12 +790,57 @@ foreach entry $patch_endpoints {
 }
 
 # 3. Clock and scan of spare flops that take a function
-proc nearest_of {inst names} {
+# The root of a clock net: up through the tree's buffers and inverters to a port or to the first
+# other cell (a clock multiplexer or a clock gate), which names the domain
+set root_of_net [dict create]
+proc clock_root {net} {
+  set name [$net getName]
+  if {[dict exists $::root_of_net $name]} {
+    return [dict get $::root_of_net $name]
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root "port:[$bterm getName]"
+  }
+  if {$root eq ""} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set root "undriven:$name"
+    } elseif {[is_repeater [[$driver getInst] getMaster]]} {
+      set root "cell:[[$driver getInst] getName]"
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set root [clock_root [$iterm getNet]]
+        }
+      }
+    } else {
+      set root "cell:[[$driver getInst] getName]"
+    }
+  }
+  dict set ::root_of_net $name $root
+  return $root
+}
+# Scan flops of release 1.1 by clock root, with their places
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  set clock [$inst findITerm CLK]
+  if {$si eq "NULL" || $clock eq "NULL" || [$si getNet] eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] || [[$si getNet] isDoNotTouch]} {
+    continue
+  }
+  dict lappend scan_flops [clock_root [$clock getNet]] $inst
+}
+proc nearest_in {inst candidates} {
   lassign [centre $inst] x y
   set best ""
   set best_distance 0
-  foreach name $names {
-    set other [find_inst $name]
+  foreach other $candidates {
+    if {$other eq $inst} {
+      continue
+    }
     lassign [centre $other] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -493,57 +857,55 @@ foreach entry $patch_clocks {
   if {$kind ne "peers"} {
     error "metal_eco: register $name is clocked by a new clock gate, which no spare stands for"
   }
-  set clock_nets [dict create]
+  # The clock domain: the root of the registers that share the register's clock in the new netlist
+  set roots [dict create]
   foreach peer $value {
-    dict set clock_nets [[[find_inst $peer] findITerm CLK] getNet] 1
+    dict set roots [clock_root [[[find_inst $peer] findITerm CLK] getNet]] 1
+  }
+  if {[dict size $roots] != 1} {
+    error "metal_eco: the registers that share the clock of $name have [dict size $roots] roots: [dict keys $roots]"
+  }
+  set root [lindex [dict keys $roots] 0]
+  if {![dict exists $scan_flops $root]} {
+    error "metal_eco: no scan flop of release 1.1 has the clock root $root of $name"
   }
   set clock_pin [$spare findITerm CLK]
-  set peer [nearest_of $spare $value]
-  if {![dict exists $clock_nets [$clock_pin getNet]]} {
-    set clock_net [[$peer findITerm CLK] getNet]
+  set scan_peer [nearest_in $spare [dict get $scan_flops $root]]
+  if {[clock_root [$clock_pin getNet]] ne $root} {
+    set clock_net [[$scan_peer findITerm CLK] getNet]
+    touch [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $clock_net
     touch $clock_net
-    note "register $name: clock moved to [$clock_net getName], the leaf net of [$peer getName]"
+    note "register $name: clock moved to [$clock_net getName] ($root), the leaf net of [$scan_peer getName]"
+  } else {
+    note "register $name: clock [[$clock_pin getNet] getName] ($root) kept"
   }
-  # Scan: the enable of the nearest scan flop of the same clock, and the chain just ahead of it
-  set scan_peer ""
-  set scan_distance 0
-  lassign [centre $spare] x y
-  foreach candidate $value {
-    set other [find_inst $candidate]
-    if {[$other findITerm SI] eq "NULL" || [[$other findITerm SI] getNet] eq "NULL"} {
-      continue
-    }
-    lassign [centre $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$scan_peer eq "" || $distance < $scan_distance} {
-      set scan_peer $other
-      set scan_distance $distance
-    }
-  }
-  if {$scan_peer eq ""} {
-    error "metal_eco: no scan flop of the clock of $name"
-  }
+  # Scan: the enable of the nearest scan flop of the same clock root, and the chain just ahead of it
   set se [$spare findITerm SE]
   set si [$spare findITerm SI]
   set peer_si [$scan_peer findITerm SI]
   set si_net [$peer_si getNet]
+  set se_net [[$scan_peer findITerm SE] getNet]
+  touch [$se getNet]
   $se disconnect
-  $se connect [[$scan_peer findITerm SE] getNet]
+  $se connect $se_net
   $si disconnect
   $si connect $si_net
   $peer_si disconnect
   $peer_si connect [[$spare findITerm QN] getNet]
-  touch [[$scan_peer findITerm SE] getNet]
+  touch $se_net
   touch $si_net
   incr chain_changes
-  note "register $name: scan enable [[$se getNet] getName], chain ahead of [$scan_peer getName]"
+  note "register $name: scan enable [$se_net getName], chain ahead of [$scan_peer getName]"
 }
 
 # Spares in use keep dont_touch, as the unused ones do
 foreach name $cells {
   [dict get $spare_of $name] setDoNotTouch 1
+}
+foreach spare $buffer_spares {
+  $spare setDoNotTouch 1
 }
 foreach {name tie} $spare_ties {
   foreach iterm [$tie getITerms] {
@@ -557,7 +919,7 @@ set used_text {}
 foreach master [lsort [dict keys $used_by_master]] {
   lappend used_text "$master [dict get $used_by_master $master]"
 }
-note "spares used: [llength $cells] ([join $used_text {, }])"
+note "spares used: [expr {[llength $cells] + [llength $buffer_spares]}] ([join $used_text {, }])"
 note "spare flops entered into scan chains: $chain_changes"
 
 # 4. Routing of the changed nets

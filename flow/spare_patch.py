@@ -87,8 +87,15 @@ def drop_unused(tcl_path, report_path):
         for section in order:
             out.write(f"set {section} {{\n")
             for name, _, _, line in sections[section]:
-                if name not in dropped:
-                    out.write(line + "\n")
+                if name in dropped:
+                    continue
+                # Copied gates are named eco11_N by netlist_patch.py, as release 1.1's own patch gates
+                # are in the layout: the patch's labels take another prefix
+                if kinds.get(name) in ("gate", "logic") and name.startswith("eco11_"):
+                    label = "metal_eco_" + name[len("eco11_"):]
+                    line = line.replace("{{" + name + "}", "{{" + label + "}", 1) if line.startswith("  {{") \
+                        else line.replace("{" + name + " ", "{" + label + " ", 1)
+                out.write(line + "\n")
             out.write("}\n")
     gates = sorted(name for name in dropped if kinds[name] == "gate")
     logic = sorted(name for name in dropped if kinds[name] == "logic")
