@@ -203,7 +203,7 @@ METAL_ECO_SDC = FUNC_SDC=$(METAL_ECO_SRC)/constraints/func.sdc CAPTURE_SDC=$(MET
   SHIFT_SDC=$(METAL_ECO_SRC)/constraints/shift.sdc SDC_FILES=$(METAL_ECO_SRC)/constraints/func.sdc
 SPARE_SLOW_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SLOW_LIBS))
 export METAL_ECO METAL_ECO_PATCH METAL_ECO_FINAL
-.PHONY: metal-eco-sources metal-eco-synth spare-synth metal-eco-patch stage-metal-eco metal-eco metal-eco-gds
+.PHONY: metal-eco-sources metal-eco-synth spare-synth metal-eco-patch stage-metal-eco-first stage-metal-eco metal-eco metal-eco-gds
 .PHONY: early-metal-eco
 
 metal-eco-sources:
@@ -251,14 +251,25 @@ metal-eco-patch: final spare-synth
 	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/metal_eco_patch || { cat $(LOGS)/metal_eco_patch.log; echo "metal_eco_patch: failed"; exit 1; }; \
 	fi
 
-# The stage reads release 1.2's constraints; private, so that release 1.1's stages, which it
-# depends on, keep their own
-stage-metal-eco: private FUNC_SDC = $(METAL_ECO_SRC)/constraints/func.sdc
-stage-metal-eco: private CAPTURE_SDC = $(METAL_ECO_SRC)/constraints/capture.sdc
-stage-metal-eco: private SHIFT_SDC = $(METAL_ECO_SRC)/constraints/shift.sdc
-stage-metal-eco: metal-eco-patch
+# The ECO runs twice: the first pass chooses the spares by wire length alone, the second weighs
+# each net by the slack that its cells had after the first pass's route. The stages read release
+# 1.2's constraints; private, so that release 1.1's stages, which they depend on, keep their own.
+METAL_ECO_FIRST := $(METAL_ECO)/first
+METAL_ECO_STAGE_INPUTS = $(BUILD)/final/$(DESIGN_TOP).odb $(METAL_ECO_PATCH) $(METAL_ECO_CONSTRAINTS) flow/metal_eco.tcl $(FLOW_COMMON)
+stage-metal-eco-first stage-metal-eco: private FUNC_SDC = $(METAL_ECO_SRC)/constraints/func.sdc
+stage-metal-eco-first stage-metal-eco: private CAPTURE_SDC = $(METAL_ECO_SRC)/constraints/capture.sdc
+stage-metal-eco-first stage-metal-eco: private SHIFT_SDC = $(METAL_ECO_SRC)/constraints/shift.sdc
+stage-metal-eco-first: private METAL_ECO_FINAL = $(METAL_ECO_FIRST)
+stage-metal-eco-first: private METAL_ECO_SLACK =
+stage-metal-eco: private METAL_ECO_SLACK = $(METAL_ECO_FIRST)/cell_slack.tsv
+export METAL_ECO_SLACK
+
+stage-metal-eco-first: metal-eco-patch
+	$(call run_stage,metal_eco_first,flow/metal_eco.tcl,$(METAL_ECO_FIRST)/$(DESIGN_TOP).def,$(METAL_ECO_STAGE_INPUTS))
+
+stage-metal-eco: stage-metal-eco-first
 	$(call run_stage,metal_eco,flow/metal_eco.tcl,$(METAL_ECO_FINAL)/$(DESIGN_TOP).def,\
-	  $(BUILD)/final/$(DESIGN_TOP).odb $(METAL_ECO_PATCH) $(METAL_ECO_CONSTRAINTS) flow/metal_eco.tcl $(FLOW_COMMON))
+	  $(METAL_ECO_STAGE_INPUTS) $(METAL_ECO_FIRST)/cell_slack.tsv)
 
 metal-eco: stage-metal-eco metal-eco-synth
 
@@ -286,6 +297,7 @@ check-metal-eco: metal-eco
 
 equiv-metal-eco: metal-eco
 	RTL_FILES="$$(tr '\n' ' ' < $(METAL_ECO_SYNTH)/rtl.f)" EQUIV_STAGES=$(METAL_ECO_SYNTH)/stages EQUIV_DIR=$(BUILD)/equiv_metal_eco \
+	  EQUIV_NAMES=$(METAL_ECO_FINAL)/registers.tsv \
 	  sh tools/equiv/run.sh $(METAL_ECO_FINAL)/$(DESIGN_TOP).v
 
 scan-metal-eco: metal-eco
@@ -335,13 +347,16 @@ readme-picture:
 	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 > $(LOGS)/readme_picture.log 2>&1
 
-# Hand-off to chip integration, built from the final layout into $(HANDOFF): GDS, netlists, SPEF,
+# Hand-off to chip integration, built from the final layout of release 1.2 (the metal-only ECO,
+# $(HANDOFF_FINAL)) with its constraints into $(HANDOFF): GDS, netlists, SPEF,
 # abstract LEF, Liberty at SS, TT and FF, the constraints of every mode, the PHY views and the north
 # pin order, timing reports of every mode and corner, IR reports and drop map, the views check and
 # a manifest. The parts run side by side, one core each; each part lists what it wrote in
 # $(HANDOFF_DATA)/built/, which the manifest reads.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DATA := $(BUILD)/handoff_data
+HANDOFF_FINAL := $(METAL_ECO_FINAL)
+HANDOFF_SDC := $(METAL_ECO_CONSTRAINTS)
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
 # The committed bump map, which the sign-off reads: the ECO keeps the base's floorplan, whose
@@ -352,17 +367,17 @@ HANDOFF_MODES := func shift capture
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),handoff-lib-$(corner))
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(mode)-$(corner)))
 HANDOFF_BUILT = $(HANDOFF_DATA)/built/$(1).txt
-export HANDOFF HANDOFF_DATA HANDOFF_BUMPS
+export HANDOFF HANDOFF_DATA HANDOFF_BUMPS HANDOFF_FINAL
 
-.PHONY: handoff-parts handoff-copy handoff-layout handoff-ir handoff-map handoff-check
+.PHONY: handoff-parts handoff-copy handoff-layout handoff-ir handoff-map handoff-check handoff-1-1-lef
 .PHONY: $(HANDOFF_LIBS) $(HANDOFF_TIMING)
 
-handoff: gds
+handoff: metal-eco-gds
 	@rm -rf $(HANDOFF) $(HANDOFF_DATA)
 	@mkdir -p $(HANDOFF) $(HANDOFF_DATA)/built $(LOGS)
-	python3 flow/handoff_manifest.py source --def $(BUILD)/final/$(DESIGN_TOP).def \
-	  --db $(BUILD)/final/$(DESIGN_TOP).odb --out $(HANDOFF_DATA)/source.txt
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) handoff-parts
+	python3 flow/handoff_manifest.py source --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def \
+	  --db $(HANDOFF_FINAL)/$(DESIGN_TOP).odb --out $(HANDOFF_DATA)/source.txt
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) $(METAL_ECO_SDC) handoff-parts
 	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --lists $(HANDOFF_DATA)/built \
 	  --source $(HANDOFF_DATA)/source.txt --out $(HANDOFF)/MANIFEST.txt
 
@@ -371,8 +386,8 @@ handoff-parts: handoff-copy handoff-layout $(HANDOFF_LIBS) $(HANDOFF_TIMING) han
 # Files made by other targets, copied as they stand
 handoff-copy:
 	@mkdir -p $(HANDOFF)/constraints $(HANDOFF)/phy
-	cp $(BUILD)/final/$(DESIGN_TOP).gds $(HANDOFF)/
-	cp $(BUILD)/final/$(DESIGN_TOP).v $(HANDOFF)/
+	cp $(HANDOFF_FINAL)/$(DESIGN_TOP).gds $(HANDOFF)/
+	cp $(HANDOFF_FINAL)/$(DESIGN_TOP).v $(HANDOFF)/
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF)/constraints/
 	cp $(PHY_VIEWS) $(VIEWS_DIR)/d2d_rxphy_stub.v $(HANDOFF)/phy/
 	cp views/north_pins.txt $(HANDOFF)/
@@ -400,7 +415,7 @@ $(HANDOFF_TIMING): handoff-timing-%: handoff-layout
 	  $(LAYOUT_RUN) -log $(LOGS)/handoff_timing_$*.log flow/handoff_timing.tcl > /dev/null \
 	  || { echo "$@: failed, see $(LOGS)/handoff_timing_$*.log"; exit 1; }
 	python3 flow/handoff_ports.py --slacks $(HANDOFF_DATA)/timing/$(subst -,_,$*)/ports.tsv \
-	  --sdc $(HANDOFF_DATA)/timing/$(subst -,_,$*)/effective.sdc --config signoff/$(DESIGN_TOP).toml \
+	  --sdc $(HANDOFF_DATA)/timing/$(subst -,_,$*)/effective.sdc --config signoff/$(DESIGN_TOP)_eco.toml \
 	  --mode $(word 1,$(subst -, ,$*)) --corner $(word 2,$(subst -, ,$*)) --source $(HANDOFF_DATA)/source.txt \
 	  --out $(HANDOFF)/reports/timing/$(subst -,_,$*)/ports.rpt
 	@printf '%s\n' $(addprefix $(HANDOFF)/reports/timing/$(subst -,_,$*)/,summary.rpt paths.rpt ports.rpt) \
@@ -430,10 +445,19 @@ handoff-base-lef: base
 	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(HANDOFF_THREADS) handoff-layout > $(LOGS)/handoff_base_lef.log 2>&1 \
 	  || { cat $(LOGS)/handoff_base_lef.log; echo "$@: failed"; exit 1; }
 
-handoff-check: handoff-layout handoff-base-lef $(HANDOFF_LIBS)
+# Release 1.1's abstract, written by the present flow from 1.1's final database
+HANDOFF_1_1 := $(BUILD)/handoff_1_1
+handoff-1-1-lef: final
+	@rm -rf $(HANDOFF_1_1)
+	@mkdir -p $(HANDOFF_1_1)/data $(LOGS)
+	HANDOFF=$(HANDOFF_1_1) HANDOFF_DATA=$(HANDOFF_1_1)/data HANDOFF_FINAL=$(BUILD)/final \
+	  $(LAYOUT_RUN) -log $(LOGS)/handoff_1_1_lef.log flow/handoff_layout.tcl > /dev/null \
+	  || { echo "$@: failed, see $(LOGS)/handoff_1_1_lef.log"; exit 1; }
+
+handoff-check: handoff-layout handoff-base-lef handoff-1-1-lef $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF)/reports
 	{ sed 's/^/# /' $(HANDOFF_DATA)/source.txt; python3 tests/views/check_block_views.py --views $(HANDOFF) \
-	  --def $(BUILD)/final/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
+	  --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
 	  > $(HANDOFF)/reports/views_check.txt; status=$$?; cat $(HANDOFF)/reports/views_check.txt; exit $$status
 	{ echo "# the same views against release 1.0's final DEF ($(BASE_BUILD)/final/$(DESIGN_TOP).def): outline and pins unchanged"; \
 	  python3 tests/views/check_block_views.py --views $(HANDOFF) --def $(BASE_BUILD)/final/$(DESIGN_TOP).def \
@@ -444,8 +468,13 @@ handoff-check: handoff-layout handoff-base-lef $(HANDOFF_LIBS)
 	    echo "PASS lef_1_0: identical, sha256 $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -d' ' -f1)"; \
 	  else echo "FAIL lef_1_0: the abstracts differ"; diff $(BASE_BUILD)/handoff/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef | head -20; fi; } \
 	  > $(HANDOFF)/reports/lef_1_0.txt; cat $(HANDOFF)/reports/lef_1_0.txt; grep -q '^PASS lef_1_0' $(HANDOFF)/reports/lef_1_0.txt
+	{ echo "# abstract LEF against release 1.1's, written by this flow from 1.1's final database ($(BUILD)/final)"; \
+	  if cmp -s $(HANDOFF_1_1)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef; then \
+	    echo "PASS lef_1_1: identical, sha256 $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -d' ' -f1)"; \
+	  else echo "FAIL lef_1_1: the abstracts differ"; diff $(HANDOFF_1_1)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef | head -20; fi; } \
+	  > $(HANDOFF)/reports/lef_1_1.txt; cat $(HANDOFF)/reports/lef_1_1.txt; grep -q '^PASS lef_1_1' $(HANDOFF)/reports/lef_1_1.txt
 	@printf '%s\n' $(HANDOFF)/reports/views_check.txt $(HANDOFF)/reports/views_check_1_0.txt \
-	  $(HANDOFF)/reports/lef_1_0.txt > $(call HANDOFF_BUILT,$@)
+	  $(HANDOFF)/reports/lef_1_0.txt $(HANDOFF)/reports/lef_1_1.txt > $(call HANDOFF_BUILT,$@)
 
 # The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
 # and the final layout

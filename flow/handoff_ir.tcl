@@ -39,7 +39,7 @@ foreach net {VDD VSS} {
   }
 }
 
-load_stage $build/final/${design_top}.odb
+load_stage $::env(HANDOFF_FINAL)/${design_top}.odb
 set block [ord::get_db_block]
 
 # The kit's slow corner runs at 0.63 V

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set handoff $::env(HANDOFF)
 set handoff_data $::env(HANDOFF_DATA)
-read_db $build/final/${design_top}.odb
+read_db $::env(HANDOFF_FINAL)/${design_top}.odb
 
 # Netlist with power pins for integration LVS; fill, decap and tap cells stay out, as in the netlist
 # without power pins

@@ -27,7 +27,7 @@ define_corners $corner
 foreach lib [dict get $libraries $corner] {
   read_liberty -corner $corner $lib
 }
-read_db $build/final/${design_top}.odb
+read_db $::env(HANDOFF_FINAL)/${design_top}.odb
 set spef $handoff/${design_top}.spef
 read_spef -corner $corner $spef
 set ::clock_tree_built 1

@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set patch_file $::env(METAL_ECO_PATCH)
 set final_dir $::env(METAL_ECO_FINAL)
-set eco_dir [file dirname $patch_file]
+set eco_dir $final_dir
 file mkdir $final_dir
 
 # Release 1.2's constraints name registers that only the patch adds, so they are read once the
@@ -444,6 +444,8 @@ foreach name $cells {
 # nearness alone spreads a cone over neighbouring groups, and every hop between groups costs a
 # weak spare over 100 ps at the slow corner.
 set refine_reach [dbu 60.0]
+set timing_weight_margin 30.0
+set timing_weight_scale 10.0
 set spare_centre [dict create]
 foreach master [dict keys $free_spares] {
   foreach spare [dict get $free_spares $master] {
@@ -498,7 +500,38 @@ foreach name $cells {
   }
   dict set cell_nets $name $keys
 }
+# Timing weights from a first pass (METAL_ECO_SLACK: each patch cell's worst slack in ps after that
+# pass's route), so that the nets of failing and near paths count more in the second
+set net_weight [dict create]
+if {[info exists ::env(METAL_ECO_SLACK)] && $::env(METAL_ECO_SLACK) ne ""} {
+  set cell_slack [dict create]
+  set slack_file [open $::env(METAL_ECO_SLACK)]
+  foreach line [split [read $slack_file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set cell_slack {*}$line
+    }
+  }
+  close $slack_file
+  foreach key [dict keys $net_cells] {
+    set weight 1.0
+    foreach cell [dict get $net_cells $key] {
+      if {[dict exists $cell_slack $cell]} {
+        set short [expr {$timing_weight_margin - [dict get $cell_slack $cell]}]
+        set weight [expr {max($weight, 1.0 + max(0.0, $short) / $timing_weight_scale)}]
+      }
+    }
+    dict set net_weight $key $weight
+  }
+  note "timing weights from $::env(METAL_ECO_SLACK): [dict size $cell_slack] cells"
+}
 proc net_length {key moved_cell moved_point {other_cell ""} {other_point ""}} {
+  set length [net_half_perimeter $key $moved_cell $moved_point $other_cell $other_point]
+  if {[dict exists $::net_weight $key]} {
+    return [expr {int($length * [dict get $::net_weight $key])}]
+  }
+  return $length
+}
+proc net_half_perimeter {key moved_cell moved_point {other_cell ""} {other_point ""}} {
   set points [dict get $::net_points $key]
   foreach cell [dict get $::net_cells $key] {
     if {$cell eq $moved_cell} {
@@ -709,15 +742,18 @@ foreach {net_name iterms} $tapped {
   }
   set best ""
   set best_cost 0
+  set penalty 0
   foreach master $isolation_buffers {
     foreach spare [dict get $free_spares $master] {
       lassign [centre $spare] x y
-      set cost [expr {abs($x - $dx) + abs($y - $dy)}]
+      set cost [expr {abs($x - $dx) + abs($y - $dy) + $penalty}]
       if {$best eq "" || $cost < $best_cost} {
         set best $spare
         set best_cost $cost
       }
     }
+    # The stronger buffer first: a weaker one wins only when it is this much nearer
+    set penalty $substitute_penalty
   }
   if {$best eq "" || $best_cost > max($farthest / 2, $isolation_buffer_reach)} {
     note "net $net_name: loads up to [format %.1f [um $farthest]] um from its driver, no spare buffer near the driver"
@@ -900,6 +936,15 @@ foreach entry $patch_clocks {
   note "register $name: scan enable [$se_net getName], chain ahead of [$scan_peer getName]"
 }
 
+# The registers that spare flops implement, for the project's equivalence check, which names each
+# such flop after its register in its copy of the netlist; the layout keeps the spares' names
+set names [open $eco_dir/registers.tsv w]
+foreach entry $patch_clocks {
+  set name [lindex $entry 0]
+  puts $names "[[dict get $spare_of $name] getName]\t$name"
+}
+close $names
+
 # Spares in use keep dont_touch, as the unused ones do
 foreach name $cells {
   [dict get $spare_of $name] setDoNotTouch 1
@@ -943,4 +988,27 @@ read_sdc $::env(FUNC_SDC)
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 timing_summary $final_dir/timing.rpt
+
+# Worst slack at each patch cell's pins, for a second pass
+set slacks [open $final_dir/cell_slack.tsv w]
+foreach name $cells {
+  set worst ""
+  foreach iterm [[dict get $spare_of $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[[dict get $spare_of $name] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne ""} {
+    puts $slacks "$name [format %.1f $worst]"
+  }
+}
+close $slacks
 close $report

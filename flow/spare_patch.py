@@ -6,10 +6,11 @@ netlist has none of them. The new netlist is the one synthesized with the spare 
 builds each from a spare cell. Arguments as flow/netlist_patch.py's.
 
 That synthesis splits some register groups among its clock gates otherwise than the layout does,
-since it sizes with other cells. netlist_patch.py then lists such a gate as new, though its enable is
-a net of the layout and no register's clock pin takes its output (the patch never changes a clock
-pin). Such gates, and copied logic that fed only them, are dropped from the patch here. The sign-off's
-equivalence check proves every register's clock gate enable against the new RTL."""
+since it sizes with other cells. The new netlist is therefore given the layout's grouping before the
+comparison (regroup_gates), so that every layout gate's enable is compared with its register's new
+one. A new gate that netlist_patch.py still lists as new, whose output no register's clock pin takes
+(the patch never changes a clock pin), is dropped here with the copied logic that fed only it. The
+sign-off's equivalence check proves every register's clock gate enable against the new RTL."""
 
 import os
 import re
@@ -20,6 +21,75 @@ import netlist_patch  # noqa: E402
 
 SPARE_PREFIX = "spare_"
 read_netlist = netlist_patch.Netlist._read
+layout_netlist = []
+
+
+def layout_groups(layout):
+    """Registers of each clock gate of the layout, through the clock tree's buffers."""
+    groups = {}
+    for inst, master in layout.cells.items():
+        if not netlist_patch.GATE.match(master):
+            continue
+        found = []
+        seen = set()
+        stack = [layout.resolve(layout.pins[inst]["GCLK"])]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in layout.loads.get(net, []):
+                kind = layout.kind(load)
+                if kind == "register":
+                    found.append(load)
+                elif kind == "logic":
+                    for out_pin, out_net in layout.pins[load].items():
+                        if layout.driver.get(layout.resolve(out_net)) == (load, out_pin):
+                            stack.append(layout.resolve(out_net))
+        groups[inst] = sorted(found)
+    return groups
+
+
+def regroup_gates(new, layout):
+    """Gives the new netlist the layout's grouping of registers under clock gates.
+
+    Synthesis of the spare masters splits some register groups among its clock gates otherwise than
+    the layout does, and netlist_patch.py pairs gates by their first register, so a layout gate whose
+    first register sits behind another new gate would keep its old enable unseen. Here each layout
+    gate gets a copy of the new gate that clocks its first register (same enable, test and clock
+    inputs), and that layout gate's registers move to the copy, so that every layout gate's enable is
+    compared with the new one. New gates left with no register are removed."""
+    gate_of_clock = {}
+    for inst, master in new.cells.items():
+        if netlist_patch.GATE.match(master):
+            gate_of_clock[new.pins[inst]["GCLK"]] = inst
+    moved = 0
+    copies = 0
+    for gate, registers in sorted(layout_groups(layout).items()):
+        present = [reg for reg in registers if reg in new.cells and "CLK" in new.pins[reg]]
+        if not present:
+            continue
+        source = gate_of_clock.get(new.pins[present[0]]["CLK"])
+        if source is None:
+            continue
+        copy = f"{gate}__regrouped"
+        clock = f"{copy}__gclk"
+        new.cells[copy] = new.cells[source]
+        new.pins[copy] = dict(new.pins[source])
+        new.pins[copy]["GCLK"] = clock
+        copies += 1
+        for reg in present:
+            if gate_of_clock.get(new.pins[reg]["CLK"]) is not None:
+                new.pins[reg]["CLK"] = clock
+                moved += 1
+    used = {new.pins[reg].get("CLK") for reg in new.cells}
+    idle = [inst for inst, master in new.cells.items() if netlist_patch.GATE.match(master)
+            and not inst.endswith("__regrouped") and new.pins[inst]["GCLK"] not in used]
+    for inst in idle:
+        del new.cells[inst]
+        del new.pins[inst]
+    print(f"spare_patch: {copies} clock gates of the layout's grouping in the new netlist, {moved} registers "
+          f"moved to them, {len(idle)} new gates left with no register removed")
 
 
 def read_without_spares(self, path):
@@ -30,6 +100,17 @@ def read_without_spares(self, path):
         del self.pins[inst]
     if spares:
         print(f"spare_patch: {len(spares)} spare cells of {path} left out")
+    if layout_netlist:
+        regroup_gates(self, layout_netlist[0])
+
+
+netlist_init = netlist_patch.Netlist.__init__
+
+
+def init_and_keep(self, path, library):
+    netlist_init(self, path, library)
+    if not layout_netlist:
+        layout_netlist.append(self)
 
 
 OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "L", "H"}
@@ -107,6 +188,7 @@ def drop_unused(tcl_path, report_path):
 
 
 netlist_patch.Netlist._read = read_without_spares
+netlist_patch.Netlist.__init__ = init_and_keep
 netlist_patch.main()
 arguments = sys.argv[1:]
 drop_unused(arguments[arguments.index("--tcl") + 1], arguments[arguments.index("--report") + 1])

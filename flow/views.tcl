@@ -19,7 +19,7 @@ define_corners $corner
 foreach lib [dict get $libraries $corner] {
   read_liberty -corner $corner $lib
 }
-read_db $build/final/${design_top}.odb
+read_db $::env(HANDOFF_FINAL)/${design_top}.odb
 read_spef -corner $corner $handoff/${design_top}.spef
 
 # The functional constraints without set_driving_cell: the model would count the clock port's

@@ -23,6 +23,8 @@ gds = "$build/metal_eco/final/d2dcap.gds"
 start = "$build/final/d2dcap.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_*"]
+reason = "spare_*: a spare flop that takes a register's function and sat on a leaf net of another clock is moved to the leaf net of the nearest register of its own clock (build/metal_eco/metal_eco.rpt lists each), which changes that tree's sinks; no tree cell, place or other sink changes"
 
 [[goal]]
 figure = "cells_added"

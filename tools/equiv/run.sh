@@ -58,12 +58,20 @@ if ! gatesyn ref --top d2dcap $lib_options --remove-port scan_out --findings in/
   exit 2
 fi
 
-# Netlist copy without scan outputs
-python3 - "$root/$netlist" in/net.v <<'PY' || { echo "FAIL equiv: the netlist copy could not be made"; exit 2; }
+# Netlist copy without scan outputs; with EQUIV_NAMES (lines of instance and register name), each
+# such instance takes its register's name, as a metal-only ECO's spare flops keep their own
+names=${EQUIV_NAMES:+$root/$EQUIV_NAMES}
+python3 - "$root/$netlist" in/net.v "$names" <<'PY' || { echo "FAIL equiv: the netlist copy could not be made"; exit 2; }
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        instance, register = line.rstrip("\n").split("\t")
+        text, count = re.subn(r"(\n\s*\S+ )" + re.escape(instance) + r"(\s*\()", lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
+        if count != 1:
+            sys.exit("instance %s found %d times" % (instance, count))
 header_end = text.index(");")
 header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end], count=1)
 text = header + text[header_end:]
