@@ -341,10 +341,11 @@ picture:
 	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 >> $(LOGS)/picture.log 2>&1
 
-# The README's picture of the routed layout, committed with the run that made it
+# The README's picture of the routed layout of the release (1.2, the metal-only ECO), committed with
+# the run that made it
 readme-picture:
 	@mkdir -p doc/images $(LOGS)
-	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
+	$(PICTURE_RUN) -rd layout_def=$(METAL_ECO_FINAL)/$(DESIGN_TOP).def \
 	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 > $(LOGS)/readme_picture.log 2>&1
 
 # Hand-off to chip integration, built from the final layout of release 1.2 (the metal-only ECO,

@@ -6,7 +6,8 @@ The plan was reviewed before design work by reading the requirements and the
 plan, working concrete cases through them and recomputing the budgets. A
 second review added cases R1 to R5, and a functional review of release 1.0's
 RTL against the specification added F1 to F7 (fixed in release 1.1 where
-their cases showed a fault). Each row gives the failing case, its
+their cases showed a fault), and one of release 1.1's RTL added G1 to G4
+(fixed in release 1.2 as far as its metal-only change allows). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Tests named
 ``+test=...`` are runs of the top-level bench (``tb/d2dcap_tb.sv``); the
 others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
@@ -155,3 +156,23 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - medium
      - The restart clears the valid lane's bytes of the window, as the core reset already did. Plan "Deskew".
      - ``+test=reset_lock`` (the group alone is ``+test=relock_deskew``); ``tests/unit/lane/relock_tb.sv``; ``tests/model/test_relock.py``. Fail on 1.0, pass on 1.1.
+   * - G1
+     - After a retrain exit, flit 1 is good, flit 2 carries 8'h5A for 8'hFF in its third word, and flits 3 to 6 are good. The lane map counts one framing error and drops flit 2 after only two of its beats reached the descrambler, so the LFSRs are six beats behind the transmitter's: every later flit descrambles wrongly and fails both CRCs while the direction stays synchronized until the next retrain exit. On 1.1, ``dropped_flit_tb`` found every flit after a broken one marked synchronized (82 errors), and ``+test=ahbcsr``, whose cases now put broken flits in mid-traffic, failed.
+     - high
+     - Fallback: a word that breaks the framing (in an open flit any code but the data code, with no flit open a data code) clears the synchronized state until the next retrain exit, and a first-word code that cuts an open flit starts an unsynchronized flit unless it is the retrain switch. Plan "Lane words", "Scrambling", "Synchronized state". Open: keeping the LFSRs in step through a dropped flit, which users want; built from the lane map's spare cells it missed the clock by 269 ps at SS (its RTL is recorded in ``runs/32_metal_eco.rst``), so it waits for a functional ECO. Also open: a broken first word of a retrain exit's switch flit moves the exit to the next flit, which is then marked synchronized while the LFSRs are a flit behind.
+     - ``tests/unit/lane/dropped_flit_tb.sv`` (the review's case, illegal, data, idle and first codes in the first, middle and last words, full width and degrade, the switch flit, and recovery at a later retrain exit), ``lane_map_tb``, ``+test=ahbcsr`` and ``tests/model/test_receive.py``. Fail on 1.1, pass on 1.2. The in-step checks run as ``dropped_flit_in_step``, a listed miss that fails on 1.2 (reported as XFAIL).
+   * - G2
+     - The decoder's marker toggle is 1, lock falls and the word clock stops, a core reset returns the toggle to 0, and a retrain exit decoded while lock is low takes it back to 1. The word side's toggle synchronizer, which no reset clears, still holds 1, so no word is marked and the direction never synchronizes. A power-up with the word clock stopped can hide the first message the same way, and a message decoded just after a core reset can mark two words. On 1.1, ``relock_tb`` marked no word after the core reset with the clock stopped, none after a power-up from word-side state 1110 with the clock starting after the message, and two words for retrain exits 0 to 2 core cycles after the synchronized core reset.
+     - high
+     - The lane FIFO sends its own toggle (``toggle_sent``, 0 after a core reset). The first message after the reset sends the inverse of the word side's last value, read back through ``u_seen_sync``, and later messages flip it with the decoder's toggle. Plan "Sideband messages and the switch boundary". Open: a message decoded while the word side still takes the reset's return to 0 can mark two words. Its fix, clearing the word side's toggle flops asynchronously with the core reset, needs flops with an asynchronous reset, which the spare cells lack.
+     - ``tests/unit/lane/relock_tb.sv`` (core reset during a lock loss with the clock running and stopped, power-up from each of the 16 word-side states with the clock starting before and after the message, and as a run of its own a retrain exit 0 to 12 core cycles after a core reset). Fail on 1.1. On 1.2 all pass except the retrain exits 0 to 2 core cycles after the core reset, which mark two words as on 1.1; that run stays in as a listed miss (reported as XFAIL).
+   * - G3
+     - After the first lap, originals 10 and 11 fail their CRC and 12 is good, and a NAK of 9 brings replays of 10, 11 and 12. Both failures clear only entry 10, since ``expected`` does not move on a lost original, so the replay of 11 is compared with the previous lap's flit and reads mismatch instead of original not seen, counting a false replay mismatch. An original dropped by framing leaves its entry stale the same way. On 1.1, ``tb_replay`` reported "two CRC-failed originals: 1 replay mismatch events" and failed with 149, 101 and 443 errors over seeds 1 to 3.
+     - medium
+     - A CRC-failed original, synchronized and while no window is armed, is a lost original: it clears the valid bit of entry ``expected`` as in 1.1, and two cycles after its status ``newest`` takes that number and ``expected`` the next, so each lost original in a row clears its own entry. Plan "Replay matching". Open: an original dropped by framing is still not taken as lost, and its replay can read mismatch; its fix, a valid bit write on the abort with ``expected`` held on the address, missed the clock by 0.3 to 0.7 ns when built from the replay stage's spare cells.
+     - ``tests/unit/flit/tb_replay.sv`` (two and three CRC-failed originals in a row after the first lap, and drops by framing, which now expect the open item's mismatch) and ``tests/model/test_replay.py``. Fail on 1.1, pass on 1.2.
+   * - G4
+     - ``xtrig_out`` is cleared by the sequencer's synchronous reset at the first ``clk`` edge of the reset only, so after ``rst_n`` falls it keeps its value for up to one cycle, and it is unknown in the first cycle after power-up. On 1.1, ``tb_xtrig_reset`` found ``xtrig_out`` unknown in the first cycle and 1111 after ``rst_n`` fell 50, 200, 370 and 600 ps after a ``clk`` edge while the sequencer drove the mask.
+     - medium
+     - The four outputs are gated with ``rst_n`` at the block's top. The synchronized core reset, which gates the trace valids, would serve as well, but in the metal-only ECO its tree reaches the west-edge pins too late for their output budget. Interface "Resets".
+     - ``tests/unit/trace/tb_xtrig_reset.sv`` (172 checks with ``rst_n`` low): fails on 1.1, passes on 1.2. ``tests/xcheck/run.sh`` passes.

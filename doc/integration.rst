@@ -10,6 +10,30 @@ copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the
 ``runs/``, each with the run that made it. The README gives the sign-off verdicts of each release
 and what stands open.
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO on the routed layout of release 1.1 (``release.rst``): 1.1's
+spare cells are rewired on the via layers V1 to V6 and the metal layers M2 to M7. Every cell of
+1.1 keeps its master, name and place, the fill stays, and the wires and vias of M8, M9, V7 and
+V8 (the top of the supply grid) are those of 1.1. M1 keeps its shapes; only the M1-M2 vias of
+the pins that the ECO rewires change. A chip that has placed and timed 1.1 keeps its floorplan,
+supply grid, bump map and clock tree, and the abstract LEF is byte for byte that of 1.1 (and of
+1.0; ``make handoff`` checks it, ``reports/lef_1_1.txt``).
+
+What changes for the chip:
+
+- The netlist, the SPEF and the GDS on the layers named above, and the Liberty models. Take
+  them all from the 1.2 hand-off and time the block again.
+- Spare flops that now hold registers keep their spare names in the layout (``spare_gNN_sdff_N``);
+  ``build/metal_eco/final/registers.tsv`` of the build gives the register that each one holds.
+  They are scan flops in the chains of their clock, so chains grow (table under Test), and a test
+  program built for 1.1 must be regenerated.
+- ``xtrig_out`` is gated with ``rst_n`` at the block's pins, so it is low while ``rst_n`` is low
+  (Resets). The path from ``rst_n`` to ``xtrig_out`` is asynchronous and not timed.
+- The constraints add a bound on the crossing of each lane FIFO's word-side toggle into the core
+  (``u_seen_sync``), set from its word-side register.
+
 Release 1.1
 ===========
 

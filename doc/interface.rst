@@ -228,7 +228,7 @@ Resets
      - what the domain's ports do
      - what other domains see
    * - ``rst_n`` low
-     - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low, trace banks empty
+     - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low (both from the fall of ``rst_n`` and in every cycle while it is low, including the first after power-up), trace banks empty
      - the AHB slave answers every access with ERROR until the core is ready again; an access in flight completes with ERROR
    * - ``hresetn`` low
      - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY; a transfer presented while ``hresetn`` is low is not taken (no wait state, no request to the core)
@@ -239,6 +239,13 @@ Resets
    * - ``lock_b`` low
      - the same for B
      -
+
+``trc_x_valid`` is gated with the synchronized core reset, which falls
+asynchronously with ``rst_n``, and ``xtrig_out`` with ``rst_n`` itself, so both
+are low before the next ``clk`` edge clears their registers, and stay low until
+two ``clk`` edges after ``rst_n`` rises. This is so for ``xtrig_out`` from
+release 1.2. In release 1.1 it was cleared only at the first ``clk`` edge of
+the reset, and was unknown in the first cycle after power-up.
 
 The core side of a lane FIFO sees the word-domain reset through its own
 synchronizer, holds the FIFO empty, and ignores the synchronized write pointer

@@ -157,7 +157,10 @@ We count the fault, not the words it touches. One corrupted valid-lane byte
 then reads as one error wherever it falls, while counting the dropped flit
 and its later data words as well would give 1 to 8 counts for the same fault
 at full width and up to 16 in degrade. This is also how the RTL has counted
-since release 1.0, so settling the rule needed no RTL change.
+since release 1.0, so settling the rule needed no RTL change. Release 1.2
+keeps these counts. Each word that breaks the framing, the data code with no
+flit open among them, also clears the synchronized state since release 1.2
+(section "Synchronized state").
 
 Deskew
 ------
@@ -245,9 +248,12 @@ first flit whose first word comes after the marked word.
 
 The marked word lies between 1 and 6 word clock cycles after the sideband word
 at the PHY pins, depending on the phase of the two clocks (one core register at
-the PHY pins, the decode and toggle register, two synchronizer flops and the
-write register); the FIFO unit test measured 1.5 to 2.6 word cycles over 16
-phases and two clock ratios. ``phy.rst`` therefore requires the PHY to present a
+the PHY pins, the decode and toggle register, the lane FIFO's register of the
+toggle it sends, two synchronizer flops and the write register). At 1.35 GHz
+the sum is at most 5.96 word cycles. ``marker_tb`` in the lane unit tests
+measured 2.24 to 3.57 word cycles over 16 phases and two clock ratios in
+release 1.2 (1.48 to 2.57 in release 1.1, which had no register of the sent
+toggle). ``phy.rst`` therefore requires the PHY to present a
 message at least 7 word cycles before the first word of the flit it applies to,
 and at least 1 word cycle after the first word of the flit before. With
 that, the switch flit does not depend on the clock phase. At most one
@@ -259,8 +265,35 @@ reset and writes it with the first word after the reset ends, so the
 message takes effect at the first flit whose first word comes after that
 word. Such a message is in flight until that word, so the PHY sends at most
 one per lock loss. A marker that reaches the core before any message has
-been decoded since the core reset is ignored, because the decoder's toggle
-returns to 0 at that reset and the word side cannot tell that from a message.
+been decoded since the core reset is ignored, because the toggle sent to the
+word side returns to 0 at that reset and the word side cannot tell that from a
+message.
+
+The word side's toggle flops have no reset, and its clock may be stopped
+through a core reset, so after the reset the word side can still hold 1 while
+the decoder's toggle is 0. A message would then take the toggle back to 1 and
+mark no word. For this reason the lane FIFO sends its own copy of the toggle
+(``toggle_sent``, 0 after a core reset). For the first message after the core
+reset it sends the inverse of the value the word side last took, which a
+second synchronizer (``u_seen_sync``) brings back into the core; later messages
+flip it along with the decoder's toggle. The first message after a core reset
+or a power-up therefore always marks a word, whether the word clock runs or
+not. This is the behaviour of release 1.2. In release 1.1 the decoder's toggle
+went to the word side directly, and a retrain exit after a core reset during a
+lock loss with a stopped word clock left the direction unsynchronized.
+
+One case remains open in release 1.2. With the word clock running, a core
+reset that returns the toggle from 1 to 0 makes the word side mark a word of
+its own, and a message decoded while that word is still on its way can mark a
+second word, or be carried by the reset's word, which may come before the
+sideband word. ``relock_tb`` marks two words for a retrain exit decoded 0 to 2
+core cycles after the synchronized core reset ends, and one for 3 to 12 cycles,
+in release 1.1 and 1.2 alike. The fix is to clear the word side's
+toggle flops asynchronously with the core reset, as its reset synchronizer is
+cleared. That needs flops with an asynchronous reset, which the spare cells of
+release 1.1's layout do not include, so it is left to a later functional
+change. Until then a retrain exit that the PHY sends within a few core cycles
+after a core reset can apply twice.
 
 Scrambling
 ----------
@@ -275,6 +308,19 @@ seed of beat lane ``i`` is ``23'h1DBFBC ^ (i << 18)``. The LFSRs advance on
 flit beats only, are at their seeds after a reset, and return to their seeds
 for the first beat of the first flit after a retrain exit. All 256 bytes of
 a flit are scrambled.
+
+The transmitter scrambles every beat of a flit, also of one that the
+receiver drops. The beats of a dropped flit after the word that breaks it do
+not reach the LFSRs, and the rest of a flit whose first word is broken is
+not seen as a flit at all. After such a word the LFSRs may therefore be
+behind the transmitter's. The block does not count the missed beats. It
+clears the synchronized state instead (section "Synchronized state"), and
+the LFSRs stay out of step until the next retrain exit reseeds them. This is
+the behaviour of release 1.2. Release 1.1 kept the direction synchronized,
+so every later flit failed its CRCs while it read as synchronized. Keeping
+the LFSRs in step through a dropped flit needs more logic than release 1.1's
+spare cells can build within the clock period, and is left for a later
+functional change (``design_review.rst``).
 
 Flits
 -----
@@ -332,8 +378,8 @@ A NAK event from the other direction in that time is dropped.
 A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit
 whose sequence number ``s`` satisfies ``(s - lo) mod 256 <= (newest - lo) mod
-256``, where ``newest`` is the newest original recorded since the last
-reset, is a replay. When the NAK names the newest original (``lo = newest +
+256``, where ``newest`` is the newest original recorded or lost since the
+last reset, is a replay. When the NAK names the newest original (``lo = newest +
 1``, the usual case after a lost flit), that rule would take in all 256
 numbers, so the window then holds ``lo`` alone: the lost flit's replay is
 classified and the next new flit is an original. Its entry is read and compared: replay-match when valid
@@ -343,12 +389,40 @@ as an original. With no original recorded since the last reset the window is
 empty.
 
 An original good flit writes its signature, sets its valid bit and sets
-``newest = s`` and ``expected = s + 1``. An original flit that fails a CRC
-while the window is not armed clears the valid bit of entry ``expected``,
-not of its own header's sequence number, since that may be corrupt; before
-the first good original after a reset nothing is cleared. Replays never
-write the history. Flits that fail a CRC and unsynchronized flits are never
-classified (replay status 0).
+``newest = s`` and ``expected = s + 1``. A lost original is a synchronized
+flit that fails a CRC while the window is not armed. It clears the valid bit
+of entry ``expected``, not of its own header's sequence number, since that
+may be corrupt, and sets ``newest = expected`` and ``expected = expected +
+1``. Each of several lost originals in a row thus clears its own entry, and a
+NAK that follows opens a window over all of them. Before the first good
+original after a reset nothing is cleared. Replays never write the history.
+Flits that fail a CRC and unsynchronized flits are never classified (replay
+status 0). The valid bit is written in the cycle after the flit status, and
+``newest`` and ``expected`` change one cycle after that write, six cycles
+before the next flit status can come.
+
+This is the behaviour of release 1.2. In release 1.1 a lost original left
+``newest`` and ``expected`` as they were. The second of two such flits in a
+row then cleared the first one's entry again, and its own entry kept the
+previous lap's signature, so its replay read replay-mismatch.
+
+A flit that the framing drops is not a lost original, in release 1.2 as in
+release 1.1, and this is an open item. At full width the replay stage sees
+such a flit as beats ended by an abort when it is broken after its first
+word: by an illegal or idle valid-lane code, by a first-word code, or by a
+deskew override taking effect. In half-width degrade the first beat is formed
+from the first two words, so a flit broken at its second word sends no beat.
+A flit whose first-word code is corrupt sends none either. The block takes
+no flit status from an abort, so the entry of a dropped original keeps the
+signature of the previous lap, and its replay reads replay-mismatch (or
+replay-match where the payloads are equal) when the window holds it. Taking a synchronized flit dropped after its first
+beat as a lost original needs a valid bit write on its abort, with
+``expected`` on the valid bit address for two cycles. Built from the spare
+cells near the replay stage, that address multiplexer misses the clock, so
+this part is left for a later functional ECO. A flit dropped before its first
+beat would still not be seen. Telling it apart would take a comparison of
+each good original's sequence number with ``expected`` and a clear of every
+entry between them.
 
 Synchronized state
 ------------------
@@ -358,7 +432,34 @@ that direction and a deskew override taking effect clear it. The retrain
 exit sets it at its switch flit, together with the LFSR reset. While it is
 clear, flits are marked unsynchronized in their metadata and tag, are not
 counted as CRC errors, and give no matcher hits, no NAK events and no
-trigger events. After any reset the active lane map is loaded from the PHY's
+trigger events.
+
+Since release 1.2 a word that breaks the framing also clears it, up to the
+next retrain exit:
+
+- In an open flit, any code but the data code. This covers an illegal code,
+  an idle word before the flit's last word and a first-word code.
+- With no flit open, a data code. This is the rest of a flit whose first
+  word was broken.
+
+A flit is open from its first word up to its last, so the word after the
+last word of a flit is read with no flit open. A first-word code or an
+illegal code with no flit open does not clear it. Nor do a restart or a
+deskew override taking effect, which clear it on their own. A first-word
+code that cuts an open flit starts an unsynchronized flit, unless it is the
+switch flit of a retrain exit, which sets the synchronized state and reseeds
+the LFSRs as usual. The flit is dropped, and framing errors and lost flits
+are counted as in release 1.1 (section "Lane words").
+
+The rule may clear the state where the LFSRs are still in step, for example
+at a corrupted idle word that reads as a data code. After a single broken
+valid-lane code it leaves no flit marked synchronized that is descrambled out
+of step, with one exception that stays open. When the broken word is the
+first word of the switch flit of a retrain exit, the exit applies to the next
+flit instead. That flit is marked synchronized while the LFSRs are one flit
+behind the transmitter's.
+
+After any reset the active lane map is loaded from the PHY's
 ``cfg_x_width`` and ``cfg_x_repair``. After a word-domain reset the load is
 repeated in every cycle in which the core sees that reset, so the map in
 force after relock is the PHY's configuration at the rise of lock, which

@@ -120,6 +120,10 @@ set tap_slack_weight [dbu 1.0]
 set isolation_slack 40.0
 set isolation_buffer_reach [dbu 10.0]
 
+# A net of the ECO whose loads lie farther than this (um) from its driver gets spare buffers along
+# the way, about one for each such distance
+set repeater_reach [dbu 90.0]
+
 set free_spares [dict create]
 set spare_ties [dict create]
 foreach inst [$block getInsts] {
@@ -785,7 +789,9 @@ foreach {net_name iterms} $tapped {
 }
 note "existing nets given a spare buffer for their new loads: $isolated"
 
+
 # 2. Changed endpoints
+set endpoint_insts [dict create]
 foreach entry $patch_endpoints {
   lassign $entry name pin ref
   if {$name eq "port"} {
@@ -818,6 +824,7 @@ foreach entry $patch_endpoints {
   }
   set old_net [$target_iterm getNet]
   set net [resolve $ref [centre [$target_iterm getInst]]]
+  dict set endpoint_insts [[$target_iterm getInst] getName] 1
   $target_iterm disconnect
   $target_iterm connect $net
   touch $old_net
@@ -934,6 +941,137 @@ foreach entry $patch_clocks {
   touch $si_net
   incr chain_changes
   note "register $name: scan enable [$se_net getName], chain ahead of [$scan_peer getName]"
+}
+
+# Long nets of the ECO: a net whose loads lie farther than the reach from its driver, which a weak
+# spare or a distant port buffer drives, gets a chain of spare buffers along the straight line to its
+# loads, one for each reach of distance, each the free spare buffer nearest its point
+proc nearest_free_buffer {point limit} {
+  set best ""
+  set best_cost 0
+  set penalty 0
+  foreach master $::isolation_buffers {
+    foreach spare [dict get $::free_spares $master] {
+      lassign [centre $spare] x y
+      set cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) + $penalty}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $spare
+        set best_cost $cost
+      }
+    }
+    set penalty $::substitute_penalty
+  }
+  if {$best eq "" || $best_cost > $limit} {
+    return ""
+  }
+  return $best
+}
+set repeaters 0
+set long_nets {}
+foreach {net_name net} $touched_nets {
+  if {[$net getSigType] ne "SIGNAL" || [string match spare_*_tie* $net_name]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" && [$net getBTerms] eq ""} {
+    continue
+  }
+  if {$driver ne ""} {
+    set from [centre [$driver getInst]]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set from [list [$box xMin] [$box yMin]]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  # Only nets whose far loads belong to the ECO
+  set far {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) > $repeater_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set eco_loads 1
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    if {![string match spare_* [$inst getName]] && [lsearch -exact $buffer_spares $inst] < 0 && ![dict exists $endpoint_insts [$inst getName]]} {
+      set eco_loads 0
+    }
+  }
+  if {!$eco_loads} {
+    continue
+  }
+  set points [lmap iterm $far {centre [$iterm getInst]}]
+  set to [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set count [expr {int(ceil(double($distance) / $repeater_reach)) - 1}]
+  set current $net
+  set placed 0
+  for {set index 1} {$index <= $count} {incr index} {
+    set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $index / ($count + 1)}] \
+      [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $index / ($count + 1)}]]
+    set buffer [nearest_free_buffer $point [expr {$repeater_reach / 2}]]
+    if {$buffer eq ""} {
+      continue
+    }
+    set master [[$buffer getMaster] getName]
+    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $buffer]
+    dict incr used_by_master $master
+    $buffer setDoNotTouch 0
+    set next [odb::dbNet_create $block "metal_eco_net_repeater_$repeaters"]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$iterm getNet] setDoNotTouch 0
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $current
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $next
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    lappend buffer_spares $buffer
+    set current $next
+    incr repeaters
+    incr placed
+  }
+  if {$placed > 0} {
+    lappend long_nets $net_name
+    note "net $net_name: loads [format %.0f [um $distance]] um from the driver, $placed spare buffers along the way"
+  }
+}
+foreach name [dict keys $new_nets] {
+  touch [dict get $new_nets $name]
+}
+note "long nets given spare buffers along the way: [llength $long_nets], with $repeaters buffers"
+
+# The output net of a spare flop that takes a register's function takes the register's name, so
+# that checks and constraints that go by a register's instance or output net find it; the spare
+# keeps its instance name
+foreach entry $patch_clocks {
+  set name [lindex $entry 0]
+  set spare [dict get $spare_of $name]
+  regsub {\$_.*$} $name "" register
+  set output [[$spare findITerm QN] getNet]
+  if {$output ne "NULL"} {
+    $output rename $register
+    note "register $name: output net of [$spare getName] named $register"
+  }
 }
 
 # The registers that spare flops implement, for the project's equivalence check, which names each

@@ -50,6 +50,7 @@ bench["data"] = [moved(name) for name in bench["data"]]
 # The bench opens its cases below D2D_CASES (tests/cases when it is not defined)
 bench["defines"] = [f'D2D_CASES="{folder}/tests/cases"']
 design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(name) for name in design["flow"]["sdc"]]
 with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

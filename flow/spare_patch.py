@@ -187,6 +187,11 @@ def drop_unused(tcl_path, report_path):
     print(f"spare_patch: {len(kept)} cells kept, {len(gates)} clock gates and {len(logic)} copied gates dropped")
 
 
+# Changed endpoints are found by random words, and a fix whose term is one code of a byte with a few
+# other conditions (the lane map's framing) shows in so few of netlist_patch.py's 16,384 bits that
+# one direction's endpoint was missed; 131,072 bits show it some twenty times
+netlist_patch.WIDTH = 1 << 17
+netlist_patch.MASK = (1 << netlist_patch.WIDTH) - 1
 netlist_patch.Netlist._read = read_without_spares
 netlist_patch.Netlist.__init__ = init_and_keep
 netlist_patch.main()

@@ -42,13 +42,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Release 1.2's constraints: release 1.1's with the patch of eco/rtl.patch
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$build/metal_eco/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$build/metal_eco/src/constraints/shift.sdc"]
 
 # PHY tap macro, a black box with the project's views and behavioural model
 [[macro]]
