@@ -289,7 +289,7 @@ metal-eco-gds: metal-eco
 	fi
 
 # The flow's checks, equivalence with the patched RTL and the scan flush, on the layout of release 1.2
-.PHONY: check-metal-eco equiv-metal-eco scan-metal-eco metal-eco-wires test-metal-eco
+.PHONY: check-metal-eco equiv-metal-eco scan-metal-eco metal-eco-wires test-metal-eco eco-cases-on-1-1
 check-metal-eco: metal-eco
 	$(METAL_ECO_SDC) CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_routed_metal_eco.log tests/flow/check_routed.tcl
 	$(METAL_ECO_SDC) CHECK_DB=$(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(LAYOUT_RUN) -log $(LOGS)/check_capture_metal_eco.log tests/flow/check_capture.tcl
@@ -603,7 +603,8 @@ clean-layout:
 #     early     the sign-off's early check on 1.2's final DEF
 #   sign-off lane, 4 cores:
 #     tests     the tests of the patched sources, in their copy (test-metal-eco): the bench built
-#               with 4 jobs, the simulations one at a time
+#               with 4 jobs, the simulations one at a time; then the new cases against release
+#               1.1's RTL, each of which must fail there (eco-cases-on-1-1)
 #     function  the sign-off's function checks of 1.2 (-j 4)
 #     netlist   equivalence (4 threads), then the scan flush (2), once metal has passed
 # The patched sources are written once before the lanes start, so that both read the same copy.
@@ -639,6 +640,10 @@ test-metal-eco: metal-eco-sources
 	  echo "== $$script"; sh $$script || status=1; \
 	done; exit $$status
 
+# The new cases of release 1.2 against release 1.1's RTL: each must fail there
+eco-cases-on-1-1:
+	sh tools/eco_cases_on_1_1.sh
+
 # The order-only prerequisites set the order within a lane, and netlist after metal; the third
 # argument of a branch names the branches whose results it reads. Their errors are ignored here,
 # since the report judges them. The sub-makes run one target at a time (-j1), so that a branch
@@ -660,7 +665,7 @@ ci-early: | ci-checks
 	-@$(CI_BRANCH) early $(LOGS) metal $(CI_MAKE) early-metal-eco
 
 ci-tests:
-	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-metal-eco
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-metal-eco eco-cases-on-1-1
 
 ci-function: | ci-tests
 	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) signoff-function

@@ -10,7 +10,7 @@ design_json=$2
 shift 2
 # The copy is made again only when the tree's sources or the patches changed, so that tests running
 # in it are not disturbed by another make call
-inputs=$( { find rtl model tests tb views constraints -type f ! -name '*.pyc' | sort; echo design.json signoff/d2dcap.toml "$@"; } \
+inputs=$( { find rtl model tests tb views constraints tools -type f ! -name '*.pyc' | sort; echo design.json signoff/d2dcap.toml "$@"; } \
   | xargs sha256sum | sha256sum | cut -d' ' -f1)
 if [ -f "$folder/.inputs" ] && [ "$(cat "$folder/.inputs")" = "$inputs" ] && [ -f "$design_json" ]; then
   echo "sources: $folder stands"
@@ -18,7 +18,7 @@ if [ -f "$folder/.inputs" ] && [ "$(cat "$folder/.inputs")" = "$inputs" ] && [ -
 fi
 rm -rf "$folder"
 mkdir -p "$folder/signoff" || exit 2
-cp -r rtl model tests tb views constraints design.json "$folder/" || exit 2
+cp -r rtl model tests tb views constraints tools design.json "$folder/" || exit 2
 cp signoff/d2dcap.toml "$folder/signoff/" || exit 2
 find "$folder" -name __pycache__ -prune -exec rm -rf {} +
 for patch in "$@"; do

@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 folder=${1:-build/metal_eco/tests_on_1_1}
-list=eco/new_cases.txt
+list=${NEW_CASES:-eco/new_cases.txt}
 [ -f "$list" ] || { echo "FAIL cases: $list not found"; exit 2; }
 sh flow/metal_eco_sources.sh "$folder/src" "$folder/design.json" eco/tests.patch || exit 2
 mkdir -p "$folder/logs" || exit 2
@@ -25,7 +25,7 @@ done
 # Every listed case must fail
 grep -v '^#' "$list" | while IFS='|' read -r script case; do
   log="$folder/logs/$(echo "$script" | tr '/' '_').log"
-  if grep -q "^FAIL $case" "$log"; then
+  if grep -q -e "^FAIL $case" -e "^XFAIL $case" "$log"; then
     echo "PASS $script: $case fails on 1.1"
   elif grep -q "^PASS $case" "$log"; then
     echo "FAIL $script: $case passes on 1.1"
