@@ -1060,17 +1060,18 @@ foreach name [dict keys $new_nets] {
 }
 note "long nets given spare buffers along the way: [llength $long_nets], with $repeaters buffers"
 
-# The output net of a spare flop that takes a register's function takes the register's name, so
-# that checks and constraints that go by a register's instance or output net find it; the spare
-# keeps its instance name
+# The output net of a spare flop that takes a register's function takes the register's name with
+# _qn, so that checks that go by a register's instance or output net can name it; the spare keeps
+# its instance name. The net carries the register's complement, so it must not take the register's
+# own name, which a check would pair with the RTL's register.
 foreach entry $patch_clocks {
   set name [lindex $entry 0]
   set spare [dict get $spare_of $name]
   regsub {\$_.*$} $name "" register
   set output [[$spare findITerm QN] getNet]
   if {$output ne "NULL"} {
-    $output rename $register
-    note "register $name: output net of [$spare getName] named $register"
+    $output rename "${register}_qn"
+    note "register $name: output net of [$spare getName] named ${register}_qn"
   }
 }
 

@@ -144,8 +144,8 @@ reason = "the last flop of a scan chain drives its scan_out port, which carries 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent", "u_rx_b.u_fifo.toggle_sent", "u_rx_a.u_fifo.toggle_seen", "u_rx_b.u_fifo.toggle_seen", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
-reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends and the one that its word side last took, and word-domain reset levels, each into a two-flop d2d_sync"
+from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent_qn", "u_rx_b.u_fifo.toggle_sent_qn", "u_rx_a.u_fifo.toggle_seen", "u_rx_b.u_fifo.toggle_seen", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends (a spare flop of the metal-only ECO, named by its inverted output net) and the one that its word side last took, and word-domain reset levels, each into a two-flop d2d_sync"
 
 [[crossing]]
 scheme = "reset"
