@@ -317,40 +317,76 @@ may keep its word clocks running. Scan shift runs at 100 MHz on ``clk`` and ``hc
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
 placement, each on one clock tree. The ECO of release 1.1 puts each new register into the chain
 of its nearest register of the same clock, just ahead of it. The lengths below are those of the
-final netlists of 1.0 and 1.1 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in 1.0
-and 24,023 in 1.1. The 170 spare flops are in no chain.
+final netlists of 1.0, 1.1 and 1.2 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in
+1.0, 24,023 in 1.1 and 24,045 in 1.2. Release 1.2's metal-only ECO puts each spare flop that takes
+a register into the chain of the nearest scan flop of its clock, just ahead of it, the same way;
+the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true output from 1.1 on
+(1.0: inverted), and the outputs of chains 9, 11, 13 and 14 change polarity in 1.2.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock tree (functional)
      - shifts on
-     - flops each, 1.0
-     - flops each, 1.1
-     - output, 1.1
+     - flops, 1.0
+     - flops, 1.1
+     - flops, 1.2
+     - output, 1.2
    * - 0
      - ``wclk_a``
      - ``clk``
      - 305
      - 306
-     - true (1.0: inverted)
+     - 306
+     - true
    * - 1
      - ``wclk_b``
      - ``clk``
      - 305
      - 306
-     - true (1.0: inverted)
+     - 306
+     - true
    * - 2
      - ``hclk``
      - ``hclk``
      - 100
      - 100
+     - 100
      - true
+   * - 3
+     - ``clk``
+     - ``clk``
+     - 1,792
+     - 1,792
+     - 1,792
+     - true
+   * - 4
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,793
+     - 1,793
+     - inverted
+   * - 5
+     - ``clk``
+     - ``clk``
+     - 1,792
+     - 1,792
+     - 1,798
+     - true
+   * - 6
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,793
+     - 1,793
+     - inverted
    * - 7
      - ``clk``
      - ``clk``
      - 1,792
+     - 1,794
      - 1,794
      - true
    * - 8
@@ -358,22 +394,54 @@ and 24,023 in 1.1. The 170 spare flops are in no chain.
      - ``clk``
      - 1,793
      - 1,795
+     - 1,795
+     - inverted
+   * - 9
+     - ``clk``
+     - ``clk``
+     - 1,792
+     - 1,792
+     - 1,797
      - inverted
    * - 10
      - ``clk``
      - ``clk``
      - 1,793
      - 1,797
+     - 1,797
      - inverted
-   * - 3, 5, 9, 11, 13
+   * - 11
      - ``clk``
      - ``clk``
      - 1,792
      - 1,792
+     - 1,793
+     - inverted
+   * - 12
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,793
+     - 1,797
+     - inverted
+   * - 13
+     - ``clk``
+     - ``clk``
+     - 1,792
+     - 1,792
+     - 1,793
+     - inverted
+   * - 14
+     - ``clk``
+     - ``clk``
+     - 1,793
+     - 1,793
+     - 1,798
      - true
-   * - 4, 6, 12, 14, 15
+   * - 15
      - ``clk``
      - ``clk``
+     - 1,793
      - 1,793
      - 1,793
      - inverted
@@ -411,6 +479,11 @@ Their scan input and enable are tied low, so they are in no chain. A metal-only 
 dont_touch on the cells that it uses, takes their inputs off the tie net and wires them. The
 placement of the spares is in the final DEF, and the groups with their places, sizes and the
 nearest register of each unit are in ``build/eco/spare_cells.rpt``.
+
+Release 1.2 uses 169 of them (``release.rst``): 22 flops, which now hold registers and sit in the
+scan chains, and 147 gates and buffers. The others stay as 1.1 left them, so 1,191 spares remain
+for a later metal-only fix, with fewer near the lane maps, the lane FIFOs and the replay stages,
+where 1.2 took most. ``build/metal_eco/final/metal_eco.rpt`` lists each spare that 1.2 uses.
 
 Memory and PHY models
 =====================

@@ -7,6 +7,109 @@ macros and the receive PHY tap macro ``d2d_rxphy`` placed inside it. ``integrati
 chip team how to place, power, time and test it. Release 1.1 is a functional ECO on the routed
 layout of release 1.0.
 
+Release 1.2
+===========
+
+Release 1.2 fixes, as far as a metal-only change allows, four faults that a functional review of
+1.1's RTL found (``design_review.rst``, G1 to G4): descramblers left out of step by a framing
+error while the direction stays synchronized (G1), a marker lost across a core reset with the
+word clock stopped (G2), a false replay mismatch after two lost originals in a row (G3), and
+``xtrig_out`` high for up to a cycle of reset (G4). It is a metal-only ECO on the routed layout of
+1.1 (``runs/32_metal_eco.rst``): 1.1's spare cells are rewired on the via layers V1 to V6 and the
+metal layers M2 to M7, and every cell of 1.1, its place and the fill stay.
+
+The ECO's form
+--------------
+
+The tree's RTL, constraints, model, tests and scripts of release 1.1 stay as they were, so that
+``make`` still builds 1.1's database (its final DEF byte for byte that of run ``e1``, sha256
+``3b038df7...``), and ``signoff/d2dcap.toml`` stays 1.1's configuration. 1.2's changes to the
+sources are two patches in ``eco/`` (``eco/README.rst``): ``rtl.patch`` (RTL and the one new
+constraint) and ``tests.patch`` (model, unit benches, the top-level bench, the regenerated cases
+and ``design.json``), which make applies to a copy in ``build/metal_eco/src``. The ECO is
+``flow/metal_eco.tcl`` on 1.1's final database (``make metal-eco``), and it has its own sign-off
+configuration, ``signoff/d2dcap_eco.toml`` (name ``d2dcap_eco``): the locked limits and the bump map
+of 1.1, the patched RTL's synthesis as ``files.synth``, 1.2's constraints in its modes, and a
+``[frozen]`` table with 1.1's final DEF as its start, keeping ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``, holding the layers M8, M9, V7 and V8 unchanged,
+with goals of no cell added, removed, resized or moved. ``make signoff`` now runs this
+configuration; ``make signoff-1-1`` runs 1.1's.
+
+``tests.patch`` alone on 1.1's sources shows the nine new cases failing (``make
+eco-cases-on-1-1``, ``eco/new_cases.txt``); with ``rtl.patch`` too, each passes, but for the two
+listed misses below, which fail on both.
+
+Faults and what was built
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - built in 1.2
+     - left open, and the fix it needs
+   * - G1, high
+     - the fallback: a word that breaks the framing clears the synchronized state until the next
+       retrain exit, so that no flit descrambled out of step is counted, matched or traced as
+       synchronized
+     - keeping the LFSRs in step through a dropped flit, which users want: built from the lane
+       map's spares it missed setup by 269 ps; its RTL is ``eco/open/g1_in_step_rtl.patch``, for a
+       functional ECO. The in-step checks run as ``dropped_flit_in_step``, a listed miss. Also a
+       broken first word of a retrain exit's switch flit, which moves the exit to the next flit
+   * - G2, high
+     - the lane FIFO sends its own toggle, reset with the core, whose first message after a core
+       reset is the inverse of the word side's last value read back through ``u_seen_sync``: a
+       core reset during a lock loss with the word clock stopped, and power-up from every
+       word-side state, now mark one word
+     - a message decoded 0 to 2 core cycles after a core reset still marks two words, as in 1.1
+       (``relock_tb``'s run of its own, a listed miss). Its fix clears the word side's toggle
+       flops asynchronously with the core reset, and no spare flop has an asynchronous reset
+   * - G3, medium
+     - a CRC-failed original clears entry ``expected`` and moves ``newest`` and ``expected`` on
+       two cycles after its status, so each lost original in a row clears its own entry
+     - an original dropped by framing is still not taken as lost: its fix, a valid bit write on
+       the abort with ``expected`` held on the address, missed setup by 0.3 to 0.7 ns from spares
+   * - G4, medium
+     - ``xtrig_out`` is gated with ``rst_n`` at the pins
+     - none
+
+The ECO
+-------
+
+The patched RTL is synthesized with the spare cells' masters alone, ``flow/spare_patch.py`` finds
+the register, gate and port inputs whose function changed (random simulation on 131,072 bits) and
+copies each changed cone down to nets that 1.1 already carries, and ``flow/metal_eco.tcl`` builds
+it from spares near the logic in two passes, the second weighing each net by the slack after the
+first pass's route (``runs/32_metal_eco.rst``). Figures from ``build/metal_eco`` of run ``m1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - m1
+   * - changed inputs
+     - 50 (lane map 6, lane FIFO marker synchronizer 2, replay ``newest`` and ``expected`` 32
+       and their six clock gate enables, ``xtrig_out`` 4)
+   * - spare flops that take a register
+     - 22, each in the scan chain of its clock (chains 5, 9, 11, 12, 13 and 14 grow); 4 of them
+       moved to a ``clk`` leaf net from a leaf net of another clock root
+   * - spares used, of 1,360
+     - 169: SDFHx1 22, INVx1 36, INVx2 4, NAND2x1 15, NOR2x1 25, AOI21x1 6, OAI21x1 6, AO22x1 22,
+       AOI22x1 5, BUFx2 5, BUFx4 23 (19 buffers stand between a net of 1.1 and the ECO's loads, 8
+       along five long ECO nets)
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets whose wiring changed
+     - 398 (``flow/metal_eco_wires.py``; ``make metal-eco-wires``)
+   * - wire length removed / added, M2 to M7 (um)
+     - M2 774 / 958, M3 1,063 / 1,467, M4 1,106 / 1,552, M5 443 / 1,186, M6 715 / 2,233,
+       M7 206 / 1,383; M1, M8 and M9 no wire changed, the supply grid unchanged
+   * - vias removed / added
+     - V1 2,509 / 2,648, V2 2,998 / 3,477, V3 1,063 / 1,562, V4 352 / 835, V5 140 / 500,
+       V6 82 / 454; V7 and V8 none
+   * - flow, ``clk`` setup at SS / hold at FF
+     - +27.1 / +10.3 ps (1.1: +26.4 / +10.3 ps)
+
 Release 1.1
 ===========
 
