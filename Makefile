@@ -378,9 +378,15 @@ handoff: metal-eco-gds
 	@mkdir -p $(HANDOFF) $(HANDOFF_DATA)/built $(LOGS)
 	python3 flow/handoff_manifest.py source --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def \
 	  --db $(HANDOFF_FINAL)/$(DESIGN_TOP).odb --out $(HANDOFF_DATA)/source.txt
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) $(METAL_ECO_SDC) handoff-parts
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) handoff-parts
 	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --lists $(HANDOFF_DATA)/built \
 	  --source $(HANDOFF_DATA)/source.txt --out $(HANDOFF)/MANIFEST.txt
+
+# The parts that read constraints take release 1.2's; private, so that the base's build, which the
+# LEF check runs, keeps its own
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private FUNC_SDC = $(METAL_ECO_SRC)/constraints/func.sdc
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private CAPTURE_SDC = $(METAL_ECO_SRC)/constraints/capture.sdc
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private SHIFT_SDC = $(METAL_ECO_SRC)/constraints/shift.sdc
 
 handoff-parts: handoff-copy handoff-layout $(HANDOFF_LIBS) $(HANDOFF_TIMING) handoff-ir handoff-map handoff-check
 

@@ -110,6 +110,58 @@ first pass's route (``runs/32_metal_eco.rst``). Figures from ``build/metal_eco``
    * - flow, ``clk`` setup at SS / hold at FF
      - +27.1 / +10.3 ps (1.1: +26.4 / +10.3 ps)
 
+Build and verdict
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - layout commit
+     - ``a7524eb``: 1.2's flow and patches; the documents after it change nothing that the build
+       reads
+   * - base layout
+     - release 1.1, run ``e1``, rebuilt by ``make`` (1.0 from history, then 1.1's ECO); final DEF
+       sha256 ``3b038df7...``, byte for byte ``e1``'s, in a clean checkout too
+   * - layout run
+     - ``m1`` in ``runs/runs.csv`` (``runs/32_metal_eco.rst``)
+   * - final DEF and its sha256
+     - ``build/metal_eco/final/d2dcap.def``,
+       ``10ec7d0dcf140626e4e634164bade734ee68d356c0f9608380d42c96bf1c4427``, the same from a clean
+       checkout of ``a7524eb`` and from the working tree
+   * - sign-off runs
+     - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``a7524eb``, whose
+       ``build/`` held 1.0's and 1.1's layouts from the run before it (their stages stood by their
+       content stamps, and the final DEF of 1.1 is byte for byte ``e1``'s), the ECO and all checks
+       run anew. The same run of ``420b7c2`` failed ``rtl`` (54 registers, ``runs/32_metal_eco.rst``)
+   * - sign-off verdicts
+     - open: the ``--record`` run of ``a7524eb`` had not ended when this was written; the
+       ``--release`` run follows it
+   * - hand-off
+     - ``make handoff`` on the build of ``m1`` (working tree of ``c833dd9`` with the hand-off's
+       constraint fix of the next commit) wrote 50 files in 3 min 11 s at 4 jobs; its
+       ``reports/lef_1_1.txt`` and ``reports/lef_1_0.txt`` find the abstract LEF byte for byte equal
+       to 1.1's and 1.0's (sha256 ``d78b9191...``), and the views check passes against 1.2's final
+       DEF
+   * - project's own checks
+     - pass in ``make ci`` on ``0a3cddf`` (36 min 9 s, a sign-off run sharing the machine): the
+       flow's checks of 1.2's layout, the early check, equivalence of 1.2's netlist with the
+       patched RTL, the scan flush, the patched sources' tests, the new cases on 1.1's RTL and the
+       function checks of ``signoff/d2dcap_eco.toml``
+
+Weaknesses and what was not run
+-------------------------------
+
+- The parts of G1, G2 and G3 in the table above stay open, with the two listed misses that the
+  lane tests report as XFAIL (``dropped_flit_in_step``, ``relock_tb``'s messages after a core
+  reset).
+- The patch finds changed inputs by random simulation (131,072 bits); the sign-off's ``equiv`` and
+  ``rtl`` checks are what prove the layout equal to the patched RTL.
+- CI was not run alone on the machine.
+- 1.1's own configuration was not signed off again this session; its figures are those of its
+  release.
+
 Release 1.1
 ===========
 
