@@ -118,3 +118,33 @@ Results
        5 AOI22x1, 5 BUFx2, 23 BUFx4
    * - flow, ``clk`` setup at SS / hold at FF
      - +27.1 ps / +10.3 ps (1.1: +26.4 / +10.3)
+   * - flow, ``wclk_a``, ``wclk_b``, ``hclk`` setup
+     - +445.0, +492.9, +703.9 ps
+   * - final DEF
+     - sha256 ``10ec7d0d...``, the same from a clean checkout of ``a7524eb``
+
+The checks of the project on ``m1``: ``check-metal-eco`` (routing 0 faults and 0 router
+violations, no unconstrained endpoint, setup +27.1 ps and hold +10.3 ps in the functional mode,
+capture and shift modes met), ``tools/equiv/run.sh`` (equivalent, and the copy with one XOR made an
+XNOR different), the scan flush (all 16 chains with ``lock`` high and low; the cut copy fails as it
+must), the sign-off's early check, every test of the patched sources, and the new cases failing on
+1.1 (``eco/new_cases.txt``; the check also failed on a case that passes and on a name that has no
+line, as it must).
+
+The sign-off
+============
+
+The first ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout, of ``420b7c2``,
+failed ``rtl``::
+
+   FAIL  rtl          5 of 6 items passed, 2086 s
+           fail registers: 54 of 24053 registers' next states differ from the RTL: u_rx_a.u_fifo.u_marker_sync.stage1_q, u_rx_a.u_replay.expected[0], ...
+
+Every register it named was one that a spare flop holds, or one that such a register feeds. The
+ECO stage had named each spare flop's output net after its register, so that the crossing check
+could name the toggle that the lane FIFO sends; the spare flop has only an inverted output, so the
+check paired the RTL's register with its complement. The nets are now named with ``_qn``, and the
+crossing entry names that net. ``equiv``, which pairs registers freely, passed on both layouts.
+Before that, a run of the checks on a layout with the nets unnamed failed ``crossings`` (the toggle
+sent was a spare's name) and ``slack`` (``signoff/d2dcap_eco.toml`` still gave 1.1's constraints,
+without the bound on the new crossing), both fixed in the configuration.

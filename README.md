@@ -10,10 +10,10 @@ and writes the kept flits with one metadata beat each into trace banks that
 drain to the trace writer on the north edge. It is one flat block in ASAP7
 with 36 SRAM macros and the PHY macro.
 
-![Routed layout of d2dcap, release 1.1 (run e1)](doc/images/d2dcap_routed.png)
+![Routed layout of d2dcap, release 1.2 (run m1)](doc/images/d2dcap_routed.png)
 
-The picture shows the routed layout of release 1.1 (run `e1`, commit `d3885c1`), drawn from
-its final DEF by `make readme-picture` (`flow/picture.py`). The PHY sits on the south
+The picture shows the routed layout of release 1.2 (run `m1`), drawn from its final DEF by
+`make readme-picture` (`flow/picture.py`). The PHY sits on the south
 edge, and the lane FIFO register files of each direction stand in one row
 just north of it over their lane pins, with the replay history RAMs at the
 ends of that row. The arrows follow the beat streams: north through the
@@ -21,8 +21,38 @@ lane paths in the centre band, sideways to the trace banks at the west
 (direction A) and east (B) edges, and back to the north edge, where the
 trace pins of A and B interleave bit by bit. Standard cells are drawn grey
 and signal wire segments of 40 um or longer light blue; the supply grid and
-the shorter wires are left out. Release 1.1 keeps release 1.0's floorplan and
-placement, so the picture of 1.0 looks the same.
+the shorter wires are left out. Releases 1.1 and 1.2 keep release 1.0's floorplan and
+placement, so the pictures of 1.0 and 1.1 look the same.
+
+## Release 1.2
+
+Release 1.2 fixes, as far as a metal-only change allows, four faults that a functional review of
+1.1's RTL found (`doc/design_review.rst`, G1 to G4): descramblers left out of step by a framing
+error while the direction stays synchronized (G1), a marker lost across a core reset with the word
+clock stopped (G2), a false replay mismatch after lost originals in a row (G3), and `xtrig_out`
+high during reset (G4). It is a metal-only ECO on the routed layout of 1.1 (`runs/32_metal_eco.rst`):
+169 of 1.1's 1,360 spare cells are rewired on the via layers V1 to V6 and the metal layers M2 to M7,
+and every cell of 1.1, its place and the fill stay. G1 is built as the fallback that the finding
+allows (a framing break clears the synchronized state until the next retrain exit), since the fix
+that keeps the LFSRs in step missed setup by 269 ps when built from the lane maps' spares.
+Three parts stay open for a later functional ECO: that in-step fix (G1), a message decoded within
+two core cycles of a core reset marking two words (G2), and originals dropped by framing (G3).
+`doc/release.rst` gives the faults, what was built and what was not, and the ECO's figures.
+
+The ECO has the form that the requirements ask for: 1.1's RTL, constraints, model, tests and
+scripts stay in the tree, so that `make` builds 1.1's database (its final DEF byte for byte that
+of run `e1`); 1.2's changes are `eco/rtl.patch` and `eco/tests.patch`, which make applies to a copy
+in `build/metal_eco/src`; `flow/metal_eco.tcl` is the ECO on 1.1's final database (`make
+metal-eco`); and `signoff/d2dcap_eco.toml` is its sign-off configuration, with 1.1's locked limits
+and bump map, a `[frozen]` table whose start is 1.1's final DEF, and goals of no cell added,
+removed, resized or moved. `make signoff` runs it; `make signoff-1-1` runs 1.1's.
+
+**Release 1.2 is not signed off yet.** Its layout (run `m1`, final DEF sha256 `10ec7d0d...`) is
+built from a clean checkout of `a7524eb`, and targeted sign-off runs on that same layout passed
+`crossings`, `electrical` and `slack` (setup at SS +28.3 ps, hold +10.0 ps). The whole `make signoff
+SIGNOFF_FLAGS="--record -j 8"` of `a7524eb` is running; the one before it, of `420b7c2`, failed the
+`rtl` check, because the output nets of the spare flops bore their registers' names while carrying
+their complements (`runs/32_metal_eco.rst`).
 
 ## Release 1.1
 
@@ -74,6 +104,9 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
+Release 1.2's sign-off has not ended (What is closed and what is open); its layout run `m1` has,
+in the flow, setup at SS +27.1 ps and hold at FF +10.3 ps, and a sign-off run of `slack` alone on
+its final DEF gave +28.3 ps and +10.0 ps.
 Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
 `runs/signoff_e1_release.txt`), with the flow's figures of `e1` (`runs/runs.csv`) where the
 sign-off gives none. Release 1.0's column is its sign-off (`runs/signoff_r15.txt`).
@@ -101,26 +134,31 @@ sign-off gives none. Release 1.0's column is its sign-off (`runs/signoff_r15.txt
 
 ## What is closed and what is open
 
-Closed for release 1.1: the whole sign-off, `SIGNOFF PASS` under `--release` from a clean checkout
-of `f3ed3b2` (31 checks passing, `frozen` and `record` among them; `antenna`, `levels` and `faults`
-not applicable, since the kit has no antenna rules, no macro is a hardened block and no fault is
-listed), and the project's own checks, which pass in CI on `d3885c1`: the flow's checks of the
-final layout (`check-routed`, `check-capture`, `check-shift`) and the base's (`check-bumps`,
-`check-placed`), the sign-off's early check on the final DEF, the equivalence of the final netlist
-with the RTL (`tools/equiv/run.sh`), the scan flush of all 16 chains, every test of the sources and
-the sign-off's function checks (`lock`, `design`, `bench`, `mutants`, `coverage`). `make handoff`
-builds 1.1's views, and its abstract LEF equals 1.0's byte for byte (`reports/lef_1_0.txt`).
+Release 1.2's whole sign-off is open: the `--record` run of `a7524eb` had passed 18 checks, `equiv`,
+`frozen` (with cells added, removed, resized and moved all 0), `slack`, `electrical` and
+`crossings` among them, when this was written, and the `--release` run follows it.
+
+The project's own checks pass in CI on `0a3cddf` (36 min 9 s): the flow's checks of 1.2's layout
+(`check-routed`, `check-capture`, `check-shift` with 1.2's constraints) and the base's
+(`check-bumps`, `check-placed`), the sign-off's early check on 1.2's DEF, the equivalence of 1.2's
+netlist with the patched RTL (`tools/equiv/run.sh`), the scan flush of all 16 chains, every test
+of the patched sources, the nine new cases failing on 1.1's RTL (`eco/new_cases.txt`), and the
+sign-off's function checks (`lock`, `design`, `bench`, `mutants`, `coverage`). Release 1.1's
+sign-off and figures stand as below; `make` still builds its database byte for byte.
 
 Open, and deviations:
 
-- The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, which make
-  applies to a copy of the frozen design, with a sign-off configuration of its own. This release
-  does it differently, as described under Release 1.1 above: the fixes are edits of the sources
-  in place, release 1.0 is rebuilt from commit `771ea9b`, and `signoff/d2dcap.toml` carries the
-  `[frozen]` section.
-- CI took 98 min 40 s on `d3885c1` where the requirements aim at 30 minutes, because it rebuilds release
-  1.0's layout from history before the ECO, and the bench and mutants builds of the sign-off's
-  function checks take most of the rest.
+- Parts of the findings that 1.2's spares could not build, each needing a functional ECO
+  (`doc/release.rst`): G1's fix that keeps the LFSRs in step through a dropped flit (1.2 has the
+  fallback; the in-step RTL is `eco/open/g1_in_step_rtl.patch`), G2's message decoded 0 to 2 core
+  cycles after a core reset, which still marks two words (needs flops with an asynchronous reset),
+  and G3's originals dropped by framing, whose replay can still read mismatch. Two of them stay in
+  as listed misses that the lane tests report as XFAIL: `dropped_flit_in_step` and `relock_tb`'s
+  messages after a core reset.
+- CI took 36 min 9 s, above the aim of 30 minutes, and was measured with a sign-off run sharing the
+  machine; it was not run alone this session. Its layout lane is the longer, with release 1.0's
+  whole flow first (16 min 37 s).
+- The 148 spare flops that 1.2 leaves unused are in no scan chain.
 
 Known weaknesses that no check fails:
 
@@ -134,12 +172,17 @@ Known weaknesses that no check fails:
   `rtl/d2d_replay_match.sv:189`) and 91 (the match bank's first-beat flag,
   `rtl/d2d_match_bank.sv:148`) change no output, which `tests/formal` proves from the lane map on
   with all its inputs free. The sign-off does not prove them and counts them as survivors.
-- The ECO's patch finds the nets of 1.0 that it can reuse by random simulation, so a reuse that
-  agrees on every random word but not in general would go unnoticed by the flow. The sign-off's
-  `equiv` and `rtl` checks and the project's own equivalence of the final netlist with the RTL are
-  what prove the result; the first ECO run failed `equiv` on a fault of the ECO stage
-  (`runs/31_functional_eco.rst`).
-- The 170 spare flops are in no scan chain, so scan does not test them until a fix uses them.
+- Both ECOs find changed inputs and the nets that they can reuse by random simulation, so a change
+  or a reuse that the random words do not show would go unnoticed by the flow: with 16,384 bits
+  the patch of 1.2 missed two changed inputs of direction A's lane map (`runs/32_metal_eco.rst`),
+  and it now draws 131,072. The sign-off's `equiv` and `rtl` checks and the project's own
+  equivalence of the final netlist with the RTL are what prove the result.
+- G1's fallback clears the synchronized state on an idle word corrupted into a data code, though
+  the LFSRs are still in step, and a broken first word of a retrain exit's switch flit moves the
+  exit to the next flit, which is then marked synchronized a flit out of step (plan, "Synchronized
+  state").
+- G2's marker now takes one more core cycle; its worst case, about 6 word cycles at 1.35 GHz
+  against the PHY's 7, is derived by hand in the plan, not measured.
 - The drop limit holds for the block alone, fed at the bump map's places on its M9 straps; the
   chip's bumps and package add their own drop (`doc/integration.rst`). The sign-off analyses the
   register files and history RAMs at their Liberty power, above the specification's 3 and 2 mW;
@@ -187,33 +230,52 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It rebuilds release 1.0's layout from history (`make base`, below) with the base's own checks of
-its floorplan and placement, synthesizes the present RTL and runs the functional ECO to the final
-database (`make final`), runs the flow's checks on the final layout (`check-routed`,
-`check-capture`, `check-shift`) and the sign-off command's early check on its DEF (`early-eco`),
-the equivalence of the final netlist with the RTL (`tools/equiv/run.sh`), every test that needs
-only the sources (`make test-rtl`: the model's tests, the unit benches, the formal proofs, the
-top-level bench, the four-state reset check and the PHY view checks), the scan flush of the final
-netlist (`make test-netlist`) and the sign-off command's function checks (`--only
-lock,design,bench,mutants,coverage`).
+It rebuilds release 1.0's layout from history (`make base`) with the base's own checks of its
+floorplan and placement, release 1.1's functional ECO on it (`make final`), and release 1.2's
+metal-only ECO on that (`make metal-eco`: the patched sources, their two syntheses, the patch and
+the ECO); then the flow's checks on 1.2's layout (`check-metal-eco`: routing, slack, capture and
+shift) and the sign-off command's early check on its DEF (`early-metal-eco`), the equivalence of
+1.2's netlist with the patched RTL (`equiv-metal-eco`) and the scan flush of all 16 chains of it
+(`scan-metal-eco`); every test of the patched sources in their copy (`test-metal-eco`: the model's
+tests, the unit benches, the formal proofs, the top-level bench, the four-state reset check and
+the PHY view checks) and the new cases against 1.1's RTL, each of which must fail there
+(`eco-cases-on-1-1`); and the sign-off command's function checks of `signoff/d2dcap_eco.toml`
+(`--only lock,design,bench,mutants,coverage`).
 
-These run in two lanes side by side. The layout lane builds the base and the ECO at 8 threads,
-then runs the flow's checks and the early check. The sign-off lane runs the tests of the sources
-and the function checks at 4 cores, then the equivalence and the scan flush once the final
-netlist is there. So at most 12 threads are pinned at once, and the Makefile's `ci` target gives
-the sizing. Each branch logs to `build/logs/ci_NAME.log`, a branch whose inputs were not built is
-not run, and `make ci` ends with each branch's outcome and time and fails if any branch failed or
-did not run. CI (`.ci/run`, a fresh clone with an empty HOME) passed on commit `d3885c1` in
-98 min 40 s on the 15-core machine, which a sign-off run shared: layout lane base 12:21, final
-3:26, checks 2:03, early check 8:33; sign-off lane tests 22:34, function checks 72:48,
-equivalence and scan flush 3:18.
+These run in two lanes side by side: the layout lane at 8 threads, the sign-off lane (tests, then
+function checks, then equivalence and scan flush once 1.2's netlist is there) at 4 cores, so at
+most 12 threads are pinned at once. Each branch logs to `build/logs/ci_NAME.log`, a branch whose
+inputs were not built is not run, and `make ci` ends with each branch's outcome and time and fails
+if any branch failed or did not run. CI (`.ci/run`, a fresh clone with an empty HOME and an empty
+environment besides PATH) passed on commit `0a3cddf` in 36 min 9 s on the 15-core machine, which a
+sign-off run shared for all of it:
 
-The whole sign-off run is `make signoff`, which builds everything first. For release 1.1 from a
-clean checkout with an empty `build/`, alone on the 15-core machine, `make signoff
-SIGNOFF_FLAGS="--release -j 8"` took 2 h 18 min 51 s: 15 min to build release 1.0 from history, the
-ECO and the GDS, then 2 h 4 min of sign-off checks at 8 jobs, of which `gatesim`, `routing`,
-`mutants` and `drc` finish last. Release 1.0's took 31 min 39 s alone, layout included.
-`make` alone (release 1.0's layout from history, then the ECO) took 14 min 38 s at 8 threads.
+| lane | branch | time |
+|---|---|---|
+| layout | base (1.0's flow from history, to GDS) | 16:37 |
+| layout | final (1.1's synthesis, patch, ECO) | 3:44 |
+| layout | metal (1.2's sources, syntheses, patch, two ECO passes) | 5:46 |
+| layout | checks | 1:31 |
+| layout | early | 8:31 |
+| sign-off | tests (bench built in 30 s) | 4:04 |
+| sign-off | function (bench, mutants, coverage) | 11:03 |
+| sign-off | netlist (equivalence, scan flush) | 3:19 |
+
+The aim is 30 minutes; CI was not run alone on the machine this session, and the layout lane,
+which starts with 1.0's whole flow, sets its length. On `d3885c1` (release 1.1) CI took
+98 min 40 s, most of it in the bench's builds: each build of 1.1's top-level bench spent about
+24 minutes in one gcc process, because Verilator copies every task into each process that calls
+it and built the bench's main process as one coroutine of 147,316 lines. The bench of release
+1.2 (`eco/tests.patch`) runs each AHB transfer, the scheduled events and the single-run sequences
+in processes of their own and reports errors from one class method, with every run, case and
+check kept; built as the sign-off builds it (`-O1`, `make -j 4`), its largest function has 16,659
+lines and the build takes 30 s, against 1,461 s for 1.1's bench and 256 s for 1.0's.
+
+The whole sign-off run is `make signoff`, which builds everything first. For release 1.1 from a clean checkout with an empty `build/`, alone on the 15-core machine, `make
+signoff SIGNOFF_FLAGS="--release -j 8"` took 2 h 18 min 51 s: 15 min to build release 1.0 from
+history, the ECO and the GDS, then 2 h 4 min of sign-off checks at 8 jobs, most of them in the
+bench's builds. Release 1.0's took 31 min 39 s alone, layout included.
+`make` alone (release 1.0's layout from history, then 1.1's ECO) took 14 min 38 s at 8 threads,.
 
 Release 1.0 stays buildable. `make` rebuilds it from history rather than from an archived
 database, which would put a routed database of about 300 MB into the repository: `flow/base_checkout.sh`
@@ -222,10 +284,12 @@ history), and that commit's own Makefile builds its layout into `build/base/buil
 clean checkout of it. Its final DEF is run `r15`'s byte for byte (sha256 `37a7b2d3...`), and the
 ECO stages read its final database. `make base` builds that alone.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`gds`, `base`, `patch`, `early-eco`, `picture`, `readme-picture`, `views` (the PHY views), `handoff`
-(GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF, SDC, PHY views, timing and
+`gds`, `base`, `patch`, `early-eco`, `metal-eco`, `metal-eco-gds`, `metal-eco-wires`,
+`check-metal-eco`, `equiv-metal-eco`, `scan-metal-eco`, `test-metal-eco`, `eco-cases-on-1-1`,
+`early-metal-eco`, `signoff-1-1`, `picture`, `readme-picture`, `views` (the PHY views), `handoff`
+(of release 1.2: GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF, SDC, PHY views, timing and
 IR reports and a manifest in `build/handoff/`, a few minutes on a final layout;
-`doc/integration.rst` lists the files), `test` (all tests), `test-rtl`,
+`doc/integration.rst` lists the files), `test` (all tests of 1.1's sources), `test-rtl`,
 `test-netlist` (the scan flush of the final netlist), `equiv`,
 `signoff-function`, `spare-trial`, `check-spares`, `ir-estimate`, `ir-layers`, `grid-trial` and
 `bump-map`. The stages `floorplan` to `route` and `early` lay out the present RTL from scratch; they
@@ -243,7 +307,8 @@ change. `build/` is a link to a folder outside the checkout.
 | `views/` | PHY tap macro views and their generator, north pin order |
 | `flow/` | layout stages (Tcl), bump map, pictures, GDS stream |
 | `tools/` | synthesis script, tool include, tool notes and versions |
-| `signoff/` | sign-off configuration, locked limits, bump map, open items |
+| `signoff/` | sign-off configurations of 1.2 (`d2dcap_eco.toml`) and 1.1, locked limits, bump map |
+| `eco/` | release 1.2's patches to 1.1's sources, its new cases, and the open in-step fix of G1 |
 | `doc/` | specification (`plan.rst`), interface, PHY, integration notes, design review, release notes |
 | `runs/` | table and records of the runs that decided something |
 | `tests/` | unit benches, model tests, formal proofs, bench runner, flow checks, cases |
