@@ -48,8 +48,9 @@ and bump map, a `[frozen]` table whose start is 1.1's final DEF, and goals of no
 removed, resized or moved. `make signoff` runs it; `make signoff-1-1` runs 1.1's.
 
 **Release 1.2 is not signed off yet.** Its layout (run `m1`, final DEF sha256 `10ec7d0d...`) is
-built from a clean checkout of `a7524eb`, and targeted sign-off runs on that same layout passed
-`crossings`, `electrical` and `slack` (setup at SS +28.3 ps, hold +10.0 ps). The whole `make signoff
+built from a clean checkout of `a7524eb`. Sign-off runs of `crossings` alone on it, and of
+`electrical` and `slack` alone on the layout of `420b7c2`, whose DEF differs from it only in the
+names of 22 nets, passed (setup at SS +28.3 ps, hold +10.0 ps). The whole `make signoff
 SIGNOFF_FLAGS="--record -j 8"` of `a7524eb` is running; the one before it, of `420b7c2`, failed the
 `rtl` check, because the output nets of the spare flops bore their registers' names while carrying
 their complements (`runs/32_metal_eco.rst`).
@@ -106,7 +107,7 @@ closed. Its figures are in `doc/release.rst`.
 
 Release 1.2's sign-off has not ended (What is closed and what is open); its layout run `m1` has,
 in the flow, setup at SS +27.1 ps and hold at FF +10.3 ps, and a sign-off run of `slack` alone on
-its final DEF gave +28.3 ps and +10.0 ps.
+the layout of `420b7c2` (the same but for 22 net names) gave +28.3 ps and +10.0 ps.
 Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
 `runs/signoff_e1_release.txt`), with the flow's figures of `e1` (`runs/runs.csv`) where the
 sign-off gives none. Release 1.0's column is its sign-off (`runs/signoff_r15.txt`).
