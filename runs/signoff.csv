@@ -16,3 +16,20 @@ d2dcap,setup_slack_ns,0.027687
 d2dcap,synth_cells,88277
 d2dcap,timed_endpoints,106776
 d2dcap,wire_length_um,1.53538e+06
+d2dcap_eco,bench_cycles,4927
+d2dcap_eco,bench_lost_flits,0
+d2dcap_eco,bench_peak_cycles_per_flit,8
+d2dcap_eco,bench_trigger_latency_cycles,5
+d2dcap_eco,cell_area_um2,17481.3
+d2dcap_eco,core_area_um2,116268
+d2dcap_eco,die_area_um2,119412
+d2dcap_eco,excepted_endpoints,1578
+d2dcap_eco,exceptions,50
+d2dcap_eco,hold_slack_ns,0.010029
+d2dcap_eco,max_delays_ns,14.2407
+d2dcap_eco,period_ns,0.7407
+d2dcap_eco,power_mw,313.745
+d2dcap_eco,setup_slack_ns,0.028259
+d2dcap_eco,synth_cells,88623
+d2dcap_eco,timed_endpoints,106864
+d2dcap_eco,wire_length_um,1.53985e+06
