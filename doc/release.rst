@@ -133,11 +133,15 @@ Build and verdict
    * - sign-off runs
      - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``a7524eb``, whose
        ``build/`` held 1.0's and 1.1's layouts from the run before it (their stages stood by their
-       content stamps, and the final DEF of 1.1 is byte for byte ``e1``'s), the ECO and all checks
-       run anew. The same run of ``420b7c2`` failed ``rtl`` (54 registers, ``runs/32_metal_eco.rst``)
+       content stamps, and the final DEF of 1.1 is byte for byte ``e1``'s), the ECO, the GDS and all
+       checks run anew (72 min 27 s); it wrote ``runs/signoff.csv``, committed as ``be931fa``. The
+       same run of ``420b7c2`` failed ``rtl`` (54 registers, ``runs/32_metal_eco.rst``)
    * - sign-off verdicts
-     - open: the ``--record`` run of ``a7524eb`` had not ended when this was written; the
-       ``--release`` run follows it
+     - ``--record``: SIGNOFF PASS, 30 checks passing, ``frozen`` 11 of 11 among them (no cell added,
+       removed, resized or moved; 398 nets rerouted), ``antenna``, ``levels``, ``faults`` and
+       ``record`` not applicable (``runs/signoff_m1.txt``). Setup at SS +28.3 ps, hold at FF
+       +10.0 ps, drop 1.75% VDD and 1.67% VSS, power 313.7 mW, coverage 99.65% and 99.39%,
+       mutants 90% and 95%. ``--release`` of ``be931fa``: running when this was written
    * - hand-off
      - ``make handoff`` on the build of ``m1`` (working tree of ``c833dd9`` with the hand-off's
        constraint fix of the next commit) wrote 50 files in 3 min 11 s at 4 jobs; its

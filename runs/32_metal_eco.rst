@@ -148,3 +148,43 @@ crossing entry names that net. ``equiv``, which pairs registers freely, passed o
 Before that, a run of the checks on a layout with the nets unnamed failed ``crossings`` (the toggle
 sent was a spare's name) and ``slack`` (``signoff/d2dcap_eco.toml`` still gave 1.1's constraints,
 without the bound on the new crossing), both fixed in the configuration.
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``a7524eb`` then gave
+SIGNOFF PASS: 30 checks passing, and ``antenna``, ``levels``, ``faults`` and ``record`` not
+applicable (``runs/signoff_m1.txt``). Its ``build/`` held 1.0's and 1.1's layouts from the run of
+``420b7c2``; their stages stood by their content stamps, and the ECO, the GDS and every check ran
+anew, in 72 min 27 s. The figures it wrote to ``runs/signoff.csv`` are committed as ``be931fa``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - m1
+     - e1 (release 1.1)
+   * - setup at SS, functional mode
+     - +28.3 ps (``xtrig_in[2]``)
+     - +27.7 ps
+   * - hold at FF, functional and shift
+     - +10.0 ps
+     - +10.0 ps
+   * - output setup at SS (``xtrig_out`` through the new gate)
+     - +109.2 ps
+     -
+   * - static drop, VDD / VSS
+     - 1.75% / 1.67%
+     - 1.75% / 1.67%
+   * - ``frozen``: cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 398
+     - 1,517, 126, 0, 0; 982
+   * - coverage, lines / branches; mutants, all / control
+     - 99.65% / 99.39%; 90% / 95%
+     - 99.65% / 99.38%; 90% / 95%
+
+What was not checked
+====================
+
+- The random simulation that finds the patch's changed inputs is not a proof; the sign-off's
+  ``equiv`` and ``rtl`` are.
+- The timing of G2's marker path against the PHY's 7-word rule rests on the plan's derivation and
+  ``marker_tb`` (2.24 to 3.57 word cycles), not on a run at the worst clock ratio.
+- CI was measured with a sign-off run sharing the machine (36 min 9 s on ``0a3cddf``).

@@ -47,13 +47,16 @@ metal-eco`); and `signoff/d2dcap_eco.toml` is its sign-off configuration, with 1
 and bump map, a `[frozen]` table whose start is 1.1's final DEF, and goals of no cell added,
 removed, resized or moved. `make signoff` runs it; `make signoff-1-1` runs 1.1's.
 
-**Release 1.2 is not signed off yet.** Its layout (run `m1`, final DEF sha256 `10ec7d0d...`) is
-built from a clean checkout of `a7524eb`. Sign-off runs of `crossings` alone on it, and of
-`electrical` and `slack` alone on the layout of `420b7c2`, whose DEF differs from it only in the
-names of 22 nets, passed (setup at SS +28.3 ps, hold +10.0 ps). The whole `make signoff
-SIGNOFF_FLAGS="--record -j 8"` of `a7524eb` is running; the one before it, of `420b7c2`, failed the
-`rtl` check, because the output nets of the spare flops bore their registers' names while carrying
-their complements (`runs/32_metal_eco.rst`).
+**Release 1.2's sign-off with `--record` passes.** `make signoff SIGNOFF_FLAGS="--record -j 8"` from
+a clean checkout of `a7524eb` gave SIGNOFF PASS: 30 checks passing, `frozen` among them (base
+layers, ports, pins, pin order, outline, clock tree and the layers M8, M9, V7 and V8 unchanged; no
+cell added, removed, resized or moved; 398 nets rerouted), and `antenna`, `levels`, `faults` and
+`record` not applicable (`runs/signoff_m1.txt`). Its `build/` held 1.0's and 1.1's layouts from
+the run before it, whose stages stood by their content stamps (1.1's final DEF is byte for byte
+`e1`'s); the ECO, the GDS and every check ran anew, in 72 min 27 s. Setup at SS is +28.3 ps (an
+`xtrig_in` port path), hold at FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS. It wrote
+`runs/signoff.csv` (commit `be931fa`); the `--release` run against it is running. The run before,
+of `420b7c2`, failed `rtl` on a naming fault of the ECO stage (`runs/32_metal_eco.rst`).
 
 ## Release 1.1
 
@@ -105,39 +108,40 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 1.2's sign-off has not ended (What is closed and what is open); its layout run `m1` has,
-in the flow, setup at SS +27.1 ps and hold at FF +10.3 ps, and a sign-off run of `slack` alone on
-the layout of `420b7c2` (the same but for 22 net names) gave +28.3 ps and +10.0 ps.
-Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
-`runs/signoff_e1_release.txt`), with the flow's figures of `e1` (`runs/runs.csv`) where the
-sign-off gives none. Release 1.0's column is its sign-off (`runs/signoff_r15.txt`).
+Release 1.2's column is the `--record` sign-off run of commit `a7524eb` (layout run `m1`;
+`runs/signoff_m1.txt`), with the flow's figures of `m1` (`runs/runs.csv`) where the sign-off gives
+none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
+`runs/signoff_e1_release.txt`), release 1.0's its sign-off (`runs/signoff_r15.txt`).
 
-| target | limit | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
-|---|---|---|---|
-| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +27.7 ps (`xtrig_in[2]` port path; register to register +26.4 ps in the flow) | +28.0 ps |
-| hold at FF, functional mode | >= 0 | +10.0 ps | +10.1 ps |
-| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
-| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow, run e1) | >= 0 | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
-| SLVT share of logic cells (final DEF, counted as `tests/flow/check_placed.tcl` counts: fillers, decaps and taps aside) | <= 28% | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
-| static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% |
-| drop at the PHY's supply pins, VDD / VSS | <= 2% | 1.75% / 1.51% | 1.74% / 1.51% |
-| power in the sign-off's workload | (reported) | 313.7 mW, 260.7 mW of it in the macros | 313.5 mW |
-| ECO: cells added, removed, resized, moved; nets rerouted | moved 0 | 1,517, 126, 0, 0; 982 (`frozen` 7 of 7) | |
-| spare cells | about 1% | 1,360 (1.25% of logic cells), every register within 39.6 um of a group | none |
-| outline, pins, pin order, placement of 1.0 | unchanged | unchanged (`frozen`; abstract LEF identical to 1.0's) | |
-| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,277 (`size`) | 88,285 |
-| bench `trigger_latency_cycles` | <= 6 | 5 | 5 |
-| bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 |
-| bench `lost_flits` | 0 | 0 | 0 |
-| coverage, lines / branches | >= 90% | 99.65% / 99.38% | 99.64% / 99.36% |
-| mutants caught, all / control | >= 85% / 70% | 90% / 95% | 90% / 95% |
-| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 | 119,411.5 um2 |
+| target | limit | 1.2 (`a7524eb`, run m1, sign-off `--record`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
+|---|---|---|---|---|
+| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
+| hold at FF, functional mode | >= 0 | +10.0 ps | +10.0 ps | +10.1 ps |
+| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
+| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | +445.0 / +492.9 / +703.9 ps | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
+| SLVT share of logic cells (final DEF, as `tests/flow/check_placed.tcl` counts) | <= 28% | 11.58% (no cell changed from 1.1) | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
+| static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% |
+| drop at the PHY's supply pins, VDD / VSS | <= 2% | 1.75% / 1.51% | 1.75% / 1.51% | 1.74% / 1.51% |
+| power in the sign-off's workload | (reported) | 313.7 mW | 313.7 mW | 313.5 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | 1.2: all 0 (goals) | 0, 0, 0, 0; 398 (`frozen` 11 of 11) | 1,517, 126, 0, 0; 982 | |
+| spare cells used / left | | 169 / 1,191 | 0 / 1,360 | none |
+| outline, pins, pin order, placement of 1.1 | unchanged | unchanged (`frozen`; abstract LEF identical to 1.1's and 1.0's) | unchanged from 1.0 | |
+| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,623 (`size`, the patched RTL) | 88,277 | 88,285 |
+| bench `trigger_latency_cycles` | <= 6 | 5 | 5 | 5 |
+| bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 | 8.00 |
+| bench `lost_flits` | 0 | 0 | 0 | 0 |
+| coverage, lines / branches | >= 90% | 99.65% / 99.39% | 99.65% / 99.38% | 99.64% / 99.36% |
+| mutants caught, all / control | >= 85% / 70% | 90% / 95% | 90% / 95% | 90% / 95% |
+| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 | 119,411.5 um2 | 119,411.5 um2 |
 
 ## What is closed and what is open
 
-Release 1.2's whole sign-off is open: the `--record` run of `a7524eb` had passed 18 checks, `equiv`,
-`frozen` (with cells added, removed, resized and moved all 0), `slack`, `electrical` and
-`crossings` among them, when this was written, and the `--release` run follows it.
+Closed for release 1.2: the whole sign-off with `--record`, `SIGNOFF PASS` from a clean checkout of
+`a7524eb` (30 checks passing; `antenna`, `levels`, `faults` and `record` not applicable, since the
+kit has no antenna rules, no macro is a hardened block, no fault is listed and the run writes the
+figures that `record` compares). The `--release` run of `be931fa`, which holds those figures, is
+running; until it ends, 1.2 is not signed off under `--release`. `make handoff` builds 1.2's
+views, and its abstract LEF equals 1.1's and 1.0's byte for byte (`reports/lef_1_1.txt`).
 
 The project's own checks pass in CI on `0a3cddf` (36 min 9 s): the flow's checks of 1.2's layout
 (`check-routed`, `check-capture`, `check-shift` with 1.2's constraints) and the base's
