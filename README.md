@@ -168,7 +168,7 @@ Open, and deviations:
 Known weaknesses that no check fails:
 
 - Four mutants survive the bench in the mutants check (90% of all and 95% of control mutants caught), the same
-  four as in 1.0. Mutants 26 and 27 hold the all-ones flags of two 32-bit event counters at 0
+  four in 1.0, 1.1 and 1.2 (in 1.2's patched `d2d_replay_match.sv` mutant 30 sits at line 191). Mutants 26 and 27 hold the all-ones flags of two 32-bit event counters at 0
   (`rtl/d2d_csr.sv:510`). The bench would need 65,536 replay mismatches for 26 and 2^32 events for
   27, and the mutants check builds every bench against a flattened netlist, so no bench of the top
   can preset a counter there. The register slave's unit bench (`tests/unit/ahb`,
