@@ -118,9 +118,9 @@ Build and verdict
 
    * - item
      - value
-   * - layout commit
-     - ``a7524eb``: 1.2's flow and patches; the documents after it change nothing that the build
-       reads
+   * - release commit
+     - ``be931fa``: the layout and flow of ``a7524eb`` with the figures of its ``--record`` run in
+       ``runs/signoff.csv``; the commits after it change only documents and records
    * - base layout
      - release 1.1, run ``e1``, rebuilt by ``make`` (1.0 from history, then 1.1's ECO); final DEF
        sha256 ``3b038df7...``, byte for byte ``e1``'s, in a clean checkout too
@@ -141,7 +141,10 @@ Build and verdict
        removed, resized or moved; 398 nets rerouted), ``antenna``, ``levels``, ``faults`` and
        ``record`` not applicable (``runs/signoff_m1.txt``). Setup at SS +28.3 ps, hold at FF
        +10.0 ps, drop 1.75% VDD and 1.67% VSS, power 313.7 mW, coverage 99.65% and 99.39%,
-       mutants 90% and 95%. ``--release`` of ``be931fa``: running when this was written
+       mutants 90% and 95%. ``--release`` of the release commit ``be931fa``, on the build of the
+       ``--record`` run (the same final DEF): SIGNOFF PASS, 31 checks passing, ``record`` and
+       ``frozen`` among them, ``antenna``, ``levels`` and ``faults`` not applicable, the same
+       figures, checks in 1 h 9 min 21 s (``runs/signoff_m1_release.txt``). Release 1.2 is signed off
    * - hand-off
      - ``make handoff`` on the build of ``m1`` (working tree of ``c833dd9`` with the hand-off's
        constraint fix of the next commit) wrote 50 files in 3 min 11 s at 4 jobs; its

@@ -180,6 +180,11 @@ anew, in 72 min 27 s. The figures it wrote to ``runs/signoff.csv`` are committed
      - 99.65% / 99.39%; 90% / 95%
      - 99.65% / 99.38%; 90% / 95%
 
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of ``be931fa``, on the build of
+the ``--record`` run (the same final DEF), gave SIGNOFF PASS: 31 checks passing, ``record`` and
+``frozen`` among them, and ``antenna``, ``levels`` and ``faults`` not applicable, with the same
+figures (``runs/signoff_m1_release.txt``); the checks took 1 h 9 min 21 s.
+
 What was not checked
 ====================
 

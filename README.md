@@ -47,16 +47,18 @@ metal-eco`); and `signoff/d2dcap_eco.toml` is its sign-off configuration, with 1
 and bump map, a `[frozen]` table whose start is 1.1's final DEF, and goals of no cell added,
 removed, resized or moved. `make signoff` runs it; `make signoff-1-1` runs 1.1's.
 
-**Release 1.2's sign-off with `--record` passes.** `make signoff SIGNOFF_FLAGS="--record -j 8"` from
-a clean checkout of `a7524eb` gave SIGNOFF PASS: 30 checks passing, `frozen` among them (base
-layers, ports, pins, pin order, outline, clock tree and the layers M8, M9, V7 and V8 unchanged; no
-cell added, removed, resized or moved; 398 nets rerouted), and `antenna`, `levels`, `faults` and
-`record` not applicable (`runs/signoff_m1.txt`). Its `build/` held 1.0's and 1.1's layouts from
-the run before it, whose stages stood by their content stamps (1.1's final DEF is byte for byte
-`e1`'s); the ECO, the GDS and every check ran anew, in 72 min 27 s. Setup at SS is +28.3 ps (an
-`xtrig_in` port path), hold at FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS. It wrote
-`runs/signoff.csv` (commit `be931fa`); the `--release` run against it is running. The run before,
-of `420b7c2`, failed `rtl` on a naming fault of the ECO stage (`runs/32_metal_eco.rst`).
+**Release 1.2 is signed off.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout
+of the release commit `be931fa` (its records in `runs/signoff.csv`, the locked limits beside it)
+gave SIGNOFF PASS: 31 checks passing, `record` and `frozen` among them (base layers, ports, pins,
+pin order, outline, clock tree and the layers M8, M9, V7 and V8 unchanged; no cell added, removed,
+resized or moved; 398 nets rerouted), and `antenna`, `levels` and `faults` not applicable
+(`runs/signoff_m1_release.txt`). Its `build/` held the layouts of the `--record` run before it,
+whose stages stood by their content stamps, so it signed off the same final DEF (sha256
+`10ec7d0d...`); the checks took 1 h 9 min 21 s. Setup at SS is +28.3 ps (an `xtrig_in` port path), hold at
+FF +10.0 ps, and the drop 1.75% on VDD and 1.67% on VSS. The `--record` run before it, from a clean
+checkout of `a7524eb` (the layout commit), gave SIGNOFF PASS with 30 checks
+(`runs/signoff_m1.txt`); the one before that, of `420b7c2`, failed `rtl` on a naming fault of the
+ECO stage (`runs/32_metal_eco.rst`).
 
 ## Release 1.1
 
@@ -108,12 +110,12 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 1.2's column is the `--record` sign-off run of commit `a7524eb` (layout run `m1`;
-`runs/signoff_m1.txt`), with the flow's figures of `m1` (`runs/runs.csv`) where the sign-off gives
+Release 1.2's column is the `--release` sign-off run of commit `be931fa` (layout run `m1`;
+`runs/signoff_m1_release.txt`, the same figures as the `--record` run of `a7524eb`), with the flow's figures of `m1` (`runs/runs.csv`) where the sign-off gives
 none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
 `runs/signoff_e1_release.txt`), release 1.0's its sign-off (`runs/signoff_r15.txt`).
 
-| target | limit | 1.2 (`a7524eb`, run m1, sign-off `--record`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
+| target | limit | 1.2 (`be931fa`, run m1, sign-off `--release`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
 |---|---|---|---|---|
 | `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
 | hold at FF, functional mode | >= 0 | +10.0 ps | +10.0 ps | +10.1 ps |
@@ -136,11 +138,10 @@ none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (
 
 ## What is closed and what is open
 
-Closed for release 1.2: the whole sign-off with `--record`, `SIGNOFF PASS` from a clean checkout of
-`a7524eb` (30 checks passing; `antenna`, `levels`, `faults` and `record` not applicable, since the
-kit has no antenna rules, no macro is a hardened block, no fault is listed and the run writes the
-figures that `record` compares). The `--release` run of `be931fa`, which holds those figures, is
-running; until it ends, 1.2 is not signed off under `--release`. `make handoff` builds 1.2's
+Closed for release 1.2: the whole sign-off, `SIGNOFF PASS` under `--release` of `be931fa` (31
+checks passing, `record` and `frozen` among them; `antenna`, `levels` and `faults` not applicable,
+since the kit has no antenna rules, no macro is a hardened block and no fault is listed), after
+`SIGNOFF PASS` with `--record` from a clean checkout of `a7524eb`. `make handoff` builds 1.2's
 views, and its abstract LEF equals 1.1's and 1.0's byte for byte (`reports/lef_1_1.txt`).
 
 The project's own checks pass in CI on `0a3cddf` (36 min 9 s): the flow's checks of 1.2's layout
