@@ -311,6 +311,156 @@ metal-eco-wires: metal-eco
 early-metal-eco: metal-eco
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(METAL_ECO_FINAL)/$(DESIGN_TOP).def --out $(BUILD)/signoff-early-metal-eco
 
+# Release 1.3 is a functional ECO on the final layout of release 1.2 (make metal-eco). Its RTL and
+# test changes are the patches of eco/1_3/, applied on top of 1.2's patches to a copy of the sources
+# in $(ECO13_SRC). The patched RTL is synthesized with the normal library, as the sign-off's reference
+# and the patch's new netlist. flow/eco13_patch.py compares 1.2's final netlist with it,
+# flow/eco13.tcl puts the patch into 1.2's final database with every cell of 1.2 held in place,
+# flow/eco13_repair.tcl closes timing with the ECO's own cells, and flow/eco13_finish.tcl fills and
+# writes the final database, DEF and netlist. The patch paths can be given on make's command line.
+ECO13 := $(BUILD)/eco_1_3
+ECO13_SRC := $(ECO13)/src
+ECO13_RTL_PATCH ?= eco/1_3/rtl.patch
+ECO13_TESTS_PATCH ?= eco/1_3/tests.patch
+ECO13_NEW_CASES ?= eco/1_3/new_cases.txt
+ECO13_PATCHES = $(METAL_ECO_PATCHES) $(ECO13_RTL_PATCH) $(ECO13_TESTS_PATCH)
+ECO13_SYNTH := $(ECO13)/synth
+ECO13_PATCH := $(ECO13)/patch.tcl
+ECO13_FINAL := $(ECO13)/final
+# The constraints of release 1.3: 1.2's with the patch's changes, from the copy
+ECO13_CONSTRAINTS := $(addprefix $(ECO13_SRC)/constraints/,func.sdc capture.sdc shift.sdc)
+ECO13_SDC = FUNC_SDC=$(ECO13_SRC)/constraints/func.sdc CAPTURE_SDC=$(ECO13_SRC)/constraints/capture.sdc \
+  SHIFT_SDC=$(ECO13_SRC)/constraints/shift.sdc SDC_FILES=$(ECO13_SRC)/constraints/func.sdc
+export ECO13 ECO13_PATCH ECO13_FINAL
+.PHONY: eco13-sources eco13-synth eco13-patch stage-eco13 stage-eco13-repair stage-eco13-finish eco13 eco13-gds
+.PHONY: check-eco13 equiv-eco13 scan-eco13 test-eco13 eco-cases-on-1-2 early-eco13 eco13-report
+
+eco13-sources:
+	@sh flow/metal_eco_sources.sh $(ECO13_SRC) $(ECO13)/design.json $(ECO13_PATCHES)
+
+ECO13_SYNTH_INPUTS = $$(cat $(ECO13_SYNTH)/rtl.f) $(ECO13_CONSTRAINTS) $(PHY_VIEWS) tools/synth.tcl tools/tools.mk flow/config.mk \
+  $(call as_text,$(TOP_PARAMETERS)) $(call as_text,$(DONT_USE)) $(call as_text,$(VT_FLAVOURS)) $(call as_text,$(SYNTH_EFFORT))
+eco13-synth: eco13-sources $(PHY_VIEWS)
+	@mkdir -p $(ECO13_SYNTH) $(LOGS)
+	@{ echo $(ECO13_SRC)/rtl/d2d_pkg.sv; ls $(ECO13_SRC)/rtl/*.sv | grep -v '/d2d_pkg.sv$$'; } > $(ECO13_SYNTH)/rtl.f.new
+	@cmp -s $(ECO13_SYNTH)/rtl.f.new $(ECO13_SYNTH)/rtl.f || mv $(ECO13_SYNTH)/rtl.f.new $(ECO13_SYNTH)/rtl.f
+	@rm -f $(ECO13_SYNTH)/rtl.f.new
+	@inputs="$(ECO13_SYNTH_INPUTS)"; \
+	if [ -f $(ECO13_SYNTH)/$(DESIGN_TOP).v ] && $(STAMP) check $(BUILD)/stamps/eco13_synth $$inputs; then \
+	  echo "eco13_synth: inputs unchanged, $(ECO13_SYNTH)/$(DESIGN_TOP).v stands"; \
+	else \
+	  echo "eco13_synth: running, log $(LOGS)/eco13_synth.log"; \
+	  rm -f $(BUILD)/stamps/eco13_synth; \
+	  hash=$$($(STAMP) hash $$inputs) || exit 1; \
+	  env SYNTH_DIR=$(ECO13_SYNTH) RTL_LIST=$(ECO13_SYNTH)/rtl.f $(ECO13_SDC) $(SYNTH_RUN) > $(LOGS)/eco13_synth.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/eco13_synth || { echo "eco13_synth: failed, see $(LOGS)/eco13_synth.log"; exit 1; }; \
+	fi
+
+# The patch against 1.2's final netlist, whose spare flops take their registers' names from
+# registers.tsv
+ECO13_PATCH_INPUTS = $(METAL_ECO_FINAL)/$(DESIGN_TOP).v $(METAL_ECO_FINAL)/registers.tsv $(ECO13_SYNTH)/$(DESIGN_TOP).v \
+  flow/netlist_patch.py flow/eco13_patch.py $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
+eco13-patch: metal-eco eco13-synth
+	@mkdir -p $(ECO13) $(LOGS)
+	@if [ -f $(ECO13_PATCH) ] && $(STAMP) check $(BUILD)/stamps/eco13_patch $(ECO13_PATCH_INPUTS); then \
+	  echo "eco13_patch: inputs unchanged, $(ECO13_PATCH) stands"; \
+	else \
+	  echo "eco13_patch: running flow/eco13_patch.py, log $(LOGS)/eco13_patch.log"; \
+	  rm -f $(BUILD)/stamps/eco13_patch; \
+	  hash=$$($(STAMP) hash $(ECO13_PATCH_INPUTS)) || exit 1; \
+	  python3 flow/eco13_patch.py --layout $(METAL_ECO_FINAL)/$(DESIGN_TOP).v --names $(METAL_ECO_FINAL)/registers.tsv \
+	    --new $(ECO13_SYNTH)/$(DESIGN_TOP).v --lib $(SLOW_LIBS) $(MACRO_SLOW_LIBS) --tcl $(ECO13_PATCH) \
+	    --report $(ECO13)/patch.rpt > $(LOGS)/eco13_patch.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/eco13_patch || { cat $(LOGS)/eco13_patch.log; echo "eco13_patch: failed"; exit 1; }; \
+	fi
+
+# The ECO in three stages, each with its database: the patch put in and routed, the repair, and the
+# fill with the final database. The stages read release 1.3's constraints; private, so that the
+# stages of 1.1 and 1.2, which they depend on, keep their own.
+ECO13_STAGE_INPUTS = $(METAL_ECO_FINAL)/$(DESIGN_TOP).odb $(ECO13_PATCH) $(ECO13_CONSTRAINTS) flow/eco13.tcl \
+  flow/spare_cells.tcl $(FLOW_COMMON)
+stage-eco13 stage-eco13-repair stage-eco13-finish: private FUNC_SDC = $(ECO13_SRC)/constraints/func.sdc
+stage-eco13 stage-eco13-repair stage-eco13-finish: private CAPTURE_SDC = $(ECO13_SRC)/constraints/capture.sdc
+stage-eco13 stage-eco13-repair stage-eco13-finish: private SHIFT_SDC = $(ECO13_SRC)/constraints/shift.sdc
+
+stage-eco13: eco13-patch
+	$(call run_stage,eco13,flow/eco13.tcl,$(ECO13)/11_eco.odb,$(ECO13_STAGE_INPUTS))
+
+stage-eco13-repair: stage-eco13
+	$(call run_stage,eco13_repair,flow/eco13_repair.tcl,$(ECO13)/12_repaired.odb,\
+	  $(ECO13)/11_eco.odb $(ECO13)/base_cells.txt $(ECO13_CONSTRAINTS) flow/eco13_repair.tcl $(FLOW_COMMON))
+
+stage-eco13-finish: stage-eco13-repair
+	$(call run_stage,eco13_finish,flow/eco13_finish.tcl,$(ECO13_FINAL)/$(DESIGN_TOP).def,\
+	  $(ECO13)/12_repaired.odb $(METAL_ECO_FINAL)/registers.tsv $(ECO13_CONSTRAINTS) flow/eco13_finish.tcl $(FLOW_COMMON))
+
+# The ECO's figures against 1.2's final DEF
+ECO13_REPORT_INPUTS = $(METAL_ECO_FINAL)/$(DESIGN_TOP).def $(ECO13_FINAL)/$(DESIGN_TOP).def $(ECO13)/patch.rpt \
+  $(ECO13)/eco13.rpt $(ECO13)/repair.rpt $(ECO13_FINAL)/slack.rpt flow/eco13_report.py flow/metal_eco_wires.py
+eco13-report: stage-eco13-finish
+	@if [ -f $(ECO13)/figures.rpt ] && $(STAMP) check $(BUILD)/stamps/eco13_report $(ECO13_REPORT_INPUTS); then \
+	  echo "eco13_report: inputs unchanged, $(ECO13)/figures.rpt stands"; \
+	else \
+	  rm -f $(BUILD)/stamps/eco13_report; \
+	  hash=$$($(STAMP) hash $(ECO13_REPORT_INPUTS)) || exit 1; \
+	  python3 flow/eco13_report.py --before $(METAL_ECO_FINAL)/$(DESIGN_TOP).def --after $(ECO13_FINAL)/$(DESIGN_TOP).def \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --patch $(ECO13)/patch.rpt --stage $(ECO13)/eco13.rpt --repair $(ECO13)/repair.rpt \
+	    --slack $(ECO13_FINAL)/slack.rpt --out $(ECO13)/figures.rpt && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/eco13_report || exit 1; \
+	fi
+
+eco13: stage-eco13-finish eco13-synth eco13-report
+
+ECO13_GDS_INPUTS = $(ECO13_FINAL)/$(DESIGN_TOP).def flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) \
+  $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(call as_text,$(GDS_ALLOW_EMPTY))
+eco13-gds: eco13
+	@if [ -f $(ECO13_FINAL)/$(DESIGN_TOP).gds ] && $(STAMP) check $(BUILD)/stamps/eco13_gds $(ECO13_GDS_INPUTS); then \
+	  echo "eco13_gds: inputs unchanged, $(ECO13_FINAL)/$(DESIGN_TOP).gds stands"; \
+	else \
+	  echo "eco13_gds: running flow/gds.py, log $(LOGS)/eco13_gds.log"; \
+	  rm -f $(BUILD)/stamps/eco13_gds; \
+	  hash=$$($(STAMP) hash $(ECO13_GDS_INPUTS)) || exit 1; \
+	  $(STREAM_RUN) flow/gds.py -rd def_file=$(ECO13_FINAL)/$(DESIGN_TOP).def -rd out=$(ECO13_FINAL)/$(DESIGN_TOP).gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(LOGS)/eco13_gds.log 2>&1 && \
+	    mkdir -p $(BUILD)/stamps && echo $$hash > $(BUILD)/stamps/eco13_gds || { echo "eco13_gds: failed, see $(LOGS)/eco13_gds.log"; exit 1; }; \
+	fi
+
+# The flow's checks, equivalence with the patched RTL and the scan flush, on the layout of release 1.3
+check-eco13: eco13
+	@mkdir -p $(BUILD)/checks_eco13
+	$(ECO13_SDC) CHECK_DB=$(ECO13_FINAL)/$(DESIGN_TOP).odb CHECK_REPORTS=$(BUILD)/checks_eco13 \
+	  $(LAYOUT_RUN) -log $(LOGS)/check_routed_eco13.log tests/flow/check_routed.tcl
+	$(ECO13_SDC) CHECK_DB=$(ECO13_FINAL)/$(DESIGN_TOP).odb CHECK_REPORTS=$(BUILD)/checks_eco13 \
+	  $(LAYOUT_RUN) -log $(LOGS)/check_capture_eco13.log tests/flow/check_capture.tcl
+	$(ECO13_SDC) CHECK_DB=$(ECO13_FINAL)/$(DESIGN_TOP).odb CHECK_REPORTS=$(BUILD)/checks_eco13 \
+	  $(LAYOUT_RUN) -log $(LOGS)/check_shift_eco13.log tests/flow/check_shift.tcl
+
+# The spare flops that still hold a register take its name in the equivalence copy, as for 1.2
+equiv-eco13: eco13
+	RTL_FILES="$$(tr '\n' ' ' < $(ECO13_SYNTH)/rtl.f)" EQUIV_STAGES=$(ECO13_SYNTH)/stages EQUIV_DIR=$(BUILD)/equiv_eco13 \
+	  EQUIV_NAMES=$(ECO13_FINAL)/registers.tsv \
+	  sh tools/equiv/run.sh $(ECO13_FINAL)/$(DESIGN_TOP).v
+
+# The chains as the ECO left them: tests/scan/chains.py traces them in the final netlist
+scan-eco13: eco13
+	SCAN_DIR=$(BUILD)/scan_eco13 sh tests/scan/run.sh $(ECO13_FINAL)/$(DESIGN_TOP).v
+
+early-eco13: eco13
+	signoff run signoff/$(DESIGN_TOP)_1_3.toml --early $(ECO13_FINAL)/$(DESIGN_TOP).def --out $(BUILD)/signoff-early-eco13
+
+# The tests of release 1.3's sources, run in their copy: every run.sh under tests/ but the flow's
+# checks and the scan flush, which need a layout
+test-eco13: eco13-sources
+	@status=0; for script in $$(ls $(ECO13_SRC)/tests/*/run.sh $(ECO13_SRC)/tests/*/*/run.sh \
+	  | grep -v -e '/tests/flow/' -e '/tests/scan/' | sort); do \
+	  echo "== $$script"; sh $$script || status=1; \
+	done; exit $$status
+
+# The new cases of release 1.3 against release 1.2's RTL: each must fail there
+eco-cases-on-1-2:
+	ECO13_TESTS_PATCH=$(ECO13_TESTS_PATCH) NEW_CASES=$(ECO13_NEW_CASES) sh tools/eco_cases_on_1_2.sh $(ECO13)/tests_on_1_2
+
 # GDS: the final DEF streamed with the kit's layer map, standard cells and SRAMs as instances. Like a
 # stage it runs again only when its inputs change, so the GDS of one layout keeps its bytes (the
 # stream carries the time it was written).

@@ -1,8 +1,9 @@
 #!/bin/sh
-# The sources of release 1.2 in a folder of the build: a copy of the tree's sources of release 1.1
-# with the patches of eco/ applied, whose own tests run in the copy, and a design.json beside the
-# folder whose paths name the copy, so that the sign-off reads 1.2's RTL, bench and cases from the
-# project's root.
+# The sources of an ECO release in a folder of the build: a copy of the tree's sources of release 1.1
+# with the given patches applied in order (release 1.2: those of eco/; release 1.3: those and the
+# ones of eco/1_3/), whose own tests run in the copy, and a design.json beside the folder whose paths
+# name the copy, so that the sign-off reads the release's RTL, bench and cases from the project's
+# root.
 #   flow/metal_eco_sources.sh FOLDER DESIGN_JSON PATCH...
 set -u
 folder=$1
@@ -23,7 +24,7 @@ cp signoff/d2dcap.toml "$folder/signoff/" || exit 2
 find "$folder" -name __pycache__ -prune -exec rm -rf {} +
 for patch in "$@"; do
   if ! patch -p1 -s -d "$folder" --no-backup-if-mismatch < "$patch"; then
-    echo "FAIL sources: $patch does not apply to the sources of release 1.1"
+    echo "FAIL sources: $patch does not apply to the sources of release 1.1 with the patches before it"
     exit 2
   fi
 done

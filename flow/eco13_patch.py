@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+"""Functional patch of release 1.2's final layout for release 1.3: flow/netlist_patch.py, with the
+layout's netlist read in the names of the RTL.
+
+Release 1.2 built its changes from spare cells. Its spare flops that hold a register keep their
+spare_* instance names, and build/metal_eco/final/registers.tsv names the register of each; here
+they take that register's name, so that they pair with the new netlist's registers. The spares that
+1.2 left unused (no output connected) carry no function and are left out; the spare gates that 1.2
+wired in stay, as the logic they are. Synthesis names a register after its RTL signal with a suffix
+for its kind of flop (toggle_sent$_DFF_P_), and a register whose reset changed keeps its signal but
+not its suffix, so a register of the new netlist that the layout has under another suffix takes the
+layout's name.
+
+A register of the layout that the new netlist no longer has is dead logic of 1.3. For the
+comparison its output becomes an input of its own, whose word no new net carries, so that nothing
+downstream of it is reused. The patch lists such registers in patch_removed_registers, by the
+layout's instance name, for the ECO stage to remove them, or to return them to the spare pool where
+they are spare flops.
+
+The patch speaks the layout's instance names again (spare flops by their spare_* names), and the
+gates that it copies are labelled eco13_N, apart from release 1.1's eco11_N gates in the layout.
+
+    flow/eco13_patch.py --layout 1.2.v --names registers.tsv --new 1.3.v --lib LIBS... --tcl T --report R
+"""
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_patch  # noqa: E402
+
+SPARE_PREFIX = "spare_"
+SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
+read_netlist = netlist_patch.Netlist._read
+
+
+def option(name):
+    arguments = sys.argv[1:]
+    if name not in arguments:
+        sys.exit(f"FAIL eco13_patch: {name} is missing")
+    return arguments[arguments.index(name) + 1]
+
+
+def base_name(name):
+    match = SUFFIX.match(name)
+    return match.group(1) if match else name
+
+
+class Plain:
+    """A netlist as read, without the driver and load tables."""
+
+    def __init__(self, path):
+        self.ports = {}
+        self.cells = {}
+        self.pins = {}
+        self.alias = {}
+        read_netlist(self, path)
+
+
+def output_pins(library, master):
+    return {pin for pin, entry in library[master].items() if entry[0] == "output"}
+
+
+names_path = option("--names")
+new_path = option("--new")
+layout_path = option("--layout")
+spare_of_register = {}
+for line in open(names_path):
+    line = line.rstrip("\n")
+    if not line:
+        continue
+    fields = line.split("\t")
+    if len(fields) != 2:
+        sys.exit(f"FAIL eco13_patch: unread line of {names_path}: {line}")
+    spare_of_register[fields[1]] = fields[0]
+if not spare_of_register:
+    sys.exit(f"FAIL eco13_patch: {names_path} names no register")
+
+state = {"read": 0, "library": None}
+renamed = {}
+removed = []
+left_out = []
+regrouped = []
+
+
+def new_registers():
+    plain = Plain(new_path)
+    return {inst for inst, master in plain.cells.items() if netlist_patch.STATE.match(master)}
+
+
+def prepare_layout(netlist):
+    library = state["library"]
+    # Spare flops take their register's name
+    for register, spare in sorted(spare_of_register.items()):
+        if spare not in netlist.cells:
+            sys.exit(f"FAIL eco13_patch: spare flop {spare} of {names_path} is not in {layout_path}")
+        if register in netlist.cells:
+            sys.exit(f"FAIL eco13_patch: {register} is both a spare flop and a cell of {layout_path}")
+        netlist.cells[register] = netlist.cells.pop(spare)
+        netlist.pins[register] = netlist.pins.pop(spare)
+    # Unused spares, tie cells aside, carry no function
+    for inst in sorted(netlist.cells):
+        if not inst.startswith(SPARE_PREFIX):
+            continue
+        master = netlist.cells[inst]
+        if master not in library:
+            sys.exit(f"FAIL eco13_patch: no Liberty cell {master} ({inst})")
+        outputs = output_pins(library, master)
+        if master.startswith("TIE"):
+            continue
+        if not any(pin in outputs and net for pin, net in netlist.pins[inst].items()):
+            left_out.append(inst)
+            del netlist.cells[inst]
+            del netlist.pins[inst]
+
+    # Registers by the layout's names
+    kept = new_registers()
+    layout_registers = {inst for inst, master in netlist.cells.items() if netlist_patch.STATE.match(master)}
+    by_base = {}
+    for inst in layout_registers:
+        by_base.setdefault(base_name(inst), []).append(inst)
+    for inst in sorted(kept - layout_registers):
+        found = by_base.get(base_name(inst), [])
+        if len(found) == 1 and found[0] not in kept:
+            renamed[inst] = found[0]
+    kept = {renamed.get(inst, inst) for inst in kept}
+
+    # Registers that 1.3 no longer has: their outputs become inputs of their own
+    for inst in sorted(layout_registers - kept):
+        master = netlist.cells[inst]
+        outputs = output_pins(library, master)
+        nets = [net for pin, net in netlist.pins[inst].items() if pin in outputs and net]
+        removed.append((spare_of_register.get(inst, inst), inst, master))
+        del netlist.cells[inst]
+        del netlist.pins[inst]
+        for net in nets:
+            netlist.ports[net] = "input"
+
+
+def layout_groups(layout):
+    """Registers of each clock gate of the layout, through the clock tree's buffers."""
+    groups = {}
+    for inst, master in layout.cells.items():
+        if not netlist_patch.GATE.match(master):
+            continue
+        found = []
+        seen = set()
+        stack = [layout.resolve(layout.pins[inst]["GCLK"])]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in layout.loads.get(net, []):
+                kind = layout.kind(load)
+                if kind == "register":
+                    found.append(load)
+                elif kind == "logic":
+                    for out_pin, out_net in layout.pins[load].items():
+                        if layout.driver.get(layout.resolve(out_net)) == (load, out_pin):
+                            stack.append(layout.resolve(out_net))
+        groups[inst] = sorted(found)
+    return groups
+
+
+def regroup_gates(new, layout):
+    """Gives the new netlist the layout's grouping of registers under clock gates, as
+    flow/spare_patch.py does: netlist_patch.py pairs gates by their first register, so a layout gate
+    whose first register sits behind another gate of the new netlist would keep its enable
+    uncompared. Each layout gate gets a copy of the new gate that clocks its first register, and
+    that layout gate's registers move to the copy. New gates left with no register are removed."""
+    gate_of_clock = {}
+    for inst, master in new.cells.items():
+        if netlist_patch.GATE.match(master):
+            gate_of_clock[new.pins[inst]["GCLK"]] = inst
+    moved = 0
+    copies = 0
+    for gate, registers in sorted(layout_groups(layout).items()):
+        present = [reg for reg in registers if reg in new.cells and "CLK" in new.pins[reg]]
+        if not present:
+            continue
+        source = gate_of_clock.get(new.pins[present[0]]["CLK"])
+        if source is None:
+            continue
+        copy = f"{gate}__regrouped"
+        clock = f"{copy}__gclk"
+        new.cells[copy] = new.cells[source]
+        new.pins[copy] = dict(new.pins[source])
+        new.pins[copy]["GCLK"] = clock
+        copies += 1
+        for reg in present:
+            if gate_of_clock.get(new.pins[reg]["CLK"]) is not None:
+                new.pins[reg]["CLK"] = clock
+                moved += 1
+    used = {new.pins[reg].get("CLK") for reg in new.cells}
+    idle = [inst for inst, master in new.cells.items() if netlist_patch.GATE.match(master)
+            and not inst.endswith("__regrouped") and new.pins[inst]["GCLK"] not in used]
+    for inst in idle:
+        del new.cells[inst]
+        del new.pins[inst]
+    regrouped.extend([copies, moved, len(idle)])
+    print(f"eco13_patch: {copies} clock gates of the layout's grouping in the new netlist, {moved} registers "
+          f"moved to them, {len(idle)} new gates left with no register removed")
+
+
+def prepare_new(netlist):
+    for old, name in renamed.items():
+        netlist.cells[name] = netlist.cells.pop(old)
+        netlist.pins[name] = netlist.pins.pop(old)
+    regroup_gates(netlist, state["layout"])
+
+
+def read_in_layout_names(self, path):
+    read_netlist(self, path)
+    state["read"] += 1
+    if state["read"] == 1:
+        prepare_layout(self)
+    else:
+        prepare_new(self)
+
+
+netlist_init = netlist_patch.Netlist.__init__
+
+
+def init_with_library(self, path, library):
+    state["library"] = library
+    netlist_init(self, path, library)
+    state.setdefault("layout", self)
+
+
+OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "L", "H"}
+ENTRY = re.compile(r"^  \{(?:\{(.*?)\}|([^{}\s]+)) (\S+) (.*)\}$")
+
+
+def rewrite(tcl_path, report_path):
+    """The patch in the layout's instance names, without new gates that drive nothing that it keeps,
+    copied gates labelled eco13_N, and the removed registers."""
+    sections = {}
+    order = []
+    current = None
+    header = []
+    for line in open(tcl_path).read().splitlines():
+        match = re.match(r"^set (patch_\w+) \{$", line)
+        if match:
+            current = match.group(1)
+            sections[current] = []
+            order.append(current)
+            continue
+        if line == "}":
+            current = None
+            continue
+        if current is None:
+            header.append(line)
+            continue
+        entry = ENTRY.match(line)
+        if not entry:
+            sys.exit(f"FAIL eco13_patch: unparsed line of {tcl_path}: {line[:100]}")
+        name = entry.group(1) if entry.group(1) is not None else entry.group(2)
+        sections[current].append((name, entry.group(3), entry.group(4), line))
+
+    # New clock gates whose output no register's clock takes (the patch never changes a clock pin),
+    # and copied gates that feed only them, as flow/spare_patch.py drops them
+    kinds = {name: rest for name, _, rest, _ in sections["patch_cells"]}
+    outputs = {}
+    for name, pin, ref, _ in sections["patch_pins"]:
+        if pin in OUTPUT_PINS:
+            outputs.setdefault(name, []).extend(re.findall(r"new:([^|{}\s]+)", ref))
+    dropped = set()
+    while True:
+        read = set()
+        for name, pin, ref, _ in sections["patch_pins"]:
+            if name not in dropped and pin not in OUTPUT_PINS:
+                read.update(re.findall(r"new:([^|{}\s]+)", ref))
+        for section in ("patch_endpoints", "patch_clocks"):
+            for name, _, ref, _ in sections[section]:
+                if name not in dropped:
+                    read.update(re.findall(r"new:([^|{}\s]+)", ref))
+        more = {name for name, kind in kinds.items() if name not in dropped and kind in ("gate", "logic")
+                and not any(net in read for net in outputs.get(name, []))}
+        if not more:
+            break
+        dropped |= more
+
+    labels = {name: "eco13_" + name[len("eco11_"):] for name, kind in kinds.items()
+              if kind in ("gate", "logic") and name.startswith("eco11_")}
+    removed_names = {name for _, name, _ in removed}
+    layout_names = {register: spare for register, spare in spare_of_register.items() if register not in removed_names}
+
+    def to_layout(text):
+        for register, spare in layout_names.items():
+            text = text.replace("{" + register + "}", "{" + spare + "}")
+            text = text.replace("pin:" + register + ":", "pin:" + spare + ":")
+        return text
+
+    with open(tcl_path, "w") as out:
+        out.write("\n".join(header) + "\n")
+        out.write("# flow/eco13_patch.py: the layout's instance names, copied gates labelled eco13_N, "
+                  f"{len(dropped)} new gates that drive nothing dropped\n")
+        for section in order:
+            out.write(f"set {section} {{\n")
+            for name, _, _, line in sections[section]:
+                if name in dropped:
+                    continue
+                if name in labels and section in ("patch_cells", "patch_pins"):
+                    line = line.replace("{{" + name + "}", "{{" + labels[name] + "}", 1) if line.startswith("  {{") \
+                        else line.replace("{" + name + " ", "{" + labels[name] + " ", 1)
+                out.write(to_layout(line) + "\n")
+            out.write("}\n")
+        out.write("# Registers of the layout that the new netlist does not have: instance, register, master\n")
+        out.write("set patch_removed_registers {\n")
+        for inst, register, master in removed:
+            out.write(f"  {{{{{inst}}} {{{register}}} {master}}}\n")
+        out.write("}\n")
+
+    gates = sorted(name for name in dropped if kinds[name] == "gate")
+    logic = sorted(name for name in dropped if kinds[name] == "logic")
+    with open(report_path, "a") as report:
+        report.write(f"layout read by flow/eco13_patch.py: {len(spare_of_register)} spare flops under their registers' "
+                     f"names ({names_path}), {len(left_out)} unused spare cells left out\n")
+        report.write(f"clock gates of the layout's grouping in the new netlist: {regrouped[0]}, with {regrouped[1]} "
+                     f"registers; {regrouped[2]} new gates left with no register removed\n")
+        report.write(f"dropped, as they drive nothing that the patch keeps: {len(gates)} clock gates, "
+                     f"{len(logic)} copied gates\n")
+        report.write(f"registers of the new netlist that take the layout's name (another flop suffix): {len(renamed)}\n")
+        for new_name, name in sorted(renamed.items()):
+            report.write(f"  {new_name} -> {name}\n")
+        report.write(f"registers of the layout that the new netlist does not have: {len(removed)}\n")
+        for inst, register, master in removed:
+            report.write(f"  {inst} {register} {master}\n")
+    kept = sum(1 for name in kinds if name not in dropped)
+    print(f"eco13_patch: {kept} cells kept, {len(gates)} clock gates and {len(logic)} copied gates dropped, "
+          f"{len(renamed)} registers renamed, {len(removed)} registers removed, {len(left_out)} unused spares left out")
+
+
+# As flow/spare_patch.py: 131,072 random bits, so that an endpoint whose change needs one code of a byte
+# and a few other conditions shows some twenty times
+netlist_patch.WIDTH = 1 << 17
+netlist_patch.MASK = (1 << netlist_patch.WIDTH) - 1
+netlist_patch.Netlist._read = read_in_layout_names
+netlist_patch.Netlist.__init__ = init_with_library
+arguments = sys.argv[1:]
+names_at = arguments.index("--names")
+sys.argv = [sys.argv[0]] + arguments[:names_at] + arguments[names_at + 2:]
+netlist_patch.main()
+rewrite(option("--tcl"), option("--report"))

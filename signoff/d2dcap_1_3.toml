@@ -1,0 +1,172 @@
+# Sign-off configuration of release 1.3 of the block d2dcap: a functional ECO on the final layout of
+# release 1.2 (make eco13). The limits and the bump map are those of releases 1.1 and 1.2; the RTL,
+# bench and cases are 1.1's with the patches of eco/ and eco/1_3/ (build/eco_1_3/src), and the
+# reference netlist is the patched RTL's synthesis.
+include = ["signoff/d2dcap.limits.toml", "signoff/d2dcap.bumps.toml"]
+name = "d2dcap_1_3"
+design = "$build/eco_1_3/design.json"
+patience = 3
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco_1_3/synth/d2dcap.v"
+def = "$build/eco_1_3/final/d2dcap.def"
+gds = "$build/eco_1_3/final/d2dcap.gds"
+
+# The ECO puts its cells into free sites of 1.2's layout and removes the logic that 1.3 leaves dead;
+# every other cell of 1.2, spares included, stays where it is. The outline, the pins and their order,
+# the ports and the clock tree stay, but for the sinks that the ECO adds and removes.
+[frozen]
+start = "$build/metal_eco/final/d2dcap.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Release 1.3's constraints: release 1.2's with the patch of eco/1_3/rtl.patch, from the copy
+[[mode]]
+name = "func"
+sdc = ["$build/eco_1_3/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco_1_3/src/constraints/shift.sdc"]
+
+# PHY tap macro, a black box with the project's views and behavioural model
+[[macro]]
+name = "d2d_rxphy"
+lef = "views/d2d_rxphy.lef"
+lib = { slow = "views/d2d_rxphy_ss.lib", typical = "views/d2d_rxphy_tt.lib", fast = "views/d2d_rxphy_ff.lib" }
+model = ["tb/d2d_rxphy.sv"]
+
+# Memories: kit abstracts, the project's own behavioural models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[rebuilt]]
+committed = "views/d2d_rxphy*.l*"
+built = "$build/views/d2d_rxphy*.l*"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Shift mode. The PHY keeps its word clocks running at 1 GHz in test mode; they reach only the PHY's
+# lane outputs, since the clock multiplexers give every word register clk.
+[[timing.clock]]
+name = "wclk_a"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "wclk_b"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets in shift mode: functional ports keep their functional budgets, and the tester's
+# ports (scan, resets, test controls) have 30% of the shift period.
+# The fabric reset masks the AHB slave's transfer, so its release is timed as an AHB input; its
+# assertion is asynchronous ([[crossing]] below)
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "trc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "xtrig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# AHB-Lite inputs that a register slave with single transfers does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst and protection attributes are not used by this register slave, and htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+# Clock-domain crossings
+# Scan chain outputs come first, since the chain ends follow the stitch
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.*", "u_rx_a.u_fifo.*", "u_rx_b.u_fifo.*"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives its scan_out port, which carries data only in shift mode, where both ends take the same tester clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent_qn", "u_rx_b.u_fifo.toggle_sent_qn", "u_rx_a.u_fifo.toggle_seen", "u_rx_b.u_fifo.toggle_seen", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends (a spare flop of the metal-only ECO, named by its inverted output net) and the one that its word side last took, and word-domain reset levels, each into a two-flop d2d_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "core reset port into the reset synchronizers of the core and both word domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_rst.stage1_q", "u_fabric_rst.stage2_q"]
+reason = "fabric reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_ahb.state", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.taken_q", "u_ahb.pending_addr", "u_ahb.pending_write"]
+reason = "fabric reset port as the AHB slave's transfer mask, so that no transfer is taken while hresetn is low; AHB-Lite releases hresetn after a rising hclk edge, and the path is timed as an AHB input (1.1 ns); its assertion is asynchronous, and the synchronized reset resets the same flops within two hclk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_phy.lock_a", "u_phy.lock_b"]
+to = ["u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "PHY lock, asynchronous to its word clock, holds that word domain in reset through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+to = ["u_csr.capture_addr", "u_csr.capture_write", "u_csr.capture_wdata"]
+reason = "request fields, held from before the request rises until it is acknowledged, are captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_err"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+reason = "read data and error flag, held from before the acknowledge rises until the request falls, are taken when the synchronized acknowledge rises"
