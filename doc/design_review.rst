@@ -6,8 +6,9 @@ The plan was reviewed before design work by reading the requirements and the
 plan, working concrete cases through them and recomputing the budgets. A
 second review added cases R1 to R5, and a functional review of release 1.0's
 RTL against the specification added F1 to F7 (fixed in release 1.1 where
-their cases showed a fault), and one of release 1.1's RTL added G1 to G4
-(fixed in release 1.2 as far as its metal-only change allows). Each row gives the failing case, its
+their cases showed a fault), one of release 1.1's RTL added G1 to G4
+(fixed in release 1.2 as far as its metal-only change allows, and completed in release 1.3), and one
+of release 1.2's patches added H1 and H2 (fixed in release 1.3). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Tests named
 ``+test=...`` are runs of the top-level bench (``tb/d2dcap_tb.sv``); the
 others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
@@ -159,20 +160,30 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
    * - G1
      - After a retrain exit, flit 1 is good, flit 2 carries 8'h5A for 8'hFF in its third word, and flits 3 to 6 are good. The lane map counts one framing error and drops flit 2 after only two of its beats reached the descrambler, so the LFSRs are six beats behind the transmitter's: every later flit descrambles wrongly and fails both CRCs while the direction stays synchronized until the next retrain exit. On 1.1, ``dropped_flit_tb`` found every flit after a broken one marked synchronized (82 errors), and ``+test=ahbcsr``, whose cases now put broken flits in mid-traffic, failed.
      - high
-     - Fallback: a word that breaks the framing (in an open flit any code but the data code, with no flit open a data code) clears the synchronized state until the next retrain exit, and a first-word code that cuts an open flit starts an unsynchronized flit unless it is the retrain switch. Plan "Lane words", "Scrambling", "Synchronized state". Open: keeping the LFSRs in step through a dropped flit, which users want; built from the lane map's spare cells it missed the clock by 269 ps at SS (its RTL is recorded in ``runs/32_metal_eco.rst``), so it waits for a functional ECO. Also open: a broken first word of a retrain exit's switch flit moves the exit to the next flit, which is then marked synchronized while the LFSRs are a flit behind.
-     - ``tests/unit/lane/dropped_flit_tb.sv`` (the review's case, illegal, data, idle and first codes in the first, middle and last words, full width and degrade, the switch flit, and recovery at a later retrain exit), ``lane_map_tb``, ``+test=ahbcsr`` and ``tests/model/test_receive.py``. Fail on 1.1, pass on 1.2. The in-step checks run as ``dropped_flit_in_step``, a listed miss that fails on 1.2 (reported as XFAIL).
+     - Fallback: a word that breaks the framing (in an open flit any code but the data code, with no flit open a data code) clears the synchronized state until the next retrain exit, and a first-word code that cuts an open flit starts an unsynchronized flit unless it is the retrain switch. Plan "Lane words", "Scrambling", "Synchronized state". Left open in 1.2: keeping the LFSRs in step through a dropped flit (built from the lane map's spare cells it missed the clock by 269 ps at SS), and a broken first word of a retrain exit's switch flit, which moved the exit to the next flit, then marked synchronized while the LFSRs were a flit behind. Release 1.3: a dropped flit runs on to its end, each of its words going out as a beat with no first, last or index (one per word at full width, one per two words in degrade), so the descrambler advances as the transmitter's did and the direction stays synchronized; a data or illegal code with no flit open is taken as a broken first word and starts a dropped flit; a dropped flit whose words do not make whole flits clears the synchronized state; while a retrain exit is armed, a broken first word cancels the exit (unsynchronized until the next exit), and while a map update that changes the words per beat is armed it clears the synchronized state. Each dropped flit reaches the replay stage as one abort beat (row G3). Plan "Lane words", "Scrambling", "Synchronized state", with a table of each single broken code and what follows.
+     - ``tests/unit/lane/dropped_flit_tb.sv`` (the review's case, illegal, data, idle and first codes in the first, middle and last words, full width and degrade, the switch flit, and recovery at a later retrain exit), ``lane_map_tb``, ``+test=ahbcsr`` and ``tests/model/test_receive.py``. Fail on 1.1, pass on 1.2. The in-step checks ran as ``dropped_flit_in_step``, a listed miss of 1.2 (XFAIL there). In 1.3, ``dropped_flit_tb`` (47 cases, 317 flits) and ``dropped_flit_in_step`` (47 cases, 243 flits, no longer XFAIL) check every later flit and the abort beats, over full width and degrade, first, middle and last words, broken idle words, broken retrain and map-update switch flits with and without a width change; ``lane_map_tb``, ``tests/unit/framing/run.sh`` and ``+test=ahbcsr`` (with the new ``framing`` case played after its own, broken flits with no retrain exit between them, every later flit compared with the model) fail on 1.2 and pass on 1.3.
    * - G2
      - The decoder's marker toggle is 1, lock falls and the word clock stops, a core reset returns the toggle to 0, and a retrain exit decoded while lock is low takes it back to 1. The word side's toggle synchronizer, which no reset clears, still holds 1, so no word is marked and the direction never synchronizes. A power-up with the word clock stopped can hide the first message the same way, and a message decoded just after a core reset can mark two words. On 1.1, ``relock_tb`` marked no word after the core reset with the clock stopped, none after a power-up from word-side state 1110 with the clock starting after the message, and two words for retrain exits 0 to 2 core cycles after the synchronized core reset.
      - high
-     - The lane FIFO sends its own toggle (``toggle_sent``, 0 after a core reset). The first message after the reset sends the inverse of the word side's last value, read back through ``u_seen_sync``, and later messages flip it with the decoder's toggle. Plan "Sideband messages and the switch boundary". Open: a message decoded while the word side still takes the reset's return to 0 can mark two words. Its fix, clearing the word side's toggle flops asynchronously with the core reset, needs flops with an asynchronous reset, which the spare cells lack.
-     - ``tests/unit/lane/relock_tb.sv`` (core reset during a lock loss with the clock running and stopped, power-up from each of the 16 word-side states with the clock starting before and after the message, and as a run of its own a retrain exit 0 to 12 core cycles after a core reset). Fail on 1.1. On 1.2 all pass except the retrain exits 0 to 2 core cycles after the core reset, which mark two words as on 1.1; that run stays in as a listed miss (reported as XFAIL).
+     - The lane FIFO sends its own toggle (``toggle_sent``, 0 after a core reset). The first message after the reset sends the inverse of the word side's last value, read back through ``u_seen_sync``, and later messages flip it with the decoder's toggle. Plan "Sideband messages and the switch boundary". Left open in 1.2: a message decoded while the word side still takes the reset's return to 0 can mark two words, since the fix needs flops with an asynchronous reset, which the spare cells lack. Release 1.3 (with H1): a second reset synchronizer on each word clock, ``u_marker_rst_sync``, takes ``rst_n`` alone and clears the marker synchronizer and ``marker_pending`` at every core reset, with the word clock stopped too; the read-back and ``message_seen`` are removed. Both sides of the crossing start from 0 after every core reset or power-up, so each decoded message marks exactly one word. Interface "Resets".
+     - ``tests/unit/lane/relock_tb.sv`` (core reset during a lock loss with the clock running and stopped, power-up from each of the 16 word-side states with the clock starting before and after the message, and as a run of its own a retrain exit 0 to 12 core cycles after a core reset). Fail on 1.1. On 1.2 all pass except the retrain exits 0 to 2 core cycles after the core reset, which mark two words as on 1.1 (a listed miss of 1.2, reported as XFAIL there). In 1.3 that run passes and has lost its XFAIL, and ``relock_tb`` adds messages swept in 125 ps steps across the end of a core reset (lock high, and lock low with the word clock running or stopped), short core resets and power-up from random states.
    * - G3
      - After the first lap, originals 10 and 11 fail their CRC and 12 is good, and a NAK of 9 brings replays of 10, 11 and 12. Both failures clear only entry 10, since ``expected`` does not move on a lost original, so the replay of 11 is compared with the previous lap's flit and reads mismatch instead of original not seen, counting a false replay mismatch. An original dropped by framing leaves its entry stale the same way. On 1.1, ``tb_replay`` reported "two CRC-failed originals: 1 replay mismatch events" and failed with 149, 101 and 443 errors over seeds 1 to 3.
      - medium
-     - A CRC-failed original, synchronized and while no window is armed, is a lost original: it clears the valid bit of entry ``expected`` as in 1.1, and two cycles after its status ``newest`` takes that number and ``expected`` the next, so each lost original in a row clears its own entry. Plan "Replay matching". Open: an original dropped by framing is still not taken as lost, and its replay can read mismatch; its fix, a valid bit write on the abort with ``expected`` held on the address, missed the clock by 0.3 to 0.7 ns when built from the replay stage's spare cells.
-     - ``tests/unit/flit/tb_replay.sv`` (two and three CRC-failed originals in a row after the first lap, and drops by framing, which now expect the open item's mismatch) and ``tests/model/test_replay.py``. Fail on 1.1, pass on 1.2.
+     - A CRC-failed original, synchronized and while no window is armed, is a lost original: it clears the valid bit of entry ``expected`` as in 1.1, and two cycles after its status ``newest`` takes that number and ``expected`` the next, so each lost original in a row clears its own entry. Plan "Replay matching". Left open in 1.2: an original dropped by framing was not taken as lost (its fix missed the clock by 0.3 to 0.7 ns when built from the replay stage's spare cells). Release 1.3 (with H2): a flit that the framing drops while the direction is synchronized reaches the replay stage as one abort beat with ``sync``, and is a lost original like a CRC-failed one, whether the window is armed or not.
+     - ``tests/unit/flit/tb_replay.sv`` (two and three CRC-failed originals in a row after the first lap, and drops by framing) and ``tests/model/test_replay.py``. Fail on 1.1, pass on 1.2 with the drops by framing expecting 1.2's mismatch; in 1.3 the drop cases (armed and not, alone, back to back and next to CRC failures) expect original-not-seen, and fail on 1.2.
    * - G4
      - ``xtrig_out`` is cleared by the sequencer's synchronous reset at the first ``clk`` edge of the reset only, so after ``rst_n`` falls it keeps its value for up to one cycle, and it is unknown in the first cycle after power-up. On 1.1, ``tb_xtrig_reset`` found ``xtrig_out`` unknown in the first cycle and 1111 after ``rst_n`` fell 50, 200, 370 and 600 ps after a ``clk`` edge while the sequencer drove the mask.
      - medium
      - The four outputs are gated with ``rst_n`` at the block's top. The synchronized core reset, which gates the trace valids, would serve as well, but in the metal-only ECO its tree reaches the west-edge pins too late for their output budget. Interface "Resets".
      - ``tests/unit/trace/tb_xtrig_reset.sv`` (172 checks with ``rst_n`` low): fails on 1.1, passes on 1.2. ``tests/xcheck/run.sh`` passes.
+   * - H1
+     - The decoder's toggle is 1 and the word side has taken it; lock falls and the word clock stops; ``rst_n`` is low for 6 ns, so the lane FIFO's sent toggle and ``message_seen`` go to 0; lock rises about 27 ns later and the word clock restarts. The word side takes the 0 left by the reset as a marker, and the read-back then reads 0, so a retrain exit at the PHY pins 2.0 to 2.5 ns after lock rises sends the toggle to 1 and marks a second word four words later. The exit switches at two flits and reseeds the LFSRs at both with sync 1, so every later flit descrambles out of step while counted as synchronized. With the word clock running, exits from 2.25 ns before to 2.0 ns after lock's rise mark two words. On 1.2, ``relock_tb``'s new H1 run failed at 1 of 20 stopped-clock points and 32 of 35 running-clock points; 1.1's lane FIFO fails the same sweep.
+     - high
+     - The word side of the marker crossing is cleared by every core reset (``u_marker_rst_sync``, row G2), so a core reset leaves nothing that the word side can take for a message. After a core reset in a lock loss with the word clock stopped, a message decoded while lock is low marks the third word after the word reset (the synchronizer clears at the first two edges of the returning clock), within the PHY's rule of 7 word cycles. Plan "Sideband messages and the switch boundary".
+     - ``tests/unit/lane/relock_tb.sv``: the H1 run (stopped clock, exit 2.0 to 2.5 ns after lock rises, four phases of the returning clock; running clock, -2.25 to +2.0 ns), retrain exits -6 to +8 ns across lock's rise after a core reset, and messages across the end of a core reset, each checking one marked word and one switch; each run also with the synchronizer model that takes a change one cycle late at random. Fail on 1.2, pass on 1.3.
+   * - H2
+     - After the first lap, originals 60 to 63 arrive good; a NAK of 61 brings replays of 62 and 63, which match, and the window stays armed; the next new original, 64, fails its CRC, but the lost-original term requires the window disarmed, so entry 64 keeps last lap's signature; 65 arrives good and disarms; a NAK of 63 brings a replay of 64, which reads replay mismatch instead of original not seen, and the mismatch counter and the metadata take a false event. The plan's rule ("while the window is not armed") and the model shared the fault.
+     - medium
+     - A lost original (a synchronized CRC-failed flit, or a flit dropped by framing, row G3) clears entry ``expected`` and advances ``expected`` whether the window is armed or not; ``newest``, which bounds the window, moves with it only while the window is not armed, since a flit lost while armed may have been a replay. Each lost original in a row thus clears its own entry. The fix that the review proposed, clearing entry ``expected`` without moving it, fails for two or three lost originals in a row while armed. Plan "Replay matching", with the rule's limits.
+     - ``tests/unit/flit/tb_replay.sv`` (H2's case, two and three CRC-failed originals in a row while armed, a NAK before the next good original, a failed replay while armed, drops by framing armed and not, checking the replay status and the match, mismatch and not-seen events that the counters take), ``tests/model/test_replay.py``, ``+test=replay`` (regenerated with lost originals while armed; checks the counters and the metadata's replay status, and on 1.2 read replay status 2 where 3 is right and a mismatch count of 6 against 1). Fail on 1.2, pass on 1.3.

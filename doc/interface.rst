@@ -228,14 +228,14 @@ Resets
      - what the domain's ports do
      - what other domains see
    * - ``rst_n`` low
-     - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low (both from the fall of ``rst_n`` and in every cycle while it is low, including the first after power-up), trace banks empty
+     - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low (both from the fall of ``rst_n`` and in every cycle while it is low, including the first after power-up), trace banks empty; a sideband message decoded before the reset marks no word after it, and each one decoded after it marks exactly one word, also where a word clock is stopped through the reset (``plan.rst``, "Sideband messages and the switch boundary")
      - the AHB slave answers every access with ERROR until the core is ready again; an access in flight completes with ERROR
    * - ``hresetn`` low
      - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY; a transfer presented while ``hresetn`` is low is not taken (no wait state, no request to the core)
      - the core keeps running; a request in flight is withdrawn and the core completes or drops it without a response
    * - ``lock_a`` low
      - word domain A reset; the FIFO write pointer clears; the PHY may stop ``wclk_a``
-     - the core holds the A FIFO empty, drops the A flit in progress and counts it, clears A's synchronized state and history valid bits, and loads A's lane map from the PHY's configuration as it stands when lock rises
+     - the core holds the A FIFO empty, drops the A flit in progress and counts it, clears A's synchronized state and history valid bits, and loads A's lane map from the PHY's configuration as it stands when lock rises; a sideband message decoded while lock is low marks the first word after relock, or the third where a core reset came during the loss with ``wclk_a`` stopped, and a message marked before the loss is not marked again
    * - ``lock_b`` low
      - the same for B
      -

@@ -67,7 +67,10 @@ and the core synchronizers behind them share one clock through two trees.
 Resets are active low. Each domain has a two-flop reset synchronizer
 ``d2d_rst_sync`` that asserts asynchronously and releases on the second
 rising edge. Every other flop resets synchronously from the synchronized
-reset, since the ASAP7 scan flops have no reset pin.
+reset, since the ASAP7 scan flops have no reset pin. Each word domain has a
+second one, which takes ``rst_n`` alone and resets only the word side of
+the sideband marker crossing (section "Sideband messages and the switch
+boundary").
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +87,12 @@ reset, since the ASAP7 scan flops have no reset pin.
    * - word B (``wclk_b``)
      - ``rst_n`` and ``lock_b``
      - ``word_rst_n`` in ``u_rx_b.u_fifo``
+   * - marker crossing A (``wclk_a``)
+     - ``rst_n``
+     - ``marker_rst_n`` in ``u_rx_a.u_fifo``
+   * - marker crossing B (``wclk_b``)
+     - ``rst_n``
+     - ``marker_rst_n`` in ``u_rx_b.u_fifo``
    * - fabric (``hclk``)
      - ``hresetn``
      - ``fabric_rst_n``
@@ -135,32 +144,36 @@ word of a flit, ``8'h00`` an idle word. A flit is 8 words at full width and
 The framing-error counter counts each word that breaks the framing once. A
 flit that such a word ends is dropped and is not counted again:
 
-- A word with any other code counts one framing error and is treated as
-  idle, so a flit open at that word is dropped with it.
-- An idle word in an open flit before its last word ends the flit early: one
-  framing error, and the flit is dropped.
-- A first-word code in an open flit counts one framing error, drops the open
-  flit and starts a new one.
-- A data code (``8'hFF``) while no flit is open is passed over and not
-  counted. It is the rest of a flit that was already dropped, either counted
-  above or cut by a reset or an override.
+- A word with any other code (an illegal code) counts one framing error. A
+  flit open at that word is dropped.
+- An idle word in an open flit before its last word: one framing error, and
+  the flit is dropped.
+- A first-word code in an open flit: one framing error, and the flit is
+  dropped. The code starts no flit.
+- A data code (``8'hFF``) while no flit is open is not counted.
 
-For example, an illegal code in the third word of a full-width flit counts
-one framing error, and the five data words after it count nothing; so does
-an illegal code in the last word. A flit cut by a word-domain reset is
-counted as lost instead (``interface.rst``, counter 4). A deskew override
-taking effect restarts the framing at its word: the open flit is dropped
-without a count, since the host asked for the restart, and the word is read
-afresh under the rules above.
+The words of a dropped flit after the word that breaks it, and the words of a
+flit whose first-word code was broken, are not counted either (section
+"Scrambling" gives how the framing follows them). For example, an illegal code
+in the third word of a full-width flit counts one framing error, and the five
+data words after it count nothing; so does an illegal code in the last word,
+and so does a data word broken into a first-word code. A flit cut by a
+word-domain reset is counted as lost instead (``interface.rst``, counter 4). A
+deskew override taking effect restarts the framing at its word: the open flit
+is dropped without a count, since the host asked for the restart, and the word
+is read afresh under the rules above.
 
 We count the fault, not the words it touches. One corrupted valid-lane byte
 then reads as one error wherever it falls, while counting the dropped flit
 and its later data words as well would give 1 to 8 counts for the same fault
-at full width and up to 16 in degrade. This is also how the RTL has counted
-since release 1.0, so settling the rule needed no RTL change. Release 1.2
-keeps these counts. Each word that breaks the framing, the data code with no
-flit open among them, also clears the synchronized state since release 1.2
-(section "Synchronized state").
+at full width and up to 16 in degrade. The RTL has counted this way since
+release 1.0, with one exception that release 1.3 removes. Up to release 1.2 a
+first-word code in an open flit started a new flit, which the next first or
+idle code then cut again, so a data word broken into a first-word code
+counted two. Since release 1.3 that code starts no flit, because the words
+after it are the rest of the dropped flit and must advance the descrambler as
+such, and it counts one like every other broken code. A first-word code that
+cuts a flit opened by a broken idle word still counts one, as before.
 
 Deskew
 ------
@@ -252,8 +265,8 @@ the PHY pins, the decode and toggle register, the lane FIFO's register of the
 toggle it sends, two synchronizer flops and the write register). At 1.35 GHz
 the sum is at most 5.96 word cycles. ``marker_tb`` in the lane unit tests
 measured 2.24 to 3.57 word cycles over 16 phases and two clock ratios in
-release 1.2 (1.48 to 2.57 in release 1.1, which had no register of the sent
-toggle). ``phy.rst`` therefore requires the PHY to present a
+releases 1.2 and 1.3 (1.48 to 2.57 in release 1.1, which had no register of the
+sent toggle). ``phy.rst`` therefore requires the PHY to present a
 message at least 7 word cycles before the first word of the flit it applies to,
 and at least 1 word cycle after the first word of the flit before. With
 that, the switch flit does not depend on the clock phase. At most one
@@ -261,39 +274,64 @@ message per direction may be in flight at once (one per 16 word cycles).
 
 The PHY may also deliver a message while lock is low, with its word clock
 running or stopped. The word side then holds the marker through the word
-reset and writes it with the first word after the reset ends, so the
-message takes effect at the first flit whose first word comes after that
-word. Such a message is in flight until that word, so the PHY sends at most
-one per lock loss. A marker that reaches the core before any message has
-been decoded since the core reset is ignored, because the toggle sent to the
-word side returns to 0 at that reset and the word side cannot tell that from a
-message.
+reset (``marker_pending``) and writes it with the first word after the reset
+ends, so the message takes effect at the first flit whose first word comes
+after that word. Such a message is in flight until that word, so the PHY
+sends at most one per lock loss.
 
-The word side's toggle flops have no reset, and its clock may be stopped
-through a core reset, so after the reset the word side can still hold 1 while
-the decoder's toggle is 0. A message would then take the toggle back to 1 and
-mark no word. For this reason the lane FIFO sends its own copy of the toggle
-(``toggle_sent``, 0 after a core reset). For the first message after the core
-reset it sends the inverse of the value the word side last took, which a
-second synchronizer (``u_seen_sync``) brings back into the core; later messages
-flip it along with the decoder's toggle. The first message after a core reset
-or a power-up therefore always marks a word, whether the word clock runs or
-not. This is the behaviour of release 1.2. In release 1.1 the decoder's toggle
-went to the word side directly, and a retrain exit after a core reset during a
-lock loss with a stopped word clock left the direction unsynchronized.
+A core reset must leave the crossing so that the next message changes the
+toggle exactly once on the word side. The toggle that the lane FIFO sends
+(``toggle_sent``, a register of the decoder's toggle) is 0 from the first
+``clk`` edge of the core reset until the first message after it. On the
+word side, the two flops of the synchronizer ``u_marker_sync`` and
+``marker_pending`` take a reset of their own, ``marker_rst_n``, from a
+second reset synchronizer on the word clock (``u_marker_rst_sync``). It
+takes ``rst_n`` alone, asserts with it, and releases at the second word
+clock edge after ``rst_n`` rises, so the flops are cleared even when the word
+clock is stopped through the core reset, at the first two edges after the
+clock returns. The last toggle taken (``toggle_seen``) copies the
+second stage, which is then 0, so it is 0 by the end of the reset without a
+reset of its own. Both sides thus start from 0 after every core reset or
+power-up, and each later message marks exactly one word. A message decoded
+before the core reset marks no word after it, since the reset clears all that
+the message would have changed. Lock does not reach ``u_marker_rst_sync``,
+so a lock loss alone leaves the crossing as it was, and a toggle taken before
+the loss is not taken again.
 
-One case remains open in release 1.2. With the word clock running, a core
-reset that returns the toggle from 1 to 0 makes the word side mark a word of
-its own, and a message decoded while that word is still on its way can mark a
-second word, or be carried by the reset's word, which may come before the
-sideband word. ``relock_tb`` marks two words for a retrain exit decoded 0 to 2
-core cycles after the synchronized core reset ends, and one for 3 to 12 cycles,
-in release 1.1 and 1.2 alike. The fix is to clear the word side's
-toggle flops asynchronously with the core reset, as its reset synchronizer is
-cleared. That needs flops with an asynchronous reset, which the spare cells of
-release 1.1's layout do not include, so it is left to a later functional
-change. Until then a retrain exit that the PHY sends within a few core cycles
-after a core reset can apply twice.
+Both synchronizer stages are cleared, and not only the second, because of
+short core resets. The word side takes its first sample of the sent toggle at
+the third word clock edge after ``rst_n`` rises, at least 2 ns after it. The
+sent toggle is 0 by the first ``clk`` edge after ``rst_n`` rises at the
+latest (740.7 ps), and its crossing is bounded to 1000 ps, so it has settled
+by then even for a reset shorter than one core cycle. A first stage that kept
+sampling through the reset could take the old toggle at the second edge,
+1 ns after the rise at the earliest.
+
+When the word clock is stopped through a core reset during a lock loss, a
+message decoded while lock is low marks the third word written after the
+word reset instead of the first, because the synchronizer spends the first
+two edges of the returning clock clearing and two more bringing the toggle
+across. The marked word is the one that the PHY presents at the third edge of
+the returning clock (``relock_tb``). That is within the 6 word cycles that the
+PHY's rule of 7 leaves for the marker, since its word cycles are cycles of the
+word clock and do not pass while the clock is stopped, so the switch flit is
+the same.
+
+Release 1.2 cleared none of the word side's toggle flops. It sent the first
+message after a core reset as the inverse of the word side's last value, read
+back through a second synchronizer, and took markers only once a message had
+been decoded since the reset (``message_seen``). The word side could still
+take the reset's return to 0 as a message, and a message decoded while that
+marked word was on its way to the core then marked a second word. In
+``relock_tb`` this happened for retrain exits 0 to 2 core cycles after the
+synchronized core reset, and for exits near relock after a core reset in a
+lock loss (H1 in ``design_review.rst``), where the LFSRs were reseeded at two
+flits while synchronized. Release 1.3 removes the read-back,
+``toggle_offset`` and ``message_seen``. Its ``relock_tb`` sweeps the message
+in 125 ps steps across the end of a core reset, with lock high and with lock
+low and the word clock running or stopped, and across the rise of lock after
+a core reset in a lock loss, and checks one marked word and one switch for
+each decoded message.
 
 Scrambling
 ----------
@@ -305,22 +343,85 @@ s[1]``, and the next state is ``{s[21:0], feedback}``. The data bit of beat
 lane ``i`` at UI ``k`` (bit ``8i+k`` of the beat) is XORed with the output
 bit of the ``k``-th step, so each beat advances every LFSR by 8 steps. The
 seed of beat lane ``i`` is ``23'h1DBFBC ^ (i << 18)``. The LFSRs advance on
-flit beats only, are at their seeds after a reset, and return to their seeds
-for the first beat of the first flit after a retrain exit. All 256 bytes of
-a flit are scrambled.
+the beats of flits, whole or dropped, and on no other word. They are at their
+seeds after a reset, and return to their seeds for the first beat of the
+first flit after a retrain exit. All 256 bytes of a flit are scrambled.
 
 The transmitter scrambles every beat of a flit, also of one that the
-receiver drops. The beats of a dropped flit after the word that breaks it do
-not reach the LFSRs, and the rest of a flit whose first word is broken is
-not seen as a flit at all. After such a word the LFSRs may therefore be
-behind the transmitter's. The block does not count the missed beats. It
-clears the synchronized state instead (section "Synchronized state"), and
-the LFSRs stay out of step until the next retrain exit reseeds them. This is
-the behaviour of release 1.2. Release 1.1 kept the direction synchronized,
-so every later flit failed its CRCs while it read as synchronized. Keeping
-the LFSRs in step through a dropped flit needs more logic than release 1.1's
-spare cells can build within the clock period, and is left for a later
-functional change (``design_review.rst``).
+receiver drops, so the framing follows a dropped flit to its end and the
+LFSRs advance once for each beat that the transmitter sent:
+
+- A word that breaks an open flit (any code but the data code, section "Lane
+  words") becomes a word of the dropped flit, in its place in the flit.
+- With no flit open and no dropped flit running on, a data code or an illegal
+  code is taken as the first word of a flit whose first-word code was broken,
+  and that flit is dropped.
+- A dropped flit runs on over data and illegal codes. The next first-word or
+  idle code ends it, and a first-word code that ends it starts a flit as
+  usual (the switch flit of an armed message included).
+
+The words of a dropped flit are numbered from its first word, as in a whole
+flit, and go to the descrambler as they would in one: at full width each word
+is one beat, and in degrade words 1, 3, 5 and so on each complete a beat. A
+dropped flit whose first word was broken into a data or illegal code thus
+gives its first beat from that word at full width, and from its second word
+in degrade. The beats of a dropped flit carry no first, last or index, and
+their data is not used. When the dropped flit ends, its words must make a
+whole number of flits (a multiple of 8 at full width and of 16 in degrade,
+the width being the one in force at its first word). If they do not, the
+LFSRs may be out of step and the synchronized state clears (section
+"Synchronized state"). A dropped flit that runs into a next flit whose first
+word was also broken takes that flit's words as well, and still ends after
+whole flits.
+
+As an example, take a full-width flit whose third word carries ``8'h5A`` for
+``8'hFF``. Its first two beats go out as beats 0 and 1 of a flit, the third
+word and the five data words after it go out as six beats of the dropped
+flit, and the first word of the next flit ends the dropped flit after 8
+words. The LFSRs have advanced 8 beats, as the transmitter's have, and the
+next flit is descrambled right.
+
+Every flit that the framing drops for a broken code reaches the flit assembler
+and the replay stage (the beat input of ``d2d_replay_match``, behind the
+descrambler) as exactly one beat with valid and abort set. It is the first
+beat of the dropped flit from its second word on: at full width the beat of
+the word that breaks the flit, or of the second word where the first word was
+broken; in degrade the beat that completes at or after the word that breaks
+the flit, or the beat of the second word where the first word was broken. Its
+sync bit is the synchronized state of the direction at the flit's first word
+(for a flit whose first word was broken, at that word), so a flit dropped
+while the direction is synchronized gives one beat with valid, abort and sync
+set, and the replay stage takes it as a lost original (section "Replay
+matching"). A flit whose first word was broken gives one more beat before it
+at full width, from its first word, which carries no abort, because the word
+may be a broken idle word. The flit assembler, the replay stage, the matchers
+and the trace buffer end the dropped flit at the abort beat, so no unit takes
+its beats into a flit. The trace buffer may write the abort beat into the
+dropped flit's space, which the next flit reuses.
+
+No such beat comes in these cases:
+
+- A flit cut by a word-domain reset or by a deskew override taking effect
+  gives its abort without a beat, as in release 1.2. Both clear the
+  synchronized state, and the reset clears the history as well.
+- An idle word broken into a data or illegal code is a dropped flit that ends
+  after one word, before any beat with an abort.
+- In degrade, a flit broken at an even word (word 2, 4 and so on) gives its
+  beat with the next word. If that word is a first-word or idle code, a
+  second broken code, the dropped flit ends first and gives none. Its words
+  are not a whole number of flits, so sync clears.
+- A dropped flit that runs into a next flit whose first word was broken gives
+  one beat for both flits.
+
+An idle word broken into a first-word code opens a flit that the next word
+breaks, and that flit gives a beat with the abort although the transmitter
+sent none. Sync clears when it ends.
+
+This is the behaviour of release 1.3. Release 1.2 did not count the beats
+that a dropped flit missed and cleared the synchronized state at every word
+that broke the framing, and release 1.1 kept the direction synchronized with
+its LFSRs out of step, so every later flit failed its CRCs while it read as
+synchronized (``design_review.rst``, G1).
 
 Flits
 -----
@@ -378,8 +479,8 @@ A NAK event from the other direction in that time is dropped.
 A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit
 whose sequence number ``s`` satisfies ``(s - lo) mod 256 <= (newest - lo) mod
-256``, where ``newest`` is the newest original recorded or lost since the
-last reset, is a replay. When the NAK names the newest original (``lo = newest +
+256``, where ``newest`` is the newest original recorded, or lost while the
+window was not armed, since the last reset, is a replay. When the NAK names the newest original (``lo = newest +
 1``, the usual case after a lost flit), that rule would take in all 256
 numbers, so the window then holds ``lo`` alone: the lost flit's replay is
 classified and the next new flit is an original. Its entry is read and compared: replay-match when valid
@@ -389,40 +490,76 @@ as an original. With no original recorded since the last reset the window is
 empty.
 
 An original good flit writes its signature, sets its valid bit and sets
-``newest = s`` and ``expected = s + 1``. A lost original is a synchronized
-flit that fails a CRC while the window is not armed. It clears the valid bit
-of entry ``expected``, not of its own header's sequence number, since that
-may be corrupt, and sets ``newest = expected`` and ``expected = expected +
-1``. Each of several lost originals in a row thus clears its own entry, and a
-NAK that follows opens a window over all of them. Before the first good
-original after a reset nothing is cleared. Replays never write the history.
-Flits that fail a CRC and unsynchronized flits are never classified (replay
-status 0). The valid bit is written in the cycle after the flit status, and
-``newest`` and ``expected`` change one cycle after that write, six cycles
-before the next flit status can come.
+``newest = s`` and ``expected = s + 1``: ``expected`` is the entry that the
+next original should write.
 
-This is the behaviour of release 1.2. In release 1.1 a lost original left
-``newest`` and ``expected`` as they were. The second of two such flits in a
-row then cleared the first one's entry again, and its own entry kept the
-previous lap's signature, so its replay read replay-mismatch.
+A lost original is a synchronized flit that fails a CRC, or a flit that the
+framing drops while the direction is synchronized, whether the window is
+armed or not. It clears the valid bit of entry ``expected``, not of its own
+header's sequence number, since that may be corrupt or, for a dropped flit,
+never seen, and sets ``expected = expected + 1``. While the window is not
+armed it also sets ``newest`` to the number it cleared, so a NAK that follows
+opens a window over all the lost originals since the last good one. While
+the window is armed ``newest`` stays where it is: the lost flit may have been
+a replay, and ``newest``, which bounds the window, must not move past the
+originals really seen, or the next new original would fall in the window and
+be taken for a replay. Clearing entry ``expected`` is right in either case.
+The entries from ``expected`` on hold no signature of an original seen since
+the last good original, only those of the previous lap or none, and the next
+good original writes its own entry and sets ``expected`` again. After a good
+original the lost flits thus clear the numbers that follow it, one each, in
+order, so each lost original in a row clears its own entry, armed or not, and
+a lost flit that was a replay clears one more entry of the previous lap.
+Before the first good original after a reset nothing is cleared. Replays
+never write the history. Flits that fail a CRC and unsynchronized flits are
+never classified (replay status 0).
 
-A flit that the framing drops is not a lost original, in release 1.2 as in
-release 1.1, and this is an open item. At full width the replay stage sees
-such a flit as beats ended by an abort when it is broken after its first
-word: by an illegal or idle valid-lane code, by a first-word code, or by a
-deskew override taking effect. In half-width degrade the first beat is formed
-from the first two words, so a flit broken at its second word sends no beat.
-A flit whose first-word code is corrupt sends none either. The block takes
-no flit status from an abort, so the entry of a dropped original keeps the
-signature of the previous lap, and its replay reads replay-mismatch (or
-replay-match where the payloads are equal) when the window holds it. Taking a synchronized flit dropped after its first
-beat as a lost original needs a valid bit write on its abort, with
-``expected`` on the valid bit address for two cycles. Built from the spare
-cells near the replay stage, that address multiplexer misses the clock, so
-this part is left for a later functional ECO. A flit dropped before its first
-beat would still not be seen. Telling it apart would take a comparison of
-each good original's sequence number with ``expected`` and a clear of every
-entry between them.
+A flit that the framing drops while the direction is synchronized reaches the
+replay stage as exactly one beat with ``valid``, ``abort`` and ``sync`` set
+and ``first`` and ``last`` clear, whether it is broken at its first word or
+later; the lane map's other beats for the rest of such a flit carry neither
+``first`` nor ``last``. An abort without ``valid``, without ``sync`` or on a
+first beat is no lost original.
+
+The valid bit of an original is written in the cycle after its status, and
+``newest`` and ``expected`` change one cycle after that write. A lost
+original changes ``expected`` (and ``newest``) at the end of its own cycle
+and clears its valid bit in the next cycle, so lost originals in consecutive
+cycles clear consecutive entries. A CRC-failed flit is taken in the cycle of
+its status. A dropped flit is taken 5 cycles after its abort beat: the abort
+beat follows the last beat of the flit before it, whose status comes at most
+2 cycles after the abort beat and moves ``newest`` and ``expected`` 2 cycles
+after that, and the status of the flit after it comes at least 11 cycles
+after the abort beat. So the two kinds of lost original never meet in one
+cycle, a drop never meets a status or the change that follows one, and two
+drops may come in consecutive cycles. The history RAM is read at beat 4 of a
+flit and the valid bit of its entry at beat 7, at least 8 cycles after the
+abort beat of a flit dropped before it, so the read sees that flit's clear.
+
+The rule has these limits:
+
+- A flit lost while the window is armed lies after ``newest``. A NAK that
+  comes before the next good original therefore opens a window that holds
+  such a flit only as ``lo``, when the NAK names ``newest``: the replay of the
+  first one lost reads original-not-seen, and the replays of the others lie
+  outside the window and are taken as originals, with replay status 0, and
+  write their entries. Once a good original has followed them, a NAK opens a
+  window over all of them. In neither case is a replay compared with the
+  previous lap's signature.
+- A run of ``n`` lost flits with no good original among them clears the
+  ``n`` entries after the newest original. For ``n`` above 256 minus the
+  window's length that reaches the window's own entries, whose replays then
+  read original-not-seen.
+- An original lost while the direction is unsynchronized clears nothing.
+
+This is the behaviour of release 1.3. In release 1.2 a lost original was only
+a CRC-failed flit while the window was not armed: a CRC-failed original while
+the window was armed, and an original dropped by framing, kept the previous
+lap's entry, and their replays read replay-mismatch (or replay-match where the
+payloads were equal). In release 1.1 a lost original left ``newest`` and
+``expected`` as they were. The second of two such flits in a row then cleared
+the first one's entry again, and its own entry kept the previous lap's
+signature, so its replay read replay-mismatch.
 
 Synchronized state
 ------------------
@@ -434,30 +571,99 @@ clear, flits are marked unsynchronized in their metadata and tag, are not
 counted as CRC errors, and give no matcher hits, no NAK events and no
 trigger events.
 
-Since release 1.2 a word that breaks the framing also clears it, up to the
-next retrain exit:
+Two more events clear it, up to the next retrain exit, because the LFSRs may
+then be out of step with the transmitter's:
 
-- In an open flit, any code but the data code. This covers an illegal code,
-  an idle word before the flit's last word and a first-word code.
-- With no flit open, a data code. This is the rest of a flit whose first
-  word was broken.
+- A dropped flit that ends after a number of words that is not a whole number
+  of flits (section "Scrambling").
+- While a retrain exit, or a map update that changes the words per beat (full
+  width against degrade), is armed, a data or illegal code with no flit open
+  and no dropped flit running on. The word may be the broken first word of
+  the switch flit, at which the transmitter reseeded its LFSRs or changed its
+  width. An armed retrain exit is cancelled by it, so sync stays clear until
+  the next one. An armed map update still applies at the next first-word
+  code.
 
-A flit is open from its first word up to its last, so the word after the
-last word of a flit is read with no flit open. A first-word code or an
-illegal code with no flit open does not clear it. Nor do a restart or a
-deskew override taking effect, which clear it on their own. A first-word
-code that cuts an open flit starts an unsynchronized flit, unless it is the
-switch flit of a retrain exit, which sets the synchronized state and reseeds
-the LFSRs as usual. The flit is dropped, and framing errors and lost flits
-are counted as in release 1.1 (section "Lane words").
+A first-word code that ends a dropped flit which is not whole starts an
+unsynchronized flit, unless it is the switch flit of a retrain exit, which
+sets the state and reseeds the LFSRs as usual. A map update that keeps the
+words per beat (a repair change, or degrade on the other half) clears
+nothing when its switch flit is broken, since that flit's words give the same
+beats in either map. A message is armed from its marked word to the
+first-word code of its switch flit. The marked word lies 1 to 6 word cycles
+after the sideband word, so whether such a code in the 7 word cycles after a
+message at the PHY pins finds it armed depends on the clock phase. The PHY's
+timing rule keeps the switch flit's first word out of that window.
 
-The rule may clear the state where the LFSRs are still in step, for example
-at a corrupted idle word that reads as a data code. After a single broken
-valid-lane code it leaves no flit marked synchronized that is descrambled out
-of step, with one exception that stays open. When the broken word is the
-first word of the switch flit of a retrain exit, the exit applies to the next
-flit instead. That flit is marked synchronized while the LFSRs are one flit
-behind the transmitter's.
+The table gives what the block does after one broken valid-lane code, where
+"kept" means that the direction stays synchronized and every later flit is
+descrambled right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken word
+     - read as
+     - the block
+     - after it
+   * - a data word (any word but the first)
+     - an illegal, idle or first-word code
+     - drops the flit at the word, which runs on to its last word
+     - kept
+   * - the first word
+     - an illegal or data code
+     - drops a flit from that word
+     - kept
+   * - the first word
+     - an idle code
+     - drops a flit from the second word, which ends one word short
+     - sync clears at the next flit, LFSRs one beat behind
+   * - an idle word
+     - an illegal or data code
+     - drops a flit of one word
+     - sync clears at the next word; LFSRs one beat ahead at full width,
+       in step in degrade
+   * - an idle word
+     - a first-word code
+     - opens a flit, which the next word breaks; a flit that starts at the
+       next word is dropped with it
+     - sync clears; LFSRs ahead
+   * - the first word of a retrain exit's switch flit
+     - an illegal, data or idle code
+     - cancels the exit
+     - unsynchronized up to the next retrain exit
+   * - a later word of a retrain exit's switch flit
+     - an illegal, idle or first-word code
+     - applies the exit at the flit's first word, then as for a data word; in
+       degrade the beat of the second word reseeds the LFSRs, also when that
+       word is the broken one
+     - kept
+   * - the first word of a map update's switch flit
+     - an illegal or data code
+     - applies the map at the next flit
+     - kept with the same words per beat; sync clears with other words per beat
+   * - the first word of a map update's switch flit
+     - an idle code
+     - applies the map at the next flit
+     - sync clears
+   * - a later word of a map update's switch flit
+     - an illegal, idle or first-word code
+     - applies the map at the flit's first word, then as for a data word
+     - kept
+
+After one broken code no flit is marked synchronized that is descrambled out
+of step. The rule also clears the state, or cancels an exit, where the LFSRs
+would have stayed in step: at an idle word broken into an illegal or data code
+in degrade, and at any such word while a retrain exit or a map update that
+changes the words per beat is armed. Several broken codes can defeat the rule,
+for example eight idle words in a row broken into data codes at full width,
+which read as one whole dropped flit and leave the LFSRs a flit ahead while
+the direction stays synchronized.
+
+This is the behaviour of release 1.3. Release 1.2 cleared the state at every
+word that broke the framing, and applied a retrain exit whose switch flit had
+a broken first word to the next flit, which was then marked synchronized while
+the LFSRs were a flit behind.
 
 After any reset the active lane map is loaded from the PHY's
 ``cfg_x_width`` and ``cfg_x_repair``. After a word-domain reset the load is
