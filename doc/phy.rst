@@ -58,7 +58,9 @@ abstract.
 Sideband messages must reach the pins at least 7 word cycles before the first word of the flit
 they apply to, and at least 1 word cycle after the first word of the flit before it. At most one
 message per direction is in flight, one per 16 word cycles. The block's switch boundary
-(``plan.rst``, "Sideband messages and the switch boundary") depends on these three rules.
+(``plan.rst``, "Sideband messages and the switch boundary") depends on these three rules. Word
+cycles are cycles of ``wclk_x``, and none pass while the PHY stops the word clock: for a message
+sent while lock is low with the clock stopped, the 7 word cycles count from the clock's return.
 
 While ``lock_x`` is low the PHY trains, and it may send a sideband message then (a retrain exit
 or a map update). A message sent while lock is low counts as in flight until the first word after
