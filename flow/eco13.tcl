@@ -229,6 +229,28 @@ foreach entry $patch_pins {
   }
 }
 
+# Registers that move to another clock gate, of 1.2 or of the patch (new:NET, the new gate's
+# output net): the gate's output net drives them directly
+foreach entry $patch_clock_moves {
+  lassign $entry name from to
+  set clock [[find_inst $name] findITerm CLK]
+  set from_net [$clock getNet]
+  if {[string match new:* $to]} {
+    set to_net [resolve $to ""]
+  } else {
+    set to_pin [[find_inst $to] findITerm GCLK]
+    if {$to_pin eq "NULL" || [$to_pin getNet] eq "NULL"} {
+      error "eco13: clock gate $to has no output net"
+    }
+    set to_net [$to_pin getNet]
+  }
+  $clock disconnect
+  $clock connect $to_net
+  touch $from_net
+  touch $to_net
+  note "clock of $name from [$from_net getName] ($from) to [$to_net getName] ($to)"
+}
+
 # Changed endpoints: the new net replaces the old one at the front of any chain of buffers ahead of
 # the pin that serves that pin alone. Only buffers are passed: an inverter ahead of the pin is logic
 # of the old function, and taking its input would invert the new one.
@@ -492,36 +514,93 @@ foreach {name net} $touched_nets {
   }
 }
 
-# 3. Placement: each new cell at the mean of what it connects, then legalized with 1.2 locked
-proc mean_location {inst} {
-  set xs {}
-  set ys {}
+# 3. Placement: each new cell at the median of what it connects, then legalized with 1.2 locked.
+# What a cell connects is, of nets of 1.2, the driver of a net that it reads and the loads of a net
+# that it drives, and the new cells on its nets; its loads count twice, since the driving side
+# carries the load, and a long wire from a driver of 1.2 is left to the input side. A
+# mean over every pin of a net pulls a cell towards the far loads of a reset or enable net that it
+# only reads: on the first trial cells of the lane map's new logic sat 100 um from both ends of
+# their paths.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc median {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set count [llength $points]
+  set upper [expr {$count / 2}]
+  set lower [expr {($count - 1) / 2}]
+  return [list [expr {([lindex $xs $lower] + [lindex $xs $upper]) / 2}] [expr {([lindex $ys $lower] + [lindex $ys $upper]) / 2}]]
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+set fixed_of [dict create]
+set neighbours_of [dict create]
+foreach inst $new_insts {
+  set fixed {}
+  set neighbours {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst ne $inst && [$other_inst isPlaced]} {
-        lassign [$other_inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ![$other isInputSignal]} {
+          continue
+        }
+        if {[dict exists $is_new [$other_inst getName]]} {
+          lappend neighbours $other_inst $other_inst
+        } elseif {[$other_inst isPlaced]} {
+          lappend fixed [centre $other_inst] [centre $other_inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend fixed [list [$box xMin] [$box yMin]] [list [$box xMin] [$box yMin]]
+      }
+    } else {
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        set driver_inst [$driver getInst]
+        if {[dict exists $is_new [$driver_inst getName]]} {
+          lappend neighbours $driver_inst
+        } elseif {[$driver_inst isPlaced]} {
+          lappend fixed [centre $driver_inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend fixed [list [$box xMin] [$box yMin]]
       }
     }
   }
-  if {[llength $xs] == 0} {
-    return ""
-  }
-  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  dict set fixed_of [$inst getName] $fixed
+  dict set neighbours_of [$inst getName] $neighbours
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+set place [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
-    set location [mean_location $inst]
-    if {$location ne ""} {
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
+    set points [dict get $fixed_of [$inst getName]]
+    foreach other [dict get $neighbours_of [$inst getName]] {
+      if {[dict exists $place [$other getName]]} {
+        lappend points [dict get $place [$other getName]]
+      }
     }
+    if {[llength $points] > 0} {
+      dict set place [$inst getName] [median $points]
+    }
+  }
+}
+foreach inst $new_insts {
+  if {[dict exists $place [$inst getName]]} {
+    lassign [dict get $place [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
   }
 }
 foreach inst $new_insts {
@@ -553,10 +632,11 @@ foreach choice $copy_choices {
   set best ""
   set best_cost 0
   foreach ref $refs {
-    if {[catch {reference_location $ref} location] || $location eq ""} {
+    # A copy that the sweep removed or returned to the pool has no net any more
+    if {[catch {reference_location $ref} location] || $location eq "" || [catch {resolve $ref ""} copy_net]} {
       continue
     }
-    if {[[resolve $ref ""] isDoNotTouch]} {
+    if {[$copy_net isDoNotTouch]} {
       continue
     }
     lassign $location rx ry
@@ -579,6 +659,71 @@ foreach choice $copy_choices {
   }
 }
 note "pins moved to a nearer copy of their signal: $reconnected of [llength $copy_choices]"
+
+# A net of 1.2 that takes new loads gives them to a new buffer beside its driver, when they are
+# many or far, so that its own paths see one pin more and the new paths a driver of their own. The
+# first trial hung 27 new loads on a spare flop of 1.2 (the replay's update register), whose 570 ps
+# slew cost the new paths 400 ps. The repair sizes the buffers like any new cell.
+set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
+set isolation_loads 4
+set isolation_reach [dbu 15.0]
+set isolation_buffers {}
+set isolated_nets {}
+foreach {name net} $touched_nets {
+  if {[$block findNet $name] eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie_* $name]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [dict exists $is_new [[$driver getInst] getName]]} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {[string match TIE* [[$driver_inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set farthest 0
+  lassign [centre $driver_inst] dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+      lassign [centre [$iterm getInst]] x y
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+    }
+  }
+  if {[llength $loads] < $isolation_loads && $farthest <= $isolation_reach} {
+    continue
+  }
+  set index [llength $isolation_buffers]
+  set buffer [odb::dbInst_create $block $isolation_master "eco13_isolation_$index"]
+  set buffered [odb::dbNet_create $block "eco13_net_isolation_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $buffered
+    }
+  }
+  # A quarter of the way from the driver to the mean of the loads
+  set points [lmap iterm $loads {centre [$iterm getInst]}]
+  set mx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set my [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $buffer setLocation [expr {$dx + ($mx - $dx) / 4}] [expr {$dy + ($my - $dy) / 4}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set is_new [$buffer getName] 1
+  lappend isolation_buffers $buffer
+  touch $buffered
+  lappend isolated_nets "$name: [llength $loads] new loads up to [format %.1f [um $farthest]] um from [$driver_inst getName] ([[$driver_inst getMaster] getName]) behind [$buffer getName]"
+}
+note "nets of 1.2 whose new loads take a new buffer: [llength $isolated_nets]"
+foreach line $isolated_nets {
+  note "  $line"
+}
 
 set held {}
 foreach inst [$block getInsts] {
@@ -643,6 +788,22 @@ foreach inst [$block getInsts] {
     dict lappend scan_flops_of_root $root $inst
   }
 }
+# The clock root of a new register or gate: that of the registers of 1.2 that share its clock in the
+# new netlist, which must be one
+proc peer_root {name peers} {
+  set roots [dict create]
+  foreach other $peers {
+    dict set roots [clock_root [[[find_inst $other] findITerm CLK] getNet]] 1
+  }
+  if {[dict size $roots] != 1} {
+    error "eco13: the registers that share the clock of $name have [dict size $roots] roots: [dict keys $roots]"
+  }
+  set root [lindex [dict keys $roots] 0]
+  if {![dict exists $::registers_of_root $root] || ![dict exists $::scan_flops_of_root $root]} {
+    error "eco13: no register of 1.2 has the clock root $root of $name"
+  }
+  return $root
+}
 proc nearest {inst candidates} {
   lassign [$inst getLocation] x y
   set best ""
@@ -657,36 +818,81 @@ proc nearest {inst candidates} {
   }
   return $best
 }
+set base_gates {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_insts [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend base_gates $inst
+  }
+}
+# New clock gates first: the clock of the nearest register of their clock root, as the gates of 1.2
+# take a leaf net of the core tree, and the scan enable of the nearest scan flop on their test pin
+set gate_root [dict create]
+foreach entry $patch_clocks {
+  lassign $entry name kind value
+  set inst [find_inst $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$kind ne "peers"} {
+    error "eco13: clock gate $name is clocked by another new gate"
+  }
+  set root [peer_root $name $value]
+  set peer [nearest $inst [dict get $registers_of_root $root]]
+  set clock_net [[$peer findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
+  # The master of the nearest gate of 1.2, whose size the clock tree's build chose for a group of
+  # registers: synthesis gives an ICGx1, whose 118 ps from clock to a group of five registers on
+  # the first trial left their hold 105 ps short
+  set like [nearest $inst $base_gates]
+  if {[$like getMaster] ne [$inst getMaster]} {
+    $inst swapMaster [$like getMaster]
+  }
+  set scan_peer [nearest $inst [dict get $scan_flops_of_root $root]]
+  set se [$inst findITerm SE]
+  if {[$se getNet] ne "NULL"} {
+    touch [$se getNet]
+    $se disconnect
+  }
+  $se connect [[$scan_peer findITerm SE] getNet]
+  touch [$se getNet]
+  dict set gate_root [[[$inst findITerm GCLK] getNet] getName] $root
+  note "clock gate $name: [[$inst getMaster] getName] as [$like getName], clock [$clock_net getName] ($root), the leaf net of [$peer getName], test enable [[$se getNet] getName]"
+}
+
 set chain_growth {}
 foreach entry $patch_clocks {
   lassign $entry name kind value
   set inst [find_inst $name]
-  if {$kind ne "peers"} {
-    error "eco13: register $name is clocked by a new clock gate; the ECO clocks new registers from leaf nets of 1.2 only"
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
-  # The clock domain: the root of the registers of 1.2 that share the register's clock in the new
-  # netlist. A scan flop takes the clock net, enable and chain place of the nearest scan flop of that
-  # root, any other flop the clock net of the nearest register.
-  set roots [dict create]
-  foreach other $value {
-    dict set roots [clock_root [[[find_inst $other] findITerm CLK] getNet]] 1
-  }
-  if {[dict size $roots] != 1} {
-    error "eco13: the registers that share the clock of $name have [dict size $roots] roots: [dict keys $roots]"
-  }
-  set root [lindex [dict keys $roots] 0]
   set se [$inst findITerm SE]
-  set pool [expr {$se ne "NULL" ? "scan_flops_of_root" : "registers_of_root"}]
-  if {![dict exists [set $pool] $root]} {
-    error "eco13: no register of 1.2 of the clock root $root of $name fits"
+  if {$kind eq "new"} {
+    # Behind a new clock gate: its output clocks the register, and the chain is that of the gate's root
+    set clock_net [resolve $value $inst]
+    if {![dict exists $gate_root [$clock_net getName]]} {
+      error "eco13: register $name is clocked by [$clock_net getName], which no new clock gate drives"
+    }
+    set root [dict get $gate_root [$clock_net getName]]
+    set peer ""
+  } else {
+    # The clock domain: the root of the registers of 1.2 that share the register's clock in the new
+    # netlist. A scan flop takes the clock net, enable and chain place of the nearest scan flop of
+    # that root, any other flop the clock net of the nearest register.
+    set root [peer_root $name $value]
+    set pool [expr {$se ne "NULL" ? "scan_flops_of_root" : "registers_of_root"}]
+    set peer [nearest $inst [dict get [set $pool] $root]]
+    set clock_net [[$peer findITerm CLK] getNet]
   }
-  set peer [nearest $inst [dict get [set $pool] $root]]
-  set clock_net [[$peer findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   touch $clock_net
   if {$se eq "NULL"} {
     note "register $name: clock [$clock_net getName] ($root), the leaf net of [$peer getName]; no scan twin"
     continue
+  }
+  if {$peer eq ""} {
+    set peer [nearest $inst [dict get $scan_flops_of_root $root]]
   }
   $se connect [[$peer findITerm SE] getNet]
   set si_net [[$peer findITerm SI] getNet]
@@ -707,6 +913,54 @@ foreach line $chain_growth {
   note $line
 }
 note "new registers in scan chains: [llength $chain_growth] of [llength $new_registers]"
+
+# New logic left driving nothing, such as the tie cell of a new gate's test pin, is removed
+set unused_new 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set kept {}
+  set found 0
+  foreach inst $new_insts {
+    set master [$inst getMaster]
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isInputSignal]} {
+            set loaded 1
+          }
+        }
+        if {[[$iterm getNet] getBTerms] ne ""} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded || [$master isSequential]} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [$net getBTerms] eq ""} {
+          dict unset touched_nets [$net getName]
+          odb::dbNet_destroy $net
+        } else {
+          touch $net
+        }
+      }
+    }
+    note "new cell [$inst getName] [$master getName] drives nothing and is removed"
+    dict unset inst_by_name [plain [$inst getName]]
+    odb::dbInst_destroy $inst
+    incr found
+    incr unused_new
+  }
+  set new_insts $kept
+  if {$found == 0} {
+    break
+  }
+}
 global_connect
 
 # 5. Routing of the changed nets. Clock nets that gain or lose a sink keep their wires for the

@@ -82,15 +82,87 @@ renamed = {}
 removed = []
 left_out = []
 regrouped = []
+clock_moves = []
+joined = []
+new_of_layout = {}
+gate_load = {}
+gate_load_limit = [0]
+gclk_of_new = {}
 
 
-def new_registers():
-    plain = Plain(new_path)
-    return {inst for inst, master in plain.cells.items() if netlist_patch.STATE.match(master)}
+def resolve(netlist, net):
+    for _ in range(100):
+        if net not in netlist.alias:
+            return net
+        net = netlist.alias[net]
+    sys.exit(f"FAIL eco13_patch: assign loop at {net}")
+
+
+def gating_of(netlist):
+    """Per register whose clock pin a clock gate drives: that gate's enable, clock and test nets."""
+    gate_of_clock = {}
+    for inst, master in netlist.cells.items():
+        if netlist_patch.GATE.match(master):
+            gate_of_clock[resolve(netlist, netlist.pins[inst]["GCLK"])] = inst
+    result = {}
+    for inst, master in netlist.cells.items():
+        if netlist_patch.STATE.match(master) and "CLK" in netlist.pins[inst]:
+            gate = gate_of_clock.get(resolve(netlist, netlist.pins[inst]["CLK"]))
+            if gate is not None:
+                pins = netlist.pins[gate]
+                result[inst] = (gate, tuple(resolve(netlist, pins.get(pin, "")) for pin in ("ENA", "CLK", "SE")))
+    return result
+
+
+def move_clocks(netlist, new_gating):
+    """Registers of one layout gate that the new netlist gates otherwise. Those of one layout gate
+    that the new netlist gates alike move together to another layout gate whose first register it
+    gates so, where that gate then clocks no more registers than the largest group of the layout
+    (patch_clock_moves), in the layout netlist here and in the layout by the ECO stage; else they
+    stay with the new netlist's gate, which the patch adds, and their clock pins move to it. A
+    gate of the layout is not loaded beyond that size, because it drives its registers without a
+    tree and cannot be resized: on the first trial a gate with 16 registers (a 131 ps slew) made
+    the launch of its registers 40 ps later."""
+    groups = {}
+    for inst, (gate, _) in gating_of(netlist).items():
+        groups.setdefault(gate, []).append(inst)
+    gclk = {gate: resolve(netlist, netlist.pins[gate]["GCLK"]) for gate in groups}
+    gate_load.update({gate: len(registers) for gate, registers in groups.items()})
+    gate_load_limit[0] = max(gate_load.values(), default=0)
+    gate_of_key = {}
+    strays = {}
+    for gate in sorted(groups):
+        registers = sorted(groups[gate])
+        keys = [new_gating.get(new_of_layout.get(reg, reg), (None, None))[1] for reg in registers]
+        if keys[0] is None:
+            continue
+        gate_of_key.setdefault(keys[0], gate)
+        for reg, key in zip(registers, keys):
+            if key is not None and key != keys[0]:
+                strays.setdefault((gate, key), []).append(reg)
+    for (gate, key), registers in sorted(strays.items()):
+        target = gate_of_key.get(key)
+        if target is not None and gate_load[target] + len(registers) <= gate_load_limit[0]:
+            gate_load[target] += len(registers)
+            gate_load[gate] -= len(registers)
+            for reg in registers:
+                netlist.pins[reg]["CLK"] = gclk[target]
+                clock_moves.append((reg, gate, target))
+            continue
+        # To the new netlist's gate, which the patch adds: the layout netlist leaves the clock pin
+        # open for the comparison, which does not compare clock pins
+        gate_load[gate] -= len(registers)
+        for reg in registers:
+            synthesized = new_gating[new_of_layout.get(reg, reg)][0]
+            netlist.pins[reg]["CLK"] = f"eco13_regated_{len(clock_moves)}"
+            clock_moves.append((reg, gate, "new:" + gclk_of_new[synthesized]))
 
 
 def prepare_layout(netlist):
     library = state["library"]
+    plain_new = Plain(new_path)
+
+
     # Spare flops take their register's name
     for register, spare in sorted(spare_of_register.items()):
         if spare not in netlist.cells:
@@ -115,7 +187,7 @@ def prepare_layout(netlist):
             del netlist.pins[inst]
 
     # Registers by the layout's names
-    kept = new_registers()
+    kept = {inst for inst, master in plain_new.cells.items() if netlist_patch.STATE.match(master)}
     layout_registers = {inst for inst, master in netlist.cells.items() if netlist_patch.STATE.match(master)}
     by_base = {}
     for inst in layout_registers:
@@ -136,6 +208,13 @@ def prepare_layout(netlist):
         del netlist.pins[inst]
         for net in nets:
             netlist.ports[net] = "input"
+
+    # Registers that change their clock gate
+    new_of_layout.update({name: new_name for new_name, name in renamed.items()})
+    for inst, master in plain_new.cells.items():
+        if netlist_patch.GATE.match(master):
+            gclk_of_new[inst] = resolve(plain_new, plain_new.pins[inst]["GCLK"])
+    move_clocks(netlist, gating_of(plain_new))
 
 
 def layout_groups(layout):
@@ -168,14 +247,25 @@ def regroup_gates(new, layout):
     """Gives the new netlist the layout's grouping of registers under clock gates, as
     flow/spare_patch.py does: netlist_patch.py pairs gates by their first register, so a layout gate
     whose first register sits behind another gate of the new netlist would keep its enable
-    uncompared. Each layout gate gets a copy of the new gate that clocks its first register, and
-    that layout gate's registers move to the copy. New gates left with no register are removed."""
+    uncompared. Each layout gate gets a copy of the new gate that clocks its first register, and the
+    layout gate's registers move to the copy; move_clocks has made them alike (the same enable,
+    clock and test nets). A new register moves to the copy of a layout gate that gates as its own
+    does, so that it needs no new gate. New gates left with no register are removed."""
     gate_of_clock = {}
     for inst, master in new.cells.items():
         if netlist_patch.GATE.match(master):
             gate_of_clock[new.pins[inst]["GCLK"]] = inst
-    moved = 0
+
+    def gating(reg):
+        source = gate_of_clock.get(new.pins[reg].get("CLK"))
+        if source is None:
+            return None
+        pins = new.pins[source]
+        return (new.resolve(pins.get("ENA", "")), new.resolve(pins.get("CLK", "")), new.resolve(pins.get("SE", "")))
+
     copies = 0
+    moved = 0
+    copy_of_gating = {}
     for gate, registers in sorted(layout_groups(layout).items()):
         present = [reg for reg in registers if reg in new.cells and "CLK" in new.pins[reg]]
         if not present:
@@ -183,16 +273,40 @@ def regroup_gates(new, layout):
         source = gate_of_clock.get(new.pins[present[0]]["CLK"])
         if source is None:
             continue
+        key = gating(present[0])
         copy = f"{gate}__regrouped"
         clock = f"{copy}__gclk"
         new.cells[copy] = new.cells[source]
         new.pins[copy] = dict(new.pins[source])
         new.pins[copy]["GCLK"] = clock
         copies += 1
+        copy_of_gating.setdefault(key, (gate, clock, present[0]))
         for reg in present:
-            if gate_of_clock.get(new.pins[reg]["CLK"]) is not None:
-                new.pins[reg]["CLK"] = clock
-                moved += 1
+            if gating(reg) is None:
+                continue
+            if gating(reg) != key:
+                sys.exit(f"FAIL eco13_patch: {reg} of layout gate {gate} is gated otherwise in the new netlist")
+            new.pins[reg]["CLK"] = clock
+            moved += 1
+    # A new register under a new gate that gates as a layout gate does takes that gate's copy, where
+    # its name sorts after the gate's first register, by which netlist_patch.py pairs the gates
+    # (all of a gating together, and no layout gate beyond the largest group of the layout)
+    layout_registers = {inst for inst in layout.cells if layout.kind(inst) == "register"}
+    waiting = {}
+    for reg in sorted(new.cells):
+        if reg in layout_registers or not netlist_patch.STATE.match(new.cells[reg]) or "CLK" not in new.pins[reg]:
+            continue
+        key = gating(reg)
+        if key is not None and key in copy_of_gating:
+            waiting.setdefault(key, []).append(reg)
+    for key, registers in sorted(waiting.items()):
+        gate, clock, first = copy_of_gating[key]
+        if min(registers) < first or gate_load.get(gate, 0) + len(registers) > gate_load_limit[0]:
+            continue
+        gate_load[gate] = gate_load.get(gate, 0) + len(registers)
+        for reg in registers:
+            new.pins[reg]["CLK"] = clock
+            joined.append((reg, gate))
     used = {new.pins[reg].get("CLK") for reg in new.cells}
     idle = [inst for inst, master in new.cells.items() if netlist_patch.GATE.match(master)
             and not inst.endswith("__regrouped") and new.pins[inst]["GCLK"] not in used]
@@ -201,7 +315,8 @@ def regroup_gates(new, layout):
         del new.pins[inst]
     regrouped.extend([copies, moved, len(idle)])
     print(f"eco13_patch: {copies} clock gates of the layout's grouping in the new netlist, {moved} registers "
-          f"moved to them, {len(idle)} new gates left with no register removed")
+          f"moved to them, {len(joined)} new registers to a layout gate, {len(idle)} new gates left with no register "
+          f"removed")
 
 
 def prepare_new(netlist):
@@ -276,6 +391,8 @@ def rewrite(tcl_path, report_path):
             for name, _, ref, _ in sections[section]:
                 if name not in dropped:
                     read.update(re.findall(r"new:([^|{}\s]+)", ref))
+        # The output of a new gate to which registers of the layout move
+        read.update(target[len("new:"):] for _, _, target in clock_moves if target.startswith("new:"))
         more = {name for name, kind in kinds.items() if name not in dropped and kind in ("gate", "logic")
                 and not any(net in read for net in outputs.get(name, []))}
         if not more:
@@ -302,11 +419,17 @@ def rewrite(tcl_path, report_path):
             for name, _, _, line in sections[section]:
                 if name in dropped:
                     continue
-                if name in labels and section in ("patch_cells", "patch_pins"):
+                if name in labels and section in ("patch_cells", "patch_pins", "patch_clocks"):
                     line = line.replace("{{" + name + "}", "{{" + labels[name] + "}", 1) if line.startswith("  {{") \
                         else line.replace("{" + name + " ", "{" + labels[name] + " ", 1)
                 out.write(to_layout(line) + "\n")
             out.write("}\n")
+        out.write("# Registers of the layout that move to another clock gate: instance, from, to (a gate of the layout,\n")
+        out.write("# or new:NET, the output of a new gate)\n")
+        out.write("set patch_clock_moves {\n")
+        for reg, gate, target in clock_moves:
+            out.write(f"  {{{{{spare_of_register.get(reg, reg)}}} {{{gate}}} {{{target}}}}}\n")
+        out.write("}\n")
         out.write("# Registers of the layout that the new netlist does not have: instance, register, master\n")
         out.write("set patch_removed_registers {\n")
         for inst, register, master in removed:
@@ -320,6 +443,13 @@ def rewrite(tcl_path, report_path):
                      f"names ({names_path}), {len(left_out)} unused spare cells left out\n")
         report.write(f"clock gates of the layout's grouping in the new netlist: {regrouped[0]}, with {regrouped[1]} "
                      f"registers; {regrouped[2]} new gates left with no register removed\n")
+        report.write(f"registers of the layout that move to another clock gate (new:NET, a new gate's output): "
+                     f"{len(clock_moves)}\n")
+        for reg, gate, target in clock_moves:
+            report.write(f"  {reg}: {gate} -> {target}\n")
+        report.write(f"new registers under a clock gate of the layout: {len(joined)}\n")
+        for reg, gate in joined:
+            report.write(f"  {reg}: {gate}\n")
         report.write(f"dropped, as they drive nothing that the patch keeps: {len(gates)} clock gates, "
                      f"{len(logic)} copied gates\n")
         report.write(f"registers of the new netlist that take the layout's name (another flop suffix): {len(renamed)}\n")

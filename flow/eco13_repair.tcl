@@ -53,10 +53,21 @@ proc mode_slacks {file} {
 
 # The margin (ps) stands for the sign-off's pessimism over the flow's timing, as in release 1.1's ECO
 set eco13_setup_margin 20
+
+# Cell area counts for little in the ECO: the new logic is 0.1% of the cells, and the core has room.
+# At the default price of area (1.2% for 1% of the period) the first trial's repair sized 25 cells,
+# added no buffer and stopped 32 ps short (RSZ-9933: further steps gained less than they cost).
+set_opt_config -area_per_period 20
+# repair_timing chooses its steps by the size of the miss: from -139 ps the trial's first pass only
+# sized cells and swapped pins (-32 ps), and a pass from there added buffers (+7 ps), so the
+# functional repair runs twice
 set route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco13_setup_margin -hold_margin 0 -route_args $route_args
-extract_parasitics -for_timing
-timing_summary $eco_dir/timing_repaired.rpt
+foreach pass {1 2} {
+  repair_routed_timing -rounds $eco_rounds -setup_margin $eco13_setup_margin -hold_margin 0 -route_args $route_args
+  extract_parasitics -for_timing
+  timing_summary $eco_dir/timing_repaired_$pass.rpt
+}
+file copy -force $eco_dir/timing_repaired_2.rpt $eco_dir/timing_repaired.rpt
 
 # Hold in scan capture and shift, with the functional mode held too: new registers sit in the chains
 # and on the capture paths
