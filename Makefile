@@ -22,7 +22,7 @@ export SDC_FILES := $(FUNC_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 export RTL_LIST := $(SYNTH_DIR)/rtl.f
 
-.PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff early clean-layout
+.PHONY: ci all synth floorplan place cts route final gds picture readme-picture views handoff test signoff signoff-1-1 signoff-1-2 early clean-layout
 .PHONY: test-rtl test-netlist equiv signoff-function ci-base ci-final ci-checks ci-function ci-netlist ci-tests
 .PHONY: check-placed check-clocks check-routed check-capture check-shift check-bumps bump-map ir-estimate ir-layers grid-trial
 .PHONY: stage-floorplan stage-scan-swap stage-pdn stage-place-global stage-scan-stitch stage-place
@@ -155,8 +155,10 @@ export BASE_BUILD ECO_PATCH
 .PHONY: base base-sources base-checks patch stage-functional-eco stage-functional-finish early-eco handoff-base-lef
 base-sources:
 	@sh flow/base_checkout.sh $(BASE_COMMIT) $(BASE_DIR)
+# BASE_GOAL: how far 1.0's own Makefile builds; CI stops at its final database, which 1.1 reads
+BASE_GOAL ?= gds
 base: base-sources
-	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(THREADS) gds
+	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(THREADS) $(BASE_GOAL)
 # The base's own checks of its floorplan, bump map and placement
 base-checks: base
 	$(MAKE) --no-print-directory -C $(BASE_DIR) THREADS=$(THREADS) -k check-bumps check-placed
@@ -491,23 +493,25 @@ picture:
 	$(PICTURE_RUN) -rd layout_def=$(BUILD)/final/$(DESIGN_TOP).def \
 	  -rd picture=$(BUILD)/pictures/routed.png -rd width=1600 >> $(LOGS)/picture.log 2>&1
 
-# The README's picture of the routed layout of the release (1.2, the metal-only ECO), committed with
-# the run that made it
+# The README's picture of the routed layout of the release (1.3, the functional ECO on 1.2), committed
+# with the run that made it
 readme-picture:
 	@mkdir -p doc/images $(LOGS)
-	$(PICTURE_RUN) -rd layout_def=$(METAL_ECO_FINAL)/$(DESIGN_TOP).def \
+	$(PICTURE_RUN) -rd layout_def=$(ECO13_FINAL)/$(DESIGN_TOP).def \
 	  -rd picture=doc/images/$(DESIGN_TOP)_routed.png -rd width=900 > $(LOGS)/readme_picture.log 2>&1
 
-# Hand-off to chip integration, built from the final layout of release 1.2 (the metal-only ECO,
+# Hand-off to chip integration, built from the final layout of release 1.3 (the functional ECO on 1.2,
 # $(HANDOFF_FINAL)) with its constraints into $(HANDOFF): GDS, netlists, SPEF,
 # abstract LEF, Liberty at SS, TT and FF, the constraints of every mode, the PHY views and the north
 # pin order, timing reports of every mode and corner, IR reports and drop map, the views check and
 # a manifest. The parts run side by side, one core each; each part lists what it wrote in
-# $(HANDOFF_DATA)/built/, which the manifest reads.
+# $(HANDOFF_DATA)/built/, which the manifest reads. Each timing model (flow/views.tcl) and each timing
+# report (flow/handoff_timing.tcl) is written in a session of its own with one corner loaded, so that
+# no view takes another corner's clock-to-output.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DATA := $(BUILD)/handoff_data
-HANDOFF_FINAL := $(METAL_ECO_FINAL)
-HANDOFF_SDC := $(METAL_ECO_CONSTRAINTS)
+HANDOFF_FINAL := $(ECO13_FINAL)
+HANDOFF_SDC := $(ECO13_CONSTRAINTS)
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
 # The committed bump map, which the sign-off reads: the ECO keeps the base's floorplan, whose
@@ -520,10 +524,10 @@ HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_BUILT = $(HANDOFF_DATA)/built/$(1).txt
 export HANDOFF HANDOFF_DATA HANDOFF_BUMPS HANDOFF_FINAL
 
-.PHONY: handoff-parts handoff-copy handoff-layout handoff-ir handoff-map handoff-check handoff-1-1-lef
+.PHONY: handoff-parts handoff-copy handoff-layout handoff-ir handoff-map handoff-check handoff-1-1-lef handoff-1-2-lef
 .PHONY: $(HANDOFF_LIBS) $(HANDOFF_TIMING)
 
-handoff: metal-eco-gds
+handoff: eco13-gds
 	@rm -rf $(HANDOFF) $(HANDOFF_DATA)
 	@mkdir -p $(HANDOFF) $(HANDOFF_DATA)/built $(LOGS)
 	python3 flow/handoff_manifest.py source --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def \
@@ -532,11 +536,11 @@ handoff: metal-eco-gds
 	python3 flow/handoff_manifest.py manifest --folder $(HANDOFF) --lists $(HANDOFF_DATA)/built \
 	  --source $(HANDOFF_DATA)/source.txt --out $(HANDOFF)/MANIFEST.txt
 
-# The parts that read constraints take release 1.2's; private, so that the base's build, which the
+# The parts that read constraints take release 1.3's; private, so that the base's build, which the
 # LEF check runs, keeps its own
-handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private FUNC_SDC = $(METAL_ECO_SRC)/constraints/func.sdc
-handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private CAPTURE_SDC = $(METAL_ECO_SRC)/constraints/capture.sdc
-handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private SHIFT_SDC = $(METAL_ECO_SRC)/constraints/shift.sdc
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private FUNC_SDC = $(ECO13_SRC)/constraints/func.sdc
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private CAPTURE_SDC = $(ECO13_SRC)/constraints/capture.sdc
+handoff-copy handoff-ir $(HANDOFF_LIBS) $(HANDOFF_TIMING): private SHIFT_SDC = $(ECO13_SRC)/constraints/shift.sdc
 
 handoff-parts: handoff-copy handoff-layout $(HANDOFF_LIBS) $(HANDOFF_TIMING) handoff-ir handoff-map handoff-check
 
@@ -572,7 +576,7 @@ $(HANDOFF_TIMING): handoff-timing-%: handoff-layout
 	  $(LAYOUT_RUN) -log $(LOGS)/handoff_timing_$*.log flow/handoff_timing.tcl > /dev/null \
 	  || { echo "$@: failed, see $(LOGS)/handoff_timing_$*.log"; exit 1; }
 	python3 flow/handoff_ports.py --slacks $(HANDOFF_DATA)/timing/$(subst -,_,$*)/ports.tsv \
-	  --sdc $(HANDOFF_DATA)/timing/$(subst -,_,$*)/effective.sdc --config signoff/$(DESIGN_TOP)_eco.toml \
+	  --sdc $(HANDOFF_DATA)/timing/$(subst -,_,$*)/effective.sdc --config signoff/$(DESIGN_TOP)_1_3.toml \
 	  --mode $(word 1,$(subst -, ,$*)) --corner $(word 2,$(subst -, ,$*)) --source $(HANDOFF_DATA)/source.txt \
 	  --out $(HANDOFF)/reports/timing/$(subst -,_,$*)/ports.rpt
 	@printf '%s\n' $(addprefix $(HANDOFF)/reports/timing/$(subst -,_,$*)/,summary.rpt paths.rpt ports.rpt) \
@@ -611,7 +615,16 @@ handoff-1-1-lef: final
 	  $(LAYOUT_RUN) -log $(LOGS)/handoff_1_1_lef.log flow/handoff_layout.tcl > /dev/null \
 	  || { echo "$@: failed, see $(LOGS)/handoff_1_1_lef.log"; exit 1; }
 
-handoff-check: handoff-layout handoff-base-lef handoff-1-1-lef $(HANDOFF_LIBS)
+# Release 1.2's abstract, written by the present flow from 1.2's final database
+HANDOFF_1_2 := $(BUILD)/handoff_1_2
+handoff-1-2-lef: metal-eco
+	@rm -rf $(HANDOFF_1_2)
+	@mkdir -p $(HANDOFF_1_2)/data $(LOGS)
+	HANDOFF=$(HANDOFF_1_2) HANDOFF_DATA=$(HANDOFF_1_2)/data HANDOFF_FINAL=$(METAL_ECO_FINAL) \
+	  $(LAYOUT_RUN) -log $(LOGS)/handoff_1_2_lef.log flow/handoff_layout.tcl > /dev/null \
+	  || { echo "$@: failed, see $(LOGS)/handoff_1_2_lef.log"; exit 1; }
+
+handoff-check: handoff-layout handoff-base-lef handoff-1-1-lef handoff-1-2-lef $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF)/reports
 	{ sed 's/^/# /' $(HANDOFF_DATA)/source.txt; python3 tests/views/check_block_views.py --views $(HANDOFF) \
 	  --def $(HANDOFF_FINAL)/$(DESIGN_TOP).def --design $(DESIGN_TOP) --cases tests/cases/block_views; } \
@@ -630,8 +643,13 @@ handoff-check: handoff-layout handoff-base-lef handoff-1-1-lef $(HANDOFF_LIBS)
 	    echo "PASS lef_1_1: identical, sha256 $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -d' ' -f1)"; \
 	  else echo "FAIL lef_1_1: the abstracts differ"; diff $(HANDOFF_1_1)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef | head -20; fi; } \
 	  > $(HANDOFF)/reports/lef_1_1.txt; cat $(HANDOFF)/reports/lef_1_1.txt; grep -q '^PASS lef_1_1' $(HANDOFF)/reports/lef_1_1.txt
+	{ echo "# abstract LEF against release 1.2's, written by this flow from 1.2's final database ($(METAL_ECO_FINAL))"; \
+	  if cmp -s $(HANDOFF_1_2)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef; then \
+	    echo "PASS lef_1_2: identical, sha256 $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -d' ' -f1)"; \
+	  else echo "FAIL lef_1_2: the abstracts differ"; diff $(HANDOFF_1_2)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef | head -20; fi; } \
+	  > $(HANDOFF)/reports/lef_1_2.txt; cat $(HANDOFF)/reports/lef_1_2.txt; grep -q '^PASS lef_1_2' $(HANDOFF)/reports/lef_1_2.txt
 	@printf '%s\n' $(HANDOFF)/reports/views_check.txt $(HANDOFF)/reports/views_check_1_0.txt \
-	  $(HANDOFF)/reports/lef_1_0.txt $(HANDOFF)/reports/lef_1_1.txt > $(call HANDOFF_BUILT,$@)
+	  $(HANDOFF)/reports/lef_1_0.txt $(HANDOFF)/reports/lef_1_1.txt $(HANDOFF)/reports/lef_1_2.txt > $(call HANDOFF_BUILT,$@)
 
 # The flow's own checks: floorplan and scan targets on the placed design, clocks after the trees,
 # and the final layout
@@ -723,10 +741,14 @@ test-netlist:
 equiv:
 	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v
 
-# The whole sign-off of release 1.2, the metal-only ECO; SIGNOFF_FLAGS passes --record, --release or
-# -j. signoff-1-1 signs off release 1.1's layout with its own configuration.
+# The whole sign-off of release 1.3, the functional ECO on 1.2; SIGNOFF_FLAGS passes --record,
+# --release or -j. signoff-1-2 and signoff-1-1 sign off release 1.2's and 1.1's layouts with their own
+# configurations.
 SIGNOFF_FLAGS ?=
-signoff: metal-eco-gds
+signoff: eco13-gds
+	signoff run signoff/$(DESIGN_TOP)_1_3.toml $(SIGNOFF_FLAGS)
+
+signoff-1-2: metal-eco-gds
 	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-1-1: gds
@@ -745,48 +767,57 @@ early-eco: final
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/stamps
 
-# Continuous integration: release 1.0's layout rebuilt from history, release 1.1's functional ECO on
-# it, release 1.2's metal-only ECO on that with the flow's checks of its layout and the early check on
-# its DEF, equivalence of 1.2's netlist with the patched RTL and the scan flush of it, the tests of
-# the patched sources, and the sign-off command's function checks of 1.2's configuration. It runs as
-# branches in two lanes side by side, each branch with its own log in $(LOGS)/ci_NAME.log:
+# Continuous integration: the chain of releases 1.0 to 1.3, each built only as far as 1.3 needs it:
+# release 1.0's layout rebuilt from history to its final database (no GDS), release 1.1's functional
+# ECO on it, release 1.2's metal-only ECO on that, and release 1.3's functional ECO on 1.2; then the
+# flow's checks of 1.3's layout and the early check on its DEF, equivalence of 1.3's netlist with its
+# RTL and the scan flush of it, the tests of 1.3's sources, 1.3's new cases against 1.2's RTL, and
+# the sign-off command's function checks of 1.3's configuration. No GDS, wire report or check of
+# releases 1.0 to 1.2 is made. It runs as branches in two lanes side by side, each branch with its
+# own log in $(LOGS)/ci_NAME.log:
 #   layout lane, THREADS (8, tools/tools.mk):
-#     base      release 1.0's sources from history and its flow to GDS (make base)
+#     base      release 1.0's sources from history and its flow to the final database (make base
+#               BASE_GOAL=final)
 #     final     release 1.1: synthesis, the functional patch, the ECO and the final database
 #     metal     release 1.2: the patched RTL synthesized twice, the patch and the metal-only ECO
-#     checks    the base's checks of its floorplan and placement, and the flow's checks of 1.2's
-#               layout (routing, slack, capture and shift)
-#     early     the sign-off's early check on 1.2's final DEF
+#     eco13     release 1.3: the patched RTL's synthesis, the patch, the ECO, its repair and the final
+#               database
+#     checks    the flow's checks of 1.3's layout (routing, slack, capture and shift) and the ECO's
+#               figures (eco13-report)
+#     early     the sign-off's early check on 1.3's final DEF
 #   sign-off lane, 4 cores:
-#     tests     the tests of the patched sources, in their copy (test-metal-eco): the bench built
-#               with 4 jobs, the simulations one at a time; then the new cases against release
-#               1.1's RTL, each of which must fail there (eco-cases-on-1-1)
-#     function  the sign-off's function checks of 1.2 (-j 4)
-#     netlist   equivalence (4 threads), then the scan flush (2), once metal has passed
+#     tests     the tests of 1.3's sources, in their copy (test-eco13): the bench built with 4 jobs,
+#               the simulations one at a time; then 1.3's new cases against release 1.2's RTL, each of
+#               which must fail there (eco-cases-on-1-2)
+#     function  the sign-off's function checks of 1.3 (-j 4)
+#     netlist   equivalence (4 threads), then the scan flush (2), once eco13 has passed
 # The patched sources are written once before the lanes start, so that both read the same copy.
 # A lane runs one branch at a time, so at most 8 + 4 = 12 threads are pinned at once; on a CI
 # machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
 # runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
-# make ci prints each branch's outcome and time, and fails if any branch failed or could not run.
+# The branches after eco13 take its results as built (make -o), so that no two sub-makes walk the
+# chain of stages at once. make ci prints each branch's outcome and time, and fails if any branch
+# failed or could not run.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
 CI_EQUIV_THREADS ?= 4
 CI_SCAN_THREADS ?= 2
-CI_BRANCHES := base final metal checks early tests function netlist
+CI_BRANCHES := base final metal eco13 checks early tests function netlist
 CI_BRANCH = sh .ci/branch run
-CI_MAKE = $(MAKE) --no-print-directory -j1
+CI_MAKE = $(MAKE) --no-print-directory -j1 BASE_GOAL=final
+CI_BUILT = -o eco13 -o stage-eco13-finish -o eco13-sources
 
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_start $(foreach name,$(CI_BRANCHES),$(LOGS)/ci_$(name).status)
 	@date +%s > $(LOGS)/ci_start
-	@$(MAKE) --no-print-directory metal-eco-sources
+	@$(MAKE) --no-print-directory eco13-sources
 	@$(MAKE) --no-print-directory -j 2 $(addprefix ci-,$(CI_BRANCHES))
 	@sh .ci/branch report $(LOGS) $(CI_BRANCHES)
 
-signoff-function: metal-eco-sources
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+signoff-function: eco13-sources
+	signoff run signoff/$(DESIGN_TOP)_1_3.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
 
 # The tests of release 1.2's sources, run in their copy: every run.sh under tests/ but the flow's
 # checks and the scan flush, which need a layout
@@ -800,11 +831,11 @@ test-metal-eco: metal-eco-sources
 eco-cases-on-1-1:
 	sh tools/eco_cases_on_1_1.sh
 
-# The order-only prerequisites set the order within a lane, and netlist after metal; the third
+# The order-only prerequisites set the order within a lane, and netlist after eco13; the third
 # argument of a branch names the branches whose results it reads. Their errors are ignored here,
 # since the report judges them. The sub-makes run one target at a time (-j1), so that a branch
-# keeps to its cores. Only base, final and metal build layout stages, one after the other; the
-# branches beside them only read what these built.
+# keeps to its cores. Only base, final, metal and eco13 build layout stages, one after the other;
+# the branches beside them only read what these built.
 ci-base:
 	-@$(CI_BRANCH) base $(LOGS) - $(CI_MAKE) base
 
@@ -812,20 +843,23 @@ ci-final: | ci-base
 	-@$(CI_BRANCH) final $(LOGS) base $(CI_MAKE) final
 
 ci-metal: | ci-final
-	-@$(CI_BRANCH) metal $(LOGS) final $(CI_MAKE) metal-eco metal-eco-wires
+	-@$(CI_BRANCH) metal $(LOGS) final $(CI_MAKE) metal-eco
 
-ci-checks: | ci-metal
-	-@$(CI_BRANCH) checks $(LOGS) metal $(CI_MAKE) -k base-checks check-metal-eco
+ci-eco13: | ci-metal
+	-@$(CI_BRANCH) eco13 $(LOGS) metal $(CI_MAKE) stage-eco13-finish eco13-synth
+
+ci-checks: | ci-eco13
+	-@$(CI_BRANCH) checks $(LOGS) eco13 $(CI_MAKE) $(CI_BUILT) -k check-eco13 eco13-report
 
 ci-early: | ci-checks
-	-@$(CI_BRANCH) early $(LOGS) metal $(CI_MAKE) early-metal-eco
+	-@$(CI_BRANCH) early $(LOGS) eco13 $(CI_MAKE) $(CI_BUILT) early-eco13
 
 ci-tests:
-	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-metal-eco eco-cases-on-1-1
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) $(CI_BUILT) -k test-eco13 eco-cases-on-1-2
 
 ci-function: | ci-tests
-	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) signoff-function
+	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) $(CI_BUILT) signoff-function
 
-ci-netlist: | ci-function ci-metal
+ci-netlist: | ci-function ci-eco13
 	-@EQUIV_THREADS=$(CI_EQUIV_THREADS) SCAN_THREADS=$(CI_SCAN_THREADS) \
-	  $(CI_BRANCH) netlist $(LOGS) metal $(CI_MAKE) -k equiv-metal-eco scan-metal-eco
+	  $(CI_BRANCH) netlist $(LOGS) eco13 $(CI_MAKE) $(CI_BUILT) -k equiv-eco13 scan-eco13

@@ -1,24 +1,37 @@
-=================================
-Release 1.2: the metal-only ECO
-=================================
+=========================
+ECO patches of d2dcap
+=========================
 
-Release 1.2 is a metal-only ECO on the final layout of release 1.1. The tree's ``rtl/``,
-``constraints/``, ``model/``, ``tests/``, ``tb/`` and ``design.json`` stay those of release 1.1,
-so that ``make`` builds 1.1's database, and 1.2's changes to them are the patches here, which
-``flow/metal_eco_sources.sh`` applies to a copy in ``build/metal_eco/src``:
+The tree's ``rtl/``, ``constraints/``, ``model/``, ``tests/``, ``tb/`` and ``design.json`` stay
+those of release 1.1, so that ``make`` builds 1.1's database. The later releases are ECOs on the
+final layout of the one before, and their changes to the sources are patches here, which
+``flow/metal_eco_sources.sh`` applies in order to a copy of the tree:
 
 .. list-table::
    :header-rows: 1
 
-   * - patch
-     - holds
-   * - ``rtl.patch``
-     - the RTL fixes of G1 to G4 (``doc/design_review.rst``) and the constraint of the new crossing
-   * - ``tests.patch``
-     - the model, the unit benches, the top-level bench (restructured for its compile time), the
-       regenerated cases and ``design.json``
+   * - release
+     - patches, applied in this order
+     - copy
+     - ECO
+   * - 1.2, metal-only on 1.1
+     - ``rtl.patch``, ``tests.patch``
+     - ``build/metal_eco/src``
+     - ``make metal-eco`` (``flow/metal_eco.tcl``), signed off by ``signoff/d2dcap_eco.toml``
+   * - 1.3, functional on 1.2
+     - those of 1.2, then ``1_3/rtl.patch``, ``1_3/tests.patch``
+     - ``build/eco_1_3/src``
+     - ``make eco13`` (``flow/eco13.tcl``), signed off by ``signoff/d2dcap_1_3.toml``
 
-``tests.patch`` alone on 1.1's sources shows each new case failing: ``tools/eco_cases_on_1_1.sh``
-runs the test scripts that hold the cases named in ``new_cases.txt`` and fails unless each of
-them fails there. ``make metal-eco`` builds the ECO (``flow/metal_eco.tcl``), and
-``signoff/d2dcap_eco.toml`` signs it off.
+In each release, ``rtl.patch`` holds the RTL fixes and the constraints that they need, and
+``tests.patch`` the model, the unit benches, the top-level bench, the regenerated cases and
+``design.json``. A release's test patch alone, on the sources of the release before it, shows each
+of its new cases failing: ``new_cases.txt`` (1.2, ``make eco-cases-on-1-1``,
+``tools/eco_cases_on_1_1.sh``) and ``1_3/new_cases.txt`` (1.3, ``make eco-cases-on-1-2``,
+``tools/eco_cases_on_1_2.sh``) name the test script and the start of the line that reports each
+case, and the check fails unless each of them fails there. The make variables
+``ECO13_RTL_PATCH``, ``ECO13_TESTS_PATCH`` and ``ECO13_NEW_CASES`` name 1.3's files, so that a
+patch can be tried from elsewhere before it lands here.
+
+``open/`` keeps the in-step fix of G1 that release 1.2 left for a functional ECO, as 1.2 left it;
+``1_3/rtl.patch`` holds the fix that release 1.3 builds.

@@ -23,7 +23,10 @@ gates that it copies are labelled eco13_N, apart from release 1.1's eco11_N gate
     flow/eco13_patch.py --layout 1.2.v --names registers.tsv --new 1.3.v --lib LIBS... --tcl T --report R
 """
 
+import hashlib
+import multiprocessing
 import os
+import random
 import re
 import sys
 
@@ -88,6 +91,7 @@ new_of_layout = {}
 gate_load = {}
 gate_load_limit = [0]
 gclk_of_new = {}
+downstream = [0]
 
 
 def resolve(netlist, net):
@@ -452,6 +456,8 @@ def rewrite(tcl_path, report_path):
             report.write(f"  {reg}: {gate}\n")
         report.write(f"dropped, as they drive nothing that the patch keeps: {len(gates)} clock gates, "
                      f"{len(logic)} copied gates\n")
+        report.write(f"nets of the new netlist downstream of its new registers, taken as changed and never reused: "
+                     f"{downstream[0]}\n")
         report.write(f"registers of the new netlist that take the layout's name (another flop suffix): {len(renamed)}\n")
         for new_name, name in sorted(renamed.items()):
             report.write(f"  {new_name} -> {name}\n")
@@ -463,10 +469,93 @@ def rewrite(tcl_path, report_path):
           f"{len(renamed)} registers renamed, {len(removed)} registers removed, {len(left_out)} unused spares left out")
 
 
-# As flow/spare_patch.py: 131,072 random bits, so that an endpoint whose change needs one code of a byte
-# and a few other conditions shows some twenty times
-netlist_patch.WIDTH = 1 << 17
-netlist_patch.MASK = (1 << netlist_patch.WIDTH) - 1
+# Words of three passes, each of 131,072 bits, side by side in processes of their own: one with
+# netlist_patch.py's mix of densities (1/2, 1/8, 7/8) and two at density 1/2, whose seeds differ. A
+# net's word is then a fingerprint of its three words, and two nets are alike where all three agree.
+# One pass as flow/spare_patch.py runs it missed 32 of 1.3's changed registers (the sign-off's equiv
+# found them): a lane map register changes where a first code (one value of a byte) meets an open
+# flit, an armed map update and four other conditions, about once in 16,384 words at density 1/2,
+# which the third of one pass at that density saw about three times.
+PASS_WIDTH = 1 << 17
+PASSES = ("mixed", "half", "half")
+simulate_once = netlist_patch.Netlist.simulate
+mixed_word = netlist_patch.random_word
+work = {}
+
+
+class Fingerprint(int):
+    """A net's words over all passes, as one number; ones counts the ones of all of them."""
+
+    ones = 0
+
+
+def pass_word(key, index):
+    if PASSES[index] == "mixed":
+        return mixed_word(f"{index}:{key}")
+    return random.Random(f"{index}:{key}").getrandbits(PASS_WIDTH)
+
+
+def pass_fingerprints(index):
+    netlist_patch.WIDTH = PASS_WIDTH
+    netlist_patch.random_word = lambda key: pass_word(key, index)
+    words = simulate_once(work["netlist"], work["leaf_key"])
+    return {net: (hashlib.blake2b(word.to_bytes(PASS_WIDTH // 8, "little"), digest_size=16).digest(), word.bit_count())
+            for net, word in words.items()}
+
+
+def fingerprint_of(digest, ones):
+    fingerprint = Fingerprint(int.from_bytes(hashlib.blake2b(digest, digest_size=16).digest(), "little"))
+    fingerprint.ones = ones
+    return fingerprint
+
+
+def downstream_of_new_registers(netlist, layout):
+    """Nets of the new netlist that logic carries from a register that the layout does not have."""
+    start = [inst for inst in netlist.cells if netlist.kind(inst) == "register" and inst not in layout.cells]
+    found = set()
+    stack = [netlist.resolve(net) for inst in start for pin, net in netlist.pins[inst].items()
+             if netlist.driver.get(netlist.resolve(net)) == (inst, pin)]
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for load, _ in netlist.loads.get(net, []):
+            if netlist.kind(load) != "logic":
+                continue
+            for pin, out in netlist.pins[load].items():
+                out = netlist.resolve(out)
+                if netlist.driver.get(out) == (load, pin):
+                    stack.append(out)
+    return found
+
+
+def simulate_passes(self, leaf_key):
+    work["netlist"] = self
+    work["leaf_key"] = leaf_key
+    with multiprocessing.get_context("fork").Pool(len(PASSES)) as pool:
+        results = pool.map(pass_fingerprints, range(len(PASSES)))
+    combined = {}
+    for net in results[0]:
+        combined[net] = fingerprint_of(b"".join(result[net][0] for result in results),
+                                       sum(result[net][1] for result in results))
+    # A net that logic carries from a new register is like no net of the layout, which lacks that
+    # register, however rarely the words show it: the replay's window compare of 1.3 reads its new
+    # newest_next through 8-bit equalities, which random words almost never make true, and the first
+    # patch missed ev_match and armed behind it
+    if self is not state["layout"]:
+        tainted = downstream_of_new_registers(self, state["layout"])
+        for net in tainted:
+            combined[net] = fingerprint_of(b"new register:" + net.encode(), netlist_patch.WIDTH // 2)
+        downstream[0] = len(tainted)
+    return combined
+
+
+netlist_patch.WIDTH = PASS_WIDTH * len(PASSES)
+netlist_patch.MASK = (1 << PASS_WIDTH) - 1
+netlist_patch.Netlist.simulate = simulate_passes
+# netlist_patch.py counts a word's ones by bin(): a fingerprint carries its count
+netlist_patch.bin = lambda word: "1" * word.ones
 netlist_patch.Netlist._read = read_in_layout_names
 netlist_patch.Netlist.__init__ = init_with_library
 arguments = sys.argv[1:]

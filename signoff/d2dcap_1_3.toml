@@ -21,6 +21,16 @@ gds = "$build/eco_1_3/final/d2dcap.gds"
 [frozen]
 start = "$build/metal_eco/final/d2dcap.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# The sinks and gates that the ECO adds to, moves on and removes from the clock tree of 1.2, each
+# listed by flow/eco13.tcl in build/eco_1_3/eco13.rpt
+except = [
+  "eco13_gate_*",
+  "u_rx_*.u_fifo.u_marker_rst_sync.stage*", "u_rx_*.u_map.abort_due*", "u_rx_*.u_map.drop_on*",
+  "u_rx_*.u_replay.drop_delay*", "u_rx_*.u_replay.newest_next*",
+  "u_rx_*.u_replay.newest[0]*", "u_rx_*.u_replay.newest[1]*", "u_rx_*.u_replay.newest[2]*",
+  "u_rx_*.u_fifo.message_seen*",
+]
+reason = "the registers that release 1.3 adds (the marker synchronizers' reset synchronizers, the lane maps' dropped-flit state, the replay stages' drop delay and newest_next) go on the leaf net of the nearest register of their clock, newest_next behind eco13_gate_N, new clock gates of the master of the nearest gate of 1.2 on a leaf net of the core tree; newest[0] to newest[2], whose enable 1.3 parts from expected's, leave 1.2's gate of expected for one of those; message_seen, which 1.3 drops, leaves its leaf net. No buffer of the tree, no place of a tree cell and no other sink changes"
 
 [[goal]]
 figure = "cells_moved"
@@ -128,15 +138,22 @@ reason = "the last flop of a scan chain drives its scan_out port, which carries 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent_qn", "u_rx_b.u_fifo.toggle_sent_qn", "u_rx_a.u_fifo.toggle_seen", "u_rx_b.u_fifo.toggle_seen", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
-reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends (a spare flop of the metal-only ECO, named by its inverted output net) and the one that its word side last took, and word-domain reset levels, each into a two-flop d2d_sync"
+from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent_qn", "u_rx_b.u_fifo.toggle_sent_qn", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends (a spare flop of release 1.2, named by its inverted output net), and word-domain reset levels, each into a two-flop d2d_sync"
+
+# The word side's marker synchronizer clears with its own reset, from the core reset port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_fifo.toggle_sent_qn", "u_rx_b.u_fifo.toggle_sent_qn"]
+gated_by = ["u_rx_a.u_fifo.u_marker_rst_sync.stage2_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage2_q"]
+reason = "the marker toggle's synchronizer u_marker_sync is cleared synchronously by marker_rst_n, the output of its own reset synchronizer u_marker_rst_sync in the same word domain, so that it starts from 0 after every core reset as the toggle sent does"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
-reason = "core reset port into the reset synchronizers of the core and both word domains"
+to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q", "u_rx_a.u_fifo.u_marker_rst_sync.stage1_q", "u_rx_a.u_fifo.u_marker_rst_sync.stage2_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage1_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage2_q"]
+reason = "core reset port into the reset synchronizers of the core, of both word domains and of both word sides' marker synchronizers"
 
 [[crossing]]
 scheme = "reset"
