@@ -861,6 +861,8 @@ foreach entry $patch_clocks {
 }
 
 set chain_growth {}
+set moved_to_leaf {}
+set leaf_reach [dbu 20.0]
 foreach entry $patch_clocks {
   lassign $entry name kind value
   set inst [find_inst $name]
@@ -887,6 +889,20 @@ foreach entry $patch_clocks {
   }
   [$inst findITerm CLK] connect $clock_net
   touch $clock_net
+  # A register far from the leaf net that it takes would hang a long wire on that leaf: in run f1
+  # the four marker reset synchronizer flops sat 150 um north of their word clock's leaf, whose
+  # sinks then read 192 ps of clock slew at sign-off against 60. Such a register moves beside the
+  # register whose leaf it takes, and is legalized again below.
+  if {$peer ne ""} {
+    lassign [$inst getLocation] x y
+    lassign [$peer getLocation] px py
+    if {abs($px - $x) + abs($py - $y) > $leaf_reach} {
+      $inst setLocation $px $py
+      $inst setPlacementStatus PLACED
+      lappend moved_to_leaf $inst
+      note "register $name moved beside [$peer getName] from [um $x] [um $y]"
+    }
+  }
   if {$se eq "NULL"} {
     note "register $name: clock [$clock_net getName] ($root), the leaf net of [$peer getName]; no scan twin"
     continue
@@ -911,6 +927,23 @@ foreach entry $patch_clocks {
 }
 foreach line $chain_growth {
   note $line
+}
+if {[llength $moved_to_leaf] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_to_leaf $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moved_to_leaf {
+    lassign [$inst getLocation] x y
+    note "placed [$inst getName] [[$inst getMaster] getName] at [um $x] [um $y], beside its leaf"
+  }
 }
 note "new registers in scan chains: [llength $chain_growth] of [llength $new_registers]"
 

@@ -54,6 +54,37 @@ proc mode_slacks {file} {
 # The margin (ps) stands for the sign-off's pessimism over the flow's timing, as in release 1.1's ECO
 set eco13_setup_margin 20
 
+# Slew: the sign-off read 320.3 ps on two new pins (eco13_303/A, eco13_304/A2, behind the isolation
+# buffer eco13_isolation_11) where the flow read them under the library's 320 ps limit, so the
+# repair works to 90% of that limit. Only nets that the ECO touches may take buffers: a net of 1.2
+# (driven by a cell of 1.2 or by a port) with no new load is dont_touch for the repair, as the cells
+# of 1.2 are. A net of 1.2 with new loads stays free, since hold repair buffers the new registers'
+# inputs there (holding those too left hold at -14.8 ps at the fast corner in a trial). The nets are
+# held for the setup and slew passes only (below).
+set eco13_max_transition 288
+set_max_transition $eco13_max_transition [current_design]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driven_by_base [expr {[llength [$net getBTerms]] > 0}]
+  set new_load 0
+  foreach iterm [$net getITerms] {
+    set of_base [dict exists $base_insts [[$iterm getInst] getName]]
+    if {[$iterm isOutputSignal] && $of_base} {
+      set driven_by_base 1
+    } elseif {[$iterm isInputSignal] && !$of_base} {
+      set new_load 1
+    }
+  }
+  if {$driven_by_base && !$new_load} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco13_repair: [llength $held_nets] nets of release 1.2 without new loads held; the ECO's nets repaired to $eco13_max_transition ps of slew"
+
 # Cell area counts for little in the ECO: the new logic is 0.1% of the cells, and the core has room.
 # At the default price of area (1.2% for 1% of the period) the first trial's repair sized 25 cells,
 # added no buffer and stopped 32 ps short (RSZ-9933: further steps gained less than they cost).
@@ -62,12 +93,23 @@ set_opt_config -area_per_period 20
 # sized cells and swapped pins (-32 ps), and a pass from there added buffers (+7 ps), so the
 # functional repair runs twice
 set route_args [list -bottom_routing_layer $detailed_route_bottom -top_routing_layer $detailed_route_top]
+# Setup and slew first, with the untouched nets of 1.2 held; then hold with them free, since hold
+# repair buffers paths that end at registers of 1.2 (with those nets held as well, hold ended at
+# -3.1 ps at the fast corner in a trial)
 foreach pass {1 2} {
-  repair_routed_timing -rounds $eco_rounds -setup_margin $eco13_setup_margin -hold_margin 0 -route_args $route_args
+  repair_routed_timing -rounds $eco_rounds -setup_margin $eco13_setup_margin -hold_margin 0 -skip_hold \
+    -route_args $route_args
   extract_parasitics -for_timing
   timing_summary $eco_dir/timing_repaired_$pass.rpt
 }
-file copy -force $eco_dir/timing_repaired_2.rpt $eco_dir/timing_repaired.rpt
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco13_setup_margin -hold_margin 0 -skip_design \
+  -route_args $route_args
+extract_parasitics -for_timing
+timing_summary $eco_dir/timing_repaired_3.rpt
+file copy -force $eco_dir/timing_repaired_3.rpt $eco_dir/timing_repaired.rpt
 
 # Hold in scan capture and shift, with the functional mode held too: new registers sit in the chains
 # and on the capture paths
