@@ -773,7 +773,7 @@ clean-layout:
 # flow's checks of 1.3's layout and the early check on its DEF, equivalence of 1.3's netlist with its
 # RTL and the scan flush of it, the tests of 1.3's sources, 1.3's new cases against 1.2's RTL, and
 # the sign-off command's function checks of 1.3's configuration. No GDS, wire report or check of
-# releases 1.0 to 1.2 is made. It runs as branches in two lanes side by side, each branch with its
+# releases 1.0 to 1.2 is made. It runs as branches in three lanes side by side, each branch with its
 # own log in $(LOGS)/ci_NAME.log:
 #   layout lane, THREADS (8, tools/tools.mk):
 #     base      release 1.0's sources from history and its flow to the final database (make base
@@ -784,20 +784,21 @@ clean-layout:
 #               database
 #     checks    the flow's checks of 1.3's layout (routing, slack, capture and shift) and the ECO's
 #               figures (eco13-report)
-#     early     the sign-off's early check on 1.3's final DEF
 #   sign-off lane, 4 cores:
 #     tests     the tests of 1.3's sources, in their copy (test-eco13): the bench built with 4 jobs,
 #               the simulations one at a time; then 1.3's new cases against release 1.2's RTL, each of
 #               which must fail there (eco-cases-on-1-2)
 #     function  the sign-off's function checks of 1.3 (-j 4)
 #     netlist   equivalence (4 threads), then the scan flush (2), once eco13 has passed
-# The patched sources are written once before the lanes start, so that both read the same copy.
-# A lane runs one branch at a time, so at most 8 + 4 = 12 threads are pinned at once; on a CI
-# machine of 16 cores the other 4 are left to make, the sign-off command's own processes and the
-# runner. Every branch runs whose inputs were built, whether the branch before it passed or not.
-# The branches after eco13 take its results as built (make -o), so that no two sub-makes walk the
-# chain of stages at once. make ci prints each branch's outcome and time, and fails if any branch
-# failed or could not run.
+#   early lane, once eco13 has passed:
+#     early     the sign-off's early check on 1.3's final DEF, which runs its modes and corners side
+#               by side (about 3 cores for 7.5 minutes)
+# The patched sources are written once before the lanes start, so that all read the same copy. A
+# lane runs one branch at a time. Until eco13 has passed at most 8 + 4 = 12 threads are pinned; in
+# the few minutes of checks beside netlist and early, about 15. Every branch runs whose inputs were
+# built, whether the branch before it passed or not. The branches after eco13 take its results as
+# built (make -o), so that no two sub-makes walk the chain of stages at once. make ci prints each
+# branch's outcome and time, and fails if any branch failed or could not run.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
@@ -813,7 +814,7 @@ ci:
 	@rm -f $(LOGS)/ci_start $(foreach name,$(CI_BRANCHES),$(LOGS)/ci_$(name).status)
 	@date +%s > $(LOGS)/ci_start
 	@$(MAKE) --no-print-directory eco13-sources
-	@$(MAKE) --no-print-directory -j 2 $(addprefix ci-,$(CI_BRANCHES))
+	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(CI_BRANCHES))
 	@sh .ci/branch report $(LOGS) $(CI_BRANCHES)
 
 signoff-function: eco13-sources
@@ -851,7 +852,7 @@ ci-eco13: | ci-metal
 ci-checks: | ci-eco13
 	-@$(CI_BRANCH) checks $(LOGS) eco13 $(CI_MAKE) $(CI_BUILT) -k check-eco13 eco13-report
 
-ci-early: | ci-checks
+ci-early: | ci-eco13
 	-@$(CI_BRANCH) early $(LOGS) eco13 $(CI_MAKE) $(CI_BUILT) early-eco13
 
 ci-tests:
