@@ -10,6 +10,42 @@ copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the
 ``runs/``, each with the run that made it. The README gives the sign-off verdicts of each release
 and what stands open.
 
+Release 1.3
+===========
+
+Release 1.3 is a functional ECO on the routed layout of release 1.2 (``release.rst``), the change
+to the base layers that follows 1.2's metal-only fix. Every cell of 1.2 keeps its place, master and
+name; new cells stand in free sites near their logic; gates that the change leaves dead are
+removed, and the spare cells that 1.2 had used for logic that 1.3 replaces are spares again, their
+inputs tied. The outline, every pin with its shape, layer and place, the north pin order, the
+supply straps and the bump map are those of 1.2 (the sign-off's ``frozen`` check of run ``f1``).
+``make handoff`` compares 1.3's abstract LEF with 1.2's (``reports/lef_1_2.txt``); it was not run
+for 1.3 yet, and release 1.3 is not signed off (``release.rst``). The core clock tree keeps its
+buffers and their places; the new registers and six new clock gates hang on its leaf nets.
+
+What changes for the chip:
+
+- The netlist, the SPEF, the GDS on the base layers as well as the metal layers, and the Liberty
+  models. Take them all from the 1.3 hand-off and time the block again. Masks of every layer that
+  the ECO touched must be made anew (new cells on the base layers; rerouted nets on M1 to M7).
+- Registers: 34 are added and 8 removed (``release.rst``, 1.3). The new reset synchronizer stages
+  ``u_rx_a.u_fifo.u_marker_rst_sync.stage1_q``/``stage2_q`` (and ``u_rx_b``) have an asynchronous
+  reset from ``rst_n``, like the block's other reset synchronizers, and are not scan flops; their
+  assertion is asynchronous and their release is bounded from ``rst_n`` in the constraints as the
+  word-domain reset synchronizers' is (removal not timed, since their data input is a constant 1).
+  The other 30 new registers are scan flops in the chains of their clocks, each entered next to
+  the nearest register of its clock; the 8 removed ones (``message_seen`` and 1.2's
+  ``toggle_offset`` and ``u_seen_sync`` flops of each lane FIFO) leave their chains. Chain lengths
+  change, so a test program built for 1.2 must be regenerated from the 1.3 netlist.
+- The constraints drop 1.2's bound on ``u_seen_sync`` and add the ``rst_n`` bounds of the two new
+  reset synchronizers in every mode.
+- A sideband message that the PHY sends while lock is low with the word clock stopped, after a
+  core reset in that lock loss, is marked at the third word after relock; the PHY's rule of 7 word
+  cycles counts cycles of the running word clock (``phy.rst``).
+
+What does not change: the ports and their budgets, the registers' addresses and fields, the clock
+and reset structure apart from the two new reset synchronizers, the supply grid and the bump map.
+
 Release 1.2
 ===========
 
@@ -317,10 +353,12 @@ may keep its word clocks running. Scan shift runs at 100 MHz on ``clk`` and ``hc
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first
 placement, each on one clock tree. The ECO of release 1.1 puts each new register into the chain
 of its nearest register of the same clock, just ahead of it. The lengths below are those of the
-final netlists of 1.0, 1.1 and 1.2 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in
-1.0, 24,023 in 1.1 and 24,045 in 1.2. Release 1.2's metal-only ECO puts each spare flop that takes
+final netlists of 1.0 to 1.3 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in
+1.0, 24,023 in 1.1, 24,045 in 1.2 and 24,067 in 1.3 (run ``f1``). Release 1.2's metal-only ECO puts each spare flop that takes
 a register into the chain of the nearest scan flop of its clock, just ahead of it, the same way;
-the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true output from 1.1 on
+the 148 spare flops left unused are in no chain. Release 1.3's functional ECO enters its 30 new
+scan registers the same way and splices the 8 registers that it removes out of their chains; the 6
+spare flops that it returns to the pool are in no chain, so 154 spare flops are in none. Chains 0 and 1 end on a true output from 1.1 on
 (1.0: inverted), and the outputs of chains 9, 11, 13 and 14 change polarity in 1.2.
 
 .. list-table::
@@ -333,11 +371,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - flops, 1.1
      - flops, 1.2
      - output, 1.2
+     - flops, 1.3
+     - output, 1.3
    * - 0
      - ``wclk_a``
      - ``clk``
      - 305
      - 306
+     - 306
+     - true
      - 306
      - true
    * - 1
@@ -347,11 +389,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 306
      - 306
      - true
+     - 306
+     - true
    * - 2
      - ``hclk``
      - ``hclk``
      - 100
      - 100
+     - 100
+     - true
      - 100
      - true
    * - 3
@@ -361,11 +407,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,792
      - 1,792
      - true
+     - 1,792
+     - true
    * - 4
      - ``clk``
      - ``clk``
      - 1,793
      - 1,793
+     - 1,793
+     - inverted
      - 1,793
      - inverted
    * - 5
@@ -375,6 +425,8 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,792
      - 1,798
      - true
+     - 1,801
+     - inverted
    * - 6
      - ``clk``
      - ``clk``
@@ -382,6 +434,8 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,793
      - 1,793
      - inverted
+     - 1,804
+     - true
    * - 7
      - ``clk``
      - ``clk``
@@ -389,6 +443,8 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,794
      - 1,794
      - true
+     - 1,795
+     - inverted
    * - 8
      - ``clk``
      - ``clk``
@@ -396,6 +452,8 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,795
      - 1,795
      - inverted
+     - 1,794
+     - true
    * - 9
      - ``clk``
      - ``clk``
@@ -403,11 +461,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,792
      - 1,797
      - inverted
+     - 1,794
+     - true
    * - 10
      - ``clk``
      - ``clk``
      - 1,793
      - 1,797
+     - 1,797
+     - inverted
      - 1,797
      - inverted
    * - 11
@@ -417,11 +479,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,792
      - 1,793
      - inverted
+     - 1,796
+     - true
    * - 12
      - ``clk``
      - ``clk``
      - 1,793
      - 1,793
+     - 1,797
+     - inverted
      - 1,797
      - inverted
    * - 13
@@ -431,6 +497,8 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,792
      - 1,793
      - inverted
+     - 1,802
+     - true
    * - 14
      - ``clk``
      - ``clk``
@@ -438,11 +506,15 @@ the 148 spare flops left unused are in no chain. Chains 0 and 1 end on a true ou
      - 1,793
      - 1,798
      - true
+     - 1,797
+     - inverted
    * - 15
      - ``clk``
      - ``clk``
      - 1,793
      - 1,793
+     - 1,793
+     - inverted
      - 1,793
      - inverted
 

@@ -5,7 +5,170 @@ Releases
 ``d2dcap`` is the passive UCIe link capture front end, flat in ASAP7 at 1.35 GHz, with its 36 SRAM
 macros and the receive PHY tap macro ``d2d_rxphy`` placed inside it. ``integration.rst`` tells the
 chip team how to place, power, time and test it. Release 1.1 is a functional ECO on the routed
-layout of release 1.0.
+layout of release 1.0, release 1.2 a metal-only ECO on 1.1's, and release 1.3 a functional ECO on
+1.2's.
+
+Release 1.3
+===========
+
+Release 1.3 is the base-layer change that follows 1.2's metal-only fix. It completes what 1.2's
+spare cells could not build of G1 to G3, and fixes two faults that a functional review of 1.2's
+patches found (``design_review.rst``, H1 and H2). It is a functional ECO on the routed layout of
+1.2 (``runs/33_functional_eco_1_3.rst``): new cells go into free sites near their logic, every cell
+of 1.2 keeps its place, master and name, logic that the change leaves dead is removed, and the
+spare cells that 1.2 used for logic that 1.3 replaces go back to the pool with their inputs tied.
+
+The ECO's form
+--------------
+
+1.2's sources, patches, scripts and configuration stay as they were: ``make metal-eco`` still builds
+1.2's database (final DEF byte for byte that of run ``m1``, sha256 ``10ec7d0d...``), ``make
+signoff-1-2`` runs 1.2's configuration, and ``make`` still builds 1.1 (``3b038df7...``) on 1.0
+rebuilt from history. 1.3's changes are two more patches, ``eco/1_3/rtl.patch`` (RTL and the
+constraints of the new reset synchronizers) and ``eco/1_3/tests.patch`` (model, unit benches, the
+top-level bench, regenerated cases), which ``flow/metal_eco_sources.sh`` applies after 1.2's to a
+copy in ``build/eco_1_3/src`` (``eco/README.rst``). ``flow/eco13.tcl`` is the ECO on 1.2's final
+database (``make eco13``), and ``signoff/d2dcap_1_3.toml`` (name ``d2dcap_1_3``) its configuration:
+the locked limits and the bump map unchanged, the synthesis of 1.3's RTL as ``files.synth``, 1.3's
+constraints in every mode, a ``[frozen]`` table with 1.2's final DEF as its start keeping
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` (the sinks and gates that the ECO
+adds, moves and removes under ``except``, with the reason), and a goal of no cell of 1.2 moved.
+``make signoff`` now runs it.
+
+``eco/1_3/tests.patch`` alone on 1.2's sources shows each of the 22 new cases of
+``eco/1_3/new_cases.txt`` failing (``make eco-cases-on-1-2``, ``tools/eco_cases_on_1_2.sh``, in
+CI). With ``eco/1_3/rtl.patch`` too every test passes, and 1.2's two listed misses
+(``dropped_flit_in_step``, and ``relock_tb``'s messages after a core reset) pass and have lost
+their XFAIL.
+
+Faults and what was built
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - built in 1.3
+     - cases (failing on 1.2, passing on 1.3)
+   * - G1, high
+     - a flit that the framing drops runs on to its end, each of its words sent to the descrambler
+       as a beat with no first, last or index, so the LFSRs stay in step and the direction stays
+       synchronized; a data or illegal code with no flit open starts a dropped flit (a broken
+       first word); a dropped flit whose words do not make whole flits clears the synchronized
+       state; a broken first word of a retrain exit's switch flit cancels the exit, and of a map
+       update's that changes the words per beat clears the synchronized state (plan "Lane words",
+       "Scrambling", "Synchronized state", with a table of each single broken code)
+     - ``lane_map_tb``, ``dropped_flit_tb``, ``dropped_flit_in_step`` (no longer XFAIL),
+       ``framing_tb``, ``+test=ahbcsr`` with the new ``framing`` case (broken flits with no
+       retrain exit between them, every later flit compared with the model)
+   * - G2 and H1, high
+     - each lane FIFO has a second word-domain reset synchronizer, ``u_marker_rst_sync``, fed by
+       ``rst_n`` alone, which clears the marker synchronizer and ``marker_pending`` at every core
+       reset, also with the word clock stopped; 1.2's read-back (``u_seen_sync``,
+       ``toggle_offset``) and ``message_seen`` are removed. Each decoded message marks exactly one
+       word, and no reset, lock loss or power-up marks one (plan "Sideband messages and the switch
+       boundary", interface "Resets", ``phy.rst``)
+     - ``relock_tb``: messages after a core reset (no longer XFAIL), messages across the end of a
+       core reset, H1's case, retrain exits across lock's rise after a core reset, power-up from
+       random states, each swept in 125 ps steps with the word clock running and stopped
+   * - G3 and H2, medium
+     - every lost original clears its own entry: a synchronized CRC-failed flit or a flit dropped
+       by framing while synchronized clears entry ``expected`` and advances it, whether the window
+       is armed or not; ``newest`` moves with it only while the window is not armed (plan "Replay
+       matching", with the rule's limits)
+     - ``tb_replay`` (H2's case, two and three lost originals in a row while armed, drops by
+       framing armed and not, ten cases in all), ``+test=replay`` (originals dropped by framing in
+       both directions' second lap, and their replays)
+
+The ECO
+-------
+
+``flow/eco13_patch.py`` compares 1.2's final netlist, with 1.2's spare flops under the names of the
+registers that they hold, against the synthesis of 1.3's RTL: changed register, gate and port
+inputs are found by three passes of random simulation (131,072 bits each) and each changed cone is
+copied down to nets that 1.2 already carries. ``flow/eco13.tcl`` puts the patch into 1.2's final
+database with every cell of 1.2 locked, ``flow/eco13_repair.tcl`` repairs setup and hold with the
+ECO's own cells alone (every cell of 1.2 dont_touch), and ``flow/eco13_finish.tcl`` fills, extracts
+and writes the final database (``runs/33_functional_eco_1_3.rst``). Figures of
+``build/eco_1_3/figures.rpt`` (``flow/eco13_report.py``) of run ``f1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f1
+   * - changed register, gate and port inputs
+     - 243
+   * - registers added
+     - 34: in each direction the lane map's ``abort_due`` and ``drop_on``, the replay stage's
+       ``drop_delay[4:0]`` and ``newest_next[7:0]``, and the two stages of
+       ``u_fifo.u_marker_rst_sync``; and 6 clock gates (``eco11_gate_0`` to ``_5``, the master of
+       the nearest gate of 1.2) for ``newest_next`` and ``newest[2:0]``
+   * - registers removed
+     - 8: ``message_seen`` of each lane FIFO (1.1's flops, removed), and ``toggle_offset`` and the
+       two ``u_seen_sync`` stages of each (1.2's spare flops, returned to the pool)
+   * - cells added (fill aside)
+     - 872: 819 by the patch, 53 by the repair (41 BUFx2 among them)
+   * - cells removed
+     - 448 (1.1's and 1.2's gates left driving nothing; the sign-off's ``frozen`` counts the same)
+   * - cells of 1.2 moved, resized
+     - 0, 0
+   * - spare cells
+     - 95 that 1.2 used returned to the pool with their inputs tied (6 flops among them); in use
+       169 in 1.2, 74 in 1.3
+   * - nets rerouted (wires or vias differ)
+     - 2,505 of 116,631
+   * - placed cell area, fill aside
+     - 76,279.7 um2 in 1.2, 76,334.1 um2 in 1.3 (+54.4 um2)
+   * - flow, ``clk`` setup at SS / hold at FF
+     - +21.7 / +9.4 ps (1.2: +27.1 / +10.3 ps); capture and shift setup +5,498 ps, hold +9.4 ps
+
+Build and verdict
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - base layout
+     - release 1.2, run ``m1``, rebuilt by ``make metal-eco`` (final DEF sha256 ``10ec7d0d...``,
+       byte for byte ``m1``'s)
+   * - layout runs
+     - ``f1`` (commit ``1d381c5``) and ``f2`` (commit ``bdfdeef``) in ``runs/runs.csv``
+       (``runs/33_functional_eco_1_3.rst``)
+   * - sign-off runs
+     - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``1d381c5``, whose
+       ``build/`` held the stages of 1.0 to 1.3 built in the working tree from the same files (each
+       stood by its content stamp), which ran the GDS and every check anew (72 min 27 s)
+   * - sign-off verdict
+     - SIGNOFF FAIL on ``clocks`` and ``electrical`` (``runs/signoff_f1.txt``); 28 checks passed, among them ``frozen`` (6 of 6: ports, pins, pin order, outline and clock tree unchanged but for the listed sinks and gates; cells added 872, removed 448, resized 0, moved 0; nets rerouted 2,505), ``equiv``, ``rtl``, ``slack`` (setup at SS +27.3 ps, hold at FF +9.2 ps), ``ir`` (1.75% VDD, 1.67% VSS), ``power`` (313.8 mW), ``coverage`` (99.66% and 99.40%) and ``mutants`` (93% and 95%); ``antenna``, ``levels``, ``faults`` and ``record`` not applicable. ``clocks``: 29 sinks of a ``wclk_b`` leaf read up to 192.3 ps of clock slew at TT against 60 ps, from the four new reset synchronizer flops, which the ECO had placed about 150 um north of their leaf. ``electrical``: two new pins read 320.3 ps of slew against 320 ps
+   * - the fix
+     - ``bdfdeef``: new registers far from the leaf that they take move beside it, and the repair
+       works the ECO's nets to 90% of the slew limit. Run ``f2``: the flow's ``clk`` setup +20.7 ps at SS and hold +10.2 ps at FF; ``signoff run --only clocks,electrical,slack,frozen`` passed ``clocks`` (16 of 16; worst clock slew 44.7 ps at TT against 60), ``electrical`` (13 of 13; the new pin ``eco13_303/A`` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), ``slack`` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and ``frozen`` (6 of 6), ``runs/signoff_f2_only.txt``
+   * - not run
+     - the ``--record`` and ``--release`` sign-off of ``f2``; ``make handoff`` of 1.3; CI on 1.3.
+       Release 1.3 is not signed off
+
+Weaknesses and what was not run
+-------------------------------
+
+- The four new reset synchronizer flops have an asynchronous reset and no scan twin in the kit, so,
+  like the block's other reset synchronizers, they are in no scan chain; the other 30 new
+  registers are.
+- The patch finds changed inputs by random simulation (three passes of 131,072 bits); the
+  sign-off's ``equiv`` (which passed on ``f1``) and ``rtl`` are the proof. The project's own
+  equivalence (``tools/equiv/run.sh``, ``make equiv-eco13``) ended INCONCLUSIVE on ``f1``
+  (eqcheck found no relation for 1,002 registers, the six new clock gates among the candidates
+  without partner), so that CI check fails until it is settled.
+- After a core reset in a lock loss with the word clock stopped, a message decoded while lock is
+  low marks the third word after relock, not the first; ``phy.rst`` now counts the PHY's 7 word
+  cycles on the running word clock.
+- The replay case has no half-width degrade drop whose replay is compared; the framing case has
+  degrade drops without NAKs.
+- Of 1.3's lane map rule, a few single broken codes still clear the synchronized state where the
+  LFSRs are in step (plan, "Synchronized state", table), and several broken codes in a row can
+  defeat it.
 
 Release 1.2
 ===========

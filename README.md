@@ -10,9 +10,9 @@ and writes the kept flits with one metadata beat each into trace banks that
 drain to the trace writer on the north edge. It is one flat block in ASAP7
 with 36 SRAM macros and the PHY macro.
 
-![Routed layout of d2dcap, release 1.2 (run m1)](doc/images/d2dcap_routed.png)
+![Routed layout of d2dcap, release 1.3 (run f1)](doc/images/d2dcap_routed.png)
 
-The picture shows the routed layout of release 1.2 (run `m1`), drawn from its final DEF by
+The picture shows the routed layout of release 1.3 (run `f1` of commit `1d381c5`), drawn from its final DEF by
 `make readme-picture` (`flow/picture.py`). The PHY sits on the south
 edge, and the lane FIFO register files of each direction stand in one row
 just north of it over their lane pins, with the replay history RAMs at the
@@ -21,8 +21,48 @@ lane paths in the centre band, sideways to the trace banks at the west
 (direction A) and east (B) edges, and back to the north edge, where the
 trace pins of A and B interleave bit by bit. Standard cells are drawn grey
 and signal wire segments of 40 um or longer light blue; the supply grid and
-the shorter wires are left out. Releases 1.1 and 1.2 keep release 1.0's floorplan and
-placement, so the pictures of 1.0 and 1.1 look the same.
+the shorter wires are left out. Releases 1.1 to 1.3 keep release 1.0's floorplan and
+placement, so the pictures of all four look the same.
+
+## Release 1.3
+
+Release 1.3 is the base-layer change that follows 1.2's metal-only fix: a functional ECO on the
+routed layout of 1.2 (`runs/33_functional_eco_1_3.rst`) that completes the parts of G1 to G3 that
+1.2's spares could not build and fixes H1 and H2, two faults that a functional review of 1.2's
+patches found (`doc/design_review.rst`). The descramblers now stay in step through a dropped flit
+and a broken switch flit never leaves a flit marked synchronized out of step (G1); the marker
+crossing of each lane FIFO is cleared by every core reset through a reset synchronizer of its own,
+so each decoded message marks exactly one word whatever the resets, lock and word clock do (G2,
+H1); and every lost original clears its own history entry, whether it failed its CRC or was
+dropped by framing and whether the replay window was armed or not (G3, H2). `doc/release.rst`
+gives the faults, their cases, what was built and the ECO's figures.
+
+The form is 1.2's, one level on: 1.2's sources, patches, scripts and configuration stay, so that
+`make metal-eco` builds 1.2's database (final DEF byte for byte run `m1`'s), `make` builds 1.1's
+and 1.0 rebuilds from history; 1.3's changes are `eco/1_3/rtl.patch` and `eco/1_3/tests.patch`,
+applied after 1.2's to a copy in `build/eco_1_3/src`; `flow/eco13.tcl` is the ECO on 1.2's final
+database (`make eco13`); and `signoff/d2dcap_1_3.toml` is its configuration, with the locked limits
+and bump map, a `[frozen]` table whose start is 1.2's final DEF, and a goal of no cell of 1.2
+moved. `make signoff` runs it; `make signoff-1-2` and `make signoff-1-1` run 1.2's and 1.1's. The
+test patch alone fails each of its 22 new cases on 1.2's RTL (`make eco-cases-on-1-2`).
+
+**Release 1.3 is not signed off.** `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean
+checkout of `1d381c5` (layout run `f1`; its `build/` held the stages of 1.0 to 1.3 built from the
+same files, which stood by their content stamps) gave SIGNOFF FAIL on two checks
+(`runs/signoff_f1.txt`):
+
+- `clocks`: 29 sinks of the word clock B leaf that the four new reset synchronizer flops joined
+  read up to 192.3 ps of clock slew at TT against 60 ps. The ECO had placed those flops about
+  150 um north of their leaf, by the logic they connect.
+- `electrical`: two new pins read 320.3 ps of slew against 320 ps (0.3 ps over), where the flow
+  read them under the limit.
+
+Every other check that ran passed, `frozen` (6 of 6; no cell of 1.2 moved) and `equiv` among them
+(figures below). Commit `bdfdeef` fixes both in the flow: a new register that lies more than 20 um
+from the register whose leaf it takes moves beside it, and the repair works new nets to 90% of
+the slew limit (`flow/eco13.tcl`, `flow/eco13_repair.tcl`). On its layout (run `f2`), `signoff run --only clocks,electrical,slack,frozen` passed `clocks` (16 of 16; worst clock slew 44.7 ps at TT against 60), `electrical` (13 of 13; the new pin `eco13_303/A` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), `slack` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and `frozen` (6 of 6), `runs/signoff_f2_only.txt`.
+The `--record` and `--release` sign-off runs of it were not run in this session, so no figure in
+the 1.3 column below is a signed-off one.
 
 ## Release 1.2
 
@@ -110,33 +150,56 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
+Release 1.3's column is the `--record` sign-off run of commit `1d381c5` (layout run `f1`;
+`runs/signoff_f1.txt`), which failed `clocks` and `electrical` and is not a sign-off; where it
+says so, a figure is the flow's of `f1` (`build/eco_1_3/figures.rpt`) or of the fixed layout `f2`.
 Release 1.2's column is the `--release` sign-off run of commit `be931fa` (layout run `m1`;
 `runs/signoff_m1_release.txt`, the same figures as the `--record` run of `a7524eb`), with the flow's figures of `m1` (`runs/runs.csv`) where the sign-off gives
 none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
 `runs/signoff_e1_release.txt`), release 1.0's its sign-off (`runs/signoff_r15.txt`).
 
-| target | limit | 1.2 (`be931fa`, run m1, sign-off `--release`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
-|---|---|---|---|---|
-| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
-| hold at FF, functional mode | >= 0 | +10.0 ps | +10.0 ps | +10.1 ps |
-| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
-| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | +445.0 / +492.9 / +703.9 ps | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
-| SLVT share of logic cells (final DEF, as `tests/flow/check_placed.tcl` counts) | <= 28% | 11.58% (no cell changed from 1.1) | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
-| static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% |
-| drop at the PHY's supply pins, VDD / VSS | <= 2% | 1.75% / 1.51% | 1.75% / 1.51% | 1.74% / 1.51% |
-| power in the sign-off's workload | (reported) | 313.7 mW | 313.7 mW | 313.5 mW |
-| ECO: cells added, removed, resized, moved; nets rerouted | 1.2: all 0 (goals) | 0, 0, 0, 0; 398 (`frozen` 11 of 11) | 1,517, 126, 0, 0; 982 | |
-| spare cells used / left | | 169 / 1,191 | 0 / 1,360 | none |
-| outline, pins, pin order, placement of 1.1 | unchanged | unchanged (`frozen`; abstract LEF identical to 1.1's and 1.0's) | unchanged from 1.0 | |
-| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,623 (`size`, the patched RTL) | 88,277 | 88,285 |
-| bench `trigger_latency_cycles` | <= 6 | 5 | 5 | 5 |
-| bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 | 8.00 |
-| bench `lost_flits` | 0 | 0 | 0 | 0 |
-| coverage, lines / branches | >= 90% | 99.65% / 99.39% | 99.65% / 99.38% | 99.64% / 99.36% |
-| mutants caught, all / control | >= 85% / 70% | 90% / 95% | 90% / 95% | 90% / 95% |
-| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 | 119,411.5 um2 | 119,411.5 um2 |
+| target | limit | 1.3 (`1d381c5`, run f1, sign-off `--record`: FAIL on `clocks` and `electrical`) | 1.2 (`be931fa`, run m1, sign-off `--release`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
+|---|---|---|---|---|---|
+| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +27.3 ps (`xtrig_in[2]` port path; flow +21.7 ps); f2 in the flow +20.7 ps | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
+| hold at FF, functional mode | >= 0 | +9.2 ps (f2 in the flow +10.2 ps) | +10.0 ps | +10.0 ps | +10.1 ps |
+| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +9.2 ps | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
+| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | not taken from the flow for f1 | +445.0 / +492.9 / +703.9 ps | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
+| SLVT share of logic cells (final DEF, as `tests/flow/check_placed.tcl` counts) | <= 28% | not counted for 1.3 | 11.58% (no cell changed from 1.1) | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
+| static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% |
+| drop at the PHY's supply pins, VDD / VSS | <= 2% | not taken from the report for 1.3 | 1.75% / 1.51% | 1.75% / 1.51% | 1.74% / 1.51% |
+| power in the sign-off's workload | (reported) | 313.8 mW | 313.7 mW | 313.7 mW | 313.5 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | 1.2: all 0 (goals); 1.3: none moved (goal) | 872, 448, 0, 0; 2,505 (`frozen` 6 of 6; the goal is no cell of 1.2 moved) | 0, 0, 0, 0; 398 (`frozen` 11 of 11) | 1,517, 126, 0, 0; 982 | |
+| spare cells used / left | | 74 / 1,201 as `flow/eco13_report.py` counts them (95 returned) | 169 / 1,191 | 0 / 1,360 | none |
+| outline, pins, pin order, placement of 1.1 | unchanged | unchanged (`frozen`: ports, pins, pin order, outline, clock tree); no cell of 1.2 moved | unchanged (`frozen`; abstract LEF identical to 1.1's and 1.0's) | unchanged from 1.0 | |
+| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,391 (`size`, 1.3's RTL) | 88,623 (`size`, the patched RTL) | 88,277 | 88,285 |
+| bench `trigger_latency_cycles` | <= 6 | 5 | 5 | 5 | 5 |
+| bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 | 8.00 | 8.00 |
+| bench `lost_flits` | 0 | 0 | 0 | 0 | 0 |
+| coverage, lines / branches | >= 90% | 99.66% / 99.40% | 99.65% / 99.39% | 99.65% / 99.38% | 99.64% / 99.36% |
+| mutants caught, all / control | >= 85% / 70% | 93% / 95% | 90% / 95% | 90% / 95% | 90% / 95% |
+| die area (locked goal) | <= 119,420 um2 | 119,411.5 um2 | 119,411.5 um2 | 119,411.5 um2 | 119,411.5 um2 |
 
 ## What is closed and what is open
+
+Release 1.3 is not closed. Its sources, tests, ECO flow and configuration are in place, and the
+`--record` sign-off of `1d381c5` passed 28 checks (`frozen`, `equiv`, `rtl`, `slack`, `ir`,
+`crossings`, `bench`, `coverage`, `mutants`, `gatesim` among them) and failed two: `clocks`
+(192.3 ps of clock slew at 29 sinks of a word clock B leaf, against 60 ps, from four new reset
+synchronizer flops placed 150 um from it) and `electrical` (two new pins 0.3 ps over the 320 ps
+slew limit). The fix (`bdfdeef`) is in the flow; on its layout `f2`, `signoff run --only`
+passed `clocks` (16 of 16; worst clock slew 44.7 ps at TT against 60), `electrical` (13 of 13; the new pin `eco13_303/A` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), `slack` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and `frozen` (6 of 6), `runs/signoff_f2_only.txt`. Open for release 1.3:
+
+- the `--record` and `--release` sign-off of the fixed layout, and so the release;
+- `make handoff` of 1.3 (its abstract LEF against 1.2's) was not run;
+- CI on 1.3 was not run, so neither its time alone nor its breakdown is measured; the CI changes
+  (the chain 1.0 to 1.3, 1.0 built to its final database only) are untested;
+- the project's own equivalence of 1.3's netlist with its RTL (`make equiv-eco13`,
+  `tools/equiv/run.sh`) ended INCONCLUSIVE on `f1` (no relation found for 1,002 registers), while
+  the sign-off's `equiv` and `rtl` checks passed on the same netlist; CI fails on it until it is
+  settled;
+- `runs/runs.csv` row `f2` holds the flow's figures only.
+
+The rest of this section is release 1.2's, which stays signed off.
 
 Closed for release 1.2: the whole sign-off, `SIGNOFF PASS` under `--release` of `be931fa` (31
 checks passing, `record` and `frozen` among them; `antenna`, `levels` and `faults` not applicable,
@@ -207,7 +270,7 @@ and 58,351 um2 of macros. At 62% starting utilization the 2:1 outline for
 chip integration is:
 
 | | width | height | area |
-|---|---|---|---|
+|---|---|---|---|---|
 | die | 486.54 um | 245.43 um | 119,411.5 um2 |
 | core | 482.22 um | 241.11 um | 116,268 um2 |
 
@@ -236,7 +299,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It rebuilds release 1.0's layout from history (`make base`) with the base's own checks of its
+From release 1.3 on, `make ci` runs the chain 1.0 to 1.3 (1.0 to its final database only, then
+1.1's and 1.2's ECOs and 1.3's), the flow's checks and the early check on 1.3's DEF, the
+equivalence and scan flush of 1.3's netlist, every test of 1.3's sources (`test-eco13`), 1.3's new
+cases against 1.2's RTL (`eco-cases-on-1-2`) and the function checks of `signoff/d2dcap_1_3.toml`
+(the Makefile's comment above `ci` lists the lanes). It was not run on 1.3 in this session, and
+its equivalence branch fails while `make equiv-eco13` is INCONCLUSIVE (above). What follows is CI
+as it stood for release 1.2: it rebuilds release 1.0's layout from history (`make base`) with the base's own checks of its
 floorplan and placement, release 1.1's functional ECO on it (`make final`), and release 1.2's
 metal-only ECO on that (`make metal-eco`: the patched sources, their two syntheses, the patch and
 the ECO); then the flow's checks on 1.2's layout (`check-metal-eco`: routing, slack, capture and
@@ -257,7 +326,7 @@ environment besides PATH) passed on commit `0a3cddf` in 36 min 9 s on the 15-cor
 sign-off run shared for all of it:
 
 | lane | branch | time |
-|---|---|---|
+|---|---|---|---|
 | layout | base (1.0's flow from history, to GDS) | 16:37 |
 | layout | final (1.1's synthesis, patch, ECO) | 3:44 |
 | layout | metal (1.2's sources, syntheses, patch, two ECO passes) | 5:46 |
@@ -305,7 +374,7 @@ change. `build/` is a link to a folder outside the checkout.
 ## Repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`d2dcap.sv` is the top) |
 | `tb/` | top-level testbench, the PHY's behavioural model, memory models |
 | `model/` | Python reference model and the generator of `tests/cases/` |
@@ -313,8 +382,8 @@ change. `build/` is a link to a folder outside the checkout.
 | `views/` | PHY tap macro views and their generator, north pin order |
 | `flow/` | layout stages (Tcl), bump map, pictures, GDS stream |
 | `tools/` | synthesis script, tool include, tool notes and versions |
-| `signoff/` | sign-off configurations of 1.2 (`d2dcap_eco.toml`) and 1.1, locked limits, bump map |
-| `eco/` | release 1.2's patches to 1.1's sources, its new cases, and the open in-step fix of G1 |
+| `signoff/` | sign-off configurations of 1.3 (`d2dcap_1_3.toml`), 1.2 (`d2dcap_eco.toml`) and 1.1, locked limits, bump map |
+| `eco/` | release 1.2's patches to 1.1's sources and its new cases, release 1.3's patches and new cases (`eco/1_3/`), and 1.2's record of the in-step fix of G1 |
 | `doc/` | specification (`plan.rst`), interface, PHY, integration notes, design review, release notes |
 | `runs/` | table and records of the runs that decided something |
 | `tests/` | unit benches, model tests, formal proofs, bench runner, flow checks, cases |
