@@ -16,6 +16,23 @@ d2dcap,setup_slack_ns,0.027687
 d2dcap,synth_cells,88277
 d2dcap,timed_endpoints,106776
 d2dcap,wire_length_um,1.53538e+06
+d2dcap_1_3,bench_cycles,4927
+d2dcap_1_3,bench_lost_flits,0
+d2dcap_1_3,bench_peak_cycles_per_flit,8
+d2dcap_1_3,bench_trigger_latency_cycles,5
+d2dcap_1_3,cell_area_um2,17547.3
+d2dcap_1_3,core_area_um2,116268
+d2dcap_1_3,die_area_um2,119412
+d2dcap_1_3,excepted_endpoints,1590
+d2dcap_1_3,exceptions,54
+d2dcap_1_3,hold_slack_ns,0.010028
+d2dcap_1_3,max_delays_ns,14.2407
+d2dcap_1_3,period_ns,0.7407
+d2dcap_1_3,power_mw,313.83
+d2dcap_1_3,setup_slack_ns,0.027334
+d2dcap_1_3,synth_cells,88535
+d2dcap_1_3,timed_endpoints,106976
+d2dcap_1_3,wire_length_um,1.54789e+06
 d2dcap_eco,bench_cycles,4927
 d2dcap_eco,bench_lost_flits,0
 d2dcap_eco,bench_peak_cycles_per_flit,8
