@@ -438,10 +438,12 @@ check-eco13: eco13
 	$(ECO13_SDC) CHECK_DB=$(ECO13_FINAL)/$(DESIGN_TOP).odb CHECK_REPORTS=$(BUILD)/checks_eco13 \
 	  $(LAYOUT_RUN) -log $(LOGS)/check_shift_eco13.log tests/flow/check_shift.tcl
 
-# The spare flops that still hold a register take its name in the equivalence copy, as for 1.2
+# The spare flops that still hold a register take its name in the equivalence copy, as for 1.2, and
+# a register of 1.2 that 1.3's RTL gives a reset takes the name with the type suffix that 1.3's
+# synthesis writes (tools/equiv/layout_names.py)
 equiv-eco13: eco13
 	RTL_FILES="$$(tr '\n' ' ' < $(ECO13_SYNTH)/rtl.f)" EQUIV_STAGES=$(ECO13_SYNTH)/stages EQUIV_DIR=$(BUILD)/equiv_eco13 \
-	  EQUIV_NAMES=$(ECO13_FINAL)/registers.tsv \
+	  EQUIV_NAMES=$(ECO13_FINAL)/registers.tsv EQUIV_SYNTH=$(ECO13_SYNTH)/$(DESIGN_TOP).v \
 	  sh tools/equiv/run.sh $(ECO13_FINAL)/$(DESIGN_TOP).v
 
 # The chains as the ECO left them: tests/scan/chains.py traces them in the final netlist

@@ -59,19 +59,45 @@ if ! gatesyn ref --top d2dcap $lib_options --remove-port scan_out --findings in/
 fi
 
 # Netlist copy without scan outputs; with EQUIV_NAMES (lines of instance and register name), each
-# such instance takes its register's name, as a metal-only ECO's spare flops keep their own
+# such instance takes its register's name, as a metal-only ECO's spare flops keep their own; with
+# EQUIV_SYNTH (the synthesized netlist of the same RTL), a register whose synthesized name differs
+# only in its type suffix takes that name (tools/equiv/layout_names.py), since a functional ECO keeps
+# the names of the synthesis it started from. All names change in one pass.
 names=${EQUIV_NAMES:+$root/$EQUIV_NAMES}
-python3 - "$root/$netlist" in/net.v "$names" <<'PY' || { echo "FAIL equiv: the netlist copy could not be made"; exit 2; }
+renamed=""
+if [ -n "${EQUIV_SYNTH:-}" ]; then
+  [ -f "$root/$EQUIV_SYNTH" ] || { echo "FAIL equiv: synthesized netlist $EQUIV_SYNTH not found"; exit 2; }
+  python3 "$root/tools/equiv/layout_names.py" --layout "$root/$netlist" ${names:+--names "$names"} \
+    --synth "$root/$EQUIV_SYNTH" --out in/layout_names.tsv || { echo "FAIL equiv: the registers could not be named"; exit 2; }
+  renamed=in/layout_names.tsv
+fi
+python3 - "$root/$netlist" in/net.v "$names" "$renamed" <<'PY' || { echo "FAIL equiv: the netlist copy could not be made"; exit 2; }
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-if sys.argv[3]:
-    for line in open(sys.argv[3]):
-        instance, register = line.rstrip("\n").split("\t")
-        text, count = re.subn(r"(\n\s*\S+ )" + re.escape(instance) + r"(\s*\()", lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
-        if count != 1:
-            sys.exit("instance %s found %d times" % (instance, count))
+rename = {}
+for path in sys.argv[3:]:
+    if path:
+        for line in open(path):
+            instance, name = line.rstrip("\n").split("\t")
+            rename[instance] = name
+found = dict.fromkeys(rename, 0)
+
+
+def new_name(match):
+    name = match.group(2)
+    plain = name[1:] if name.startswith("\\") else name
+    if plain not in rename:
+        return match.group(0)
+    found[plain] += 1
+    return match.group(1) + "\\" + rename[plain] + " " + match.group(3)
+
+
+text = re.sub(r"(\n\s*\S+ )(\\\S+|[\w$\[\]\.]+)(\s*\()", new_name, text)
+for instance, count in found.items():
+    if count != 1:
+        sys.exit("instance %s found %d times" % (instance, count))
 header_end = text.index(");")
 header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end], count=1)
 text = header + text[header_end:]
