@@ -18,9 +18,10 @@ to the base layers that follows 1.2's metal-only fix. Every cell of 1.2 keeps it
 name; new cells stand in free sites near their logic; gates that the change leaves dead are
 removed, and the spare cells that 1.2 had used for logic that 1.3 replaces are spares again, their
 inputs tied. The outline, every pin with its shape, layer and place, the north pin order, the
-supply straps and the bump map are those of 1.2 (the sign-off's ``frozen`` check of run ``f1``).
-``make handoff`` compares 1.3's abstract LEF with 1.2's (``reports/lef_1_2.txt``); it was not run
-for 1.3 yet, and release 1.3 is not signed off (``release.rst``). The core clock tree keeps its
+supply straps and the bump map are those of 1.2 (the sign-off's ``frozen`` check of run ``f2``,
+signed off under ``--release`` at ``75ee72b``). ``make handoff`` compares 1.3's abstract LEF with
+1.2's (``reports/lef_1_2.txt``): byte for byte equal (sha256 ``d78b9191...``, as 1.1's and 1.0's),
+so a floorplan built on 1.2's abstract takes 1.3 unchanged. The core clock tree keeps its
 buffers and their places; the new registers and six new clock gates hang on its leaf nets.
 
 What changes for the chip:
@@ -354,7 +355,7 @@ There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location aft
 placement, each on one clock tree. The ECO of release 1.1 puts each new register into the chain
 of its nearest register of the same clock, just ahead of it. The lengths below are those of the
 final netlists of 1.0 to 1.3 as ``tests/scan/chains.py`` traces them: 24,013 scan flops in
-1.0, 24,023 in 1.1, 24,045 in 1.2 and 24,067 in 1.3 (run ``f1``). Release 1.2's metal-only ECO puts each spare flop that takes
+1.0, 24,023 in 1.1, 24,045 in 1.2 and 24,067 in 1.3 (runs ``f1`` and ``f2`` alike). Release 1.2's metal-only ECO puts each spare flop that takes
 a register into the chain of the nearest scan flop of its clock, just ahead of it, the same way;
 the 148 spare flops left unused are in no chain. Release 1.3's functional ECO enters its 30 new
 scan registers the same way and splices the 8 registers that it removes out of their chains; the 6

@@ -90,38 +90,43 @@ copied down to nets that 1.2 already carries. ``flow/eco13.tcl`` puts the patch 
 database with every cell of 1.2 locked, ``flow/eco13_repair.tcl`` repairs setup and hold with the
 ECO's own cells alone (every cell of 1.2 dont_touch), and ``flow/eco13_finish.tcl`` fills, extracts
 and writes the final database (``runs/33_functional_eco_1_3.rst``). Figures of
-``build/eco_1_3/figures.rpt`` (``flow/eco13_report.py``) of run ``f1``:
+``build/eco_1_3/figures.rpt`` (``flow/eco13_report.py``) of run ``f2``, the released layout (built
+at ``bc3dd24``; ``f1``'s, where they differ, in brackets):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - f1
+     - f2
    * - changed register, gate and port inputs
      - 243
    * - registers added
      - 34: in each direction the lane map's ``abort_due`` and ``drop_on``, the replay stage's
        ``drop_delay[4:0]`` and ``newest_next[7:0]``, and the two stages of
-       ``u_fifo.u_marker_rst_sync``; and 6 clock gates (``eco11_gate_0`` to ``_5``, the master of
-       the nearest gate of 1.2) for ``newest_next`` and ``newest[2:0]``
+       ``u_fifo.u_marker_rst_sync``; and 6 clock gates (``eco13_gate_0`` to ``_5``, named
+       ``eco11_gate_N`` in the patch, of the master of the nearest gate of 1.2) for
+       ``newest_next`` and ``newest[2:0]``
    * - registers removed
      - 8: ``message_seen`` of each lane FIFO (1.1's flops, removed), and ``toggle_offset`` and the
        two ``u_seen_sync`` stages of each (1.2's spare flops, returned to the pool)
    * - cells added (fill aside)
-     - 872: 819 by the patch, 53 by the repair (41 BUFx2 among them)
+     - 985 (872): 819 by the patch, 166 (53) by the repair: 145 buffers (BUFx2 to BUFx12f), 19
+       inverters and 3 tie cells
    * - cells removed
      - 448 (1.1's and 1.2's gates left driving nothing; the sign-off's ``frozen`` counts the same)
    * - cells of 1.2 moved, resized
      - 0, 0
    * - spare cells
      - 95 that 1.2 used returned to the pool with their inputs tied (6 flops among them); in use
-       169 in 1.2, 74 in 1.3
+       169 in 1.2, 74 in 1.3; free 1,106 in 1.2, 1,201 in 1.3 (154 flops)
    * - nets rerouted (wires or vias differ)
-     - 2,505 of 116,631
+     - 2,615 of 116,744 (2,505 of 116,631)
    * - placed cell area, fill aside
-     - 76,279.7 um2 in 1.2, 76,334.1 um2 in 1.3 (+54.4 um2)
-   * - flow, ``clk`` setup at SS / hold at FF
-     - +21.7 / +9.4 ps (1.2: +27.1 / +10.3 ps); capture and shift setup +5,498 ps, hold +9.4 ps
+     - 76,279.7 um2 in 1.2, 76,345.7 um2 in 1.3 (+66.0 um2; ``f1`` +54.4 um2)
+   * - flow, ``clk`` setup at SS / hold at FF, after fill
+     - +20.0 / +10.3 ps (+21.7 / +9.4 ps; 1.2: +27.1 / +10.3 ps); capture and shift setup
+       +5,498 ps, hold +10.3 ps; ``wclk_a``, ``wclk_b``, ``hclk`` setup +473.6, +334.4, +703.3 ps
+       (``build/checks_eco13/setup_slow_ends.rpt``)
 
 Build and verdict
 -----------------
@@ -135,20 +140,50 @@ Build and verdict
      - release 1.2, run ``m1``, rebuilt by ``make metal-eco`` (final DEF sha256 ``10ec7d0d...``,
        byte for byte ``m1``'s)
    * - layout runs
-     - ``f1`` (commit ``1d381c5``) and ``f2`` (commit ``bdfdeef``) in ``runs/runs.csv``
-       (``runs/33_functional_eco_1_3.rst``)
+     - ``f1`` (commit ``1d381c5``) and ``f2`` (commit ``bdfdeef``, rebuilt unchanged by every
+       later commit) in ``runs/runs.csv`` (``runs/33_functional_eco_1_3.rst``)
+   * - final DEF and its sha256
+     - ``build/eco_1_3/final/d2dcap.def`` of ``f2``,
+       ``927bb36ee4d190646041aa9b3c7d71678b5216a4890c37a05415470928b51ac4``, the same in the working
+       tree, the ``--record`` run's and the ``--release`` run's builds
    * - sign-off runs
-     - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``1d381c5``, whose
-       ``build/`` held the stages of 1.0 to 1.3 built in the working tree from the same files (each
-       stood by its content stamp), which ran the GDS and every check anew (72 min 27 s)
+     - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``8c1020e``, whose
+       ``build/`` held copies of the stages of 1.0 to 1.3 built in the working tree from the same
+       files (each stood by its content stamp), 30 min 50 s; then ``make signoff
+       SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of the release commit ``75ee72b``
+       (which adds the record) with an empty ``build/``, 50 min 59 s with the layout of 1.0 to 1.3
+       rebuilt from the committed files
    * - sign-off verdict
-     - SIGNOFF FAIL on ``clocks`` and ``electrical`` (``runs/signoff_f1.txt``); 28 checks passed, among them ``frozen`` (6 of 6: ports, pins, pin order, outline and clock tree unchanged but for the listed sinks and gates; cells added 872, removed 448, resized 0, moved 0; nets rerouted 2,505), ``equiv``, ``rtl``, ``slack`` (setup at SS +27.3 ps, hold at FF +9.2 ps), ``ir`` (1.75% VDD, 1.67% VSS), ``power`` (313.8 mW), ``coverage`` (99.66% and 99.40%) and ``mutants`` (93% and 95%); ``antenna``, ``levels``, ``faults`` and ``record`` not applicable. ``clocks``: 29 sinks of a ``wclk_b`` leaf read up to 192.3 ps of clock slew at TT against 60 ps, from the four new reset synchronizer flops, which the ECO had placed about 150 um north of their leaf. ``electrical``: two new pins read 320.3 ps of slew against 320 ps
-   * - the fix
-     - ``bdfdeef``: new registers far from the leaf that they take move beside it, and the repair
-       works the ECO's nets to 90% of the slew limit. Run ``f2``: the flow's ``clk`` setup +20.7 ps at SS and hold +10.2 ps at FF; ``signoff run --only clocks,electrical,slack,frozen`` passed ``clocks`` (16 of 16; worst clock slew 44.7 ps at TT against 60), ``electrical`` (13 of 13; the new pin ``eco13_303/A`` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), ``slack`` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and ``frozen`` (6 of 6), ``runs/signoff_f2_only.txt``
-   * - not run
-     - the ``--record`` and ``--release`` sign-off of ``f2``; ``make handoff`` of 1.3; CI on 1.3.
-       Release 1.3 is not signed off
+     - ``--release``: SIGNOFF PASS, 31 checks passing, ``record`` (19 of 19) and ``frozen`` (6 of
+       6) among them; ``antenna``, ``levels`` and ``faults`` not applicable
+       (``runs/signoff_f2_release.txt``). ``--record``: SIGNOFF PASS, 30 checks
+       (``runs/signoff_f2.txt``). Figures: setup at SS +27.3 ps (``xtrig_in[2]`` port path), hold
+       at FF +10.0 ps, shift +5,551 / +10.0 ps; ``clocks`` worst clock slew 44.7 ps at TT against
+       60; ``electrical`` worst pin slew at SS 317.7 ps (a pin of 1.2) against 320, the new pin
+       ``eco13_303/A`` at 268.6 ps at TT; ``ir`` 1.75% VDD and 1.67% VSS; power 313.8 mW;
+       ``size`` 88,535 cells (88,391 logic cells, 24,079 registers); coverage 99.66% and 99.40%;
+       mutants 93% and 95%; ``frozen``: cells added 985, removed 448, resized 0, moved 0, nets
+       rerouted 2,615
+   * - the first sign-off and its fix
+     - ``--record`` of ``1d381c5`` (run ``f1``) gave SIGNOFF FAIL on ``clocks`` (29 sinks of a
+       ``wclk_b`` leaf at up to 192.3 ps of clock slew at TT against 60 ps, from the four new
+       reset synchronizer flops, placed about 150 um north of their leaf) and ``electrical`` (two
+       new pins at 320.3 ps against 320 ps), ``runs/signoff_f1.txt``. ``bdfdeef`` moves new
+       registers that lie far from the leaf that they take beside it, and works the ECO's nets to
+       90% of the slew limit (run ``f2``)
+   * - hand-off
+     - ``make handoff`` at ``bc3dd24`` (51 files): ``reports/lef_1_2.txt``, ``lef_1_1.txt`` and
+       ``lef_1_0.txt`` find the abstract LEF byte for byte equal to 1.2's, 1.1's and 1.0's
+       (sha256 ``d78b9191...``), and the views check passes against 1.3's final DEF
+   * - the project's checks of 1.3's layout
+     - at ``bc3dd24`` in the working tree: ``check-eco13`` (routing, slack, capture, shift),
+       ``scan-eco13`` (16 chains flushed with lock high and low, the cut chain failing as it must)
+       and ``equiv-eco13`` (proved equal to 1.3's RTL; the XOR-to-XNOR copy found different) pass
+   * - CI
+     - ``.ci/run`` on a fresh clone of ``bc3dd24`` with an empty HOME, alone on the 15-core machine:
+       passed in 16 min 36 s (every branch: the chain 1.0 to 1.3, the flow's checks, the early check,
+       equivalence and scan flush, 1.3's tests, the 22 new cases failing on 1.2, the function
+       checks)
 
 Weaknesses and what was not run
 -------------------------------
@@ -157,10 +192,18 @@ Weaknesses and what was not run
   like the block's other reset synchronizers, they are in no scan chain; the other 30 new
   registers are.
 - The patch finds changed inputs by random simulation (three passes of 131,072 bits); the
-  sign-off's ``equiv`` (which passed on ``f1``) and ``rtl`` are the proof. The project's own
-  equivalence (``tools/equiv/run.sh``, ``make equiv-eco13``) ended INCONCLUSIVE on ``f1``
-  (eqcheck found no relation for 1,002 registers, the six new clock gates among the candidates
-  without partner), so that CI check fails until it is settled.
+  sign-off's ``equiv`` and ``rtl`` and the project's own equivalence (``make equiv-eco13``) are
+  the proof. The project's check ended INCONCLUSIVE on ``f1`` and on ``f2`` before ``bc3dd24``:
+  the four ``u_marker_sync`` registers that the ECO keeps from 1.2 carried 1.2's type suffix
+  (``$_DFF_P_``), 1.3's synthesis writes ``$_SDFF_PP0_`` now that they have a reset, and without
+  the pair eqcheck's search through the synthesis stages ran out of its budget (it then named
+  1,002 registers without partner). ``tools/equiv/layout_names.py`` gives them the synthesized
+  names in the check's copy of the netlist; the names guide the search and prove nothing.
+- The sign-off's ``rtl`` check notes that 496 of its 77,684 compare points rest on 20,000 random
+  cycles rather than a proof (CRC slices among them); its ``equiv`` check and the project's
+  ``equiv-eco13`` are full proofs. 1.2's excerpts do not carry that note, so whether it held there
+  too was not read.
+- 154 spare flops stay unused and are in no scan chain.
 - After a core reset in a lock loss with the word clock stopped, a message decoded while lock is
   low marks the third word after relock, not the first; ``phy.rst`` now counts the PHY's 7 word
   cycles on the running word clock.

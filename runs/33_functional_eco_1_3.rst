@@ -1,8 +1,8 @@
-=================================================
-Run f1: the functional ECO of release 1.3
-=================================================
+=====================================================
+Runs f1 and f2: the functional ECO of release 1.3
+=====================================================
 
-Run ``f1`` is the layout of release 1.3: the RTL fixes of G1 to G3 that release 1.2 left open and
+Runs ``f1`` and ``f2`` are the layouts of release 1.3, ``f2`` the released one: the RTL fixes of G1 to G3 that release 1.2 left open and
 of H1 and H2 (``doc/design_review.rst``) put into the routed layout of release 1.2 (run ``m1``,
 ``runs/32_metal_eco.rst``) by a functional ECO. ``make eco13`` builds 1.0 from history, 1.1's and
 1.2's ECOs as before, and then:
@@ -101,5 +101,30 @@ passes and free for the hold pass (held for hold too, the trial left hold at -14
 only untouched nets held at -3.1 ps). Run ``f2`` has ``clk`` setup +20.7 ps at SS and hold +10.2 ps
 at FF in the flow, 985 cells added, 448 removed, none of 1.2 moved, and 2,615 nets rerouted
 (``flow/eco13_report.py``). ``signoff run signoff/d2dcap_1_3.toml --only
-clocks,electrical,slack,frozen`` on it (working tree of ``bdfdeef``): passed ``clocks`` (16 of 16; worst clock slew 44.7 ps at TT against 60), ``electrical`` (13 of 13; the new pin ``eco13_303/A`` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), ``slack`` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and ``frozen`` (6 of 6), ``runs/signoff_f2_only.txt``. Its ``--record`` and
-``--release`` runs were not made in this session.
+clocks,electrical,slack,frozen`` on it (working tree of ``bdfdeef``): passed ``clocks`` (16 of 16; worst clock slew 44.7 ps at TT against 60), ``electrical`` (13 of 13; the new pin ``eco13_303/A`` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), ``slack`` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and ``frozen`` (6 of 6), ``runs/signoff_f2_only.txt``. 
+
+Sign-off of f2
+==============
+
+Every commit after ``bdfdeef`` rebuilds ``f2`` unchanged (final DEF sha256 ``927bb36e...``): the
+working tree at ``bc3dd24`` built the whole chain, 1.0 from history to 1.3, in 14 minutes at 8
+threads, with 1.1's and 1.2's final DEFs byte for byte ``e1``'s and ``m1``'s. The flow's final
+figures after fill: ``clk`` setup +20.0 ps at SS and hold +10.3 ps at FF (+20.7 and +10.2 ps
+before fill, the figures given above), ``wclk_a``, ``wclk_b`` and ``hclk`` setup +473.6, +334.4
+and +703.3 ps.
+
+- ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``8c1020e`` (stages
+  copied from the working tree's build, standing by their stamps): SIGNOFF PASS, 30 checks, in
+  30 min 50 s (``runs/signoff_f2.txt``). ``75ee72b`` commits its 17 figures to
+  ``runs/signoff.csv``.
+- ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of ``75ee72b`` with an empty
+  ``build/``: SIGNOFF PASS, 31 checks, ``record`` 19 of 19 and ``frozen`` 6 of 6 among them, in
+  50 min 59 s, the layout rebuilt to the same final DEF (``runs/signoff_f2_release.txt``).
+- Setup at SS +27.3 ps (an ``xtrig_in`` port path), hold at FF +10.0 ps, shift +5,551 / +10.0 ps;
+  worst clock slew 44.7 ps at TT; drop 1.75% VDD and 1.67% VSS; power 313.8 mW; ``frozen``: 985
+  cells added, 448 removed, 0 resized, 0 moved, 2,615 nets rerouted.
+- The project's ``make equiv-eco13`` was INCONCLUSIVE on ``f2`` as on ``f1`` until ``bc3dd24``
+  named the four ``u_marker_sync`` registers that the ECO keeps from 1.2 as 1.3's synthesis names
+  them (``tools/equiv/layout_names.py``): it then proved the netlist equal to 1.3's RTL in under a
+  minute. ``check-eco13``, ``scan-eco13`` and ``make handoff`` (abstract LEF equal to 1.2's) pass
+  at ``bc3dd24``.

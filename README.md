@@ -10,9 +10,10 @@ and writes the kept flits with one metadata beat each into trace banks that
 drain to the trace writer on the north edge. It is one flat block in ASAP7
 with 36 SRAM macros and the PHY macro.
 
-![Routed layout of d2dcap, release 1.3 (run f1)](doc/images/d2dcap_routed.png)
+![Routed layout of d2dcap, release 1.3 (run f2)](doc/images/d2dcap_routed.png)
 
-The picture shows the routed layout of release 1.3 (run `f1` of commit `1d381c5`), drawn from its final DEF by
+The picture shows the routed layout of release 1.3 (run `f2`, built from commit `bc3dd24`; final
+DEF sha256 `927bb36e...`, the one that the sign-off runs below judged), drawn from its final DEF by
 `make readme-picture` (`flow/picture.py`). The PHY sits on the south
 edge, and the lane FIFO register files of each direction stand in one row
 just north of it over their lane pins, with the replay history RAMs at the
@@ -46,23 +47,16 @@ and bump map, a `[frozen]` table whose start is 1.2's final DEF, and a goal of n
 moved. `make signoff` runs it; `make signoff-1-2` and `make signoff-1-1` run 1.2's and 1.1's. The
 test patch alone fails each of its 22 new cases on 1.2's RTL (`make eco-cases-on-1-2`).
 
-**Release 1.3 is not signed off.** `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean
-checkout of `1d381c5` (layout run `f1`; its `build/` held the stages of 1.0 to 1.3 built from the
-same files, which stood by their content stamps) gave SIGNOFF FAIL on two checks
-(`runs/signoff_f1.txt`):
-
-- `clocks`: 29 sinks of the word clock B leaf that the four new reset synchronizer flops joined
-  read up to 192.3 ps of clock slew at TT against 60 ps. The ECO had placed those flops about
-  150 um north of their leaf, by the logic they connect.
-- `electrical`: two new pins read 320.3 ps of slew against 320 ps (0.3 ps over), where the flow
-  read them under the limit.
-
-Every other check that ran passed, `frozen` (6 of 6; no cell of 1.2 moved) and `equiv` among them
-(figures below). Commit `bdfdeef` fixes both in the flow: a new register that lies more than 20 um
-from the register whose leaf it takes moves beside it, and the repair works new nets to 90% of
-the slew limit (`flow/eco13.tcl`, `flow/eco13_repair.tcl`). On its layout (run `f2`), `signoff run --only clocks,electrical,slack,frozen` passed `clocks` (16 of 16; worst clock slew 44.7 ps at TT against 60), `electrical` (13 of 13; the new pin `eco13_303/A` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), `slack` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and `frozen` (6 of 6), `runs/signoff_f2_only.txt`.
-The `--record` and `--release` sign-off runs of it were not run in this session, so no figure in
-the 1.3 column below is a signed-off one.
+**Release 1.3 is signed off.** `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout
+of the release commit `75ee72b` with an empty `build/` gave SIGNOFF PASS: 31 checks passing,
+`record` (19 of 19) and `frozen` (6 of 6) among them, `antenna`, `levels` and `faults` not
+applicable, in 50 min 59 s with the layout of 1.0 to 1.3 rebuilt (`runs/signoff_f2_release.txt`).
+Before it, `--record` from a clean checkout of `8c1020e` gave SIGNOFF PASS with 30 checks
+(`runs/signoff_f2.txt`), whose 17 figures `75ee72b` records. Both judged the same final DEF (layout
+run `f2`, sha256 `927bb36e...`), the one that `bdfdeef`'s fix builds: the first `--record` run, of
+`1d381c5` (run `f1`), had failed `clocks` (four new reset synchronizer flops placed 150 um from
+their word clock leaf, 192.3 ps of clock slew against 60) and `electrical` (two new pins 0.3 ps
+over the 320 ps slew limit), `runs/signoff_f1.txt`.
 
 ## Release 1.2
 
@@ -150,28 +144,29 @@ closed. Its figures are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 1.3's column is the `--record` sign-off run of commit `1d381c5` (layout run `f1`;
-`runs/signoff_f1.txt`), which failed `clocks` and `electrical` and is not a sign-off; where it
-says so, a figure is the flow's of `f1` (`build/eco_1_3/figures.rpt`) or of the fixed layout `f2`.
+Release 1.3's column is the `--release` sign-off run of commit `75ee72b` (layout run `f2`;
+`runs/signoff_f2_release.txt`, the same figures as the `--record` run of `8c1020e`,
+`runs/signoff_f2.txt`), with the flow's figures of `f2` (`build/eco_1_3/figures.rpt`,
+`build/checks_eco13/`, built at `bc3dd24`) where the sign-off gives none.
 Release 1.2's column is the `--release` sign-off run of commit `be931fa` (layout run `m1`;
 `runs/signoff_m1_release.txt`, the same figures as the `--record` run of `a7524eb`), with the flow's figures of `m1` (`runs/runs.csv`) where the sign-off gives
 none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (layout run `e1`;
 `runs/signoff_e1_release.txt`), release 1.0's its sign-off (`runs/signoff_r15.txt`).
 
-| target | limit | 1.3 (`1d381c5`, run f1, sign-off `--record`: FAIL on `clocks` and `electrical`) | 1.2 (`be931fa`, run m1, sign-off `--release`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
+| target | limit | 1.3 (`75ee72b`, run f2, sign-off `--release`) | 1.2 (`be931fa`, run m1, sign-off `--release`) | 1.1 (`f3ed3b2`, run e1, sign-off `--release`) | 1.0 (r15, sign-off) |
 |---|---|---|---|---|---|
-| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +27.3 ps (`xtrig_in[2]` port path; flow +21.7 ps); f2 in the flow +20.7 ps | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
-| hold at FF, functional mode | >= 0 | +9.2 ps (f2 in the flow +10.2 ps) | +10.0 ps | +10.0 ps | +10.1 ps |
-| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +9.2 ps | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
-| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | not taken from the flow for f1 | +445.0 / +492.9 / +703.9 ps | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
-| SLVT share of logic cells (final DEF, as `tests/flow/check_placed.tcl` counts) | <= 28% | not counted for 1.3 | 11.58% (no cell changed from 1.1) | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
+| `clk` 740.7 ps (1.35 GHz), setup at SS with OCV, functional mode | >= 0 | +27.3 ps (`xtrig_in[2]` port path; register to register +20.0 ps in the flow) | +28.3 ps (`xtrig_in[2]` port path; register to register +27.1 ps in the flow) | +27.7 ps | +28.0 ps |
+| hold at FF, functional mode | >= 0 | +10.0 ps | +10.0 ps | +10.0 ps | +10.1 ps |
+| shift mode, setup at SS / hold at FF | >= 0 | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,551 ps / +10.0 ps | +5,593 ps / +10.1 ps |
+| `wclk_a`, `wclk_b`, `hclk` setup at SS (flow) | >= 0 | +473.6 / +334.4 / +703.3 ps (`wclk_b`: the new marker reset synchronizer's second stage) | +445.0 / +492.9 / +703.9 ps | +445.0 / +492.9 / +703.6 ps | +495.9 / +521.6 / +1004.6 ps |
+| SLVT share of logic cells (final DEF, as `tests/flow/check_placed.tcl` counts) | <= 28% | 11.66% (12,900 of 110,659 in `f2`'s final DEF, counted by the same rule outside the flow's checks) | 11.58% (no cell changed from 1.1) | 11.58% (12,754 of 110,122) | 11.74% (12,761 of 108,731) |
 | static IR drop, VDD / VSS | <= 2% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% | 1.75% / 1.67% |
-| drop at the PHY's supply pins, VDD / VSS | <= 2% | not taken from the report for 1.3 | 1.75% / 1.51% | 1.75% / 1.51% | 1.74% / 1.51% |
+| drop at the PHY's supply pins, VDD / VSS | <= 2% | 1.75% / 1.51% (the sign-off's `ir/VDD.voltage.csv` and `VSS.voltage.csv` of the `--record` run at `u_phy`, against 0.63 V) | 1.75% / 1.51% | 1.75% / 1.51% | 1.74% / 1.51% |
 | power in the sign-off's workload | (reported) | 313.8 mW | 313.7 mW | 313.7 mW | 313.5 mW |
-| ECO: cells added, removed, resized, moved; nets rerouted | 1.2: all 0 (goals); 1.3: none moved (goal) | 872, 448, 0, 0; 2,505 (`frozen` 6 of 6; the goal is no cell of 1.2 moved) | 0, 0, 0, 0; 398 (`frozen` 11 of 11) | 1,517, 126, 0, 0; 982 | |
+| ECO: cells added, removed, resized, moved; nets rerouted | 1.2: all 0 (goals); 1.3: none moved (goal) | 985, 448, 0, 0; 2,615 (`frozen` 6 of 6; the goal `cells_moved` passes) | 0, 0, 0, 0; 398 (`frozen` 11 of 11) | 1,517, 126, 0, 0; 982 | |
 | spare cells used / left | | 74 / 1,201 as `flow/eco13_report.py` counts them (95 returned) | 169 / 1,191 | 0 / 1,360 | none |
-| outline, pins, pin order, placement of 1.1 | unchanged | unchanged (`frozen`: ports, pins, pin order, outline, clock tree); no cell of 1.2 moved | unchanged (`frozen`; abstract LEF identical to 1.1's and 1.0's) | unchanged from 1.0 | |
-| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,391 (`size`, 1.3's RTL) | 88,623 (`size`, the patched RTL) | 88,277 | 88,285 |
+| outline, pins, pin order, placement of 1.1 | unchanged | unchanged (`frozen`: ports, pins, pin order, outline, clock tree); no cell of 1.2 moved; abstract LEF identical to 1.2's, 1.1's and 1.0's (`make handoff`) | unchanged (`frozen`; abstract LEF identical to 1.1's and 1.0's) | unchanged from 1.0 | |
+| cells (synthesized) | about 88,000 (ceiling 176,000) | 88,535 (`size`, 1.3's RTL; 88,391 logic cells) | 88,623 (`size`, the patched RTL) | 88,277 | 88,285 |
 | bench `trigger_latency_cycles` | <= 6 | 5 | 5 | 5 | 5 |
 | bench `peak_cycles_per_flit` | <= 8.0 | 8.00 | 8.00 | 8.00 | 8.00 |
 | bench `lost_flits` | 0 | 0 | 0 | 0 | 0 |
@@ -181,23 +176,38 @@ none. Release 1.1's column is the `--release` sign-off run of commit `f3ed3b2` (
 
 ## What is closed and what is open
 
-Release 1.3 is not closed. Its sources, tests, ECO flow and configuration are in place, and the
-`--record` sign-off of `1d381c5` passed 28 checks (`frozen`, `equiv`, `rtl`, `slack`, `ir`,
-`crossings`, `bench`, `coverage`, `mutants`, `gatesim` among them) and failed two: `clocks`
-(192.3 ps of clock slew at 29 sinks of a word clock B leaf, against 60 ps, from four new reset
-synchronizer flops placed 150 um from it) and `electrical` (two new pins 0.3 ps over the 320 ps
-slew limit). The fix (`bdfdeef`) is in the flow; on its layout `f2`, `signoff run --only`
-passed `clocks` (16 of 16; worst clock slew 44.7 ps at TT against 60), `electrical` (13 of 13; the new pin `eco13_303/A` at 268.6 ps at TT, the worst pin at SS one of 1.2 at 317.7 ps), `slack` (42 of 42; setup at SS +27.3 ps, hold at FF +10.0 ps) and `frozen` (6 of 6), `runs/signoff_f2_only.txt`. Open for release 1.3:
+Closed for release 1.3: the whole sign-off, `SIGNOFF PASS` under `--release` of `75ee72b` from a
+clean checkout with an empty `build/` (31 checks passing, `record` 19 of 19 and `frozen` 6 of 6
+among them; `antenna`, `levels` and `faults` not applicable), after `SIGNOFF PASS` with `--record`
+from a clean checkout of `8c1020e` (30 checks). `frozen` holds ports, pins, pin order, outline and
+the clock tree of 1.2 but for the sinks and gates listed under its `except`, and reports 985 cells
+added, 448 removed, 0 resized, 0 moved and 2,615 nets rerouted; the goal of no cell of 1.2 moved
+passes. `make handoff` builds 1.3's views (51 files), and its abstract LEF equals 1.2's, 1.1's and
+1.0's byte for byte (`reports/lef_1_2.txt`, sha256 `d78b9191...`). The project's own checks of
+1.3's layout pass in the working tree at `bc3dd24`: the flow's checks (`check-eco13`: routing,
+slack, capture and shift), the scan flush of all 16 chains (`scan-eco13`, the cut chain failing as
+it must), and the equivalence of 1.3's final netlist with its RTL (`make equiv-eco13`,
+`tools/equiv/run.sh`), which `bc3dd24` settled: the four marker synchronizer registers that the
+ECO keeps from 1.2 now take the names that 1.3's synthesis gives them
+(`tools/equiv/layout_names.py`), without which eqcheck ran out of budget with no answer on `f1`
+and `f2`; with it the proof takes under a minute, and the copy with one XOR made an XNOR is found
+different. CI (`.ci/run` on `bc3dd24`, alone on the machine) passed in 16 min 36 s, within the
+30-minute aim ("Building and testing"). No sign-off item of release 1.3 is open; its deviations and
+known weaknesses:
 
-- the `--record` and `--release` sign-off of the fixed layout, and so the release;
-- `make handoff` of 1.3 (its abstract LEF against 1.2's) was not run;
-- CI on 1.3 was not run, so neither its time alone nor its breakdown is measured; the CI changes
-  (the chain 1.0 to 1.3, 1.0 built to its final database only) are untested;
-- the project's own equivalence of 1.3's netlist with its RTL (`make equiv-eco13`,
-  `tools/equiv/run.sh`) ended INCONCLUSIVE on `f1` (no relation found for 1,002 registers), while
-  the sign-off's `equiv` and `rtl` checks passed on the same netlist; CI fails on it until it is
-  settled;
-- `runs/runs.csv` row `f2` holds the flow's figures only.
+- The four new reset synchronizer flops have an asynchronous reset and no scan twin in the kit,
+  so, like the block's other reset synchronizers, they are in no scan chain; the 30 other new
+  registers are.
+- G1 to G3 as built have the limits that `doc/release.rst` (1.3, "Weaknesses and what was not
+  run") lists: a few single broken codes still clear the synchronized state while the LFSRs are in
+  step, several broken codes in a row can defeat the rule, and the replay case has no half-width
+  degrade drop whose replay is compared.
+- Three mutants survive the bench in the mutants check (93% of all and 95% of control mutants
+  caught): 28 and 30 hold the all-ones flags of two 32-bit event counters at 0
+  (`rtl/d2d_csr.sv:510`, as 1.2's 26 and 27), and 91 inverts the match bank's first-beat flag
+  (`rtl/d2d_match_bank.sv:148`, an output-free change that `tests/formal` proves); the reasons no
+  bench catches them are release 1.2's, below.
+- The 154 spare flops that 1.3 leaves unused are in no scan chain.
 
 The rest of this section is release 1.2's, which stays signed off.
 
@@ -217,15 +227,15 @@ sign-off and figures stand as below; `make` still builds its database byte for b
 
 Open, and deviations:
 
-- Parts of the findings that 1.2's spares could not build, each needing a functional ECO
-  (`doc/release.rst`): G1's fix that keeps the LFSRs in step through a dropped flit (1.2 has the
+- Parts of the findings that 1.2's spares could not build, each needing a functional ECO, which
+  release 1.3 builds (`doc/release.rst`): G1's fix that keeps the LFSRs in step through a dropped flit (1.2 has the
   fallback; the in-step RTL is `eco/open/g1_in_step_rtl.patch`), G2's message decoded 0 to 2 core
   cycles after a core reset, which still marks two words (needs flops with an asynchronous reset),
   and G3's originals dropped by framing, whose replay can still read mismatch. Two of them stay in
   as listed misses that the lane tests report as XFAIL: `dropped_flit_in_step` and `relock_tb`'s
   messages after a core reset.
-- CI took 36 min 9 s, above the aim of 30 minutes, and was measured with a sign-off run sharing the
-  machine; it was not run alone this session. Its layout lane is the longer, with release 1.0's
+- CI of 1.2 took 36 min 9 s, above the aim of 30 minutes, measured with a sign-off run sharing the
+  machine and not alone (1.3's CI, alone, took 16 min 36 s). Its layout lane is the longer, with release 1.0's
   whole flow first (16 min 37 s).
 - The 148 spare flops that 1.2 leaves unused are in no scan chain.
 
@@ -299,45 +309,41 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From release 1.3 on, `make ci` runs the chain 1.0 to 1.3 (1.0 to its final database only, then
-1.1's and 1.2's ECOs and 1.3's), the flow's checks and the early check on 1.3's DEF, the
-equivalence and scan flush of 1.3's netlist, every test of 1.3's sources (`test-eco13`), 1.3's new
-cases against 1.2's RTL (`eco-cases-on-1-2`) and the function checks of `signoff/d2dcap_1_3.toml`
-(the Makefile's comment above `ci` lists the lanes). It was not run on 1.3 in this session, and
-its equivalence branch fails while `make equiv-eco13` is INCONCLUSIVE (above). What follows is CI
-as it stood for release 1.2: it rebuilds release 1.0's layout from history (`make base`) with the base's own checks of its
-floorplan and placement, release 1.1's functional ECO on it (`make final`), and release 1.2's
-metal-only ECO on that (`make metal-eco`: the patched sources, their two syntheses, the patch and
-the ECO); then the flow's checks on 1.2's layout (`check-metal-eco`: routing, slack, capture and
-shift) and the sign-off command's early check on its DEF (`early-metal-eco`), the equivalence of
-1.2's netlist with the patched RTL (`equiv-metal-eco`) and the scan flush of all 16 chains of it
-(`scan-metal-eco`); every test of the patched sources in their copy (`test-metal-eco`: the model's
-tests, the unit benches, the formal proofs, the top-level bench, the four-state reset check and
-the PHY view checks) and the new cases against 1.1's RTL, each of which must fail there
-(`eco-cases-on-1-1`); and the sign-off command's function checks of `signoff/d2dcap_eco.toml`
-(`--only lock,design,bench,mutants,coverage`).
+`make ci` runs the chain of releases 1.0 to 1.3: release 1.0's layout rebuilt from history to its
+final database (`make base BASE_GOAL=final`), release 1.1's functional ECO on it (`make final`),
+release 1.2's metal-only ECO on that (`make metal-eco`) and release 1.3's functional ECO on 1.2
+(`make eco13`); then the flow's checks of 1.3's layout (`check-eco13`: routing, slack, capture and
+shift) with the ECO's figures (`eco13-report`), the sign-off command's early check on 1.3's DEF
+(`early-eco13`), the equivalence of 1.3's netlist with its RTL (`equiv-eco13`) and the scan flush
+of all 16 chains of it (`scan-eco13`); every test of 1.3's sources in their copy (`test-eco13`: the
+model's tests, the unit benches, the formal proofs, the top-level bench, the four-state reset check
+and the PHY view checks) and 1.3's 22 new cases against 1.2's RTL, each of which must fail there
+(`eco-cases-on-1-2`); and the sign-off command's function checks of `signoff/d2dcap_1_3.toml`
+(`--only lock,design,bench,mutants,coverage`). No GDS and no check of releases 1.0 to 1.2 is made.
 
-These run in two lanes side by side: the layout lane at 8 threads, the sign-off lane (tests, then
-function checks, then equivalence and scan flush once 1.2's netlist is there) at 4 cores, so at
-most 12 threads are pinned at once. Each branch logs to `build/logs/ci_NAME.log`, a branch whose
-inputs were not built is not run, and `make ci` ends with each branch's outcome and time and fails
-if any branch failed or did not run. CI (`.ci/run`, a fresh clone with an empty HOME and an empty
-environment besides PATH) passed on commit `0a3cddf` in 36 min 9 s on the 15-core machine, which a
-sign-off run shared for all of it:
+These run in three lanes side by side (the Makefile's comment above `ci` gives them): the layout
+lane at 8 threads, the sign-off lane (tests, then function checks, then equivalence and scan flush
+once 1.3's netlist is there) at 4 cores, and the early check in a lane of its own once 1.3's layout
+is there. Each branch logs to `build/logs/ci_NAME.log`, a branch whose inputs were not built is not
+run, and `make ci` ends with each branch's outcome and time and fails if any branch failed or did
+not run. CI (`.ci/run`, a fresh clone of `bc3dd24` with an empty HOME and an empty environment
+besides PATH) passed in 16 min 36 s alone on the 15-core machine (`make ci` 16:33):
 
-| lane | branch | time |
+| lane | branch | start | time |
 |---|---|---|---|
-| layout | base (1.0's flow from history, to GDS) | 16:37 |
-| layout | final (1.1's synthesis, patch, ECO) | 3:44 |
-| layout | metal (1.2's sources, syntheses, patch, two ECO passes) | 5:46 |
-| layout | checks | 1:31 |
-| layout | early | 8:31 |
-| sign-off | tests (bench built in 30 s) | 4:04 |
-| sign-off | function (bench, mutants, coverage) | 11:03 |
-| sign-off | netlist (equivalence, scan flush) | 3:19 |
+| layout | base (1.0's flow from history, to its final database) | 0:00 | 4:43 |
+| layout | final (1.1's synthesis, patch, ECO) | 4:43 | 1:59 |
+| layout | metal (1.2's sources, syntheses, patch, two ECO passes) | 6:42 | 2:19 |
+| layout | eco13 (1.3's synthesis, patch, ECO, repair, final database) | 9:01 | 3:21 |
+| layout | checks (flow checks of 1.3, ECO figures) | 12:22 | 1:31 |
+| early | early check on 1.3's DEF | 12:22 | 4:11 |
+| sign-off | tests (1.3's tests, new cases on 1.2) | 0:00 | 2:12 |
+| sign-off | function (lock, design, bench, mutants, coverage) | 2:12 | 6:37 |
+| sign-off | netlist (equivalence, scan flush) | 12:22 | 2:02 |
 
-The aim is 30 minutes; CI was not run alone on the machine this session, and the layout lane,
-which starts with 1.0's whole flow, sets its length. On `d3885c1` (release 1.1) CI took
+The aim of 30 minutes is met. For release 1.2, CI passed on `0a3cddf` in 36 min 9 s with a
+sign-off run sharing the machine, 1.0's whole flow to GDS taking 16 min 37 s of it then; on this
+machine the same flow to the final database took 4 min 43 s alone. On `d3885c1` (release 1.1) CI took
 98 min 40 s, most of it in the bench's builds: each build of 1.1's top-level bench spent about
 24 minutes in one gcc process, because Verilator copies every task into each process that calls
 it and built the bench's main process as one coroutine of 147,316 lines. The bench of release
@@ -346,11 +352,11 @@ in processes of their own and reports errors from one class method, with every r
 check kept; built as the sign-off builds it (`-O1`, `make -j 4`), its largest function has 16,659
 lines and the build takes 30 s, against 1,461 s for 1.1's bench and 256 s for 1.0's.
 
-The whole sign-off run is `make signoff`, which builds everything first. For release 1.1 from a clean checkout with an empty `build/`, alone on the 15-core machine, `make
+The whole sign-off run is `make signoff`, which builds everything first. For release 1.3, from a clean checkout of `75ee72b` with an empty `build/`, `make signoff SIGNOFF_FLAGS="--release -j 8"` took 50 min 59 s alone on the 15-core machine, the layout of 1.0 to 1.3 included. For release 1.1 from a clean checkout with an empty `build/`, alone on the 15-core machine, `make
 signoff SIGNOFF_FLAGS="--release -j 8"` took 2 h 18 min 51 s: 15 min to build release 1.0 from
 history, the ECO and the GDS, then 2 h 4 min of sign-off checks at 8 jobs, most of them in the
 bench's builds. Release 1.0's took 31 min 39 s alone, layout included.
-`make` alone (release 1.0's layout from history, then 1.1's ECO) took 14 min 38 s at 8 threads,.
+`make` alone (release 1.0's layout from history, then 1.1's ECO) took 14 min 38 s at 8 threads for release 1.1; `make eco13-gds` (1.0 from history to GDS, then 1.1's, 1.2's and 1.3's ECOs) took 14 minutes at 8 threads on this machine at `bc3dd24`.
 
 Release 1.0 stays buildable. `make` rebuilds it from history rather than from an archived
 database, which would put a routed database of about 300 MB into the repository: `flow/base_checkout.sh`
@@ -361,8 +367,9 @@ ECO stages read its final database. `make base` builds that alone.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `base`, `patch`, `early-eco`, `metal-eco`, `metal-eco-gds`, `metal-eco-wires`,
 `check-metal-eco`, `equiv-metal-eco`, `scan-metal-eco`, `test-metal-eco`, `eco-cases-on-1-1`,
-`early-metal-eco`, `signoff-1-1`, `picture`, `readme-picture`, `views` (the PHY views), `handoff`
-(of release 1.2: GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF, SDC, PHY views, timing and
+`early-metal-eco`, `eco13`, `eco13-gds`, `eco13-report`, `check-eco13`, `equiv-eco13`,
+`scan-eco13`, `early-eco13`, `test-eco13`, `eco-cases-on-1-2`, `signoff-1-2`, `signoff-1-1`,
+`picture`, `readme-picture`, `views` (the PHY views), `handoff` (of release 1.3: GDS, netlists, SPEF, LEF, Liberty at SS, TT and FF, SDC, PHY views, timing and
 IR reports and a manifest in `build/handoff/`, a few minutes on a final layout;
 `doc/integration.rst` lists the files), `test` (all tests of 1.1's sources), `test-rtl`,
 `test-netlist` (the scan flush of the final netlist), `equiv`,
