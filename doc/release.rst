@@ -372,7 +372,7 @@ Weaknesses and what was not run
 - The patch finds changed inputs by random simulation (131,072 bits); the sign-off's ``equiv`` and
   ``rtl`` checks are what prove the layout equal to the patched RTL.
 - CI was not run alone on the machine.
-- 1.1's own configuration was not signed off again this session; its figures are those of its
+- 1.1's own configuration was not signed off again for release 1.2; its figures are those of its
   release.
 
 Release 1.1
