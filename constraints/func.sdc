@@ -147,6 +147,13 @@ set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_a.u_fifo.u_word
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_word_rst_sync.stage*]
 
+# Core reset into the reset synchronizer of each word side's marker synchronizer, as for the word
+# domains
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rx_a.u_fifo.u_marker_rst_sync.stage*]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_a.u_fifo.u_marker_rst_sync.stage*]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_marker_rst_sync.stage*]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_marker_rst_sync.stage*]
+
 # PHY lock A, launched by the PHY on clk, whose pin on the macro starts the path, and taken
 # asynchronously by the word reset synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/clk] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]

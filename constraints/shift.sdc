@@ -80,6 +80,9 @@ set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage
 # Core reset into the core and word-domain synchronizers, as for the fabric reset
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_core_rst.stage* u_rx_a.u_fifo.u_word_rst_sync.stage* u_rx_b.u_fifo.u_word_rst_sync.stage*}]
 set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_core_rst.stage* u_rx_a.u_fifo.u_word_rst_sync.stage* u_rx_b.u_fifo.u_word_rst_sync.stage*}]
+# Core reset into the reset synchronizers of the word sides' marker synchronizers, as above
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_rx_a.u_fifo.u_marker_rst_sync.stage* u_rx_b.u_fifo.u_marker_rst_sync.stage*}]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_rx_a.u_fifo.u_marker_rst_sync.stage* u_rx_b.u_fifo.u_marker_rst_sync.stage*}]
 
 # Each chain lies on one clock tree: chains of the fabric domain shift on hclk, all others on clk,
 # which the word domains take in test mode. A scan port counts from the clock of the register at

@@ -82,11 +82,18 @@ class ReplayHistory:
         self.expected = (seq + 1) & 0xFF
         return REPLAY_NONE
 
-    def bad_flit(self):
-        # The header of a failed flit may be corrupt, so the entry cleared
-        # is the one the next original should have written.
-        if not self.armed and self.expected is not None:
-            self.valid[self.expected] = False
+    def lost_original(self):
+        """A lost original: a synchronized flit that failed a CRC, or one that the framing dropped
+        while the direction was synchronized, armed or not. Its header may be corrupt or unseen,
+        so the entry cleared is the one the next original should have written, and the next
+        original is expected one later. While the window is armed the flit may have been a
+        replay, so newest, which bounds the window, stays at the newest original seen."""
+        if self.expected is None:
+            return
+        self.valid[self.expected] = False
+        if not self.armed:
+            self.newest = self.expected
+        self.expected = (self.expected + 1) & 0xFF
 
 
 class Matcher:
@@ -192,6 +199,10 @@ class Capture:
         state.sync = False
         state.width, state.repair = width, repair
 
+    def flit_dropped(self, direction):
+        """A flit that the framing dropped while the direction was synchronized."""
+        self.dirs[direction].history.lost_original()
+
     def flit_ends(self, ended):
         """Flits of both directions whose results fall in one cycle, A first."""
         results = [(direction, flit, self._check(direction, flit)) for direction, flit in ended]
@@ -235,7 +246,7 @@ class Capture:
                 other.history.arm(data[1])
         else:
             state.count(CRC_ERRORS)
-            state.history.bad_flit()
+            state.history.lost_original()
         flit_beats = [beat_int(beat) for beat in beats(data)]
         for number, matcher in enumerate(self.matchers):
             if matcher.flit_hit(flit["controls"][number], flit_beats, direction):

@@ -27,6 +27,7 @@ SCENARIOS = [
     ("illegal code in the last word", [FIRST] + [DATA] * 6 + [0xC3], None),
     ("idle code in the fourth word", [FIRST, DATA, DATA, IDLE] + [DATA] * 4, None),
     ("first code in the fifth word", [FIRST] + [DATA] * 3 + FLIT, None),
+    ("data word broken into a first code", [FIRST] + [DATA] * 4 + [FIRST] + [DATA] * 2 + FLIT, None),
     ("data codes in an idle gap", [DATA] * 3, None),
     ("illegal code in an idle gap", [0x33], None),
     ("override at a first code between flits", FLIT + [IDLE] * 2 + FLIT, 10),

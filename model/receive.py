@@ -37,10 +37,13 @@ class Receiver:
         self.sb_unknown = 0
         self.pending = None
         self.current = None
+        self.drop = None
+        self.drops = []
         self.override_switches = []
         self.count_events = []
         self.lost_flits = 0
         self.relocks = 0
+        self.sync_losses = []
 
     def run(self, words, sideband, commits=(), tail=64, relocks=()):
         """commits: (word cycle, enable, 180-bit select field) of override commits.
@@ -78,6 +81,7 @@ class Receiver:
                     self.sync = False
                     # Framing restarts: the open flit is dropped without a count
                     self.current = None
+                    self.drop = None
                     self.override_switches.append(cycle)
                     pending_commit = None
             self._frame(cycle - DESKEW_DELAY, out)
@@ -92,6 +96,7 @@ class Receiver:
         if self.current is not None:
             self.current = None
             self.lost_flits += 1
+        self.drop = None
         self.sync = False
         self.pending = None
         self.width = width
@@ -124,26 +129,80 @@ class Receiver:
 
     def _frame(self, time, out):
         code = out[lanes.VALID_LANE]
-        if code == lanes.VALID_FIRST:
-            if self.current is not None:
-                self.current = None
+        first = code == lanes.VALID_FIRST
+        data = code == lanes.VALID_DATA
+        idle = code == lanes.VALID_IDLE
+        if not (first or data or idle):
+            # Any other code is one framing error wherever it falls
+            self._framing_error(time)
+        if self.current is not None:
+            if data:
+                self._take(time, out)
+                return
+            # Any other code breaks the open flit: one framing error (the illegal code's above),
+            # and the word becomes a word of the dropped flit, which runs on
+            if first or idle:
                 self._framing_error(time)
+            flit = self.current
+            self.current = None
+            self.drop = {"half": lanes.width_mode(flit["width"]) != lanes.FULL, "count": flit["count"],
+                         "sync": flit["sync"], "abort_due": True}
+            self._drop_word(time)
+            return
+        if self.drop is not None:
+            if data or not (first or idle):
+                self._drop_word(time)
+                return
+            # A first or idle code ends the dropped flit. Unless its words make whole flits,
+            # the LFSRs may be out of step with the transmitter's.
+            drop = self.drop
+            self.drop = None
+            per_flit = 16 if drop["half"] else 8
+            if drop["count"] % per_flit != 0:
+                self._lose_sync(time)
+        if first:
             self._start(time)
             self._take(time, out)
-        elif code == lanes.VALID_DATA:
-            # Data codes with no flit open are the rest of a flit already
-            # dropped, and are passed over without a count
-            if self.current is not None:
-                self._take(time, out)
-        elif code == lanes.VALID_IDLE:
-            if self.current is not None:
-                self.current = None
-                self._framing_error(time)
-        else:
-            # Any other code is one framing error, and the word is taken as
-            # idle: an open flit is dropped with it and not counted again
-            self._framing_error(time)
-            self.current = None
+        elif data or not idle:
+            self._loose_start(time)
+
+    def _loose_start(self, time):
+        """A data or illegal code with no flit open: the first word of a flit whose first-word
+        code was broken. While a retrain exit, or a map update that changes the words per beat,
+        is armed, that flit may be the switch flit, at which the transmitter switched: a retrain
+        exit is cancelled, and sync clears either way."""
+        half = lanes.width_mode(self.width) != lanes.FULL
+        if self.pending is not None:
+            index, action = self.pending
+            if time < index + 7:
+                raise StimulusError("broken first word %d within 7 word cycles of a message at %d" % (time, index))
+            if action[0] == "retrain":
+                self.pending = None
+                self._lose_sync(time)
+            elif (lanes.width_mode(action[1]) != lanes.FULL) != half:
+                self._lose_sync(time)
+        self.drop = {"half": half, "count": 0, "sync": self.sync, "abort_due": True}
+        # Its own beat is a guess at the first word and carries no abort
+        if not half:
+            self.scrambler.apply(bytes(32))
+        self.drop["count"] = 1
+
+    def _drop_word(self, time):
+        """One word of a dropped flit: a beat at full width, one per two words in degrade, which
+        advances the LFSRs as the transmitter's did. The first such beat from the flit's second
+        word on is the dropped flit's beat to the replay stage."""
+        drop = self.drop
+        if not drop["half"] or drop["count"] % 2 == 1:
+            self.scrambler.apply(bytes(32))
+            if drop["abort_due"]:
+                drop["abort_due"] = False
+                self.drops.append({"time": time, "sync": drop["sync"]})
+        drop["count"] = (drop["count"] + 1) % 16
+
+    def _lose_sync(self, time):
+        if self.sync:
+            self.sync_losses.append(time)
+        self.sync = False
 
     def _start(self, time):
         if self.pending is not None:
@@ -158,11 +217,12 @@ class Receiver:
             self.pending = None
         self.current = {"start": time, "sync": self.sync, "override": self.override,
                         "width": self.width, "repair": self.repair,
-                        "words": [], "beats": []}
+                        "words": [], "beats": [], "count": 0}
 
     def _take(self, time, out):
         flit = self.current
         flit["words"].append(out)
+        flit["count"] += 1
         per_beat = 1 if lanes.width_mode(flit["width"]) == lanes.FULL else 2
         if len(flit["words"]) == per_beat:
             beat = lanes.words_to_beat(flit["words"], flit["width"], flit["repair"])

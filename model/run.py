@@ -92,8 +92,14 @@ def simulate(stimulus, timing, b_offset):
         for flit in receivers[name].flits:
             events.append((flit["start"] + offset, 0, name, "start", flit))
             events.append((flit["end"] + offset + RESULT_LATENCY, 1, name, "end", flit))
+        # A flit dropped by the framing while synchronized is a lost original
+        for drop in receivers[name].drops:
+            if drop["sync"]:
+                events.append((drop["time"] + offset + RESULT_LATENCY, 1, name, "drop", None))
         for time, number in receivers[name].count_events:
             events.append((time + offset, 3, name, "count", number))
+        for time in receivers[name].sync_losses:
+            events.append((time + offset, 3, name, "unsync", None))
     for index, (item, time) in enumerate(zip(program, times)):
         if item[0] == "wait":
             results[index] = (OP_WAIT, 0, item[1])
@@ -117,8 +123,12 @@ def simulate(stimulus, timing, b_offset):
             continue
         if kind == "start":
             capture.flit_start(events[position][2], payload)
+        elif kind == "drop":
+            capture.flit_dropped(events[position][2])
         elif kind == "count":
             capture.dirs[events[position][2]].count(payload)
+        elif kind == "unsync":
+            capture.dirs[events[position][2]].sync = False
         else:
             index, item = payload
             results[index] = _access(capture, item)

@@ -1,7 +1,9 @@
 // Lane FIFO of one direction: carries PHY lane words from the word clock into the core clock.
 // The word side writes every word into five two-clock register files and passes a Gray write
 // pointer to the core, which reads one word per cycle while the FIFO is not empty. A decoded
-// sideband message arrives as a toggle and marks the word captured when the toggle is seen.
+// sideband message arrives as a toggle and marks the word captured when the toggle is seen. The
+// word side's toggle synchronizer clears with the core reset, as the toggle does, so that every
+// message marks exactly one word.
 // A word-domain reset is handed to the core, which holds the FIFO empty until it has seen the
 // reset released and the write pointer cleared.
 module d2d_lane_fifo (
@@ -40,16 +42,43 @@ module d2d_lane_fifo (
     lane_q <= lane_word;
   end
 
+  // Toggle sent to the word side, one flip per decoded message and 0 from the first clk edge of a
+  // core reset until the first message after it
+  logic toggle_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_sent <= 1'b0;
+    end else begin
+      toggle_sent <= marker_toggle;
+    end
+  end
+
+  // Reset of the word side's marker synchronizer, from the core reset port alone. It asserts with
+  // the port and holds until the second word-clock edge after the port rises, so the synchronizer
+  // clears on the first edges of a stopped clock's return and starts from 0 after every core reset,
+  // as the sent toggle does. Lock does not reach it, since a lock loss must not make a toggle that
+  // was taken look changed.
+  logic marker_rst_n;
+
+  d2d_rst_sync u_marker_rst_sync (
+    .clk      (wclk),
+    .rst_in_n (rst_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(marker_rst_n)
+  );
+
   // Marker toggle into the word domain
-  // The synchronizer is not reset: a word reset must not make the toggle look changed after release.
+  // The last toggle taken needs no reset of its own: it copies the second stage, which the reset
+  // holds at 0 for at least two edges, so it is 0 before the reset ends.
   logic toggle_sync;
   logic toggle_seen;
   logic marker;
 
   d2d_sync #(.WIDTH(1)) u_marker_sync (
     .clk  (wclk),
-    .rst_n(1'b1),
-    .d    (marker_toggle),
+    .rst_n(marker_rst_n),
+    .d    (toggle_sent),
     .q    (toggle_sync)
   );
 
@@ -60,11 +89,13 @@ module d2d_lane_fifo (
   assign marker = toggle_sync ^ toggle_seen;
 
   // A marker seen while the word domain is in reset is kept for the first word written after it,
-  // since a message may come while lock is low. It is not reset, so that the word reset keeps it.
+  // since a message may come while lock is low. The core reset clears it. Until the reset has
+  // cleared the toggle flops, the marker may come from their old values, but no word is written
+  // then, because the word reset is released two word-clock edges after the port at the earliest.
   logic marker_pending;
 
   always_ff @(posedge wclk) begin
-    if (word_rst_n) begin
+    if (!marker_rst_n || word_rst_n) begin
       marker_pending <= 1'b0;
     end else if (marker) begin
       marker_pending <= 1'b1;
@@ -200,18 +231,6 @@ module d2d_lane_fifo (
     end
   end
 
-  // Markers count once a message has been decoded since the core reset. The decoder's toggle
-  // returns to 0 at that reset, which the word side can take for a message and keep pending.
-  logic message_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      message_seen <= 1'b0;
-    end else if (marker_toggle) begin
-      message_seen <= 1'b1;
-    end
-  end
-
   // Read data register
   logic read_pending;
 
@@ -224,7 +243,7 @@ module d2d_lane_fifo (
     end else begin
       read_pending <= read_enable;
       word_valid <= read_pending;
-      word_marker <= read_pending && read_data[288] && message_seen;
+      word_marker <= read_pending && read_data[288];
       word_restart <= restart_request;
     end
   end

@@ -3,7 +3,9 @@
 // half-width degrade, joins two words into one beat. A sideband message arrives as a marker on a
 // lane word and arms its map or retrain exit, which takes effect at the next first word of a flit.
 // The map selects are held in replicated per-lane and per-group registers, so that the switch
-// reaches all 256 data bits in the cycle of the first word.
+// reaches all 256 data bits in the cycle of the first word. A flit broken on the valid lane is
+// dropped but runs on to the next first or idle code, and its words still go out as beats, so
+// that the descrambler advances one beat per beat that the transmitter sent.
 module d2d_lane_map (
   input  logic               clk,
   input  logic               rst_n,
@@ -67,24 +69,28 @@ module d2d_lane_map (
   logic                 armed_retrain;
   d2d_pkg::lane_map_t   armed_map;
   logic                 in_flit;
+  logic                 drop_on;
+  logic                 abort_due;
   logic [3:0]           word_count;
   logic                 flit_half;
   logic                 flit_sync;
   logic                 lfsr_pending;
 
   // Switch at a first word after the marked word
+  // The data selects take the armed map at every first code. A first code in an open flit starts
+  // no flit, but its word is a word of the dropped flit, whose data is not used, so the selects
+  // are kept off the framing state.
+  logic               first_word;
   logic               start;
   logic               retrain_switch;
   logic               map_switch;
   logic [GROUPS-1:0]  group_switch;
 
-  assign start = word_first && !in_restart;
-  assign retrain_switch = start && armed && armed_retrain;
-  assign map_switch = start && armed && !armed_retrain;
+  assign first_word = word_first && !in_restart;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_switch[g] = start && map_armed[g];
+      group_switch[g] = first_word && map_armed[g];
     end
   end
 
@@ -165,8 +171,17 @@ module d2d_lane_map (
   // Framing
   logic       clear_flit;
   logic       flit_open;
+  logic       drop_open;
   logic       continue_flit;
+  logic       flit_break;
+  logic       loose_start;
+  logic       drop_word;
+  logic       drop_end;
+  logic       drop_whole;
+  logic       drop_emit;
+  logic       drop_abort;
   logic       half_used;
+  logic       half_armed;
   logic [3:0] count_last;
   logic       beat_emit;
   logic       beat_first;
@@ -174,15 +189,46 @@ module d2d_lane_map (
   logic [2:0] beat_index;
   logic       sync_next;
   logic       start_sync;
+  logic       switch_unsafe;
+  logic       sync_loss;
 
   // A restart or an applied override ends the flit in progress before the word is read
   assign clear_flit = in_restart || ovr_applied;
   assign flit_open = in_flit && !clear_flit;
+  assign drop_open = drop_on && !clear_flit;
   assign continue_flit = word_data && flit_open;
+  assign start = first_word && !flit_open;
+  assign retrain_switch = start && armed && armed_retrain;
+  assign map_switch = start && armed && !armed_retrain;
   assign half_used = lower_used[0] || upper_used[0];
+  assign half_armed = lower_armed[0] || upper_armed[0];
   assign count_last = flit_half ? 4'd15 : 4'd7;
   assign sync_next = sync && !clear_flit;
-  assign start_sync = retrain_switch || sync_next;
+
+  // Dropped flit
+  // Any code but the data code breaks an open flit, and the word becomes a word of the dropped
+  // flit. With no flit open, a data or illegal code is taken as the first word of a flit whose
+  // first-word code was broken. The dropped flit runs on over data and illegal codes, keeping its
+  // word count, and its words go out as beats without first, last or index (in degrade one per
+  // two words), so the LFSRs advance as the transmitter's did. The next first or idle code ends it.
+  assign flit_break = flit_open && (word_first || word_idle || word_bad);
+  assign loose_start = !flit_open && !drop_open && (word_data || word_bad);
+  assign drop_word = drop_open && (word_data || word_bad);
+  assign drop_end = drop_open && (word_first || word_idle);
+  assign drop_whole = flit_half ? (word_count == 4'd0) : (word_count[2:0] == 3'd0);
+  assign drop_emit = ((flit_break || drop_word) && (!flit_half || word_count[0])) || (loose_start && !half_used);
+
+  // The first beat of a dropped flit from its second word on carries the abort, so every dropped
+  // flit reaches the replay stage as one beat with valid and abort; a loose start's own beat is
+  // only a guess at the first word and carries none
+  assign drop_abort = drop_emit && !loose_start && (flit_break || abort_due);
+
+  // Sync is lost where the LFSRs may be out of step: a dropped flit that does not end after whole
+  // flits, and a possibly broken first word of the switch flit while a retrain exit or a map update
+  // that changes the words per beat is armed, since the transmitter then switched at it
+  assign switch_unsafe = armed && (armed_retrain || (half_armed != half_used));
+  assign sync_loss = (drop_end && !drop_whole) || (loose_start && switch_unsafe);
+  assign start_sync = retrain_switch || (sync_next && !sync_loss);
 
   always_comb begin
     beat_emit = 1'b0;
@@ -208,6 +254,8 @@ module d2d_lane_map (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flit <= 1'b0;
+      drop_on <= 1'b0;
+      abort_due <= 1'b0;
       word_count <= '0;
       flit_half <= 1'b0;
       flit_sync <= 1'b0;
@@ -216,6 +264,7 @@ module d2d_lane_map (
     end else begin
       if (start) begin
         in_flit <= 1'b1;
+        drop_on <= 1'b0;
         word_count <= 4'd1;
         flit_half <= half_used;
         flit_sync <= start_sync;
@@ -224,20 +273,38 @@ module d2d_lane_map (
         if (word_count == count_last) begin
           in_flit <= 1'b0;
         end
-      end else if (clear_flit || word_idle || word_bad) begin
+      end else if (flit_break || drop_word) begin
         in_flit <= 1'b0;
+        drop_on <= 1'b1;
+        word_count <= word_count + 4'd1;
+      end else if (loose_start) begin
+        in_flit <= 1'b0;
+        drop_on <= 1'b1;
+        word_count <= 4'd1;
+        flit_half <= half_used;
+        flit_sync <= sync_next;
+      end else if (clear_flit || drop_end) begin
+        in_flit <= 1'b0;
+        drop_on <= 1'b0;
+      end
+
+      if ((flit_break || loose_start) && !drop_abort) begin
+        abort_due <= 1'b1;
+      end else if (clear_flit || drop_end || drop_abort) begin
+        abort_due <= 1'b0;
       end
 
       if (retrain_switch) begin
         sync <= 1'b1;
-      end else if (clear_flit) begin
+      end else if (clear_flit || sync_loss) begin
         sync <= 1'b0;
       end
 
-      // The descrambler reset goes with the next first beat after the retrain exit
+      // The descrambler reset goes with the next first beat after the retrain exit, which in
+      // degrade is the beat of the second word, also when that word breaks the flit
       if (retrain_switch && half_used) begin
         lfsr_pending <= 1'b1;
-      end else if (clear_flit || (beat_emit && beat_first)) begin
+      end else if (clear_flit || (beat_emit && beat_first) || drop_emit) begin
         lfsr_pending <= 1'b0;
       end
     end
@@ -288,6 +355,9 @@ module d2d_lane_map (
     end else if (start) begin
       armed <= 1'b0;
       map_armed <= '0;
+    end else if (loose_start && armed_retrain) begin
+      // The switch flit of the retrain exit may be the broken one: the exit is cancelled
+      armed <= 1'b0;
     end
   end
 
@@ -305,9 +375,10 @@ module d2d_lane_map (
   end
 
   // Beat register
+  // A flit cut by a restart or an override gives its abort without a beat
   logic abort_now;
 
-  assign abort_now = in_flit && (clear_flit || word_first || word_idle || word_bad);
+  assign abort_now = (in_flit && clear_flit) || drop_abort;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,14 +393,14 @@ module d2d_lane_map (
       ev_framing_error <= 1'b0;
       ev_lost <= 1'b0;
     end else begin
-      beat.valid <= beat_emit;
+      beat.valid <= beat_emit || drop_emit;
       beat.first <= beat_emit && beat_first;
       beat.last <= beat_emit && beat_last;
       beat.index <= beat_index;
       beat.sync <= start ? start_sync : flit_sync;
       beat.ovr <= ovr_active;
       beat.abort <= abort_now;
-      lfsr_reset <= beat_emit && beat_first && (start ? retrain_switch : lfsr_pending);
+      lfsr_reset <= (beat_emit && beat_first && (start ? retrain_switch : lfsr_pending)) || (drop_emit && lfsr_pending);
       ev_framing_error <= word_bad || (flit_open && (word_first || word_idle));
       ev_lost <= in_restart && in_flit;
     end

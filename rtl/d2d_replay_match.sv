@@ -1,9 +1,12 @@
 // Replay matching of one direction. Every flit's CRC-32 signature is computed
-// from the beats, and its history entry is read at beat 4 together with the
-// entry's valid bit, so both are ready when the flit status arrives 3 cycles
-// after beat 7. The status then classifies the flit against the replay window
-// armed by the other direction's NAKs, and a good original writes its signature
-// and sets its valid bit in the cycles after.
+// from the beats, and its history entry is read at beat 4 and the entry's valid
+// bit at beat 7, so both are ready when the flit status arrives 3 cycles after
+// beat 7. The status then classifies the flit against the replay window armed by
+// the other direction's NAKs, and a good original writes its signature and sets
+// its valid bit in the cycles after. A lost original, a synchronized flit that
+// fails a CRC or one that the framing drops, clears the valid bit of the
+// expected entry and moves the expected number on; while the window is not
+// armed it also moves the newest number, which bounds the window.
 module d2d_replay_match (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -105,6 +108,7 @@ module d2d_replay_match (
   logic         recorded;
   logic [7:0]   window_lo;
   logic [7:0]   newest;
+  logic [7:0]   newest_next;
   logic [7:0]   expected;
   logic [255:0] entry_valid;
 
@@ -119,13 +123,13 @@ module d2d_replay_match (
   logic in_window;
   logic is_replay;
   logic is_original;
-  logic is_lost_original;
+  logic is_lost_crc;
 
   assign good = status.sync & ~status.crc0_bad & ~status.crc1_bad;
   assign after_lo = status.seq >= window_lo;
   assign before_newest = status.seq <= newest;
   assign window_ordered = window_lo <= newest;
-  assign window_single = window_lo == expected;
+  assign window_single = window_lo == newest_next;
   assign at_lo = status.seq == window_lo;
 
   // A NAK of the newest original gives lo = newest + 1, for which the modular
@@ -144,12 +148,40 @@ module d2d_replay_match (
   assign in_window = armed & recorded & in_range;
   assign is_replay = status.valid & good & in_window;
   assign is_original = status.valid & good & ~in_window;
-  assign is_lost_original = status.valid & status.sync & ~good & ~armed & recorded;
+  assign is_lost_crc = status.valid & status.sync & ~good;
+
+  // Flits dropped by framing
+  // The lane map sends each flit that it drops while synchronized as one beat with valid, abort and
+  // sync and without first or last. It is taken 5 cycles later: the status of the flit before it
+  // comes at most 2 cycles after it, and that status moves newest and expected 2 cycles later still,
+  // while the status of the flit after it comes at least 11 cycles after it. So a drop never meets
+  // a flit status or its update, and two drops may come in consecutive cycles.
+  logic       drop_now;
+  logic [4:0] drop_delay;
+  logic       drop_due;
+  logic       is_lost;
+
+  assign drop_now = beat_in.valid & beat_in.abort & beat_in.sync & ~beat_in.first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_delay <= '0;
+    end else begin
+      drop_delay <= {drop_delay[3:0], drop_now};
+    end
+  end
+
+  assign drop_due = drop_delay[4];
+
+  // Nothing is cleared before the first good original after a reset, when expected means nothing
+  assign is_lost = (is_lost_crc | drop_due) & recorded;
 
   // History read at beat 4
   // Beat 4 comes at least 5 cycles after the previous flit's beat 7, so the read
   // follows that flit's write, and it comes before this flit's own status, so
-  // reads and writes never share a cycle.
+  // reads and writes never share a cycle. An abort beat that reads, with any index, may meet the
+  // status of the flit before; the status then takes the port, and the read, for a dropped flit,
+  // is never compared.
   logic        read_now;
   logic        read_q;
   logic        read_qq;
@@ -169,17 +201,21 @@ module d2d_replay_match (
     end
   end
 
-  // The valid bit is read in two steps, a group of 16 and then one bit of it
+  // Valid bit read at beat 7
+  // Beat 7 comes at least 8 cycles after the abort beat of a flit dropped before this one, whose
+  // valid bit is cleared 6 cycles after its abort beat, so the read sees that clear, and at least
+  // 4 cycles after the valid bit write of the flit before.
+  // The valid bit is read in two steps, a group of 16 and then one bit of it.
   logic [15:0] valid_group;
 
   always_ff @(posedge clk) begin
-    if (read_now) begin
+    if (complete) begin
       valid_group <= entry_valid[{seq[7:4], 4'd0} +: 16];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
+    if (last_q) begin
       entry_valid_read <= valid_group[seq[3:0]];
     end
   end
@@ -294,13 +330,6 @@ module d2d_replay_match (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (is_original) begin
-      newest <= status.seq;
-      expected <= status.seq + 8'd1;
-    end
-  end
-
   // Valid bits
   // The update is registered, and a clear in either cycle wins over it, so no
   // entry of a flit decided before a clear survives the clear.
@@ -312,13 +341,14 @@ module d2d_replay_match (
     if (!rst_n || history_clear) begin
       valid_write <= 1'b0;
     end else begin
-      valid_write <= is_original | is_lost_original;
+      valid_write <= is_original | is_lost;
     end
   end
 
-  // A good flit that is a replay writes nothing, so its address does not matter
+  // A good flit that is a replay writes nothing, so its address does not matter. A drop comes in
+  // no cycle of a flit status, so the status fields it meets mean nothing.
   always_ff @(posedge clk) begin
-    if (good) begin
+    if (good & ~drop_due) begin
       valid_addr <= status.seq;
     end else begin
       valid_addr <= expected;
@@ -327,6 +357,58 @@ module d2d_replay_match (
 
   always_ff @(posedge clk) begin
     valid_value <= is_original;
+  end
+
+  // Newest and expected numbers after an original
+  // They follow the valid bit write one cycle later, two cycles after the status of an original:
+  // newest takes the written number, and expected the number after it. The address holds the
+  // written number from the cycle after the status until the next status fields load, so the
+  // carry of each bit of its increment is registered in between.
+  logic       update;
+  logic [7:2] valid_addr_carry;
+  logic [7:0] valid_addr_plus_one;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end else begin
+      update <= valid_write & valid_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_addr_carry <= {&valid_addr[6:0], &valid_addr[5:0], &valid_addr[4:0], &valid_addr[3:0], &valid_addr[2:0], &valid_addr[1:0]};
+  end
+
+  assign valid_addr_plus_one = valid_addr ^ {valid_addr_carry, valid_addr[0], 1'b1};
+
+  // Newest and expected numbers after a lost original
+  // They change at the end of its own cycle, so lost originals in consecutive cycles clear
+  // consecutive entries. While the window is armed the lost flit may be a replay, so newest stays
+  // at the newest original seen, and a new original cannot fall in the window; the entries from
+  // expected on hold no signature of an original seen since the last good one, so clearing them is
+  // safe either way.
+  logic [7:0] expected_plus_one;
+
+  assign expected_plus_one = expected + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      expected <= valid_addr_plus_one;
+    end else if (is_lost) begin
+      expected <= expected_plus_one;
+    end
+  end
+
+  // newest_next is newest + 1, for the window of a NAK that names the newest original
+  always_ff @(posedge clk) begin
+    if (update) begin
+      newest <= valid_addr;
+      newest_next <= valid_addr_plus_one;
+    end else if (is_lost && !armed) begin
+      newest <= expected;
+      newest_next <= expected_plus_one;
+    end
   end
 
   // The valid bits keep the short clear: valid_write is held low through the longer one, so no
@@ -341,6 +423,10 @@ module d2d_replay_match (
 
   // Interface timing assumed above
   status_after_signature : assert property (@(posedge clk) disable iff (!rst_n) status.valid |-> $past(last_qq));
-  read_apart_from_status : assert property (@(posedge clk) disable iff (!rst_n) !(read_now && status.valid));
+  read_apart_from_status : assert property (@(posedge clk) disable iff (!rst_n) !(read_now && !beat_in.abort && status.valid));
+  address_held : assert property (@(posedge clk) disable iff (!rst_n) update |-> $stable(valid_addr));
+  drop_apart_from_status : assert property (@(posedge clk) disable iff (!rst_n) !(drop_due && status.valid));
+  lost_apart_from_update : assert property (@(posedge clk) disable iff (!rst_n) is_lost |-> !update && !(valid_write && valid_value));
+  increment_ready : assert property (@(posedge clk) disable iff (!rst_n) update |-> valid_addr_plus_one == valid_addr + 8'd1);
 
 endmodule

@@ -243,6 +243,7 @@ module d2dcap #(
   );
 
   // Trigger sequencer
+  logic [3:0] trig_out;
   logic       fire_a;
   logic       fire_b;
   logic       trig_fired;
@@ -257,12 +258,18 @@ module d2dcap #(
     .hit_valid_b (hit_valid_b),
     .hits_b      (hits_b),
     .xtrig_in    (xtrig_in),
-    .xtrig_out   (xtrig_out),
+    .xtrig_out   (trig_out),
     .fire_a      (fire_a),
     .fire_b      (fire_b),
     .fired       (trig_fired),
     .stage       (trig_stage)
   );
+
+  // The sequencer clears its output register only at a clk edge of the reset, so the pins are
+  // gated with the reset port itself. The register stays clear until two clk edges after rst_n
+  // rises, so the gate's release makes no pulse. The synchronized reset would do as well, but its
+  // tree reaches these west-edge pins too late for their output budget.
+  assign xtrig_out = trig_out & {4{rst_n}};
 
   // Trace buffers
   logic         trace_a_valid;

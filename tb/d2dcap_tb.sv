@@ -1,4 +1,10 @@
 // Self-checking top-level testbench of d2dcap
+
+// Folder of the cases: the sign-off of a patched copy of the sources names the copy's own
+`ifndef D2D_CASES
+`define D2D_CASES "tests/cases"
+`endif
+
 module d2dcap_tb;
 
   timeunit 1ps;
@@ -63,7 +69,8 @@ module d2dcap_tb;
 
   // Ports of the design
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // High until the reset at time 0, so that the reset synchronizers see it fall, as at power-up
+  logic rst_n = 1'b1;
   logic trc_a_valid;
   logic trc_a_ready = 1'b1;
   logic [255:0] trc_a_data;
@@ -183,6 +190,10 @@ module d2dcap_tb;
   int window_restart [2];
   int unsync_in_window [2];
 
+  // The framing case is playing, and the synchronized flits that it traced
+  bit framing_phase = 1'b0;
+  int framing_sync_flits [2];
+
   // Timestamp mirror: in the cycle that starts at the n-th clk edge after rst_n rose, n - 2
   longint edges_since_reset = 0;
   longint cycle_ts = 0;
@@ -251,16 +262,24 @@ module d2dcap_tb;
   int ready_segment [2];
   int ready_left [2];
 
-  // Reporting
+  // Reporting. Verilator copies a module's task or function into every place that calls it,
+  // but builds a class method once. The report of an error is called from some two thousand
+  // places once the tasks that call it are copied, so it is a class method.
 
-  task automatic fail(string message);
-    error_count = error_count + 1;
-    if (error_count <= MAX_ERRORS_SHOWN) begin
-      $display("BENCH ERROR [%0t] %s", $realtime, message);
-    end else if (error_count == MAX_ERRORS_SHOWN + 1) begin
-      $display("BENCH ERROR [%0t] further errors not shown", $realtime);
-    end
-  endtask
+  class bench_report;
+    static function void fail(string message);
+      error_count = error_count + 1;
+      if (error_count <= MAX_ERRORS_SHOWN) begin
+        $display("BENCH ERROR [%0t] %s", $realtime, message);
+      end else if (error_count == MAX_ERRORS_SHOWN + 1) begin
+        $display("BENCH ERROR [%0t] further errors not shown", $realtime);
+      end
+    endfunction
+  endclass
+
+  function automatic void fail(string message);
+    bench_report::fail(message);
+  endfunction
 
   task automatic note(string message);
     $display("NOTE %s", message);
@@ -560,10 +579,77 @@ module d2dcap_tb;
 
   // AHB-Lite master. Inputs change and outputs are sampled at the falling edge of hclk,
   // so a transfer completes at the rising edge after a sample with HREADYOUT high.
+  // One process drives the bus, runs every transfer and checks its answer, so that Verilator
+  // builds the transfer and the checks of ahb_write, ahb_read_check and ahb_read_value once:
+  // a call hands its transfer to that process and waits for the answer.
+
+  // Checks of the answer
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_WRITE = 1;
+  localparam int CHECK_READ = 2;
+  localparam int CHECK_READ_VALUE = 3;
+
+  logic ahb_request_write = 1'b0;
+  logic [11:0] ahb_request_address = '0;
+  logic [31:0] ahb_request_wdata = '0;
+  int ahb_request_hook = HOOK_NONE;
+  bit ahb_request_release = 1'b0;
+  int ahb_request_check = CHECK_NONE;
+  int ahb_request_response = RESP_OKAY;
+  logic [31:0] ahb_request_rdata = '0;
+  logic [31:0] ahb_request_mask = '0;
+  string ahb_request_context = "";
+  int ahb_answer_response = RESP_OKAY;
+  logic [31:0] ahb_answer_rdata = '0;
+  int ahb_requests = 0;
+  int ahb_answers = 0;
+
+  task automatic ahb_request(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                             input int hook, input bit release_fabric, input int check,
+                             input int expected_response, input logic [31:0] expected_rdata,
+                             input logic [31:0] compare_mask, input string context_text,
+                             output int response, output logic [31:0] rdata);
+    // One transfer at a time
+    wait (ahb_answers == ahb_requests);
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_wdata = wdata;
+    ahb_request_hook = hook;
+    ahb_request_release = release_fabric;
+    ahb_request_check = check;
+    ahb_request_response = expected_response;
+    ahb_request_rdata = expected_rdata;
+    ahb_request_mask = compare_mask;
+    ahb_request_context = context_text;
+    ahb_requests = ahb_requests + 1;
+    wait (ahb_answers == ahb_requests);
+    response = ahb_answer_response;
+    rdata = ahb_answer_rdata;
+  endtask
 
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               input int hook, input bit release_fabric,
                               output int response, output logic [31:0] rdata);
+    ahb_request(write, address, wdata, hook, release_fabric, CHECK_NONE, RESP_OKAY, '0, '0, "", response, rdata);
+  endtask
+
+  initial begin
+    int response;
+    logic [31:0] rdata;
+    forever begin
+      wait (ahb_requests != ahb_answers);
+      ahb_master_transfer(ahb_request_write, ahb_request_address, ahb_request_wdata, ahb_request_hook,
+                          ahb_request_release, response, rdata);
+      check_answer(response, rdata);
+      ahb_answer_response = response;
+      ahb_answer_rdata = rdata;
+      ahb_answers = ahb_answers + 1;
+    end
+  end
+
+  task automatic ahb_master_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                     input int hook, input bit release_fabric,
+                                     output int response, output logic [31:0] rdata);
     int waits;
     rdata = '0;
     @(negedge hclk);
@@ -663,14 +749,7 @@ module d2dcap_tb;
   task automatic ahb_write(logic [11:0] address, logic [31:0] data, int expected, string context_text);
     int response;
     logic [31:0] rdata;
-    ahb_transfer(1'b1, address, data, HOOK_NONE, 1'b0, response, rdata);
-    if (response != expected) begin
-      fail($sformatf("%s: write %h to %h answered %s, expected %s", context_text, data, address,
-                     response_name(response), response_name(expected)));
-    end
-    if (response == RESP_OKAY && expected == RESP_OKAY) begin
-      track_write(address, data);
-    end
+    ahb_request(1'b1, address, data, HOOK_NONE, 1'b0, CHECK_WRITE, expected, '0, '0, context_text, response, rdata);
   endtask
 
   task automatic ahb_read(logic [11:0] address, output int response, output logic [31:0] rdata);
@@ -681,21 +760,56 @@ module d2dcap_tb;
                                 string context_text);
     int response;
     logic [31:0] rdata;
-    ahb_read(address, response, rdata);
-    if (response != RESP_OKAY) begin
-      fail($sformatf("%s: read of %h answered %s", context_text, address, response_name(response)));
-    end else if (((rdata ^ expected) & compare_mask) != 0) begin
-      fail($sformatf("%s: read of %h gave %h, expected %h (mask %h)", context_text, address, rdata,
-                     expected, compare_mask));
-    end
+    ahb_request(1'b0, address, '0, HOOK_NONE, 1'b0, CHECK_READ, RESP_OKAY, expected, compare_mask, context_text,
+                response, rdata);
   endtask
 
   task automatic ahb_read_value(logic [11:0] address, output logic [31:0] rdata, input string context_text);
     int response;
-    ahb_read(address, response, rdata);
-    if (response != RESP_OKAY) begin
-      fail($sformatf("%s: read of %h answered %s", context_text, address, response_name(response)));
-    end
+    ahb_request(1'b0, address, '0, HOOK_NONE, 1'b0, CHECK_READ_VALUE, RESP_OKAY, '0, '0, context_text,
+                response, rdata);
+  endtask
+
+  // The answer against the request's check
+  task automatic check_answer(int response, logic [31:0] rdata);
+    logic [11:0] address;
+    logic [31:0] data;
+    int expected;
+    logic [31:0] expected_rdata;
+    logic [31:0] compare_mask;
+    string context_text;
+    address = ahb_request_address;
+    data = ahb_request_wdata;
+    expected = ahb_request_response;
+    expected_rdata = ahb_request_rdata;
+    compare_mask = ahb_request_mask;
+    context_text = ahb_request_context;
+    case (ahb_request_check)
+      CHECK_WRITE: begin
+        if (response != expected) begin
+          fail($sformatf("%s: write %h to %h answered %s, expected %s", context_text, data, address,
+                         response_name(response), response_name(expected)));
+        end
+        if (response == RESP_OKAY && expected == RESP_OKAY) begin
+          track_write(address, data);
+        end
+      end
+      CHECK_READ: begin
+        if (response != RESP_OKAY) begin
+          fail($sformatf("%s: read of %h answered %s", context_text, address, response_name(response)));
+        end else if (((rdata ^ expected_rdata) & compare_mask) != 0) begin
+          fail($sformatf("%s: read of %h gave %h, expected %h (mask %h)", context_text, address, rdata,
+                         expected_rdata, compare_mask));
+        end
+      end
+      CHECK_READ_VALUE: begin
+        if (response != RESP_OKAY) begin
+          fail($sformatf("%s: read of %h answered %s", context_text, address, response_name(response)));
+        end
+      end
+      default: begin
+      end
+    endcase
   endtask
 
   // Waits until the core answers after a core reset: ERROR is allowed until the core
@@ -836,6 +950,16 @@ module d2dcap_tb;
     if (unsync && (meta[95:80] != 16'h0 || meta[73:72] != 2'd0 || meta[75])) begin
       fail($sformatf("trace %s: unsynchronized flit %0d (seq %h) has matcher hits %h, replay status %0d, trigger point %b",
                      direction_name(dir), traced_flits[dir], meta[55:48], meta[95:80], meta[73:72], meta[75]));
+    end
+
+    // The framing case sends no CRC error, so a synchronized flit with one was descrambled out of
+    // step after a broken valid-lane code
+    if (framing_phase && !unsync) begin
+      framing_sync_flits[dir] = framing_sync_flits[dir] + 1;
+      if (meta[70] || meta[71]) begin
+        fail($sformatf("framing: synchronized flit %s seq %h fails its CRCs (crc0 %b crc1 %b), so it was descrambled out of step",
+                       direction_name(dir), meta[55:48], meta[70], meta[71]));
+      end
     end
 
     // Unsynchronized window after a disruption
@@ -1093,6 +1217,17 @@ module d2dcap_tb;
 
     if (rst_n) begin
       run_cycles = run_cycles + 1;
+    end
+  end
+
+  // xtrig_out in the core reset, sampled before each rising clk edge: low in every cycle that
+  // rst_n is low, the first cycle of the simulation included
+  longint clk_cycle = 0;
+
+  always @(posedge clk) begin
+    clk_cycle = clk_cycle + 1;
+    if (!rst_n && xtrig_out !== 4'h0) begin
+      fail($sformatf("xtrig_out %h with rst_n low in clk cycle %0d", xtrig_out, clk_cycle));
     end
   end
 
@@ -1594,7 +1729,25 @@ module d2dcap_tb;
     event_count = event_count + 1;
   endtask
 
+  // The scheduled events run in a process of their own, so that Verilator builds them once
+  // rather than at each place that looks for due events
+  int event_requests = 0;
+  int event_answers = 0;
+
   task automatic run_due_events();
+    event_requests = event_requests + 1;
+    wait (event_answers == event_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (event_requests != event_answers);
+      run_events_now_due();
+      event_answers = event_answers + 1;
+    end
+  end
+
+  task automatic run_events_now_due();
     for (int e = 0; e < event_count; e++) begin
       if (event_state[e] == 0 && traffic_started && event_index[e] >= 0 &&
           current_word_cycle(event_dir[e]) >= event_index[e]) begin
@@ -2003,9 +2156,16 @@ module d2dcap_tb;
     $display("NOTE matcher sweep: %0d matchers, %0d flits judged", sweep_matchers, sweep_checked);
   endtask
 
-  // The case once more with its directions swapped, from a reset with both locks low
-  task automatic play_swapped(string folder);
-    $display("NOTE %s: the case again with directions A and B swapped", test_name);
+  // A case once more from a reset with both locks low: the run's own with its directions swapped,
+  // or another case
+  bit again_swap = 1'b1;
+
+  task automatic play_again(string folder, bit swap);
+    if (swap) begin
+      $display("NOTE %s: the case again with directions A and B swapped", test_name);
+    end else begin
+      $display("NOTE %s: the case %s next", test_name, folder);
+    end
     @(negedge clk);
     lock_a_level = 1'b0;
     lock_b_level = 1'b0;
@@ -2013,7 +2173,7 @@ module d2dcap_tb;
     monitor_enable = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    swapped = 1'b1;
+    swapped = swap;
     load_case(folder);
     for (int dir = 0; dir < 2; dir++) begin
       beat_count[dir] = 0;
@@ -2034,13 +2194,13 @@ module d2dcap_tb;
     repeat (20) @(negedge clk);
     release_core_reset();
     monitor_enable = 1'b1;
-    wait_core_ready("swapped directions");
+    wait_core_ready(swap ? "swapped directions" : folder);
     run_program();
     wait_traffic_end();
     check_triggers(1'b1);
     for (int dir = 0; dir < 2; dir++) begin
-      $display("NOTE swapped trace %s: %0d flits traced, %0d expected", direction_name(dir), traced_flits[dir],
-               expect_flits[dir]);
+      $display("NOTE %s trace %s: %0d flits traced, %0d expected", swap ? "swapped" : folder, direction_name(dir),
+               traced_flits[dir], expect_flits[dir]);
     end
   endtask
 
@@ -2386,20 +2546,21 @@ module d2dcap_tb;
 
   task automatic run_case_test();
     string folder;
-    folder = {"tests/cases/", test_name};
+    folder = {`D2D_CASES, "/", test_name};
     if (!file_exists({folder, "/cfg.hex"}) && test_name == "backpressure") begin
       note("backpressure has no case folder of its own, the wrap case is played");
-      folder = "tests/cases/wrap";
+      folder = {`D2D_CASES, "/wrap"};
     end
     if (!file_exists({folder, "/cfg.hex"}) &&
         (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_lock")) begin
       note($sformatf("%s has no case folder of its own, the workload case is played", test_name));
-      folder = "tests/cases/workload";
+      folder = {`D2D_CASES, "/workload"};
     end
     if (!file_exists({folder, "/cfg.hex"}) && test_name.substr(0, 5) == "relock") begin
-      folder = "tests/cases/workload";
+      folder = {`D2D_CASES, "/workload"};
     end
     load_case(folder);
+    framing_phase = test_name == "framing";
     if (test_name == "peak") begin
       wclk_a_period = period_ns * 1000.0;
       wclk_b_period = period_ns * 1000.0;
@@ -2432,14 +2593,18 @@ module d2dcap_tb;
     check_triggers(test_name != "backpressure" && !disrupted);
     relock_end_checks();
     if (test_name == "ahbcsr") begin
-      transfer_rule_checks();
-      cross_trigger_checks();
+      run_step(STEP_TRANSFER_RULES);
+      run_step(STEP_CROSS_TRIGGER);
     end
     if (test_name == "wrap") begin
-      matcher_sweep();
+      run_step(STEP_MATCHER_SWEEP);
+    end
+    if (test_name == "framing") begin
+      framing_end_checks();
     end
     if (test_name == "repair") begin
-      play_swapped(folder);
+      case_dir = folder;
+      run_step(STEP_SWAPPED);
     end
     for (int dir = 0; dir < 2; dir++) begin
       if (partial_flits_cut[dir] != 0) begin
@@ -2497,6 +2662,56 @@ module d2dcap_tb;
         fail($sformatf("peak: %.2f cycles per flit, more than 8.0", worst));
       end
     end
+
+    // After the figures, so that they stay those of the case
+    if (test_name == "ahbcsr") begin
+      reset_in_pulse();
+
+      // Then the framing case from a reset: broken valid-lane codes in both directions, every flit
+      // traced and compared
+      case_dir = {`D2D_CASES, "/framing"};
+      again_swap = 1'b0;
+      framing_phase = 1'b1;
+      run_step(STEP_SWAPPED);
+      framing_end_checks();
+    end
+  endtask
+
+  task automatic framing_end_checks();
+    for (int dir = 0; dir < 2; dir++) begin
+      $display("NOTE framing %s: %0d synchronized flits traced", direction_name(dir), framing_sync_flits[dir]);
+      if (framing_sync_flits[dir] == 0) begin
+        fail($sformatf("framing: no synchronized flit of %s was traced, so the broken flits went unchecked",
+                       direction_name(dir)));
+      end
+    end
+  endtask
+
+  // A core reset in the middle of an xtrig_out pulse; the monitor of xtrig_out in the core
+  // reset checks that the output is low from the first cycle of the reset
+  task automatic reset_in_pulse();
+    string context_text;
+    context_text = "core reset in an xtrig_out pulse";
+    input_trigger_phase = 1'b1;
+    ahb_write(REG_CTRL, 32'h0, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_STAGE, 32'h1 << 16, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_COUNT, 32'd1, RESP_OKAY, context_text);
+    ahb_write(REG_TRIG_OUT, 32'hF, RESP_OKAY, context_text);
+    ahb_write(REG_CTRL, 32'h1, RESP_OKAY, context_text);
+    pulse_xtrig(4'h1, 1);
+    for (int wait_cycle = 0; wait_cycle < 20 && xtrig_out == 4'h0; wait_cycle++) begin
+      @(negedge clk);
+    end
+    if (xtrig_out == 4'h0) begin
+      fail($sformatf("%s: no xtrig_out pulse after the xtrig_in event", context_text));
+    end
+    repeat (3) @(negedge clk);
+    $display("NOTE %s: rst_n falls at %0t with xtrig_out %h", context_text, $realtime, xtrig_out);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    release_core_reset();
+    wait_core_ready(context_text);
+    input_trigger_phase = 1'b0;
   endtask
 
   task automatic run_scanlock_test();
@@ -2504,8 +2719,8 @@ module d2dcap_tb;
     logic [31:0] rdata;
     int response;
     int unsigned pattern;
-    if (file_exists("tests/cases/scanlock/cfg.hex")) begin
-      load_case("tests/cases/scanlock");
+    if (file_exists({`D2D_CASES, "/scanlock/cfg.hex"})) begin
+      load_case({`D2D_CASES, "/scanlock"});
     end
     watchdog_armed = 1'b1;
     reset_start();
@@ -2561,6 +2776,25 @@ module d2dcap_tb;
       fail($sformatf("scanlock: STATUS %h in test mode with lock low, expected no word domain in reset", status));
     end
 
+    // The reset synchronizers of the marker crossings pass rst_n in test mode as well, so with
+    // rst_n high a map update message marks a word, and the map switches at the next first-word
+    // code among the words that the PHY shows while lock is low
+    training_message(0, {8'hA1, 42'd0, 2'b00, 12'h02B}, $realtime);
+    training_message(1, {8'hA1, 42'd0, 2'b00, 12'h025}, $realtime);
+    for (int poll = 0; poll < 40; poll++) begin
+      repeat (100) @(negedge clk);
+      ahb_read_value(REG_MAP_A, rdata, "scanlock: MAP_A in test mode");
+      ahb_read_value(REG_MAP_B, status, "scanlock: MAP_B in test mode");
+      if (rdata[13:0] == 14'h002B && status[13:0] == 14'h0025) begin
+        $display("NOTE scanlock: map update messages applied in test mode after %0d cycles", 100 * (poll + 1));
+        break;
+      end
+    end
+    if (rdata[13:0] != 14'h002B || status[13:0] != 14'h0025) begin
+      fail($sformatf("scanlock: MAP_A %h and MAP_B %h 4000 cycles after map update messages in test mode, expected 002b and 0025",
+                     rdata[13:0], status[13:0]));
+    end
+
     // Shift: the RTL has no chains, so nothing is expected at scan_out
     monitor_enable = 1'b0;
     scan_en = 1'b1;
@@ -2574,7 +2808,7 @@ module d2dcap_tb;
     scan_in = '0;
     @(negedge clk);
     test_mode = 1'b0;
-    note("scanlock: the scan chains are stitched only in the netlist; in RTL this run checks the word-domain reset release in test mode and the recovery after it, not a pattern at scan_out");
+    note("scanlock: the scan chains are stitched only in the netlist; in RTL this run checks the word-domain reset release and the marker crossings in test mode and the recovery after it, not a pattern at scan_out");
 
     // Back to functional mode through both resets, since a netlist's chains have shifted
     // every flop. The fabric leaves reset first, with an access in its first cycle that
@@ -2603,6 +2837,52 @@ module d2dcap_tb;
     repeat (200) @(negedge clk);
     $display("FIGURE cycles %0d", run_cycles);
   endtask
+
+  // Sequences that one run alone plays, each in a process of its own: Verilator builds each
+  // process as a function, and gcc takes far longer over one large function than over the
+  // same code in several
+  localparam int STEP_TRANSFER_RULES = 0;
+  localparam int STEP_CROSS_TRIGGER = 1;
+  localparam int STEP_MATCHER_SWEEP = 2;
+  localparam int STEP_SWAPPED = 3;
+  localparam int STEP_SCANLOCK = 4;
+  bit step_start [5] = '{5{1'b0}};
+  bit step_done [5] = '{5{1'b0}};
+
+  task automatic run_step(int step);
+    step_start[step] = 1'b1;
+    wait (step_done[step]);
+  endtask
+
+  initial begin
+    wait (step_start[STEP_TRANSFER_RULES]);
+    transfer_rule_checks();
+    step_done[STEP_TRANSFER_RULES] = 1'b1;
+  end
+
+  initial begin
+    wait (step_start[STEP_CROSS_TRIGGER]);
+    cross_trigger_checks();
+    step_done[STEP_CROSS_TRIGGER] = 1'b1;
+  end
+
+  initial begin
+    wait (step_start[STEP_MATCHER_SWEEP]);
+    matcher_sweep();
+    step_done[STEP_MATCHER_SWEEP] = 1'b1;
+  end
+
+  initial begin
+    wait (step_start[STEP_SWAPPED]);
+    play_again(case_dir, again_swap);
+    step_done[STEP_SWAPPED] = 1'b1;
+  end
+
+  initial begin
+    wait (step_start[STEP_SCANLOCK]);
+    run_scanlock_test();
+    step_done[STEP_SCANLOCK] = 1'b1;
+  end
 
   // Watchdog
   initial begin
@@ -2638,6 +2918,7 @@ module d2dcap_tb;
       partial_flits_cut[dir] = 0;
       close_pairs[dir] = 0;
       unsync_in_window[dir] = 0;
+      framing_sync_flits[dir] = 0;
       min_spacing[dir] = -1;
       expect_flits[dir] = 0;
       flits_sent[dir] = 0;
@@ -2646,9 +2927,9 @@ module d2dcap_tb;
     end
     $display("NOTE test %s, clk period %.4f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
-      "workload", "peak", "repair", "replay", "deskew", "ahbcsr", "wrap", "backpressure",
+      "workload", "peak", "repair", "replay", "deskew", "ahbcsr", "framing", "wrap", "backpressure",
       "reset_core", "reset_fabric", "reset_lock": run_case_test();
-      "scanlock": run_scanlock_test();
+      "scanlock": run_step(STEP_SCANLOCK);
       "relock_message", "relock_map", "relock_deskew": run_case_test();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase

@@ -68,3 +68,16 @@ def test_drain_check_refuses_unfiltered_peak_traffic():
     with pytest.raises(AssertionError):
         gen_cases.check_drain(stimulus, _Capture([8 * flit for flit in range(1000)]))
     gen_cases.check_drain({"word_ns": 1.0}, _Capture([8 * flit for flit in range(5000)]))
+
+
+def test_replay_status_check_refuses_a_missed_drop(monkeypatch):
+    # A replay stage that does not take a flit dropped by framing as a lost original: the entry
+    # keeps the first lap's signature, and the replays of the dropped originals in the replay case
+    # read replay-mismatch instead of original-not-seen
+    from model.capture import Capture
+
+    monkeypatch.setattr(Capture, "flit_dropped", lambda self, direction: None)
+    stimulus = gen_cases.replay_case(404)
+    outcome, _, _ = expected(stimulus)
+    with pytest.raises(AssertionError, match="intended 3"):
+        gen_cases.check_replays(stimulus, outcome)

@@ -12,13 +12,15 @@ def test_committed_framing_words_are_current(tmp_path):
 
 def test_one_count_for_each_word_that_breaks_the_framing():
     # doc/plan.rst, Lane words: one count for each word that breaks the framing, none for data
-    # codes with no flit open, none for a flit cut by an override taking effect
+    # codes with no flit open, none for a flit cut by an override taking effect; a data word broken
+    # into a first code counts one, since the code starts no flit
     expected = {
         "complete flit": 0,
         "illegal code in the third word": 1,
         "illegal code in the last word": 1,
         "idle code in the fourth word": 1,
         "first code in the fifth word": 1,
+        "data word broken into a first code": 1,
         "data codes in an idle gap": 0,
         "illegal code in an idle gap": 1,
         "override at a first code between flits": 0,

@@ -53,6 +53,26 @@ for seed in $seeds; do
   run tb_flit_asm pass $flit +seed=$seed
   run tb_replay pass $replay +seed=$seed
 done
+
+# Each case of tb_replay over all seeds: it fails when a seed's log reports it failing or has no
+# line for it
+cases=$(for seed in $seeds; do
+  sed -n 's/^tb_replay case \([a-z0-9_]*\): .*/\1/p' "$out/tb_replay_$seed.log"
+done | awk '!seen[$0]++')
+for name in $cases; do
+  bad=""
+  for seed in $seeds; do
+    if ! grep -q "^tb_replay case $name: PASS" "$out/tb_replay_$seed.log"; then
+      bad="$bad $seed"
+    fi
+  done
+  if [ -z "$bad" ]; then
+    echo "PASS tb_replay case $name"
+  else
+    echo "FAIL tb_replay case $name (seeds$bad)"
+    failures=$((failures + 1))
+  fi
+done
 # Replay history across a lock loss, through the whole receive direction with the workload case
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v $cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"

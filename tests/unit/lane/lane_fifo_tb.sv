@@ -1,5 +1,6 @@
 // Lane FIFO: words across clock phases and ratios, lock loss and core reset at many write
-// pointer positions with the word clock running and stopped, test mode with lock low
+// pointer positions with the word clock running and stopped, test mode with lock low, and the
+// marker toggle in test mode across a reset from the port
 `timescale 1ps/1fs
 module lane_fifo_tb;
 
@@ -86,6 +87,8 @@ module lane_fifo_tb;
   logic        expect_gap = 1'b1;
   logic        reset_window = 1'b0;
   logic        random_sync = 1'b0;
+  int          markers_seen = 0;
+  int          markers_sent = 0;
 
   // With the random-delay synchronizer model, a Gray pointer that jumps to zero at a word reset can
   // be read as any mix of old and new bits before the core sees the reset. Words read then belong
@@ -128,8 +131,11 @@ module lane_fifo_tb;
       end
       last_seen = word[31:0];
       if (word_marker) begin
-        errors++;
-        $error("marker without a toggle");
+        markers_seen++;
+        if (markers_seen > markers_sent) begin
+          errors++;
+          $error("marker without a toggle");
+        end
       end
     end
   end
@@ -230,6 +236,32 @@ module lane_fifo_tb;
     if (word_in_reset) begin
       errors++;
       $error("test mode: FIFO held in reset with lock low");
+    end
+
+    // In test mode the word side's marker flops take their reset from the port itself: a toggle marks
+    // one word, a reset pulse that returns the toggle to 0 marks none, and the next toggle marks one
+    repeat (20) @(posedge clk);
+    marker_toggle = !marker_toggle;
+    markers_sent++;
+    repeat (30) @(posedge clk);
+    @(posedge clk);
+    #(100.0);
+    rst_port_n = 1'b0;
+    // In test mode the port stops the word side's writes at once, so only words from before the fall are stale
+    floor_after_restart = presented;
+    @(posedge clk);
+    #(100.0);
+    marker_toggle = 1'b0;
+    #(3000.0);
+    expect_gap = 1'b1;
+    rst_port_n = 1'b1;
+    expect_flow("test mode after a reset from the port");
+    marker_toggle = !marker_toggle;
+    markers_sent++;
+    repeat (30) @(posedge clk);
+    if (markers_seen != markers_sent) begin
+      errors++;
+      $error("test mode: %0d words marked for %0d toggles", markers_seen, markers_sent);
     end
     test_mode = 1'b0;
     lock = 1'b1;

@@ -1,5 +1,5 @@
 // Lane map: repair of every lane in both halves, both degrades, the switch flit, retrain exit,
-// restart, override and framing errors
+// restart, override, framing errors and the beats of dropped flits
 `timescale 1ps/1ps
 module lane_map_tb;
 
@@ -62,6 +62,8 @@ module lane_map_tb;
     logic         lfsr_reset;
     logic         framing_error;
     logic         lost;
+    logic         any_data;
+    logic         any_sync;
     logic [255:0] data;
   } expect_t;
 
@@ -76,7 +78,37 @@ module lane_map_tb;
     e.lfsr_reset = 1'b0;
     e.framing_error = 1'b0;
     e.lost = 1'b0;
+    e.any_data = 1'b0;
+    e.any_sync = 1'b0;
     e.data = '0;
+    return e;
+  endfunction
+
+  // A beat of a dropped flit: no first, last or index, and data that no unit uses
+  function automatic expect_t drop(input logic abort, input logic sync_bit, input logic framing_error);
+    expect_t e;
+    e = nothing();
+    e.valid = 1'b1;
+    e.abort = abort;
+    e.sync = sync_bit;
+    e.framing_error = framing_error;
+    e.any_data = 1'b1;
+    return e;
+  endfunction
+
+  // The beat of a dropped flit's first word where that word was a broken code: a guess at the first
+  // word, with no abort, whose sync bit no unit reads
+  function automatic expect_t guess(input logic framing_error);
+    expect_t e;
+    e = drop(1'b0, 1'b0, framing_error);
+    e.any_sync = 1'b1;
+    return e;
+  endfunction
+
+  function automatic expect_t counted();
+    expect_t e;
+    e = nothing();
+    e.framing_error = 1'b1;
     return e;
   endfunction
 
@@ -106,8 +138,8 @@ module lane_map_tb;
     end
     if (e.valid) begin
       beats_checked++;
-      if (beat.first !== e.first || beat.last !== e.last || beat.index !== e.index || beat.sync !== e.sync
-          || beat.data !== e.data) begin
+      if (beat.first !== e.first || beat.last !== e.last || beat.index !== e.index
+          || (!e.any_sync && beat.sync !== e.sync) || (!e.any_data && beat.data !== e.data)) begin
         errors++;
         if (errors < 20) begin
           $error("%s: beat first %b last %b index %0d sync %b data %h, expected %b %b %0d %b %h", what,
@@ -230,6 +262,60 @@ module lane_map_tb;
 
   task automatic idle_word(input logic marker);
     cycle(1'b1, make_word(noise_half(), noise_half(), 12'd0, 8'h00), marker, 1'b0, 1'b0, nothing(), "idle");
+  endtask
+
+  // One word with a valid-lane code and noise on the data lanes
+  task automatic code_word(input logic [7:0] code, input expect_t e, input string what);
+    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, code), 1'b0, 1'b0, 1'b0, e, what);
+  endtask
+
+  // The first word of a full-width flit and its beat
+  task automatic first_word(input logic sync_expected, input string what);
+    expect_t e;
+    e = nothing();
+    e.valid = 1'b1;
+    e.first = 1'b1;
+    e.sync = sync_expected;
+    e.data = random_beat();
+    cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'h0F), 1'b0, 1'b0, 1'b0, e, what);
+  endtask
+
+  // Data words 1 to last of a full-width flit
+  task automatic data_words(input int from, input int to, input logic sync_expected, input string what);
+    expect_t e;
+    for (int b = from; b <= to; b++) begin
+      e = nothing();
+      e.valid = 1'b1;
+      e.index = 3'(b);
+      e.last = (b == 7);
+      e.sync = sync_expected;
+      e.data = random_beat();
+      cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'hFF), 1'b0, 1'b0, 1'b0, e,
+            $sformatf("%s word %0d", what, b));
+    end
+  endtask
+
+  // Words of a dropped flit from word `from` to its last word; in degrade a beat goes out with
+  // every odd word. The first beat carries the abort when `abort_first` is set.
+  task automatic dropped_words(input logic half, input int from, input logic abort_first, input logic sync_bit,
+                               input string what);
+    logic abort_open;
+    abort_open = abort_first;
+    for (int w = from; w < (half ? 16 : 8); w++) begin
+      if (!half || w % 2 == 1) begin
+        code_word(8'hFF, drop(abort_open, sync_bit, 1'b0), $sformatf("%s, dropped word %0d", what, w));
+        abort_open = 1'b0;
+      end else begin
+        code_word(8'hFF, nothing(), $sformatf("%s, dropped word %0d", what, w));
+      end
+    end
+  endtask
+
+  task automatic check_sync(input logic expected, input string what);
+    if (sync !== expected) begin
+      errors++;
+      $error("%s: sync %b, expected %b", what, sync, expected);
+    end
   endtask
 
   // Arm a message on an idle word; it applies to the next flit
@@ -400,40 +486,192 @@ module lane_map_tb;
     // Framing errors
     arm('0, 1'b1);
     send_flit(current, 1'b1, 1'b1, -1, "third retrain exit");
+
+    // Illegal code in the second word: one framing error, and the word and the rest of the flit
+    // go out as beats of the dropped flit, the first with the abort; sync stays set
+    first_word(1'b1, "flit 2");
+    code_word(8'hF0, drop(1'b1, 1'b1, 1'b1), "illegal code in the second word");
+    check_sync(1'b1, "an illegal code in mid-flit");
+    dropped_words(1'b0, 2, 1'b0, 1'b1, "illegal code in the second word");
+    send_flit(current, 1'b1, 1'b0, -1, "after an illegal code");
+
+    // Retrain exit armed inside a flit whose third word is a first code: the code starts no flit,
+    // and the exit applies at the next flit
+    first_word(1'b1, "flit 3");
+    msg_is_retrain = 1'b1;
+    e = nothing();
+    e.valid = 1'b1;
+    e.index = 3'd1;
+    e.sync = 1'b1;
+    e.data = random_beat();
+    cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'hFF), 1'b1, 1'b0, 1'b0, e, "flit 3 marker");
+    msg_is_retrain = 1'b0;
+    code_word(8'h0F, drop(1'b1, 1'b1, 1'b1), "first code in the third word, exit armed");
+    check_sync(1'b1, "a first code in mid-flit with an exit armed");
+    dropped_words(1'b0, 3, 1'b0, 1'b1, "first code in the third word");
+    send_flit(current, 1'b1, 1'b1, -1, "switch flit after the dropped flit");
+
+    // First code and idle code in mid-flit, nothing armed
+    first_word(1'b1, "flit 4");
+    data_words(1, 3, 1'b1, "flit 4");
+    code_word(8'h0F, drop(1'b1, 1'b1, 1'b1), "first code in the fifth word");
+    dropped_words(1'b0, 5, 1'b0, 1'b1, "first code in the fifth word");
+    check_sync(1'b1, "a first code in mid-flit");
+    first_word(1'b1, "flit 5");
+    data_words(1, 6, 1'b1, "flit 5");
+    code_word(8'h00, drop(1'b1, 1'b1, 1'b1), "idle code in the last word");
+    check_sync(1'b1, "an idle code in the last word");
+    send_flit(current, 1'b1, 1'b0, -1, "after an idle code in the last word");
+
+    // Broken first words: a data or an illegal code starts a dropped flit whose first beat is a
+    // guess and carries no abort; the beat of the second word carries it
+    code_word(8'hFF, guess(1'b0), "data code in the first word");
+    dropped_words(1'b0, 1, 1'b1, 1'b1, "data code in the first word");
+    check_sync(1'b1, "a data code in the first word");
+    idle_word(1'b0);
+    code_word(8'h4B, guess(1'b1), "illegal code in the first word");
+    dropped_words(1'b0, 1, 1'b1, 1'b1, "illegal code in the first word");
+    send_flit(current, 1'b1, 1'b0, -1, "after broken first words");
+
+    // An idle code in the first word: the dropped flit starts a word late and ends one word short,
+    // so sync clears at the next first code
+    code_word(8'h00, nothing(), "idle code in the first word");
+    code_word(8'hFF, guess(1'b0), "idle code in the first word, word 1");
+    dropped_words(1'b0, 2, 1'b1, 1'b1, "idle code in the first word");
+    check_sync(1'b1, "before the end of a dropped flit one word short");
+    send_flit(current, 1'b0, 1'b0, -1, "after a dropped flit one word short");
+
+    // Broken idle words at full width: an illegal or data code is a dropped flit of one word, whose
+    // guessed beat puts the LFSRs ahead, so sync clears at the next idle code
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "fourth retrain exit");
+    code_word(8'h5A, guess(1'b1), "illegal code in an idle gap");
+    check_sync(1'b1, "an illegal code in an idle gap");
+    idle_word(1'b0);
+    check_sync(1'b0, "idle word after an illegal code in an idle gap");
+    send_flit(current, 1'b0, 1'b0, -1, "after an illegal code in an idle gap");
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "fifth retrain exit");
+    code_word(8'hFF, guess(1'b0), "stray data word");
+    idle_word(1'b0);
+    check_sync(1'b0, "a data word with no flit open");
+    send_flit(current, 1'b0, 1'b0, -1, "after a stray data word");
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "sixth retrain exit");
+    first_word(1'b1, "first code in an idle gap");
+    code_word(8'h00, drop(1'b1, 1'b1, 1'b1), "idle word after a first code");
+    idle_word(1'b0);
+    check_sync(1'b0, "a first code in an idle gap");
+    send_flit(current, 1'b0, 1'b0, -1, "after a first code in an idle gap");
+
+    // A broken first word while a retrain exit is armed: the exit is cancelled and sync clears
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "seventh retrain exit");
+    arm('0, 1'b1);
+    code_word(8'h4B, guess(1'b1), "illegal code in the first word of the switch flit");
+    check_sync(1'b0, "a broken first word of the switch flit");
+    dropped_words(1'b0, 1, 1'b1, 1'b1, "broken switch flit");
+    send_flit(current, 1'b0, 1'b0, -1, "after a cancelled retrain exit");
+    arm('0, 1'b1);
+    code_word(8'hFF, guess(1'b0), "data code in the first word of the switch flit");
+    dropped_words(1'b0, 1, 1'b1, 1'b0, "broken switch flit, data code");
+    send_flit(current, 1'b0, 1'b0, -1, "after a second cancelled retrain exit");
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "eighth retrain exit");
+
+    // A broken first word while a map update is armed: with the same words per beat the map
+    // applies at the next flit and sync stays set; with other words per beat sync clears
+    arm(map_of(2'b00, 5, 2), 1'b0);
+    code_word(8'h4B, guess(1'b1), "broken switch flit of a repair change");
+    dropped_words(1'b0, 1, 1'b1, 1'b1, "broken switch flit of a repair change");
+    check_sync(1'b1, "a broken switch flit of a repair change");
+    current = map_of(2'b00, 5, 2);
+    send_flit(current, 1'b1, 1'b0, -1, "after a broken switch flit of a repair change");
+    arm(map_of(2'b01, 8, -1), 1'b0);
+    code_word(8'hFF, guess(1'b0), "broken switch flit of a change to degrade");
+    check_sync(1'b0, "a broken switch flit of a change to degrade");
+    dropped_words(1'b0, 1, 1'b1, 1'b1, "broken switch flit of a change to degrade");
+    current = map_of(2'b01, 8, -1);
+    send_flit(current, 1'b0, 1'b0, -1, "after a broken switch flit of a change to degrade");
+    if (active_map !== current) begin
+      errors++;
+      $error("map after a broken switch flit: %h, expected %h", active_map, current);
+    end
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "degrade retrain exit after a broken switch flit");
+
+    // Degrade: a break at an even word sends no beat, and the abort goes with the next word's beat;
+    // a break at an odd word sends its beat at once
+    code_word(8'h0F, nothing(), "degrade flit 1 word 0");
     e = nothing();
     e.valid = 1'b1;
     e.first = 1'b1;
     e.sync = 1'b1;
-    e.data = random_beat();
-    cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'h0F), 1'b0, 1'b0, 1'b0, e, "flit 1");
-    // First word in mid-flit: framing error, abort, and a new flit
-    e.abort = 1'b1;
-    e.framing_error = 1'b1;
-    e.data = random_beat();
-    cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'h0F), 1'b0, 1'b0, 1'b0, e, "first in mid-flit");
-    // Idle word in mid-flit: framing error and abort
-    e = nothing();
-    e.abort = 1'b1;
-    e.framing_error = 1'b1;
-    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, 8'h00), 1'b0, 1'b0, 1'b0, e, "idle in mid-flit");
-    // Data words with no flit open are passed over
-    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, 8'hFF), 1'b0, 1'b0, 1'b0, nothing(), "stray data");
-    // Bad code outside a flit: counted only
-    e = nothing();
-    e.framing_error = 1'b1;
-    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, 8'h5A), 1'b0, 1'b0, 1'b0, e, "bad code idle");
-    // Bad code in mid-flit: framing error and abort
-    e = nothing();
-    e.valid = 1'b1;
-    e.first = 1'b1;
-    e.sync = 1'b1;
-    e.data = random_beat();
-    cycle(1'b1, make_word(e.data[127:0], e.data[255:128], current.repair, 8'h0F), 1'b0, 1'b0, 1'b0, e, "flit 2");
-    e = nothing();
-    e.abort = 1'b1;
-    e.framing_error = 1'b1;
-    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, 8'hF0), 1'b0, 1'b0, 1'b0, e, "bad code in mid-flit");
-    send_flit(current, 1'b1, 1'b0, -1, "after framing errors");
+    e.any_data = 1'b1;
+    code_word(8'hFF, e, "degrade flit 1 word 1");
+    code_word(8'h5A, counted(), "degrade illegal code in word 2");
+    dropped_words(1'b1, 3, 1'b1, 1'b1, "degrade illegal code in word 2");
+    check_sync(1'b1, "a degrade flit broken at word 2");
+    code_word(8'h0F, nothing(), "degrade flit 2 word 0");
+    code_word(8'h00, drop(1'b1, 1'b1, 1'b1), "degrade idle code in word 1");
+    dropped_words(1'b1, 2, 1'b0, 1'b1, "degrade idle code in word 1");
+    idle_word(1'b0);
+    code_word(8'h3C, counted(), "degrade illegal code in the first word");
+    dropped_words(1'b1, 1, 1'b1, 1'b1, "degrade illegal code in the first word");
+    check_sync(1'b1, "a degrade flit broken at its first word");
+    send_flit(current, 1'b1, 1'b0, -1, "degrade after broken flits");
+
+    // Degrade: a retrain switch flit broken at its second word reseeds with that word's beat
+    arm('0, 1'b1);
+    code_word(8'h0F, nothing(), "degrade switch flit word 0");
+    e = drop(1'b1, 1'b1, 1'b1);
+    e.lfsr_reset = 1'b1;
+    code_word(8'h66, e, "degrade switch flit broken at word 1");
+    dropped_words(1'b1, 2, 1'b0, 1'b1, "degrade switch flit broken at word 1");
+    check_sync(1'b1, "a degrade switch flit broken at word 1");
+
+    // Degrade: an illegal code in an idle gap sends no beat, but the dropped flit of one word is
+    // not whole, so sync clears
+    idle_word(1'b0);
+    code_word(8'h66, counted(), "degrade illegal code in an idle gap");
+    idle_word(1'b0);
+    check_sync(1'b0, "a degrade illegal code in an idle gap");
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "degrade retrain exit after an idle gap");
+
+    // Degrade: a map update to the other half keeps the words per beat, so a broken switch flit
+    // keeps sync
+    arm(map_of(2'b10, -1, 4), 1'b0);
+    code_word(8'h4B, counted(), "broken switch flit of a change to the other half");
+    dropped_words(1'b1, 1, 1'b1, 1'b1, "broken switch flit of a change to the other half");
+    check_sync(1'b1, "a broken switch flit of a change to the other half");
+    current = map_of(2'b10, -1, 4);
+    send_flit(current, 1'b1, 1'b0, -1, "after a change to the other half");
+
+    // A restart during a dropped flit counts no lost flit; an override ends the dropped flit, and
+    // its word is read afresh
+    current = map_of(2'b00, -1, -1);
+    arm(current, 1'b0);
+    send_flit(current, 1'b1, 1'b0, -1, "full width again");
+    first_word(1'b1, "flit before a restart");
+    code_word(8'h5A, drop(1'b1, 1'b1, 1'b1), "illegal code before a restart");
+    code_word(8'hFF, drop(1'b0, 1'b1, 1'b0), "dropped word before a restart");
+    cfg_map = current;
+    cycle(1'b0, '0, 1'b0, 1'b1, 1'b0, nothing(), "restart in a dropped flit");
+    cycle(1'b0, '0, 1'b0, 1'b0, 1'b0, nothing(), "after restart");
+    check_sync(1'b0, "a restart in a dropped flit");
+    code_word(8'hFF, guess(1'b0), "data word after a restart");
+    check_sync(1'b0, "a data word after a restart");
+    idle_word(1'b0);
+    arm('0, 1'b1);
+    send_flit(current, 1'b1, 1'b1, -1, "retrain exit after a restart");
+    first_word(1'b1, "flit before an override");
+    code_word(8'h00, drop(1'b1, 1'b1, 1'b1), "idle code before an override");
+    cycle(1'b1, make_word(noise_half(), noise_half(), current.repair, 8'hFF), 1'b0, 1'b0, 1'b1,
+          guess(1'b0), "override applied in a dropped flit");
+    check_sync(1'b0, "an override in a dropped flit");
+    dropped_words(1'b0, 1, 1'b1, 1'b0, "dropped flit read afresh after an override");
+    send_flit(current, 1'b0, 1'b0, -1, "after an override in a dropped flit");
 
     // Degrade flit cut by a restart after its first word: lost, and no beat
     current = map_of(2'b01, 4, -1);

@@ -73,13 +73,117 @@ run deskew_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_deskew.sv" "$root/tests/unit/lane
 run lane_map_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_tb.sv"
 run lane_map_restart_gap_tb restart_gap_same "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_restart_gap_tb.sv"
 run lane_map_restart_gap_tb restart_gap_next "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_restart_gap_tb.sv"
+run dropped_flit_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$rtl/d2d_descramble.sv" "$rtl/d2d_crc16.sv" \
+  "$rtl/d2d_flit_asm.sv" "$root/tests/unit/flit/flit_ref_pkg.sv" "$root/tests/unit/lane/dropped_flit_tb.sv"
+# The broken flits in a row, with no retrain exit between them but after those that clear sync
+log=$out/dropped_flit_in_step.log
+poppy sim "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$rtl/d2d_descramble.sv" "$rtl/d2d_crc16.sv" \
+  "$rtl/d2d_flit_asm.sv" "$root/tests/unit/flit/flit_ref_pkg.sv" "$root/tests/unit/lane/dropped_flit_tb.sv" \
+  --top dropped_flit_tb --seed 1 +in_step > "$log" 2>&1
+status=$?
+if [ $status -eq 0 ] && grep -q "^dropped_flit_in_step: PASS" "$log"; then
+  echo "PASS dropped_flit_in_step: $(grep "^dropped_flit_in_step: PASS" "$log" | head -1)"
+else
+  echo "FAIL dropped_flit_in_step (exit $status, log $log)"
+  failures=$((failures + 1))
+fi
 run phy_regs_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_phy_regs.sv" "$root/tests/unit/lane/phy_regs_tb.sv"
 run sb_decode_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_sb_decode.sv" "$root/tests/unit/lane/sb_decode_tb.sv"
 run descramble_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_descramble.sv" "$root/tests/unit/lane/descramble_tb.sv"
 run marker_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
   "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/marker_tb.sv"
-run relock_tb pass "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
-  "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/relock_tb.sv"
+relock="$rtl/d2d_pkg.sv $fifo $rtl/d2d_phy_regs.sv $rtl/d2d_sb_decode.sv $rtl/d2d_deskew.sv $rtl/d2d_lane_map.sv $root/tests/unit/lane/relock_tb.sv"
+# shellcheck disable=SC2086
+run relock_tb pass $relock
+
+# run_relock NAME LABEL VERDICT PLUSARGS..: a case of relock_tb run on its own, which passes when the
+# run ends with "relock_tb: PASS, VERDICT"; the files are those of $relock_files
+relock_files=$relock
+run_relock() {
+  log=$out/relock_tb_$1.log
+  label=$2
+  verdict=$3
+  shift 3
+  # shellcheck disable=SC2086
+  poppy sim $relock_files --top relock_tb "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -q "^relock_tb: PASS, $verdict" "$log"; then
+    echo "PASS relock_tb, $label: $(grep -m1 "^relock_tb: PASS" "$log")"
+  else
+    echo "FAIL relock_tb, $label (exit $status, log $log): $(grep -c '^ERROR' "$log") errors"
+    failures=$((failures + 1))
+  fi
+}
+
+# Cases of their own, each as NAME|LABEL|VERDICT; the plusarg is +NAME:
+# a retrain exit 0 to 12 core cycles after a core reset (design_review.rst G2); a retrain exit or map
+# update swept across the end of a core reset in 125 ps steps, with lock high, and with lock low and
+# the word clock running and stopped; H1 as found (design_review.rst), and the same case swept across
+# lock's rise in 125 ps steps; core resets shorter than two core cycles with the toggle at 1
+relock_cases="message_after_core_reset|messages after a core reset|messages after a core reset
+reset_end_sweep|messages across the end of a core reset|messages across the end of a core reset
+core_reset_h1|H1, retrain exits near relock after a core reset|retrain exits near relock
+core_reset_relock_sweep|retrain exits across lock's rise after a core reset|retrain exits across lock's rise
+short_core_reset|short core resets|short core resets"
+
+# run_relock_cases LOG_SUFFIX LABEL_SUFFIX PLUSARGS..: each case once. The loop runs in a subshell,
+# so the failures are counted from its output, and a case without a PASS line counts as failed.
+run_relock_cases() {
+  log_suffix=$1
+  label_suffix=$2
+  shift 2
+  relock_output=$(echo "$relock_cases" | while IFS='|' read -r name label verdict; do
+    run_relock "$name$log_suffix" "$label$label_suffix" "$verdict" "$@" "+$name"
+  done)
+  echo "$relock_output"
+  passed=$(echo "$relock_output" | grep -c '^PASS')
+  failures=$((failures + $(echo "$relock_cases" | wc -l) - passed))
+}
+
+run_relock_cases "" "" --seed 1
+
+# The main run and the same cases with the synchronizer model that takes a change near the edge one
+# cycle late
+relock_files=$(echo "$relock" | sed "s#$rtl/d2d_sync.sv#$root/tests/unit/lane/sync_model/d2d_sync.sv#")
+run_relock random_sync "main run, random synchronizer delay" "[0-9]* markers" --seed 7
+run_relock_cases _random_sync ", random synchronizer delay" --seed 7
+relock_files=$relock
+
+# Power-up from random states of the marker flops on both sides, the decoder's toggle and the word
+# reset synchronizer, in five clock and lock cases
+for seed in 1 2 3 4 5 6 7 8; do
+  for mode in 0 1 2 3 4; do
+    case $mode in
+      0) what="word clock early" ;;
+      1) what="word clock late" ;;
+      2) what="word clock running, lock low" ;;
+      3) what="lock high" ;;
+      *) what="message at the reset's end" ;;
+    esac
+    run_relock "power_up_random_${seed}_$mode" "power-up from random state $seed, $what" "power-up from a random state" \
+      --seed 1 +power_up_random=$seed +power_mode=$mode
+  done
+done
+
+# Power-up with the word clock stopped, from each state of the word side's toggle flops
+for state in 0000 0001 0010 0011 0100 0101 0110 0111 1000 1001 1010 1011 1100 1101 1110 1111; do
+  for start in early late; do
+    name=relock_tb
+    log=$out/${name}_power_up_${state}_$start.log
+    clock_late=""
+    [ "$start" = late ] && clock_late=+clock_late
+    poppy sim "$rtl/d2d_pkg.sv" $fifo "$rtl/d2d_phy_regs.sv" "$rtl/d2d_sb_decode.sv" "$rtl/d2d_deskew.sv" \
+      "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/relock_tb.sv" --top $name --seed 1 +power_up=$state $clock_late \
+      > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && grep -q "^$name: PASS, power-up case" "$log"; then
+      echo "PASS $name power-up $state, word clock $start: $(grep -m1 'power-up with' "$log")"
+    else
+      echo "FAIL $name power-up $state, word clock $start (exit $status, log $log)"
+      failures=$((failures + 1))
+    fi
+  done
+done
 
 if [ $failures -ne 0 ]; then
   echo "lane unit tests: $failures failed"

@@ -41,8 +41,22 @@ run_bench tb_trace_out "$rtl/d2d_trace_out.sv"
 run_bench tb_trig_ctrl "$rtl/d2d_pkg.sv" "$rtl/d2d_sync.sv" "$rtl/d2d_clkgate.sv" "$root/tests/unit/ahb/icg_model.sv" \
   "$rtl/d2d_csr.sv" "$rtl/d2d_trig_seq.sv"
 
+# The block with the PHY model and the memories' models, for xtrig_out at the ports in reset
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+block_files=$(cd "$root" && python3 -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] if not name.startswith("views/")))') || {
+  echo "FAIL: design.json could not be read"
+  exit 1
+}
+block=""
+for name in $block_files; do
+  block="$block $root/$name"
+done
+run_bench tb_xtrig_reset "$root/tb/d2d_bench_pkg.sv" "$root/tb/d2d_rxphy.sv" $block "$root/tb/models/fakeregfile_64x64.v" \
+  "$root/tb/models/fakeram7_256x32.v" "$ram_model" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -nospecify
+
 if [ $failures -ne 0 ]; then
-  echo "FAIL: $failures of 5 trace unit benches"
+  echo "FAIL: $failures of 6 trace unit benches"
   exit 1
 fi
-echo "PASS: 5 of 5 trace unit benches"
+echo "PASS: 6 of 6 trace unit benches"
