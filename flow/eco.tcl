@@ -45,4 +45,14 @@ extract_parasitics -for_timing
 timing_summary $build/final/timing_eco_test_nets.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/final/electrical_test_nets.rpt
 
+# The router can leave a net's wire closed on itself (a ring, which check_wiring counts as a fault)
+# or a marker; finish_route mends them, and the stage fails if any remains
+set route_faults [finish_route]
+if {$route_faults > 0} {
+  error "eco: finish_route left $route_faults markers or rings"
+}
+if {[check_wiring] > 0} {
+  error "eco: check_wiring finds faults after finish_route"
+}
+
 save_stage $build/final/8_eco.odb

@@ -8,7 +8,7 @@ read_verilog $build/synth/$design_top.v
 link_design $design_top
 set block [ord::get_db_block]
 
-# Outline from the synthesized netlist at the starting utilization
+# Outline: the fixed core, checked against the synthesized netlist's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,9 +22,15 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_width_over_height) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_width_over_height / $site_width) * $site_width}]
+lassign $core_size_um core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_size_um um is not a whole number of sites and rows"
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > $start_utilization_limit} {
+  error "floorplan: the netlist fills [format %.4f $start_utilization] of the core, more than $start_utilization_limit"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -306,7 +312,7 @@ puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "core_um [format %.3f $core_width] [format %.3f $core_height]"
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
-puts $report "start_utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "start_utilization [format %.4f $start_utilization]"
 puts $report "trace_arrangement $arrangement"
 puts $report "north_pin_pitch_um [format %.3f $pitch]"
 close $report

@@ -1,8 +1,9 @@
-# Global routing with timing repair on its parasitics, then detailed routing on M2 to M7
+# Global routing with timing repair on its parasitics, then detailed routing on M2 to M7. The spare
+# cells (flow/spares.tcl) are dont_touch: repair neither sizes nor moves them.
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build/cts/${design_top}_cts.odb
+load_stage $build/spares/6_spares.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,8 +1,11 @@
 # Settings of the d2dcap layout flow, by stage
 
-# Floorplan: outline
-set start_utilization 0.62
-set aspect_width_over_height 2.0
+# Floorplan: outline. The core was sized at RTL freeze from the netlist at 62% starting utilization
+# and 2:1; it is fixed since, so that the abstract, the pins and the bump map that chip integration
+# holds stay as they are. The floorplan stops when the netlist no longer fits the core at the
+# starting utilization limit.
+set core_size_um {482.220 241.110}
+set start_utilization_limit 0.65
 set core_margin 2.16
 set side_banks_min_height 236.0
 

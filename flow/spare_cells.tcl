@@ -1,9 +1,7 @@
 # Spare cells for metal-only fixes: groups of small cells in free sites of the logic regions, inputs
 # tied low but for the flops' clocks, outputs open, named spare_*. The spare flops stay out of the
 # scan chains (scan input and enable tied low).
-#
-# The settings live here rather than in settings.tcl, because settings.tcl is an input of every stage
-# of the base layout, which a change there would run again.
+
 
 # One set of spares; a group holds one or more sets, and each set has its own tie cell. The kit has
 # no 2:1 mux, so AO22 with an inverter of the set stands in for one (AOI22 for an inverting mux). Sizes

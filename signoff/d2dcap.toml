@@ -11,32 +11,6 @@ synth = "$build/synth/d2dcap.v"
 def = "$build/final/d2dcap.def"
 gds = "$build/final/d2dcap.gds"
 
-# Release 1.1 is a functional ECO on the routed layout of release 1.0 (make base rebuilds it from
-# commit 771ea9b under build/base); 1.0's placement, clock tree, ports, pins and outline stay
-[frozen]
-start = "$build/base/build/final/d2dcap.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# The gates that the ECO removes are those of the "removed" lines of build/eco/functional_eco.rpt
-except = [
-  "spare*",
-  "u_rx_*.u_fifo.marker_pending*", "u_rx_*.u_fifo.message_seen*", "u_rx_*.u_replay.clear_tail*",
-  "_098943_", "_103298_", "_112600_", "_116632_", "_117359_", "_128586_", "_132793_", "_132795_", "_132796_",
-  "_132799_", "_132800_", "_132801_", "_132802_", "_132803_", "_132804_", "_132805_", "_132806_", "_132807_",
-  "_132808_", "_132809_", "_132810_", "_136610_", "_136861_", "_136862_", "_136881_", "_136946_", "_136947_",
-  "_136948_", "_136949_", "_136950_", "_136951_", "_136952_", "_136953_", "_136954_", "_136955_", "_138327_",
-  "_139938_", "_139940_", "_139941_", "_140223_", "_140224_", "_143148_", "_143293_", "_143294_", "_143297_",
-  "_143299_", "_143350_", "_143351_", "_143352_", "_143353_", "_143354_", "_143355_", "_143356_", "_143357_",
-  "_143358_", "_143359_", "_143360_", "_143361_", "_143362_", "_143363_", "_143364_", "_143365_", "_143366_",
-  "_143367_", "_143368_", "_143369_", "_143370_", "_143371_", "_143372_", "_143773_", "_146100_", "_146115_",
-  "_146116_", "_146117_", "_146118_", "_146121_", "_146122_", "_146123_", "_146124_", "_146125_", "_147824_",
-  "_147825_", "_147826_", "_148615_", "_148616_", "_148617_", "_148618_", "_148619_", "_148620_", "_148621_",
-  "_148622_", "_148623_", "_148624_", "_148625_", "_148626_", "_149572_", "_149789_", "_149791_", "_151366_",
-  "_151367_", "_151368_", "_152892_", "_156328_", "_156329_", "_156330_", "rebuffer10522", "rebuffer13262", "rebuffer18761",
-  "rebuffer18936", "rebuffer19225", "rebuffer19226", "rebuffer19227", "rebuffer19228", "rebuffer19802", "rebuffer19803", "rebuffer19814", "rebuffer20397",
-  "rebuffer20398", "rebuffer20399", "rebuffer20957", "rebuffer23999", "rebuffer24009", "rebuffer25269", "rebuffer31715", "rebuffer32387", "remap31341",
-]
-reason = "spare*: spare cells in free sites, their flops on the nearest leaf net of the clock tree, for later metal-only fixes. marker_pending, message_seen and clear_tail: the registers that fix F1 and F6 of the review of release 1.0, each on the leaf clock net of its nearest register. The 126 gates named _NNNNNN_: base gates of the old next-state logic of the 78 register and macro inputs that the fixes change, which drive nothing once those inputs take their new logic and are removed by the ECO; no base cell is moved or resized"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -138,15 +112,22 @@ reason = "the last flop of a scan chain drives its scan_out port, which carries 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_sb.marker_toggle", "u_rx_b.u_sb.marker_toggle", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
-reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, sideband marker toggles and word-domain reset levels, each into a two-flop d2d_sync"
+from = ["u_ahb.req", "u_csr.ack", "u_csr.core_ready", "u_rx_a.u_fifo.write_gray", "u_rx_b.u_fifo.write_gray", "u_rx_a.u_fifo.toggle_sent", "u_rx_b.u_fifo.toggle_sent", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
+reason = "handshake request and acknowledge levels, core-ready level, Gray write pointers, the marker toggle that the lane FIFO sends, and word-domain reset levels, each into a two-flop d2d_sync"
+
+# The word side's marker synchronizer clears with its own reset, from the core reset port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.u_fifo.toggle_sent", "u_rx_b.u_fifo.toggle_sent"]
+gated_by = ["u_rx_a.u_fifo.u_marker_rst_sync.stage2_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage2_q"]
+reason = "the marker toggle's synchronizer u_marker_sync is cleared synchronously by marker_rst_n, the output of its own reset synchronizer u_marker_rst_sync in the same word domain, so that it starts from 0 after every core reset as the toggle sent does"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q"]
-reason = "core reset port into the reset synchronizers of the core and both word domains"
+to = ["u_core_rst.stage1_q", "u_core_rst.stage2_q", "u_rx_a.u_fifo.u_word_rst_sync.stage1_q", "u_rx_a.u_fifo.u_word_rst_sync.stage2_q", "u_rx_b.u_fifo.u_word_rst_sync.stage1_q", "u_rx_b.u_fifo.u_word_rst_sync.stage2_q", "u_rx_a.u_fifo.u_marker_rst_sync.stage1_q", "u_rx_a.u_fifo.u_marker_rst_sync.stage2_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage1_q", "u_rx_b.u_fifo.u_marker_rst_sync.stage2_q"]
+reason = "core reset port into the reset synchronizers of the core, of both word domains and of both word sides' marker synchronizers"
 
 [[crossing]]
 scheme = "reset"

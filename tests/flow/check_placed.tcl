@@ -266,13 +266,13 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set problems {}
-if {abs([dict get $start start_utilization] - $start_utilization) > 0.01} {
+if {[dict get $start start_utilization] > $start_utilization_limit} {
   lappend problems "start:[dict get $start start_utilization]"
 }
 if {$utilization > $placed_utilization_limit} {
   lappend problems "placed:[format %.3f $utilization]"
 }
-result utilization $problems "(start [dict get $start start_utilization], placed [format %.3f $utilization], limit $placed_utilization_limit)"
+result utilization $problems "(start [dict get $start start_utilization], limit $start_utilization_limit; placed [format %.3f $utilization], limit $placed_utilization_limit)"
 
 set share [expr {double($slvt) / $counted}]
 result slvt_share [expr {$share > $slvt_share_limit ? [list [format %.4f $share]] : {}}] "([format %.2f [expr {100 * $share}]]% of $counted cells, limit [format %.0f [expr {100 * $slvt_share_limit}]]%)"
