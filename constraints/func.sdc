@@ -172,3 +172,11 @@ set_false_path -hold -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage
 # above still bound its way into the synchronizer.
 set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# Fabric reset to HREADYOUT and HRESP. The AHB slave drives both outputs through hresetn, so that
+# they read HREADYOUT high with OKAY from its asynchronous fall. That way is bounded to one fabric
+# period, as its way into the synchronizer; the bound counts the input and output budgets, which
+# leave the block 300 ps. Hold is cut: the release, after a rising hclk edge, leaves both outputs
+# unchanged, since their registers take the same values at the edges of the reset.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
+set_false_path -hold -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]

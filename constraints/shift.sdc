@@ -73,6 +73,9 @@ set_input_delay {*}$core -max 3000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# The tester drives hresetn on hclk here, so its way through the AHB slave to ahb_hreadyout and
+# ahb_hresp, which functional mode bounds as asynchronous, is a port-to-port path on hclk, timed
+# for setup and hold without an exception.
 # The reset synchronizers are bypassed in test mode, and their own flops take the reset ports
 # asynchronously, as in functional use: bounded to one period, removal cut.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_fabric_rst.stage*]

@@ -278,6 +278,15 @@ AHB accesses keep getting ERROR until the core has signalled ready through the h
 6 ``hclk`` cycles later. After ``hresetn`` rises, the first access is accepted but takes 16 to 24
 wait states. While ``hresetn`` is low the slave takes no transfer at all.
 
+Two outputs follow a reset port without waiting for a clock edge (``interface.rst``, Resets):
+``xtrig_out`` is low while ``rst_n`` is low, and ``ahb_hreadyout`` is high with ``ahb_hresp`` OKAY
+while ``hresetn`` is low. The path from ``rst_n`` to ``xtrig_out`` is asynchronous and not timed.
+The path from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` is asynchronous too; the
+functional constraints bound it to one ``hclk`` period (2500 ps) with the AHB input and output
+budgets counted in it, which leaves the block 300 ps, and do not check its hold, since the
+release of ``hresetn`` leaves both outputs unchanged. In the test modes the tester drives
+``hresetn`` on ``hclk``, and that path is timed for setup and hold as a port-to-port path.
+
 Port budgets
 ============
 
@@ -612,7 +621,9 @@ What the models leave out, and where they say more than the block's constraints:
   against ``clk``. The chip should leave ``scan_out`` untimed in functional mode and treat
   ``rst_n`` as asynchronous, as the block's own constraints do. ``hresetn`` is asserted
   asynchronously too, but since release 1.1 its release is timed against ``hclk`` as an AHB input,
-  so its arcs against ``hclk`` are real (Port budgets).
+  so its arcs against ``hclk`` are real (Port budgets). Its combinational arcs to
+  ``ahb_hreadyout`` and ``ahb_hresp`` carry its asynchronous fall: the chip should bound that path
+  as the block's constraints do rather than time it against ``hclk`` (Resets).
 - The unread AHB inputs, which have no arcs.
 - Power: the models have no power groups.
 

@@ -88,6 +88,8 @@ module d2d_ahb_slave (
   } state_t;
 
   state_t state;
+  logic   hreadyout_q;
+  logic   hresp_q;
   logic   accept;
   logic   raise;
   logic   take;
@@ -102,42 +104,47 @@ module d2d_ahb_slave (
   // low but hresetn is high is such a first transfer: it is taken as in IDLE, and the reset leaves
   // the state alone in the next cycle so that the transfer is not lost. The raw hresetn masks the
   // transfer, so that nothing is taken while hresetn itself is low; AHB-Lite releases hresetn
-  // after a rising hclk edge, and it is timed as an AHB input.
+  // after a rising hclk edge, and it is timed as an AHB input. taken_q has no reset, and the
+  // reset branch reads it only while hresetn is high, so that an hclk edge with both resets low
+  // clears the state and the response registers, also the first edge after power-up.
   logic taken_q;
+  logic first_taken;
 
   always_ff @(posedge hclk) begin
     taken_q <= ~rst_n & transfer;
   end
 
+  assign first_taken = taken_q & hresetn;
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       req <= 1'b0;
       if (transfer) begin
-        ahb_hreadyout <= 1'b0;
+        hreadyout_q <= 1'b0;
         if (!legal) begin
           state <= ERROR;
-          ahb_hresp <= 1'b1;
+          hresp_q <= 1'b1;
         end else begin
           state <= START;
-          ahb_hresp <= 1'b0;
+          hresp_q <= 1'b0;
         end
-      end else if (taken_q && state == ERROR) begin
+      end else if (first_taken && state == ERROR) begin
         state <= IDLE;
-        ahb_hreadyout <= 1'b1;
-      end else if (!taken_q) begin
+        hreadyout_q <= 1'b1;
+      end else if (!first_taken) begin
         state <= IDLE;
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp <= 1'b0;
+        hreadyout_q <= 1'b1;
+        hresp_q <= 1'b0;
       end
     end else begin
       case (state)
         IDLE: begin
-          ahb_hresp <= 1'b0;
+          hresp_q <= 1'b0;
           if (transfer) begin
-            ahb_hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
             if (!legal || (guard_done && !core_ready_sync)) begin
               state <= ERROR;
-              ahb_hresp <= 1'b1;
+              hresp_q <= 1'b1;
             end else begin
               state <= START;
             end
@@ -146,7 +153,7 @@ module d2d_ahb_slave (
         START: begin
           if (guard_done && !core_ready_sync) begin
             state <= ERROR;
-            ahb_hresp <= 1'b1;
+            hresp_q <= 1'b1;
           end else if (raise) begin
             state <= REQUEST;
             req <= 1'b1;
@@ -157,20 +164,27 @@ module d2d_ahb_slave (
             req <= 1'b0;
             if (ack_err) begin
               state <= ERROR;
-              ahb_hresp <= 1'b1;
+              hresp_q <= 1'b1;
             end else begin
               state <= IDLE;
-              ahb_hreadyout <= 1'b1;
+              hreadyout_q <= 1'b1;
             end
           end
         end
         ERROR: begin
           state <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
         end
       endcase
     end
   end
+
+  // Response outputs
+  // hresetn drives HREADYOUT high with OKAY from its fall, before any hclk edge, as AHB-Lite asks
+  // of a slave in reset. The two registers take the same values at the hclk edges of the reset,
+  // so the release of hresetn, after a rising hclk edge, leaves the outputs unchanged.
+  assign ahb_hreadyout = hreadyout_q | ~hresetn;
+  assign ahb_hresp = hresp_q & hresetn;
 
   // Request fields
   // Address and data are not reset. They change only when a request is raised, so a request

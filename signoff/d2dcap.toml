@@ -140,7 +140,7 @@ reason = "fabric reset port into its reset synchronizer"
 scheme = "other"
 modes = ["func"]
 from = ["hresetn"]
-to = ["u_ahb.state", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.taken_q", "u_ahb.pending_addr", "u_ahb.pending_write"]
+to = ["u_ahb.state", "u_ahb.hreadyout_q", "u_ahb.hresp_q", "u_ahb.taken_q", "u_ahb.pending_addr", "u_ahb.pending_write"]
 reason = "fabric reset port as the AHB slave's transfer mask, so that no transfer is taken while hresetn is low; AHB-Lite releases hresetn after a rising hclk edge, and the path is timed as an AHB input (1.1 ns); its assertion is asynchronous, and the synchronized reset resets the same flops within two hclk edges"
 
 [[crossing]]
@@ -159,5 +159,5 @@ reason = "request fields, held from before the request rises until it is acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.ack_rdata", "u_csr.ack_err"]
-to = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.hreadyout_q", "u_ahb.hresp_q", "u_ahb.state"]
 reason = "read data and error flag, held from before the acknowledge rises until the request falls, are taken when the synchronized acknowledge rises"

@@ -21,12 +21,13 @@ rtl/d2d_csr.sv
 tests/unit/ahb/tb_ahb.sv
 LIST
 
-# name, hclk period, clk period, clk phase (ps), N_MATCH, seed
+# name, hclk period, clk period, clk phase (ps), N_MATCH, seed, and the power-up value of the
+# slave's taken_q, state (0 IDLE, 1 START, 2 REQUEST, 3 ERROR), hreadyout_q and hresp_q flops
 failed=0
-while read -r name hclk clk phase matchers seed; do
+while read -r name hclk clk phase matchers seed power_up; do
   log="$logs/$name.log"
   poppy sim -f "$list" --top tb_ahb --threads 1 --build-threads 1 --seed "$seed" -G N_MATCH="$matchers" \
-    +HCLK_PS="$hclk" +CLK_PS="$clk" +CLK_PHASE_PS="$phase" > "$log" 2>&1
+    +HCLK_PS="$hclk" +CLK_PS="$clk" +CLK_PHASE_PS="$phase" +POWER_UP="$power_up" > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && grep -q '^tb_ahb: PASS' "$log"; then
     echo "ahb $name: $(grep '^tb_ahb: .* checks' "$log")"
@@ -35,12 +36,12 @@ while read -r name hclk clk phase matchers seed; do
     failed=1
   fi
 done <<RUNS
-design_ratio 2500 741 137 12 1
-close_ratio 2500 2300 911 12 2
-fast_hclk 1000 1900 333 12 3
-slow_hclk 5000 700 2041 12 4
-fewest_matchers 2500 741 59 3 5
-most_matchers 2500 741 1203 14 6
+design_ratio 2500 741 137 12 1 11101
+close_ratio 2500 2300 911 12 2 10100
+fast_hclk 1000 1900 333 12 3 11001
+slow_hclk 5000 700 2041 12 4 01101
+fewest_matchers 2500 741 59 3 5 10001
+most_matchers 2500 741 1203 14 6 11111
 RUNS
 
 exit $failed

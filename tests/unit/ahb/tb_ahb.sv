@@ -15,6 +15,8 @@ module tb_ahb;
   int hclk_period = 2500;
   int clk_period = 741;
   int clk_phase = 137;
+  // Start value of the slave's taken_q, state, hreadyout_q and hresp_q flops (test_power_up)
+  logic [4:0] power_up = 5'b1_11_0_1;
   logic hclk = 1'b0;
   logic clk = 1'b0;
 
@@ -22,7 +24,8 @@ module tb_ahb;
     void'($value$plusargs("HCLK_PS=%d", hclk_period));
     void'($value$plusargs("CLK_PS=%d", clk_period));
     void'($value$plusargs("CLK_PHASE_PS=%d", clk_phase));
-    $display("tb_ahb: hclk %0d ps, clk %0d ps, clk phase %0d ps, N_MATCH %0d", hclk_period, clk_period, clk_phase, N_MATCH);
+    void'($value$plusargs("POWER_UP=%b", power_up));
+    $display("tb_ahb: hclk %0d ps, clk %0d ps, clk phase %0d ps, N_MATCH %0d, power-up state %05b", hclk_period, clk_period, clk_phase, N_MATCH, power_up);
     fork
       forever begin
         #(hclk_period / 2) hclk = ~hclk;
@@ -355,6 +358,31 @@ module tb_ahb;
     prev_req_write = req_write;
     prev_req_wdata = req_wdata;
     prev_fabric_rst_n = fabric_rst_n;
+  end
+
+  // The slave's outputs while hresetn is low, and in the cycles after a release that a test names
+  // by outputs_idle: HREADYOUT high with OKAY. Checked 1 ps after every change of hresetn, of
+  // either output and of hclk, so that a wrong value between hclk edges is seen as well as one at
+  // an edge; in this zero-delay bench the outputs change only at such events.
+  int  reset_output_checks = 0;
+  int  reset_output_misses = 0;
+  bit  outputs_idle = 1'b0;
+
+  always @(hresetn or ahb_hreadyout or ahb_hresp or hclk) begin
+    fork
+      begin
+        #1;
+        if (hresetn === 1'b0 || outputs_idle) begin
+          reset_output_checks++;
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+            reset_output_misses++;
+          end
+          check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+                $sformatf("HREADYOUT %b HRESP %b with hresetn %b%s", ahb_hreadyout, ahb_hresp, hresetn,
+                          hresetn === 1'b0 ? "" : " after a fabric reset, before any transfer"));
+        end
+      end
+    join_none
   end
 
   // Acknowledge fields held, also across a core reset; commit pulses; timestamp
@@ -1368,10 +1396,161 @@ module tb_ahb;
     end
   endtask
 
+  // Power-up with hresetn low from the start
+  // A flop has no defined value at power-up. The bench gives the slave's taken_q, state,
+  // hreadyout_q and hresp_q flops the start value of +POWER_UP ({taken_q, state, hreadyout_q,
+  // hresp_q}, by default 1, ERROR, 0, 1) by force at time 0 and release 1 ps later, before the
+  // first hclk edge; a released register keeps that value until it is next assigned. A chosen
+  // value makes each run deterministic, where random start states (poppy --two-state=random)
+  // would reach a given one only by chance; run.sh gives each run another. The two flops of the
+  // fabric reset synchronizer are set to 0 the same way, the value that their asynchronous reset
+  // holds while hresetn is low: the simulator runs that reset on an edge of hresetn only, and
+  // there is none at time 0. The outputs must read HREADYOUT high with OKAY before the first hclk
+  // edge and after it (the monitor above checks them between the edges too). hresetn then rises
+  // after the first edge alone, and the outputs must stay so until the next transfer; the power-up
+  // sequence of reset_all follows, with hresetn low again across several edges.
+  task automatic test_power_up();
+    $display("tb_ahb: power-up in a fabric reset, slave flops taken_q, state, hreadyout_q, hresp_q at %05b", power_up);
+    force u_ahb.taken_q = power_up[4];
+    case (power_up[3:2])
+      2'd0: force u_ahb.state = u_ahb.IDLE;
+      2'd1: force u_ahb.state = u_ahb.START;
+      2'd2: force u_ahb.state = u_ahb.REQUEST;
+      default: force u_ahb.state = u_ahb.ERROR;
+    endcase
+    force u_ahb.hreadyout_q = power_up[1];
+    force u_ahb.hresp_q = power_up[0];
+    force u_fabric_rst.stage1_q = 1'b0;
+    force u_fabric_rst.stage2_q = 1'b0;
+    #1;
+    release u_fabric_rst.stage1_q;
+    release u_fabric_rst.stage2_q;
+    release u_ahb.taken_q;
+    release u_ahb.state;
+    release u_ahb.hreadyout_q;
+    release u_ahb.hresp_q;
+    check(hresetn === 1'b0 && fabric_rst_n === 1'b0 && hclk === 1'b0, "power-up: both fabric resets low before the first hclk edge");
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "power-up: HREADYOUT high with OKAY 1 ps after power-up");
+    #(hclk_period / 2 - 2);
+    check(hclk === 1'b0 && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "power-up: HREADYOUT high with OKAY 1 ps before the first hclk edge");
+    @(posedge hclk);
+    #1;
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "power-up: HREADYOUT high with OKAY 1 ps after the first hclk edge");
+    #(hclk_period / 4 - 1);
+    hresetn = 1'b1;
+    outputs_idle = 1'b1;
+    repeat (3) begin
+      @(posedge hclk);
+      check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "power-up: HREADYOUT high with OKAY at the edges after a release one edge into the reset");
+    end
+    #1;
+    outputs_idle = 1'b0;
+    #(hclk_period / 3);
+    hresetn = 1'b0;
+  endtask
+
+  // hresetn falling while the slave holds an answer: in a wait state of a read of TRIG_COUNT[0]
+  // (kind 0), 1 to 3 edges after its address phase; in the first cycle of the ERROR response to
+  // a byte read (kind 1); and in the first cycle of the ERROR response to a byte read taken in the
+  // first cycle after a release, while the synchronized reset is still low (kind 2). hresetn
+  // falls at several offsets after an hclk edge, among them 1.2 ns, and rises 1 or 3 edges later.
+  // The outputs must read HREADYOUT high with OKAY from the fall, not from the next edge (the
+  // monitor above checks them between the edges), and after the release until the next transfer,
+  // with no ERROR cycle left of the dropped transfer.
+  task automatic reset_while_answering(input int kind, input int edge_index, input int offset, input int hold);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    bit answering;
+    string what;
+    what = $sformatf("%s, hresetn falling %0d ps after edge %0d of the transfer, released %0d edges later",
+                     kind == 0 ? "wait state of a read" : (kind == 1 ? "ERROR of a byte read" : "ERROR of a byte read taken in the synchronized reset"),
+                     offset, edge_index, hold);
+    if (kind == 2) begin
+      @(posedge hclk);
+      #(hclk_period / 3) hresetn = 1'b0;
+      wait_fabric(2);
+      #(hclk_period / 4) hresetn = 1'b1;
+      @(posedge hclk);
+    end
+    fork
+      ahb_transfer(1'b0, 12'h020, 32'h0, (kind == 0) ? 3'd2 : 3'd0, rdata, error, aborted, waits);
+      begin
+        @(posedge hclk iff (u_ahb.transfer === 1'b1));
+        check((kind == 2) == (fabric_rst_n === 1'b0), {"address phase against the synchronized reset: ", what});
+        repeat (edge_index) @(posedge hclk);
+        #(offset);
+        if (kind == 0) begin
+          answering = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0);
+        end else begin
+          answering = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
+        end
+        check(answering, {"answer under way when hresetn falls: ", what});
+        hresetn = 1'b0;
+        #1;
+        check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, {"HREADYOUT high with OKAY 1 ps after hresetn falls: ", what});
+        repeat (hold) begin
+          @(posedge hclk);
+          #1;
+          check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, {"HREADYOUT high with OKAY after an edge in the reset: ", what});
+        end
+        #(hclk_period / 4 - 1);
+        hresetn = 1'b1;
+        outputs_idle = 1'b1;
+        #1;
+        check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, {"HREADYOUT high with OKAY 1 ps after the release: ", what});
+        repeat (3) @(posedge hclk);
+        #1;
+        outputs_idle = 1'b0;
+      end
+    join
+    check(aborted, {"transfer dropped by the fabric reset: ", what});
+    read_check(12'h020);
+  endtask
+
+  task automatic test_fabric_reset_answering();
+    int candidates [6];
+    int offsets [$];
+    int fewest_waits;
+    int last_edge;
+    int cases [3] = '{0, 0, 0};
+    $display("tb_ahb: fabric reset while the slave holds an answer");
+    candidates = '{1, hclk_period / 8, hclk_period / 3, 1200, hclk_period / 2 + 1, hclk_period - 2};
+    foreach (candidates[i]) begin
+      if (candidates[i] < hclk_period) offsets.push_back(candidates[i]);
+    end
+    fewest_waits = TIMEOUT_CYCLES;
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      int waits;
+      ahb_transfer(1'b0, 12'h020, 32'h0, 3'd2, rdata, error, aborted, waits);
+      check(!error && !aborted, "read of TRIG_COUNT[0]");
+      if (waits < fewest_waits) fewest_waits = waits;
+    end
+    // A fall k edges after the address phase lands in a wait state when the answer has at least
+    // k + 1 of them; one is kept in hand, since the count varies by one with the clocks' phase
+    last_edge = (fewest_waits - 2 < 3) ? fewest_waits - 2 : 3;
+    check(last_edge >= 1, $sformatf("reads of TRIG_COUNT[0] have at least 3 wait states (%0d)", fewest_waits));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int edge_index = (kind == 0) ? 1 : 0; edge_index <= ((kind == 0) ? last_edge : 0); edge_index++) begin
+        foreach (offsets[i]) begin
+          reset_while_answering(kind, edge_index, offsets[i], 1 + 2 * ((i + edge_index) % 2));
+          cases[kind]++;
+        end
+      end
+    end
+    $display("tb_ahb: fabric reset while answering: %0d falls in wait states (edges 1 to %0d, fewest wait states %0d), %0d in ERROR responses, %0d in ERROR responses taken in the synchronized reset",
+             cases[0], last_edge, fewest_waits, cases[1], cases[2]);
+  endtask
+
   // Run
   initial begin
     int errors_seen;
     build_address_list();
+    test_power_up();
     reset_all();
     test_reset_values();
     test_read_write();
@@ -1387,6 +1566,7 @@ module tb_ahb;
     test_fabric_reset_mid_access();
     test_fabric_reset_first_cycle();
     test_transfer_in_fabric_reset();
+    test_fabric_reset_answering();
     test_timestamp_carry();
     @(negedge clk);
     rst_pin_n = 1'b0;
@@ -1401,6 +1581,8 @@ module tb_ahb;
     test_core_long_reset();
     read_all();
     check_config();
+    $display("tb_ahb: slave outputs checked %0d times in a fabric reset or right after it, %0d of them with HREADYOUT low or ERROR",
+             reset_output_checks, reset_output_misses);
     $display("tb_ahb: %0d checks, %0d failures", checks, failures);
     if (failures == 0) begin
       $display("tb_ahb: PASS");
