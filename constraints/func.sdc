@@ -155,7 +155,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells 
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rx_b.u_fifo.u_marker_rst_sync.stage*]
 
 # PHY lock A, launched by the PHY on clk, whose pin on the macro starts the path, and taken
-# asynchronously by the word reset synchronizer
+# asynchronously by the word reset synchronizer. Lock also enters the lane FIFO's core registers
+# (lock_q) as a synchronous signal; that path ends outside these cells and is timed as an ordinary
+# clk path, setup and hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_pins u_phy/clk] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
 set_false_path -hold -from [get_pins u_phy/clk] -to [get_cells u_rx_a.u_fifo.u_word_rst_sync.stage*]
 

@@ -5,7 +5,8 @@
 // word side's toggle synchronizer clears with the core reset, as the toggle does, so that every
 // message marks exactly one word.
 // A word-domain reset is handed to the core, which holds the FIFO empty until it has seen the
-// reset released and the write pointer cleared.
+// reset released and the write pointer cleared. The core also takes lock itself and stops reading
+// before a pointer cleared by a lock loss can reach its reads.
 module d2d_lane_fifo (
   input  logic         wclk,
   input  logic         lock,
@@ -160,12 +161,47 @@ module d2d_lane_fifo (
     .q    (word_running)
   );
 
+  // Lock in the core
+  // The PHY launches lock on clk, so lock_q and lock_seen are plain registers of a synchronous
+  // signal, timed as a clk path, and no synchronizer. Let lock fall after clk edge C. The word reset
+  // clears the write pointer at a later word-clock edge, so u_pointer_sync takes the cleared bits at
+  // C+1 at the earliest and they can start a read at C+3. lock_seen is low after C+2 and stops the
+  // reads from C+3 on, whatever the delay of the word reset on its way into u_reset_sync. The
+  // second register matches that synchronizer's latency, so with no skew the reads stop in the
+  // cycle in which the core sees the word reset.
+  logic lock_q;
+  logic lock_seen;
+  logic lock_lost;
+  logic word_up;
+
+  // lock_lost holds the FIFO after a short lock loss until the core has seen the word reset, which
+  // can reach it after lock has risen again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_q <= 1'b0;
+      lock_seen <= 1'b0;
+      lock_lost <= 1'b0;
+    end else begin
+      lock_q <= lock | test_mode;
+      lock_seen <= lock_q;
+      lock_lost <= word_running && (lock_lost || !lock_seen);
+    end
+  end
+
+  assign word_up = word_running && lock_seen && !lock_lost;
+
   // Reset handshake
   // The synchronizer outputs are their own reset values for one cycle after the core reset, so
   // the first real sample decides: a word domain already out of reset was reset by the same port
   // and has written from entry 0 since, so reading starts at once. Otherwise the core holds the
   // FIFO until it has seen the write pointer at zero (cleared, or stale at zero, which is the same)
   // and the word reset released. A stale non-zero pointer of a stopped word clock is never zero.
+  // A core reset clears the pointer through the word reset too, and there the core reset itself
+  // stops the reads. The port reaches u_core_rst within one core period, and the synchronized reset
+  // takes the way of its release, timed in one period, to the read and output registers. A word
+  // read through a cleared pointer would reach word_valid at the third clk edge after
+  // u_pointer_sync took the pointer, more than three periods after the port fell, when those
+  // registers are already held in reset.
   logic [1:0] sample_age;
   logic       samples_real;
   logic       after_core_reset;
@@ -195,12 +231,12 @@ module d2d_lane_fifo (
       restart_request <= 1'b0;
     end else if (after_core_reset) begin
       after_core_reset <= 1'b0;
-      hold <= !word_running;
+      hold <= !word_up;
       pointer_zero_seen <= pointer_zero;
       restart_request <= 1'b0;
     end else begin
-      restart_request <= !word_running;
-      if (!word_running) begin
+      restart_request <= !word_up;
+      if (!word_up) begin
         hold <= 1'b1;
         pointer_zero_seen <= (hold && pointer_zero_seen) || pointer_zero;
       end else if (hold && (pointer_zero_seen || pointer_zero)) begin
@@ -217,7 +253,7 @@ module d2d_lane_fifo (
   // The macros read in every cycle out of hold, so that the empty compare drives only the
   // pointer. A read of an empty FIFO may meet a write to the same entry and is discarded.
   assign empty = (read_gray == write_gray_sync);
-  assign read_on = word_running && !hold;
+  assign read_on = word_up && !hold;
   assign read_enable = read_on && !empty;
   assign read_count_next = read_count + 7'd1;
 
@@ -269,10 +305,8 @@ module d2d_lane_fifo (
   end
 
   assign fill = write_count_sync - read_count;
-  assign fill_excess = word_running && !hold && (fill > 7'd64);
+  assign fill_excess = word_up && !hold && (fill > 7'd64);
 
-  // A pointer that jumps to zero at a word reset can be read as a mix of old and new bits for a
-  // cycle before the core sees the reset, so only an excess that lasts two cycles is flagged.
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) fill_excess |=> !fill_excess);
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !fill_excess);
 
 endmodule

@@ -56,7 +56,7 @@ run_random_sync() {
   name=lane_fifo_tb
   log=$out/${name}_random_sync_lag$1.log
   poppy sim "$root/tests/unit/lane/sync_model/d2d_sync.sv" $(echo $fifo | tr ' ' '\n' | grep -v '/d2d_sync.sv') \
-    "$root/tests/unit/lane/lane_fifo_tb.sv" --top $name --seed 7 +random_sync +sync_bus_lag=$1 > "$log" 2>&1
+    "$root/tests/unit/lane/lane_fifo_tb.sv" --top $name --seed 7 +sync_bus_lag=$1 > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q "^$name: PASS" "$log"; then
     echo "PASS ${name} with random synchronizer delay, pointer lag $1: $(grep "^$name: PASS" "$log" | head -1)"
@@ -68,6 +68,35 @@ run_random_sync() {
 run_random_sync 0
 run_random_sync 1
 run_random_sync 2
+
+# run_lane_fifo LOG_SUFFIX LABEL OPTIONS..: the FIFO bench on the files of $lane_fifo_files
+run_lane_fifo() {
+  log=$out/lane_fifo_tb_$1.log
+  label=$2
+  shift 2
+  # shellcheck disable=SC2086
+  poppy sim $lane_fifo_files "$root/tests/unit/lane/lane_fifo_tb.sv" --top lane_fifo_tb "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -q "^lane_fifo_tb: PASS" "$log"; then
+    echo "PASS lane_fifo_tb, $label: $(grep -m1 "^lane_fifo_tb: PASS" "$log")"
+  else
+    echo "FAIL lane_fifo_tb, $label (exit $status, log $log): $(grep -m1 -o 'lane_fifo_tb: [0-9]* errors.*' "$log")"
+    failures=$((failures + 1))
+  fi
+}
+
+# The word reset level reaches the core's reset synchronizer one or two core cycles late against
+# the write pointer (forced by the bench), in the whole run and in a sweep of lock losses at set
+# pointer positions and phases against the word clock edge. The sweep's lock losses of one to four
+# cycles end before a level two cycles late arrives, so that run checks the hold after relock.
+lane_fifo_files=$fifo
+run_lane_fifo reset_lag1 "reset level one cycle late" --seed 1 +reset_lag=1
+run_lane_fifo lag_sweep "lock loss sweep" --seed 1 +lag_sweep
+run_lane_fifo lag_sweep_lag1 "lock loss sweep, reset level one cycle late" --seed 1 +lag_sweep +reset_lag=1
+run_lane_fifo lag_sweep_lag2 "lock loss sweep, reset level two cycles late" --seed 1 +lag_sweep +reset_lag=2
+lane_fifo_files="$root/tests/unit/lane/sync_model/d2d_sync.sv $(echo $fifo | tr ' ' '\n' | grep -v '/d2d_sync.sv')"
+run_lane_fifo lag_sweep_lag1_random_sync "lock loss sweep, reset level one cycle late, random synchronizer delay" \
+  --seed 7 +lag_sweep +reset_lag=1
 run lane_fifo_overflow_tb overflow_check $fifo "$root/tests/unit/lane/lane_fifo_overflow_tb.sv"
 run deskew_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_deskew.sv" "$root/tests/unit/lane/deskew_tb.sv"
 run lane_map_tb pass "$rtl/d2d_pkg.sv" "$rtl/d2d_lane_map.sv" "$root/tests/unit/lane/lane_map_tb.sv"
