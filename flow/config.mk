@@ -28,6 +28,7 @@ CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 
 # Macros: the kit's SRAMs have one typical view, used at every corner; the PHY views come from views/
 SRAMS := fakeram_256x128 fakeregfile_64x64 fakeram7_256x32
+BUILD ?= build
 VIEWS_DIR ?= $(BUILD)/views
 SRAM_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)

@@ -70,6 +70,37 @@ foreach clock [all_clocks] {
   }
 }
 
+# Order of a lock loss in the lane FIFOs (rtl/d2d_lane_fifo.sv, "Lock in the core"): the core stops
+# its reads two clk edges after the one that launches lock's fall, which holds only if no first
+# stage of u_pointer_sync can take the cleared write pointer at that launching edge itself. The PHY
+# changes lock no earlier than 177.4 ps (SS) and 92.5 ps (FF) after its clk pin (doc/phy.rst,
+# Timing), and the pointer changes later still, behind the word reset and a word-clock edge. So at
+# each corner the clock of every such first stage must arrive after the PHY's clk pin by less than
+# that, less a hold allowance for the flop (LOCK_HOLD_ALLOWANCE ps overrides it). The arrivals are
+# read as above: the late ones for the slow corner, the early ones for the fast corner.
+set lock_earliest {slow 177.4 fast 92.5}
+set lock_hold_allowance [expr {[info exists ::env(LOCK_HOLD_ALLOWANCE)] ? $::env(LOCK_HOLD_ALLOWANCE) : 20.0}]
+set phy_clock [get_pins u_phy/clk]
+set first_stages [get_pins {u_rx_a.u_fifo.u_pointer_sync.stage1_q*/CLK u_rx_b.u_fifo.u_pointer_sync.stage1_q*/CLK}]
+if {[llength $phy_clock] != 1 || [llength $first_stages] != 14} {
+  puts "FAIL lock_order: found [llength $phy_clock] PHY clock pins and [llength $first_stages] first stages, not 1 and 14"
+  incr failures
+} else {
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set phy_arrival [get_property $phy_clock $property]
+    set latest [tcl::mathfunc::max {*}[lmap pin $first_stages {get_property $pin $property}]]
+    set lead [expr {$latest - $phy_arrival}]
+    set bound [expr {[dict get $lock_earliest $corner] - $lock_hold_allowance}]
+    set figures [format "first stages of u_pointer_sync at most %.1f ps after u_phy/clk (%.1f ps), bound %.1f ps" $lead $phy_arrival $bound]
+    if {$lead < $bound} {
+      puts "PASS lock_order $corner: $figures"
+    } else {
+      puts "FAIL lock_order $corner: $figures"
+      incr failures
+    }
+  }
+}
+
 if {$failures > 0} {
   puts "check_clocks: $failures clock and corner pairs failed"
   exit 1
