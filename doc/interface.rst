@@ -99,7 +99,9 @@ An access gets ERROR, and has no effect, when:
 
 - ``ahb_hsize`` is not 2 or the address is not word-aligned;
 - the address is not in the register map;
-- it is a pattern or mask write to a matcher that is enabled or still active;
+- it is a pattern or mask write to a matcher that is enabled, or while a flit
+  that started with the matcher enabled is still being compared in either
+  direction;
 - the core domain is in reset, or was reset while the access was in flight.
 
 Reads of write-only bits return 0. Writes to read-only registers are ignored
@@ -110,6 +112,7 @@ Registers
 
 Addresses are byte offsets. All registers are 32 bits and reset to 0 unless
 stated. They live in the core domain and are reset by the core reset only.
+Bits that no field names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +128,11 @@ stated. They live in the core domain and are reset by the core reset only.
    * - ``0x004``
      - ``CTRL``
      - RW
-     - bit 0 trigger enable (cleared when the sequencer fires without rearm), bit 1 rearm, bit 2 clear all counters (write 1, reads 0)
+     - bit 0 trigger enable (cleared when the sequencer fires without rearm), bit 1 rearm, bit 2 clear all counters (write 1, reads 0); a write with bit 0 set while the sequencer is armed keeps its stage and count
    * - ``0x008``
      - ``STATUS``
      - RO
-     - bit 0 A synchronized, bit 1 B synchronized, bit 2 sequencer fired and stopped (set when it fires without rearm, cleared when the enable is written to 1), bits 4:3 sequencer stage, bit 5 word A in reset, bit 6 word B in reset, bit 7 A override in effect, bit 8 B override in effect
+     - bit 0 A synchronized, bit 1 B synchronized, bit 2 sequencer fired and stopped (set when it fires without rearm, cleared when the enable is written to 1), bits 4:3 sequencer stage (0 after a fire), bit 5 word A in reset, bit 6 word B in reset, bit 7 A override in effect, bit 8 B override in effect
    * - ``0x00C``
      - ``TRIG_OUT``
      - RW
@@ -141,7 +144,7 @@ stated. They live in the core domain and are reset by the core reset only.
    * - ``0x020 + 4t``
      - ``TRIG_COUNT[t]``
      - RW
-     - bits 15:0 event count (0 reads as 1)
+     - bits 15:0 event count (a count of 0 acts as 1 and reads back as 0)
    * - ``0x030``
      - ``N_MATCH``
      - RO
@@ -165,7 +168,7 @@ stated. They live in the core domain and are reset by the core reset only.
    * - ``0x150``, ``0x1D0``
      - ``MAP_A``, ``MAP_B``
      - RO
-     - bits 11:0 active repair, bits 13:12 active width
+     - bits 11:0 active repair, bits 13:12 active width (a width code of 2'b11 reads 11)
    * - ``0x200 + 4k``
      - ``MATCH_CTRL[k]``
      - RW
@@ -182,8 +185,8 @@ stated. They live in the core domain and are reset by the core reset only.
 Addresses of matchers at or above ``N_MATCH`` are not in the map.
 
 The counters are 32 bits and saturate. The counter number ``c`` gives:
-0 flits assembled, 1 CRC errors, 2 flits kept, 3 flits dropped for lack of
-space, 4 words or flits lost to a reset, 5 replay matches, 6 replay mismatches,
+0 flits assembled, 1 synchronized flits that fail a CRC (one per flit), 2 flits kept, 3 flits dropped for lack of
+space, 4 flits cut by a word-domain reset, 5 replay matches, 6 replay mismatches,
 7 originals not seen, 8 NAKs seen in this direction, 9 framing errors (one for each word that
 breaks the framing, as ``plan.rst`` "Lane words" gives it),
 10 sideband messages decoded, 11 unknown sideband messages.
@@ -207,16 +210,21 @@ deskew stage (or the next word if no flit arrives within 16 words), framing
 restarts there, and the direction's synchronized state is cleared until the
 next retrain exit. A flit still open at that word (a first-word code in the
 middle of a flit) is dropped without a framing error. Flits after it carry metadata bit 76 while the override is
-in effect.
+in effect. The selects are those written before the commit; selects written
+later take effect only with a later commit. The first-word code at which the
+override takes effect is read with the selects in force before it. A retrain
+exit whose switch flit starts at that word sets the synchronized state
+again.
 
 Matcher writes against live traffic
 -----------------------------------
 
-A ``MATCH_CTRL`` enable change takes effect in each direction at that
-direction's next flit start. A pattern or mask write while the matcher's
-enable bit is set, or while it is still active in either direction, gets
-ERROR and changes nothing, so no flit is ever compared against a partly
-written pattern.
+A ``MATCH_CTRL`` change (enable, direction enables, beat select) takes
+effect in each direction at that direction's next flit start. A pattern or
+mask write while the matcher's enable bit is set, or while a flit that
+started with the matcher enabled is still being compared in either
+direction, gets ERROR and changes nothing, so no flit is ever compared
+against a partly written pattern.
 
 Resets
 ======
@@ -231,7 +239,7 @@ Resets
      - core and both word domains reset; ``trc_x_valid`` low, ``xtrig_out`` low (both from the fall of ``rst_n`` and in every cycle while it is low, including the first after power-up), trace banks empty; a sideband message decoded before the reset marks no word after it, and each one decoded after it marks exactly one word, also where a word clock is stopped through the reset (``plan.rst``, "Sideband messages and the switch boundary")
      - the AHB slave answers every access with ERROR until the core is ready again; an access in flight completes with ERROR
    * - ``hresetn`` low
-     - AHB slave reset, ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY; a transfer presented while ``hresetn`` is low is not taken (no wait state, no request to the core)
+     - AHB slave reset; ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the fall of ``hresetn`` (before any ``hclk`` edge, also at power-up) and while it is low, and, once a rising ``hclk`` edge has passed in the reset, through the release until the next transfer; a transfer presented while ``hresetn`` is low is not taken (no wait state, no request to the core)
      - the core keeps running; a request in flight is withdrawn and the core completes or drops it without a response
    * - ``lock_a`` low
      - word domain A reset; the FIFO write pointer clears; the PHY may stop ``wclk_a``
@@ -249,12 +257,18 @@ the reset, and was unknown in the first cycle after power-up.
 
 The core side of a lane FIFO sees the word-domain reset through its own
 synchronizer, holds the FIFO empty, and ignores the synchronized write pointer
-until the word reset has been released and the pointer reads 0. Words read
-in the cycles before it saw the reset belong to a flit that is dropped and
-counted.
+until the word reset has been released and the pointer reads 0. It also takes
+``lock_x``, which the PHY launches on ``clk``, in two registers of its own and
+stops reading two cycles after lock falls. A write pointer cleared by the word
+reset can start a read three cycles after lock falls at the earliest, so every
+word read after a lock loss was written before it, however late the word reset
+reaches the core. The FIFO then stays held until the core has seen the word
+reset, also when lock rises again before that. Words read in the cycles before
+the core stopped belong to a flit that is dropped and counted.
 
 An AHB access in the first cycle after ``hresetn`` rises is accepted
-normally, with more wait states than usual (16 to 24). The slave's
+normally, with more wait states than usual (16 to 24 at the rated clocks,
+more with a slower core clock). The slave's
 synchronized reset is still low in that cycle, so the slave reads ``hresetn``
 itself to tell this access from one presented while ``hresetn`` is low; the
 release of ``hresetn`` therefore comes after a rising ``hclk`` edge within the

@@ -56,7 +56,8 @@ The link-side connections are made inside the macro to its own bumps and are not
 abstract.
 
 Sideband messages must reach the pins at least 7 word cycles before the first word of the flit
-they apply to, and at least 1 word cycle after the first word of the flit before it. At most one
+they apply to reaches the pins on any lane, and at least 1 word cycle after the first word of the
+flit before it has reached the pins on every lane. At most one
 message per direction is in flight, one per 16 word cycles. The block's switch boundary
 (``plan.rst``, "Sideband messages and the switch boundary") depends on these three rules. Word
 cycles are cycles of ``wclk_x``, and none pass while the PHY stops the word clock: for a message
@@ -208,10 +209,12 @@ mode only and bounded as crossings in the others (``constraints/README.rst``).
 
 ``lock_a`` and ``lock_b`` come from the PHY's training logic, which also drives the configuration
 outputs, and change on ``clk`` with the same timing. To the word domains they are asynchronous: each
-enters only the reset synchronizer of its word domain, and the constraints bound that path as a
-crossing from ``clk``. The arc is there so that the timer has an arrival at the pin. A pin without
-arcs is no start of a path (OpenSTA warns that it is no valid start point, STA-1554), so a bound
-from it would time nothing, and an input delay on the pin is barred by sign-off.
+enters the reset synchronizer of its word domain, and the constraints bound that path as a
+crossing from ``clk``. Each also enters two registers on ``clk`` in the core side of its lane FIFO,
+an ordinary ``clk`` path timed for setup and hold from the arc. The arc is there so that the timer
+has an arrival at the pin. A pin without arcs is no start of a path (OpenSTA warns that it is no
+valid start point, STA-1554), so a bound from it would time nothing, and an input delay on the pin
+is barred by sign-off.
 
 ``wclk_a`` and ``wclk_b`` have no arc. Each clock is created on its pin
 (``constraints/func.sdc``), so it starts there with no latency, and the lane arcs count from the

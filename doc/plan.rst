@@ -106,6 +106,13 @@ path is timed as an AHB input. It is the one asynchronous input that reaches
 logic other than a reset synchronizer, and it is listed as such in the
 crossings of ``signoff/d2dcap.toml``.
 
+``lock_a`` and ``lock_b`` change on ``clk`` (``phy.rst``, "Timing"). Each
+also enters the core side of its lane FIFO through two plain registers
+(``lock_q``, ``lock_seen``), timed as ``clk`` paths. The core stops reading at
+the third ``clk`` edge after lock falls, the earliest at which a write pointer
+cleared by the word reset could start a read, and keeps the FIFO held until
+it has seen the word reset and its release (``interface.rst``, "Resets").
+
 In ``test_mode`` the reset synchronizers pass their reset input straight
 through (the scan flops then see ``rst_n`` and ``hresetn`` directly) and
 ``lock_a`` and ``lock_b`` are ignored.
@@ -154,7 +161,8 @@ flit that such a word ends is dropped and is not counted again:
 
 The words of a dropped flit after the word that breaks it, and the words of a
 flit whose first-word code was broken, are not counted either (section
-"Scrambling" gives how the framing follows them). For example, an illegal code
+"Scrambling" gives how the framing follows them). An illegal code among them
+counts one more framing error; their data codes count nothing. For example, an illegal code
 in the third word of a full-width flit counts one framing error, and the five
 data words after it count nothing; so does an illegal code in the last word,
 and so does a data word broken into a first-word code. A flit cut by a
@@ -166,14 +174,11 @@ is read afresh under the rules above.
 We count the fault, not the words it touches. One corrupted valid-lane byte
 then reads as one error wherever it falls, while counting the dropped flit
 and its later data words as well would give 1 to 8 counts for the same fault
-at full width and up to 16 in degrade. The RTL has counted this way since
-release 1.0, with one exception that release 1.3 removes. Up to release 1.2 a
-first-word code in an open flit started a new flit, which the next first or
-idle code then cut again, so a data word broken into a first-word code
-counted two. Since release 1.3 that code starts no flit, because the words
-after it are the rest of the dropped flit and must advance the descrambler as
-such, and it counts one like every other broken code. A first-word code that
-cuts a flit opened by a broken idle word still counts one, as before.
+at full width and up to 16 in degrade. A first-word code in an open flit
+starts no flit, because the words after it are the rest of the dropped flit
+and must advance the descrambler as such, and it counts one like every other
+broken code. A first-word code that cuts a flit opened by a broken idle word
+counts one too.
 
 Deskew
 ------
@@ -207,7 +212,7 @@ the PHY's ``cfg_x_width`` and ``cfg_x_repair``:
    * - field
      - meaning
    * - width ``2'b00`` (or ``2'b11``)
-     - full width, 32 lanes
+     - full width, 32 lanes; ``2'b11`` is kept as 11 in ``MAP`` and the metadata
    * - width ``2'b01``
      - half-width degrade on lanes 0 to 15
    * - width ``2'b10``
@@ -264,13 +269,10 @@ at the PHY pins, depending on the phase of the two clocks (one core register at
 the PHY pins, the decode and toggle register, the lane FIFO's register of the
 toggle it sends, two synchronizer flops and the write register). At 1.35 GHz
 the sum is at most 5.96 word cycles. ``marker_tb`` in the lane unit tests
-measured 2.24 to 3.57 word cycles over 16 phases and two clock ratios in
-releases 1.2 and 1.3 (1.48 to 2.57 in release 1.1, which had no register of the
-sent toggle). ``phy.rst`` therefore requires the PHY to present a
-message at least 7 word cycles before the first word of the flit it applies to,
-and at least 1 word cycle after the first word of the flit before. With
-that, the switch flit does not depend on the clock phase. At most one
-message per direction may be in flight at once (one per 16 word cycles).
+measured 2.24 to 3.57 word cycles over 16 phases and two clock ratios. The
+PHY presents each message within the timing rule of ``phy.rst`` ("Sideband
+messages must reach the pins ..."), so the switch flit does not depend on the
+clock phase.
 
 The PHY may also deliver a message while lock is low, with its word clock
 running or stopped. The word side then holds the marker through the word
@@ -344,7 +346,7 @@ lane ``i`` at UI ``k`` (bit ``8i+k`` of the beat) is XORed with the output
 bit of the ``k``-th step, so each beat advances every LFSR by 8 steps. The
 seed of beat lane ``i`` is ``23'h1DBFBC ^ (i << 18)``. The LFSRs advance on
 the beats of flits, whole or dropped, and on no other word. They are at their
-seeds after a reset, and return to their seeds for the first beat of the
+seeds after a core reset (a lock loss leaves them as they were), and return to their seeds for the first beat of the
 first flit after a retrain exit. All 256 bytes of a flit are scrambled.
 
 The transmitter scrambles every beat of a flit, also of one that the
@@ -475,6 +477,9 @@ core has seen the word reset end, so that a flit whose last word left the
 lane FIFO just before the core saw the reset, and whose status reaches the
 replay stage up to 9 cycles after that word, leaves nothing in the history.
 A NAK event from the other direction in that time is dropped.
+A NAK event and a flit of this direction whose last words reach the pins less
+than 8 word cycles apart may be taken in either order; other pairs are taken
+in the order of the pins.
 
 A NAK event from the other direction with sequence number ``N`` arms the
 replay window of this direction with ``lo = N + 1``. While armed, a good flit
@@ -511,7 +516,7 @@ original the lost flits thus clear the numbers that follow it, one each, in
 order, so each lost original in a row clears its own entry, armed or not, and
 a lost flit that was a replay clears one more entry of the previous lap.
 Before the first good original after a reset nothing is cleared. Replays
-never write the history. Flits that fail a CRC and unsynchronized flits are
+never write the history. Unsynchronized flits never write the history. Flits that fail a CRC and unsynchronized flits are
 never classified (replay status 0).
 
 A flit that the framing drops while the direction is synchronized reaches the
@@ -569,7 +574,8 @@ that direction and a deskew override taking effect clear it. The retrain
 exit sets it at its switch flit, together with the LFSR reset. While it is
 clear, flits are marked unsynchronized in their metadata and tag, are not
 counted as CRC errors, and give no matcher hits, no NAK events and no
-trigger events.
+trigger events. Metadata bits 70 and 71, and tag bit 12, give the checks'
+results for unsynchronized flits too.
 
 Two more events clear it, up to the next retrain exit, because the LFSRs may
 then be out of step with the transmitter's:
@@ -678,10 +684,11 @@ Each matcher ``k`` holds a 256-bit pattern, a 256-bit mask, an 8-bit beat
 select and two direction enables. For each beat of a synchronized flit, a
 beat hits when ``((beat ^ pattern) & mask) == 0`` and the beat select bit of
 the beat's index is set. A flit hits matcher ``k`` when any of its beats hits
-and the direction is enabled. A matcher's enable takes effect in each
-direction at that direction's next flit start, so no flit sees a partly
-enabled matcher. Pattern and mask writes to a matcher are refused with an
-AHB ERROR while the matcher is enabled, or still active in either direction.
+and the direction is enabled. A ``MATCH_CTRL`` change (enable, direction enables, beat select) takes effect
+in each direction at that direction's next flit start, so no flit sees a
+partly enabled matcher. Pattern and mask writes to a matcher are refused with
+an AHB ERROR while the matcher is enabled, or while a flit that started with
+the matcher enabled is still being compared in either direction.
 
 A flit is kept when the direction's ``keep_all`` bit is set, or when it hits
 any matcher in the direction's keep mask.
@@ -690,7 +697,8 @@ The trigger sequencer has four stages. Stage ``t`` counts events: a cycle in
 which a flit of either direction hits a matcher in the stage's matcher mask,
 or a rising edge of ``xtrig_in`` in the stage's input mask, is one event
 (several in one cycle count once). When the count reaches the stage's count
-(0 reads as 1), the sequencer moves to the next stage and clears the count.
+(a count of 0 acts as 1), the sequencer moves to the next stage and clears the count.
+An event moves the sequencer by one stage and is not counted again by the next.
 When the last stage in use completes, the sequencer fires: ``xtrig_out`` is
 driven with the output mask for 8 cycles, the flit whose event completed the
 stage is marked as the trigger point (the A flit when both directions give
@@ -724,7 +732,8 @@ A flit is accepted at its first beat only if 9 free addresses remain (the
 drain pointer counts as the end of free space). Otherwise the whole flit is
 dropped. A dropped flit whose verdict is keep is counted, and adds to the
 loss count in the next kept flit's metadata; a dropped flit that the filter
-rejects is not a loss.
+rejects is not a loss. A direction whose trace port stalls while it is empty
+holds 172 flits before it drops one.
 
 In one cycle the data write, a metadata write and the drain read can meet.
 The data write always wins, and the drain read gives way to both writes and
@@ -790,6 +799,8 @@ flags from the metadata beat.
      - trigger point
    * - 76
      - deskew override in effect
+   * - 79:77
+     - zero
    * - 95:80
      - matcher hits (bit ``k`` for matcher ``k``)
    * - 111:96
@@ -957,13 +968,13 @@ The runs are recorded in ``runs/01_first_synthesis.rst``.
 Floorplan
 =========
 
-The outline is 2:1 and is sized from the synthesized area at 62% starting
-utilization (standard cells and macros over the core). With 13,356 um2 of
-standard cells and 58,351 um2 of macros (the PHY 21,600, 24 trace RAMs
-33,708, 10 FIFO macros 2,341, two history RAMs 702), the core comes to
-481.68 x 240.84 um; the floorplan rounds it up to whole rows and sites, to
+The outline is 2:1, sized at the RTL freeze (below) from the synthesized area
+at 62% starting utilization (standard cells and macros over the core), and
+fixed since (``core_size_um`` in ``flow/settings.tcl``): the core is
 482.22 x 241.11 um (893 rows), and the die is 486.54 x 245.43 um with a
-2.16 um core margin (a multiple of the 0.27 um row and the 0.048 um M4 pitch). The core is taller
+2.16 um core margin (a multiple of the 0.27 um row and the 0.048 um M4
+pitch). The floorplan stops when a netlist fills more than 65% of that core
+(``start_utilization_limit``). The core is taller
 than the 236 um that two rows of side bank blocks need (PHY 60, keep-out 8,
 two RAM rows of 84), so the trace banks stand in two rows of six at each
 side, A at the west and B at the east, with their pin edges paired across
