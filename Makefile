@@ -369,6 +369,11 @@ test-rtl:
 test-netlist:
 	$(call run_tests,$(NETLIST_TESTS))
 
+# The new cases of release 1.4 against release 1.3's RTL: each must fail there
+.PHONY: cases-on-1-3
+cases-on-1-3:
+	sh tools/cases_on_1_3.sh $(BUILD)/cases_on_1_3
+
 # Equivalence of the final netlist with the RTL; it needs make final first
 equiv:
 	sh tools/equiv/run.sh $(BUILD)/final/$(DESIGN_TOP).v
@@ -401,7 +406,8 @@ clean-layout:
 #               routing and slack, capture and shift
 #   sign-off lane, 4 cores:
 #     tests     the tests of the sources (test-rtl): the bench built with 4 jobs, the simulations one
-#               at a time
+#               at a time; then release 1.4's new cases against release 1.3's RTL, each of which must
+#               fail there (cases-on-1-3)
 #     function  the sign-off's function checks (-j 4)
 #     netlist   equivalence (4 threads), then the scan flush (2), once layout has passed
 #   early lane, once layout has passed:
@@ -449,7 +455,7 @@ ci-early: | ci-layout
 	-@$(CI_BRANCH) early $(LOGS) layout $(CI_MAKE) $(CI_BUILT) early-final
 
 ci-tests:
-	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) test-rtl
+	-@BENCH_JOBS=$(CI_BENCH_JOBS) $(CI_BRANCH) tests $(LOGS) - $(CI_MAKE) -k test-rtl cases-on-1-3
 
 ci-function: | ci-tests
 	-@$(CI_BRANCH) function $(LOGS) - $(CI_MAKE) signoff-function
