@@ -8,7 +8,8 @@ second review added cases R1 to R5, and a functional review of release 1.0's
 RTL against the specification added F1 to F7 (fixed in release 1.1 where
 their cases showed a fault), one of release 1.1's RTL added G1 to G4
 (fixed in release 1.2 as far as its metal-only change allows, and completed in release 1.3), and one
-of release 1.2's patches added H1 and H2 (fixed in release 1.3). Each row gives the failing case, its
+of release 1.2's patches added H1 and H2 (fixed in release 1.3), and one of release 1.3's RTL
+against the specification and AMBA 3 AHB-Lite added J1 and J2 (fixed in release 1.4). Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Tests named
 ``+test=...`` are runs of the top-level bench (``tb/d2dcap_tb.sv``); the
 others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
@@ -187,3 +188,13 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - medium
      - A lost original (a synchronized CRC-failed flit, or a flit dropped by framing, row G3) clears entry ``expected`` and advances ``expected`` whether the window is armed or not; ``newest``, which bounds the window, moves with it only while the window is not armed, since a flit lost while armed may have been a replay. Each lost original in a row thus clears its own entry. The fix that the review proposed, clearing entry ``expected`` without moving it, fails for two or three lost originals in a row while armed. Plan "Replay matching", with the rule's limits.
      - ``tests/unit/flit/tb_replay.sv`` (H2's case, two and three CRC-failed originals in a row while armed, a NAK before the next good original, a failed replay while armed, drops by framing armed and not, checking the replay status and the match, mismatch and not-seen events that the counters take), ``tests/model/test_replay.py``, ``+test=replay`` (regenerated with lost originals while armed; checks the counters and the metadata's replay status, and on 1.2 read replay status 2 where 3 is right and a mismatch count of 6 against 1). Fail on 1.2, pass on 1.3.
+   * - J1
+     - A read of ``TRIG_COUNT[0]`` is in its wait states, or a byte read is in the first cycle of its ERROR response, and ``hresetn`` falls between two ``hclk`` edges: ``ahb_hreadyout`` stays 0 (and ``ahb_hresp`` 1) until the next edge, up to a whole ``hclk`` period into the reset, where AMBA 3 AHB-Lite ("Clock and Reset") has a slave in reset hold HREADYOUT high. At power-up with ``hresetn`` low, ``taken_q``, which has no reset, can start at 1 and keep the reset branch from clearing the state and the response, so the pins are right only from the second edge. On 1.3, each of the six runs of ``tests/unit/ahb/run.sh`` fails (144 to 221 misses).
+     - low
+     - ``ahb_hreadyout`` and ``ahb_hresp`` are driven through the raw ``hresetn`` (high and OKAY from its fall, before any edge), and the reset branch reads ``taken_q`` only while ``hresetn`` is high. The path from ``hresetn`` to the two pins is bounded as an asynchronous path in functional mode (``constraints/func.sdc``). Interface "Resets".
+     - ``tests/unit/ahb/tb_ahb.sv`` (the pins checked at every change of ``hresetn``, either pin and ``hclk``; ``hresetn`` falling at six offsets in a wait state, in the first cycle of an ERROR and in an ERROR taken during the synchronized reset; power-up with ``taken_q`` 1, ``state`` ERROR, HREADYOUT 0 and HRESP 1), in all six runs. Fail on 1.3 (``make cases-on-1-3``), pass on 1.4.
+   * - J2
+     - Direction A is streaming and the core has read every word; ``lock_a`` falls just before a ``wclk_a`` edge, at which the write pointer clears from Gray(N) to 0, several bits at once. If the core's reset synchronizer takes the word reset a cycle after the pointer synchronizer takes the new bits (the reset level's path through the clear pins of ``u_word_rst_sync`` is longer, and nothing bounds it against the pointer's), the core reads entry N mod 64, written 64 words earlier, and that stale word completes the open flit, which is traced with a wrong last beat and a CRC error, taken by the replay stage as a lost original and not counted as cut. Zero-delay simulation never shows it (D7's cases pass); with the reset level one core cycle late, ``lane_fifo_tb``'s lock-loss sweep fails 139 of 376 losses on 1.3.
+     - high
+     - The PHY launches lock on ``clk``, so the core side of each lane FIFO takes it in two plain registers and stops its reads from the third ``clk`` edge after lock falls, the first at which a pointer cleared by the word reset can enable a read, whatever the word reset's delay; a flag holds the FIFO after a short loss until the core has seen the word reset. The word side is unchanged (D7). The order rests on the pointer's first stages not being clocked later than the PHY's ``clk`` pin by the PHY's earliest lock change, which ``tests/flow/check_clocks.tcl`` checks at both corners. The audit of every other crossing found no multi-bit value that a reset makes jump while another clock samples it. Plan "Clocks and resets", interface "Resets".
+     - ``tests/unit/lane/lane_fifo_tb.sv``: the reset level into ``u_reset_sync`` delayed by 0, 1 and 2 core cycles against the pointer (``+reset_lag``), a sweep of 376 lock losses over 14 pointer positions that clear one to seven Gray bits at once, two word periods, running and stopped word clocks and losses of 1 to 4 cycles (``+lag_sweep``), also with the synchronizer model that takes a change a cycle late at random; ``make check-clocks`` (``lock_order``). Fail on 1.3 (``make cases-on-1-3``), pass on 1.4.
