@@ -140,8 +140,8 @@ reason = "fabric reset port into its reset synchronizer"
 scheme = "other"
 modes = ["func"]
 from = ["hresetn"]
-to = ["u_ahb.state", "u_ahb.hreadyout_q", "u_ahb.hresp_q", "u_ahb.taken_q", "u_ahb.pending_addr", "u_ahb.pending_write"]
-reason = "fabric reset port as the AHB slave's transfer mask, so that no transfer is taken while hresetn is low; AHB-Lite releases hresetn after a rising hclk edge, and the path is timed as an AHB input (1.1 ns); its assertion is asynchronous, and the synchronized reset resets the same flops within two hclk edges"
+to = ["u_ahb.state", "u_ahb.hreadyout_q", "u_ahb.hresp_q", "u_ahb.taken_q", "clockgate$_1.ENA", "clockgate$_2.ENA"]
+reason = "fabric reset port as the AHB slave's transfer mask, so that no transfer is taken while hresetn is low; AHB-Lite releases hresetn after a rising hclk edge, and the path is timed as an AHB input (1.1 ns); its assertion is asynchronous, and the synchronized reset resets the same flops within two hclk edges. clockgate$_1 and clockgate$_2 are the clock gates that synthesis gives u_ahb.pending_addr and u_ahb.pending_write, enabled by the accepted transfer, which the mask gates; those registers are not reset and hold the address until the next transfer is taken"
 
 [[crossing]]
 scheme = "reset"
