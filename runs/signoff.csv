@@ -3,19 +3,19 @@ d2dcap,bench_cycles,4927
 d2dcap,bench_lost_flits,0
 d2dcap,bench_peak_cycles_per_flit,8
 d2dcap,bench_trigger_latency_cycles,5
-d2dcap,cell_area_um2,17481.3
+d2dcap,cell_area_um2,17617.1
 d2dcap,core_area_um2,116268
 d2dcap,die_area_um2,119412
-d2dcap,excepted_endpoints,1574
-d2dcap,exceptions,48
-d2dcap,hold_slack_ns,0.010032
+d2dcap,excepted_endpoints,1592
+d2dcap,exceptions,56
+d2dcap,hold_slack_ns,0.007409
 d2dcap,max_delays_ns,14.2407
 d2dcap,period_ns,0.7407
-d2dcap,power_mw,313.729
-d2dcap,setup_slack_ns,0.027687
-d2dcap,synth_cells,88277
-d2dcap,timed_endpoints,106776
-d2dcap,wire_length_um,1.53538e+06
+d2dcap,power_mw,313.211
+d2dcap,setup_slack_ns,0.055999
+d2dcap,synth_cells,87902
+d2dcap,timed_endpoints,106996
+d2dcap,wire_length_um,1.52119e+06
 d2dcap_1_3,bench_cycles,4927
 d2dcap_1_3,bench_lost_flits,0
 d2dcap_1_3,bench_peak_cycles_per_flit,8
