@@ -57,7 +57,7 @@ others are unit tests under ``tests/unit/`` or flow runs recorded in ``runs/``.
      - A word-domain reset at write pointer 45 makes the core synchronizer capture a multi-bit Gray jump and read stale words; a stopped word clock never resets the write side.
      - high
      - Reset handshake: the core side holds the FIFO empty until the word reset is released and the synchronized pointer reads 0; the write pointer clears on every word clock edge while the reset is asserted.
-     - ``+test=reset_lock`` (clock running and stopped); ``tests/unit/lane/lane_fifo_tb.sv`` (lock loss at 14 pointer positions, clock running and stopped)
+     - ``+test=reset_lock`` (clock running and stopped); ``+test=peak`` (after its figures, a core reset with lock high and the word clocks at the core period, with the ``peak_reset`` case's retrain exits and first flits in the first 128 words after it, every flit traced and compared); ``tests/unit/lane/lane_fifo_tb.sv`` (lock loss at 14 pointer positions, clock running and stopped; core resets at the core period at eight phases, read from the first word written after each)
    * - D8
      - Multi-word AHB writes change live matchers and deskew selects in mid-flit.
      - high

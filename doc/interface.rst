@@ -257,7 +257,10 @@ the reset, and was unknown in the first cycle after power-up.
 
 The core side of a lane FIFO sees the word-domain reset through its own
 synchronizer, holds the FIFO empty, and ignores the synchronized write pointer
-until the word reset has been released and the pointer reads 0. It also takes
+until the word reset has been released and the pointer reads 0. After a core
+reset, which resets the word domains too, a word domain that the core's first
+sample finds already released has written from entry 0 since, and the core
+reads from the first word at once. It also takes
 ``lock_x``, which the PHY launches on ``clk``, in two registers of its own and
 stops reading two cycles after lock falls. A write pointer cleared by the word
 reset can start a read three cycles after lock falls at the earliest, so every

@@ -954,6 +954,37 @@ def wrap_case(seed):
     return finish(cfg, sources, program)
 
 
+def peak_reset_case(seed):
+    """peak_reset: played by the bench's peak run after a core reset with lock high and the word
+    clocks at the core period, the streams starting as the reset ends. Both directions unfiltered,
+    with the retrain exit and the first flits in the first 128 words of each stream, the first lap
+    of the lane FIFO's write pointer after the reset.
+
+    The 96 idle words ahead leave time for the core to become ready and take the two filter
+    writes before the first flit. A's first flit starts at word 96 and B's at word 100; each
+    direction sends 24 originals back to back, every one synchronized.
+    """
+    rng = random.Random(seed)
+    cfg = {}
+    for direction in ("a", "b"):
+        skew, _ = random_skew(rng, clamp_lanes=(rng.randrange(36),))
+        cfg[direction] = {"skew": skew, "width": 0, "repair": 0}
+    sources = make_sources(rng, cfg, {"a": 0, "b": 128})
+    for name, first in (("a", 96), ("b", 100)):
+        source = sources[name]
+        source.track_sync()
+        source.retrain_exit()
+        source.pad_to(first)
+        for _ in range(24):
+            source.original()
+    end = max(sources["a"].index, sources["b"].index) + 100
+    program = [("write", 0x100, 1), ("write", 0x180, 1)]
+    program += final_reads(end)
+    stimulus = finish(cfg, sources, program)
+    stimulus["word_ns"] = CORE_PERIOD_NS
+    return stimulus
+
+
 def framing_case(seed):
     """framing: broken valid-lane codes in mid-traffic, A at full width with a repair and B in
     half-width degrade, both unfiltered, so that every flit after a broken one is traced and
@@ -1073,6 +1104,7 @@ CASES = {
     "ahbcsr": lambda: ahbcsr_case(606),
     "wrap": lambda: wrap_case(707),
     "framing": lambda: framing_case(808),
+    "peak_reset": lambda: peak_reset_case(909),
 }
 
 

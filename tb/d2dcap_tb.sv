@@ -2675,6 +2675,9 @@ module d2dcap_tb;
       run_step(STEP_SWAPPED);
       framing_end_checks();
     end
+    if (test_name == "peak") begin
+      run_step(STEP_PEAK_RESET);
+    end
   endtask
 
   task automatic framing_end_checks();
@@ -2712,6 +2715,104 @@ module d2dcap_tb;
     release_core_reset();
     wait_core_ready(context_text);
     input_trigger_phase = 1'b0;
+  endtask
+
+  // A core reset with lock high and the word clocks at the core period, as the peak run has them.
+  // Both word domains then leave reset before the core's first sample of them, so each lane FIFO
+  // must read from the first word written after the reset. The PHY starts the peak_reset case's
+  // streams as the reset ends; their retrain exits and first flits lie in the first 128 words, the
+  // first lap of the write pointer, and every flit is traced and compared.
+  task automatic peak_reset_checks();
+    string context_text;
+    int release_cycle [2];
+    int first_flit [2];
+    int restarts [2];
+    bit writes_checked;
+    context_text = "core reset at the peak word clock";
+    $display("NOTE %s: the case %s/peak_reset, word clocks %.1f/%.1f ps", context_text, `D2D_CASES,
+             wclk_a_period, wclk_b_period);
+
+    // The case's static configuration changes while lock is low, inside the core reset
+    @(negedge clk);
+    hold_a = 1'b1;
+    hold_b = 1'b1;
+    rst_n = 1'b0;
+    lock_a_level = 1'b0;
+    lock_b_level = 1'b0;
+    repeat (4) @(negedge clk);
+    load_case({`D2D_CASES, "/peak_reset"});
+    for (int dir = 0; dir < 2; dir++) begin
+      beat_count[dir] = 0;
+      expect_pointer[dir] = 0;
+      traced_flits[dir] = 0;
+      mode[dir] = MODE_STRICT;
+      relaxed[dir] = 1'b0;
+      relaxed_trigger[dir] = 1'b0;
+      restarts[dir] = restart_count_of(dir);
+      first_flit[dir] = -1;
+      for (int i = 0; i < (dir == 0 ? words_a : words_b) && first_flit[dir] < 0; i++) begin
+        if (deskewed_code(dir, i) == 8'h0F) begin
+          first_flit[dir] = i;
+        end
+      end
+    end
+    fire_count = 0;
+    point_count = 0;
+    written_count = 0;
+    trig_out_mask = 4'h0;
+    program_done = 1'b0;
+    repeat (4) @(negedge clk);
+    lock_a_level = 1'b1;
+    lock_b_level = 1'b1;
+    repeat (20) @(negedge clk);
+
+    // Release, and the streams from the next word clock edge on
+    release_core_reset();
+    release_cycle[0] = word_cycle_a;
+    release_cycle[1] = word_cycle_b;
+    restart_a = 1'b1;
+    restart_b = 1'b1;
+    hold_a = 1'b0;
+    hold_b = 1'b0;
+    wait_core_ready(context_text);
+
+    // The filter writes come first and must end before the first flits, which must lie in the
+    // first lap of the write pointer
+    writes_checked = 1'b0;
+    for (int i = 0; i < program_length; i++) begin
+      if (program_ops[i][63:56] == 8'd5 && !writes_checked) begin
+        writes_checked = 1'b1;
+        for (int dir = 0; dir < 2; dir++) begin
+          $display("NOTE %s: stream %s from word cycle %0d (release at %0d), filter written at stream word %0d, first flit deskewed at word %0d",
+                   context_text, direction_name(dir), dir == 0 ? stream_start_a : stream_start_b, release_cycle[dir],
+                   stream_index(dir), first_flit[dir]);
+          if (restart_count_of(dir) != restarts[dir] + 1 ||
+              (dir == 0 ? stream_start_a : stream_start_b) > release_cycle[dir] + 2) begin
+            fail($sformatf("%s: stream %s did not start within 2 word cycles of the release", context_text,
+                           direction_name(dir)));
+          end
+          if (first_flit[dir] < 0 || first_flit[dir] + 16 > 128) begin
+            fail($sformatf("%s: the case's first flit of %s is deskewed at word %0d, so fewer than two of its flits lie in the first lap of the write pointer",
+                           context_text, direction_name(dir), first_flit[dir]));
+          end
+          if (stream_index(dir) + 8 > first_flit[dir]) begin
+            fail($sformatf("%s: the filter writes ended at stream word %0d of %s, too close to its first flit at %0d",
+                           context_text, stream_index(dir), direction_name(dir), first_flit[dir]));
+          end
+        end
+      end
+      run_op(i);
+    end
+    program_done = 1'b1;
+    if (!writes_checked) begin
+      fail($sformatf("%s: the case's program has no wait, so the timing of its filter writes went unchecked", context_text));
+    end
+    wait_traffic_end();
+    check_triggers(1'b1);
+    for (int dir = 0; dir < 2; dir++) begin
+      $display("NOTE %s trace %s: %0d flits traced, %0d expected", context_text, direction_name(dir),
+               traced_flits[dir], expect_flits[dir]);
+    end
   endtask
 
   task automatic run_scanlock_test();
@@ -2846,8 +2947,9 @@ module d2dcap_tb;
   localparam int STEP_MATCHER_SWEEP = 2;
   localparam int STEP_SWAPPED = 3;
   localparam int STEP_SCANLOCK = 4;
-  bit step_start [5] = '{5{1'b0}};
-  bit step_done [5] = '{5{1'b0}};
+  localparam int STEP_PEAK_RESET = 5;
+  bit step_start [6] = '{6{1'b0}};
+  bit step_done [6] = '{6{1'b0}};
 
   task automatic run_step(int step);
     step_start[step] = 1'b1;
@@ -2882,6 +2984,12 @@ module d2dcap_tb;
     wait (step_start[STEP_SCANLOCK]);
     run_scanlock_test();
     step_done[STEP_SCANLOCK] = 1'b1;
+  end
+
+  initial begin
+    wait (step_start[STEP_PEAK_RESET]);
+    peak_reset_checks();
+    step_done[STEP_PEAK_RESET] = 1'b1;
   end
 
   // Watchdog

@@ -1,5 +1,6 @@
 // Lane FIFO: words across clock phases and ratios, lock loss and core reset at many write
-// pointer positions with the word clock running and stopped, test mode with lock low, and the
+// pointer positions with the word clock running and stopped, core resets at the core period at
+// eight phases, test mode with lock low, and the
 // marker toggle in test mode across a reset from the port. With +reset_lag=N the word reset level
 // reaches u_reset_sync N core cycles late, and +lag_sweep runs lock losses at set pointer positions
 // and phases against the word clock edge instead, short ones among them.
@@ -89,8 +90,9 @@ module lane_fifo_tb;
     end
   end
 
-  // Words written into the FIFO since the write pointer last cleared, and the last one written
+  // Words written into the FIFO since the write pointer last cleared, the first and the last one
   int unsigned written_count = 0;
+  int unsigned first_written = 0;
   int unsigned last_written = 0;
   event        word_written;
 
@@ -98,6 +100,9 @@ module lane_fifo_tb;
     if (dut.u_ram.wen === 1'b1) begin
       written_count++;
       last_written = dut.u_ram.wdata[31:0];
+      if (written_count == 1) begin
+        first_written = last_written;
+      end
     end else begin
       written_count = 0;
     end
@@ -138,6 +143,7 @@ module lane_fifo_tb;
   logic        reset_window = 1'b0;
   int          markers_seen = 0;
   int          markers_sent = 0;
+  int unsigned first_after_gap = 0;
 
   // The restart lasts while the core sees the word reset; each one counts once
   logic restart_level = 1'b0;
@@ -166,6 +172,7 @@ module lane_fifo_tb;
           errors++;
           if (errors < 10) $error("stale word %0d after restart, floor %0d", word[31:0], floor_after_restart);
         end
+        first_after_gap = word[31:0];
         expect_gap = 1'b0;
       end else if (word[31:0] != last_seen + 1) begin
         errors++;
@@ -330,6 +337,75 @@ module lane_fifo_tb;
     end
   endtask
 
+  // Core resets with the word clock running at the core period, the word clock shifted by an eighth
+  // of the period against the core clock before each. The word domain then leaves reset before the
+  // core's first sample of it, and in most phases it has written words by then. The core must read
+  // from the first word written after the reset, so no word is lost, and the first word must come
+  // within 12 core cycles of the release. A pointer crossing made later (+sync_bus_lag) or a late
+  // word reset level (+reset_lag) can move the first sample into the word reset or ahead of the
+  // first write, so those runs check the words alone, and the plain runs also that the sweep
+  // reached both cases.
+  int running_at_first_sample = 0;
+  int written_at_first_sample = 0;
+  int sync_bus_lag = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.samples_real && dut.after_core_reset && dut.word_up) begin
+      running_at_first_sample++;
+      if (!dut.pointer_zero) begin
+        written_at_first_sample++;
+      end
+    end
+  end
+
+  task automatic core_resets_at_peak_rate();
+    int words_before;
+    int waited;
+    int running_before;
+    int written_before;
+    wclk_half = 370.35;
+    running_before = running_at_first_sample;
+    written_before = written_at_first_sample;
+    for (int phase = 0; phase < 8; phase++) begin
+      repeat (20) @(posedge clk);
+      wclk_stretch = 92.6;
+      repeat (20) @(posedge clk);
+      #(100.0);
+      floor_after_restart = presented;
+      rst_port_n = 1'b0;
+      #(3000.0);
+      expect_gap = 1'b1;
+      words_before = words_seen;
+      rst_port_n = 1'b1;
+      waited = 0;
+      while (words_seen == words_before && waited < 12) begin
+        @(posedge clk);
+        #(2.0);
+        waited++;
+      end
+      if (words_seen == words_before) begin
+        errors++;
+        $error("core reset at the core period, phase %0d: no word within 12 core cycles of the release", phase);
+      end else if (first_after_gap != first_written) begin
+        errors++;
+        $error("core reset at the core period, phase %0d: the first word read is %0d, the first written after the reset %0d",
+               phase, first_after_gap, first_written);
+      end
+      expect_flow($sformatf("core reset at the core period, phase %0d", phase));
+    end
+    if (!$value$plusargs("sync_bus_lag=%d", sync_bus_lag)) begin
+      sync_bus_lag = 0;
+    end
+    if (reset_lag == 0 && sync_bus_lag == 0 &&
+        (running_at_first_sample - running_before != 8 || written_at_first_sample == written_before)) begin
+      errors++;
+      $error("core resets at the core period: the word domain ran at the core's first sample in %0d of 8, with words written in %0d",
+             running_at_first_sample - running_before, written_at_first_sample - written_before);
+    end
+    $display("core resets at the core period: word domain running at the core's first sample in %0d of 8, with words written in %0d",
+             running_at_first_sample - running_before, written_at_first_sample - written_before);
+  endtask
+
   int positions [$] = '{0, 1, 2, 5, 17, 31, 45, 62, 63, 64, 65, 100, 126, 127};
   int restarts_before_core_resets;
 
@@ -435,6 +511,8 @@ module lane_fifo_tb;
         $error("core reset %0d: %0d restarts", r, restarts_seen - restarts_before_core_resets);
       end
     end
+
+    core_resets_at_peak_rate();
 
     // Test mode ignores lock
     test_mode = 1'b1;
