@@ -12,6 +12,10 @@ cd "$root" || exit 2
 folder=${1:-build/cases_on_1_3}
 base=33cafd2
 command -v git > /dev/null || { echo "FAIL cases: git not found"; exit 2; }
+if ! git cat-file -e "$base^{commit}" 2> /dev/null && [ "$(git rev-parse --is-shallow-repository)" = true ]; then
+  echo "cases: commit $base is not in this shallow clone; fetching the history"
+  git fetch --quiet --unshallow || true
+fi
 git cat-file -e "$base^{commit}" 2>/dev/null || { echo "FAIL cases: commit $base is not in this clone's history"; exit 2; }
 rm -rf "$folder"
 mkdir -p "$folder/tree" "$folder/logs" || exit 2
