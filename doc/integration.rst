@@ -10,6 +10,33 @@ copied here: they stand in the hand-off reports, in ``runs/runs.csv`` and in the
 ``runs/``, each with the run that made it. The README gives the sign-off verdicts of each release
 and what stands open.
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the block (``release.rst``): the RTL of release 1.3 with two mends
+(``design_review.rst``, J1 and J2), laid out from synthesis by the project's flow, not an ECO on
+1.3's layout. The floorplan takes the released core (``core_size_um``), so the outline, every pin
+with its shape, layer and place, the north pin order, the supply straps and the bump map are those
+of releases 1.0 to 1.3, and ``make handoff`` compares 1.4's abstract LEF with the released one
+(``reports/lef_released.txt``, ``tests/cases/released_abstract/``). A floorplan built on 1.3's
+abstract takes 1.4 unchanged.
+
+What changes for the chip:
+
+- Everything inside the outline: placement, clock trees, routing, fill and spare cells are new, so
+  every mask layer is made anew, and the netlist, the SPEF, the GDS and the Liberty models come
+  from the 1.4 hand-off. Time the block again.
+- Scan chains are stitched anew by location: their lengths and ends differ from 1.3's, and a test
+  program must be regenerated from the 1.4 netlist (table under Test).
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the fall of ``hresetn``, before any
+  ``hclk`` edge: both outputs now have a combinational arc from ``hresetn`` (Resets, Timing models).
+- Each lane FIFO takes ``lock_x`` into two core registers besides its word reset synchronizer; the
+  PHY's lock pins now have an ordinary ``clk`` path into the block (``phy.rst``).
+- 1,280 spare cells in 56 groups stand in the logic regions for metal-only fixes (Spare cells).
+
+What does not change: the ports and their budgets, the registers' addresses and fields, the clock
+and reset structure, the supply grid and the bump map.
+
 Release 1.3
 ===========
 
@@ -96,10 +123,9 @@ What changes for the chip:
 Outline
 =======
 
-The outline is set at RTL freeze from 62% starting utilization at 2:1 (``flow/floorplan.tcl``,
-``plan.rst``). The final DEF of run ``r15`` (release 1.0), whose outline release 1.1 keeps, has
-these figures
-(``build/floorplan/floorplan.rpt``):
+The outline was set at RTL freeze from 62% starting utilization at 2:1 (``plan.rst``) and is fixed
+since: ``flow/floorplan.tcl`` takes the core of ``core_size_um`` (``flow/settings.tcl``). Every
+release has these figures (``build/floorplan/floorplan.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +397,12 @@ scan registers the same way and splices the 8 registers that it removes out of t
 spare flops that it returns to the pool are in no chain, so 154 spare flops are in none. Chains 0 and 1 end on a true output from 1.1 on
 (1.0: inverted), and the outputs of chains 9, 11, 13 and 14 change polarity in 1.2.
 
+Release 1.4 is laid out anew and stitches its chains anew by location: chains 0 and 1 hold 306
+flops, chain 2 100 and chains 3 to 15 1,797 each, 24,073 scan flops in all; chains 0 to 2 end on
+a true output and chains 3 to 15 on an inverted one (``make test-netlist`` on run ``n1``'s final
+netlist). The 12 reset synchronizer flops, which have an asynchronous reset, and the 160 spare
+flops are in no chain. The table gives the chains of releases 1.0 to 1.3.
+
 .. list-table::
    :header-rows: 1
 
@@ -561,6 +593,12 @@ Their scan input and enable are tied low, so they are in no chain. A metal-only 
 dont_touch on the cells that it uses, takes their inputs off the tie net and wires them. The
 placement of the spares is in the final DEF, and the groups with their places, sizes and the
 nearest register of each unit are in ``build/eco/spare_cells.rpt``.
+
+Release 1.4, laid out anew, puts its spares in after the clock trees (``flow/spares.tcl``) by the
+same rules: 1,280 cells in 56 groups, 34 sized from their tile and 22 of one set for registers
+farther than 40 um from a group, 156.3 um2, adding 1.21% to the logic cells; the 160 spare flops'
+clock pins are on 79 leaf nets of the nearest registers. ``build/spares/spare_cells.rpt`` lists the
+groups. The rest of this section is about releases 1.1 to 1.3.
 
 Release 1.2 uses 169 of them (``release.rst``): 22 flops, which now hold registers and sit in the
 scan chains, and 147 gates and buffers. The others stay as 1.1 left them, so 1,191 spares remain

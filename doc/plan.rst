@@ -419,7 +419,7 @@ An idle word broken into a first-word code opens a flit that the next word
 breaks, and that flit gives a beat with the abort although the transmitter
 sent none. Sync clears when it ends.
 
-This is the behaviour of release 1.3. Release 1.2 did not count the beats
+This is the behaviour since release 1.3. Release 1.2 did not count the beats
 that a dropped flit missed and cleared the synchronized state at every word
 that broke the framing, and release 1.1 kept the direction synchronized with
 its LFSRs out of step, so every later flit failed its CRCs while it read as
@@ -557,7 +557,7 @@ The rule has these limits:
   read original-not-seen.
 - An original lost while the direction is unsynchronized clears nothing.
 
-This is the behaviour of release 1.3. In release 1.2 a lost original was only
+This is the behaviour since release 1.3. In release 1.2 a lost original was only
 a CRC-failed flit while the window was not armed: a CRC-failed original while
 the window was armed, and an original dropped by framing, kept the previous
 lap's entry, and their replays read replay-mismatch (or replay-match where the
@@ -666,7 +666,7 @@ for example eight idle words in a row broken into data codes at full width,
 which read as one whole dropped flit and leave the LFSRs a flit ahead while
 the direction stays synchronized.
 
-This is the behaviour of release 1.3. Release 1.2 cleared the state at every
+This is the behaviour since release 1.3. Release 1.2 cleared the state at every
 word that broke the framing, and applied a retrain exit whose switch flit had
 a broken first word to the next flit, which was then marked synchronized while
 the LFSRs were a flit behind.

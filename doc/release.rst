@@ -5,8 +5,129 @@ Releases
 ``d2dcap`` is the passive UCIe link capture front end, flat in ASAP7 at 1.35 GHz, with its 36 SRAM
 macros and the receive PHY tap macro ``d2d_rxphy`` placed inside it. ``integration.rst`` tells the
 chip team how to place, power, time and test it. Release 1.1 is a functional ECO on the routed
-layout of release 1.0, release 1.2 a metal-only ECO on 1.1's, and release 1.3 a functional ECO on
-1.2's.
+layout of release 1.0, release 1.2 a metal-only ECO on 1.1's, release 1.3 a functional ECO on
+1.2's, and release 1.4 a new layout of the tree's sources in release 1.0's outline.
+
+Release 1.4
+===========
+
+Release 1.4 mends two faults that a review of release 1.3's RTL against the specification and
+AMBA 3 AHB-Lite found (``design_review.rst``, J1 and J2), and closes gaps of the specification
+that a reader had to guess at (``interface.rst``, ``plan.rst``, ``phy.rst``; documents alone, no
+RTL change). It is a new layout, not an ECO (``runs/34_new_layout_1_4.rst``): the tree's
+``rtl/``, ``constraints/``, ``model/``, ``tb/`` and ``tests/`` hold release 1.3's sources (the
+patches of ``eco/`` and ``eco/1_3/`` applied) with 1.4's mends, and ``make`` lays them out from
+synthesis to the GDS. The floorplan takes the released core, so the outline, the pins, the north
+pin order, the supply grid and the bump map are those of releases 1.0 to 1.3, and the abstract
+LEF is byte for byte the released one. The ECO scripts, patches and configurations of releases
+1.1 to 1.3 stay in the tree as their record and run at commit ``9a1e977`` (``eco/README.rst``);
+neither the build nor CI runs them.
+
+Faults and what was built
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - fault
+     - built
+   * - J1 (low)
+     - The AHB slave's ``ahb_hreadyout`` and ``ahb_hresp`` are registers reset from the
+       synchronized fabric reset, so when ``hresetn`` falls in a wait state or in the first cycle of
+       an ERROR response they keep 0 and 1 until the next ``hclk`` edge; at power-up ``taken_q``,
+       which has no reset, can keep the reset branch from clearing them until the second edge.
+     - Both pins are driven through the raw ``hresetn`` (``hreadyout_q | ~hresetn``, ``hresp_q &
+       hresetn``), and the reset branch reads ``taken_q`` only while ``hresetn`` is high. The path
+       from ``hresetn`` to the two pins is bounded as an asynchronous path in functional mode
+       (2500 ps with the AHB input and output budgets in it, hold cut) and timed as a port-to-port
+       path in the test modes.
+   * - J2 (high)
+     - At a lock loss the lane FIFO's write pointer clears from Gray(N) to 0 at a word-clock edge.
+       If the core's reset synchronizer takes the word reset a cycle after its pointer synchronizer
+       takes the new bits, which nothing bounded, the core reads the entry written 64 words before,
+       and that stale word completes the open flit.
+     - The PHY launches lock on ``clk``, so each lane FIFO's core side takes it in two plain
+       registers and stops its reads from the third ``clk`` edge after lock falls, the first at which
+       a cleared pointer can enable a read, whatever the word reset's delay; a flag holds the FIFO
+       after a short loss until the core has seen the word reset. ``make check-clocks`` holds the
+       clock order that this relies on (``lock_order``). An audit of every other crossing found no
+       multi-bit value that a reset makes jump while another clock samples it.
+
+Each fault has cases in the project's unit benches that fail on release 1.3's RTL and pass on
+1.4's: the six runs of ``tests/unit/ahb/run.sh`` (``hresetn`` falling at six offsets in a wait
+state and in ERROR responses, power-up with ``taken_q`` at 1) and the three lock-loss sweeps of
+``tests/unit/lane/run.sh`` with the reset level one or two core cycles late (376 losses over 14
+pointer positions, two word periods, running and stopped word clocks). ``make cases-on-1-3``
+(``tools/cases_on_1_3.sh``, in CI) runs them on a copy of the tree with 1.3's two modules and
+requires each to fail.
+
+Build and verdict
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - layout
+     - run ``n1`` (``runs/34_new_layout_1_4.rst``): ``make`` from synthesis to the GDS, 6 min at 8
+       threads from an empty ``build/``; the trial ``n0`` before it
+   * - final DEF and its sha256
+     - ``build/final/d2dcap.def`` of ``n1``,
+       ``ce17a66b0ec7230505aabfe22ce58bf0956df89872553e3dcbf64b49a5c3c2d5``, the same in the working
+       tree, the ``--record`` run's and the ``--release`` run's builds
+   * - sign-off runs
+     - ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``41babc5`` with an
+       empty ``build/``, 43 min 55 s; then ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a
+       clean checkout of the release commit ``dead459`` (which adds the record and the bench case
+       of the peak run's core reset) with an empty ``build/``, 38 min 27 s, the layout built from the committed files to the same final DEF
+   * - sign-off verdict
+     - ``--release``: SIGNOFF PASS, 30 checks passing, ``record`` 19 of 19 among them; ``frozen``,
+       ``antenna``, ``levels`` and ``faults`` not applicable (``runs/signoff_n1_release.txt``). ``--record``: SIGNOFF PASS, 29 checks passing
+       (``runs/signoff_n1.txt``). Figures: setup at SS +56.0 ps (a ``trc_b_ready`` port path),
+       hold at FF +7.4 ps, ``hresetn`` to ``ahb_hresp`` +60.9 ps at SS, shift +5,672 / +7.4 ps;
+       ``clocks`` worst clock slew 34.8 ps at TT against 60; ``electrical`` worst pin slew at SS
+       288.4 ps against 320; ``ir`` 1.75% VDD and 1.67% VSS (1.75% and 1.51% at the PHY's supply
+       pins); power 313.2 mW; ``size`` 87,902 cells (87,765 logic cells, 24,085 registers);
+       coverage 99.66% and 99.40%; mutants 93% and 95% (90% and 95% in the ``--record`` run, before
+       the bench caught mutant 8)
+   * - hand-off
+     - ``make handoff`` on ``n1`` (48 files): ``reports/lef_released.txt`` finds the abstract LEF byte
+       for byte the released one (sha256 ``d78b9191...``), and the views check passes against the
+       final DEF
+   * - the project's checks
+     - on ``n1`` in the working tree: the flow's checks (bump map, placement, clocks with
+       ``lock_order``, spares and their planted faults, routing and slack, capture, shift),
+       ``make equiv`` (EQUIVALENT), ``make test-netlist`` (16 chains, the cut chain failing as it
+       must), every test of the sources and ``make cases-on-1-3``
+   * - CI
+     - ``.ci/run`` on a fresh clone of ``0bf8ff8`` with an empty HOME, alone on the 15-core machine:
+       passed in 9 min 30 s (every branch: the layout, the flow's checks, the early check,
+       equivalence and scan flush, the tests, the new cases failing on 1.3, the function checks)
+
+Weaknesses and what was not run
+-------------------------------
+
+- The 12 reset synchronizer flops have an asynchronous reset and no scan twin in the kit, so they
+  are in no scan chain; neither are the 160 spare flops.
+- Three mutants survive, as in 1.3: 28 and 30 at ``d2d_csr.sv:510`` and 91 at
+  ``d2d_match_bank.sv:148`` (README, "What is closed and what is open").
+- The sign-off's ``rtl`` check rests 498 of its 77,702 compare points on random cycles; its
+  ``equiv`` and the project's ``make equiv`` are full proofs.
+- J1: if ``hresetn`` is low across no rising ``hclk`` edge, the slave's registers are not cleared,
+  and after the release the pins return to their values before the reset until the next edge.
+- J2: the order of a lock loss rests on the pointer synchronizers' first stages not being clocked
+  later than ``u_phy/clk`` by the PHY's earliest lock change less a 20 ps hold allowance, which is
+  an estimate; ``make check-clocks`` checks it, the sign-off does not.
+- By reasoning, not seen in simulation: a core reset shorter than about 260 ps could let the lane
+  FIFO's core side trust its synchronizer's level from before the reset, and at the peak word
+  clock a word reset whose release reaches the core near its 740.7 ps bound after a core reset
+  could make the FIFO wait for the write pointer to wrap, losing the 128 words after the reset.
+- The bench's lag model delays both edges of the word reset level; with two cycles of lag it fails
+  the core-reset cases of ``lane_fifo_tb``'s main sequence on 1.3's and 1.4's FIFO alike (the
+  release edge is timed in the layout), so that run is not in the suite.
+- G1's rule and the replay case keep the limits listed for 1.3 below.
 
 Release 1.3
 ===========

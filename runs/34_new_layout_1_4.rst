@@ -95,3 +95,27 @@ fabric reset's transfer mask reaches the clock gates that synthesis gives ``u_ah
 ``--only crossings`` then passed 10 of 10. The crossing check takes the path from ``u_phy/lock_x``
 into ``lock_q`` as synchronous to ``clk``, as the PHY's Liberty arc gives it, and asks no entry for
 it.
+
+Sign-off of n1
+==============
+
+- ``make signoff SIGNOFF_FLAGS="--record -j 8"`` from a clean checkout of ``41babc5`` with an empty
+  ``build/`` (beside the locked limits, nothing else running but a helper's bench runs): SIGNOFF
+  PASS, 29 checks passing, in 43 min 55 s, 6 min of it the layout from synthesis to the GDS, which
+  came out byte for byte as in the working tree (``runs/signoff_n1.txt``). ``a7d2fe5`` commits its
+  17 figures to ``runs/signoff.csv``.
+- Its ``mutants`` check passed at 90% of all and 95% of control mutants with a new survivor, 8:
+  ``rtl/d2d_lane_fifo.sv:234``, ``'!word_up' stuck at 1`` in the handshake after a core reset, which
+  holds the FIFO until the write pointer wraps even when the word domain is already running at the
+  core's first sample. No bench run had a core reset with a word domain that fast: ``reset_core``
+  holds its streams on idle words until the registers are rewritten, so the 128 words the mutant
+  loses were idle. ``dead459`` ends the peak run with a core reset at the peak word clock and a case
+  whose retrain exits and first flits lie in the first 128 words; the mutant then fails the run in
+  each direction. ``signoff run signoff/d2dcap.toml --only bench,gatesim,mutants,coverage,design -j
+  8`` on the working tree at ``dead459``: all five passed, mutants 93% (28 of 30) and 95%, the
+  survivors 28, 30 and 91 of release 1.3.
+- ``make signoff SIGNOFF_FLAGS="--release -j 8"`` from a clean checkout of ``dead459`` with an
+  empty ``build/``, nothing else running: SIGNOFF PASS, 30 checks passing, ``record`` 19 of 19
+  among them, in 38 min 27 s with the layout rebuilt to the same final DEF
+  (``runs/signoff_n1_release.txt``). Setup at SS +56.0 ps, hold at FF +7.4 ps, drop 1.75% VDD and
+  1.67% VSS, power 313.2 mW, mutants 93% and 95%.
