@@ -12,7 +12,7 @@ The flow
 ========
 
 The stages are those that laid out release 1.0 (``runs/29_release.rst``), kept current since, with
-three changes (``d9e98d7``):
+three changes (``9f9ef68``):
 
 - The floorplan takes the released core, 482.22 x 241.11 um (``core_size_um`` in
   ``flow/settings.tcl``), in place of sizing it from the netlist, so that the outline, the pins,
@@ -31,7 +31,7 @@ three changes (``d9e98d7``):
 Trial n0
 ========
 
-``n0`` is the flow of ``d9e98d7`` on the RTL of ``33cafd2`` with a draft of the AHB slave's mend,
+``n0`` is the flow of ``9f9ef68`` on the RTL of ``33cafd2`` with a draft of the AHB slave's mend,
 in the working tree: 4 min 18 s to the final database at 8 threads for the first trial with the
 sized outline and no spares (``clk`` +69.7 ps at SS after fill), and, with the fixed outline and
 the spares, ``clk`` +41.5 ps at SS and hold +9.2 ps at FF, every flow check passing once

@@ -52,5 +52,5 @@ e1,d3885c1,final,26.4,0.0,445.0,703.6,10.3,,0,76280,110159,release 1.1: function
 m1,a7524eb,final,27.1,0.0,445.0,703.9,10.3,,0,,,"release 1.2: metal-only ECO on e1 (rebuilt, final DEF of 1.1 byte for byte); 50 changed inputs; 169 of 1360 spares used (22 flops), no cell added, removed, resized or moved; 398 nets with changed wiring on M2 to M7; two ECO passes; G1 fallback, G2 toggle read-back, G3 CRC-failed originals, G4 rst_n gate; make signoff --record of 420b7c2 failed rtl (spare flops' output nets named as their registers); make signoff --record of a7524eb: SIGNOFF PASS (30 checks; setup at SS +28.3 ps; hold at FF +10.0 ps; drop 1.75% VDD and 1.67% VSS; frozen: 0 cells added, removed, resized, moved; 398 nets rerouted); make signoff --release of be931fa: SIGNOFF PASS (31 checks with record and frozen)"
 f1,1d381c5,final,21.7,0.0,,,9.4,,,76334,,"release 1.3: functional ECO on m1 (rebuilt, final DEF of 1.2 byte for byte); 243 changed inputs; 34 registers and 6 clock gates added, 8 registers removed; 872 cells added (819 patch, 53 repair), 448 removed, 0 of 1.2 moved or resized; 95 spares returned; 2505 nets rerouted; area +54.4 um2; make signoff --record of 1d381c5: SIGNOFF FAIL (28 passed; clocks: 192.3 ps clock slew at 29 sinks of a wclk_b leaf from new reset synchronizer flops placed 150 um away; electrical: two new pins 320.3 ps against 320 ps); setup at SS +27.3 ps; hold at FF +9.2 ps; drop 1.75% VDD and 1.67% VSS; frozen 6 of 6"
 f2,bdfdeef,final,20.0,0.0,334.4,703.3,10.3,,,76346,,"release 1.3 as released: f1 with new registers far from their clock leaf moved beside it and the repair working the ECO's nets to 288 ps of slew; final DEF sha256 927bb36e... (rebuilt unchanged at 8c1020e, 75ee72b and bc3dd24); 985 cells added (819 patch, 166 repair), 448 removed, 0 of 1.2 moved or resized; 2615 nets rerouted; area +66.0 um2; wclk_a setup +473.6 ps; make signoff --record of 8c1020e: SIGNOFF PASS (30 checks); make signoff --release of 75ee72b from an empty build/: SIGNOFF PASS (31 checks with record 19 of 19 and frozen 6 of 6; setup at SS +27.3 ps; hold at FF +10.0 ps; drop 1.75% VDD and 1.67% VSS; power 313.8 mW)"
-n0,d9e98d7,final,41.5,0.0,456.9,39.8,9.2,,0,,,"release 1.4 trial: the flow of d9e98d7 on 33cafd2's RTL with a draft of the AHB slave mend, fixed outline and spares; finish_route opened one ring of wire on clknet_leaf_37_clk that check-routed had counted as a wiring fault; every flow check passing"
+n0,9f9ef68,final,41.5,0.0,456.9,39.8,9.2,,0,,,"release 1.4 trial: the flow of 9f9ef68 on 33cafd2's RTL with a draft of the AHB slave mend, fixed outline and spares; finish_route opened one ring of wire on clknet_leaf_37_clk that check-routed had counted as a wiring fault; every flow check passing"
 n1,82b3014,final,53.4,0.0,421.2,60.0,7.0,,0,76416,,"release 1.4: new layout of the tree's RTL (1.3 with the mends of J1 and J2) from synthesis, 6 min to the GDS at 8 threads; final DEF sha256 ce17a66b... (the same from a clean checkout of 41babc5); 1280 spare cells; core skew 53.2 ps at SS; SLVT 8.44%; make signoff --record of 41babc5 from an empty build/: SIGNOFF PASS (29 checks; setup at SS +56.0 ps; hold +7.4 ps; drop 1.75% VDD and 1.67% VSS; power 313.2 mW; mutants 90% and 95%, survivor 8 at d2d_lane_fifo.sv:234 new); dead459 adds the peak run's core reset, which catches it; make signoff --release of dead459 from an empty build/: SIGNOFF PASS (30 checks with record 19 of 19; the same final DEF; mutants 93% and 95%)"
